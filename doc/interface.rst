@@ -352,6 +352,9 @@ Bits     Field            Function
 12:8     lms_shift        step size mu = 2^-lms_shift, applied to the sums
 19:16    window_log2      window of 2^window_log2 fundamental periods,
                           and a value above 7 is used as 7
+23:20    overload_test    doubles the input of shaper c (bit 20 + c), which
+                          drives it past its stable range to test the
+                          overload detector
 =======  ===============  ==================================================
 
 The hardware clears tables_valid at every reset of the ``clk`` datapath and
@@ -646,7 +649,12 @@ Concurrent requests
 
 The tone engine and the half-band sequencer have the highest priority at
 their memories and run on a fixed schedule. The ring has the lowest priority
-at every memory and is served in cycles that no other user requests. Each
+at every memory and is served in cycles that no other user requests, until it
+has waited 8 cycles. It then ranks just below the tone engine at
+``u_tone_param`` and ``u_tone_state`` and first at ``u_corr_acc``, so every
+command completes within the ring gap. A start that leaves IDLE while a ring
+memory command still waits refuses that command with the error bit, so no
+ring write lands behind the clear sequence. Each
 write uses the macro's bit mask, so fields that a write masks off keep their
 values. The table below gives the outcome wherever two requests can meet on
 one address or resource. Where it says that the order is free, either order

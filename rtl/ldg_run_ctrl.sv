@@ -1,0 +1,247 @@
+// ============================================================================
+// ldg_run_ctrl.sv
+// Run state machine and clear sequence
+// ============================================================================
+
+module ldg_run_ctrl
+  import ldg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        run_clock_live,
+  input  logic        dac_launch,
+  input  logic        trig_sync,
+
+  input  logic        cmd_start,
+  input  logic        cmd_stop,
+  input  logic        cmd_bist,
+  input  logic        tables_valid,
+  input  logic [3:0]  control_mute,
+  input  logic [3:0]  window_log2,
+  input  logic [3:0]  overload,
+  input  logic        bist_done,
+
+  output logic        running,
+  output logic        clearing,
+  output logic        bist_busy,
+  output logic        clear,
+  output logic [9:0]  cyc,
+  output logic [31:0] sample_count,
+  output logic [2:0]  run_window_log2,
+  output logic        bist_request,
+  output logic        bist_end,
+  output logic        start_refused,
+  output logic        clock_request,
+  output logic [3:0]  mute,
+
+  output logic        clear_hist_req,
+  input  logic [3:0]  clear_hist_gnt,
+  output logic        clear_acc_req,
+  input  logic        clear_acc_gnt,
+  output logic [7:0]  clear_addr
+);
+
+  typedef enum logic [2:0] {
+    ST_IDLE  = 3'd0,
+    ST_CLEAR = 3'd1,
+    ST_ALIGN = 3'd2,
+    ST_RUN   = 3'd3,
+    ST_BIST  = 3'd4
+  } state_t;
+
+  state_t      state_q;
+  logic        clear_full_q;
+  logic        clear_start_q;
+  logic [7:0]  clear_addr_q;
+  logic [9:0]  cyc_q;
+  logic [31:0] sample_count_q;
+  logic [2:0]  window_q;
+  logic [3:0]  overload_mute_q;
+  logic [3:0]  mute_q;
+  logic        trig_q;
+  logic        refused_q;
+  logic        bist_end_q;
+
+  logic        start_request;
+  logic        clear_step;
+  logic        clear_last;
+  logic        acc_in_range;
+  logic        cyc_wrap;
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+  // A trig and a COMMAND.start in the same cycle count once
+  assign start_request = cmd_start | (trig_sync & ~trig_q);
+
+  // ==========================================================================
+  // Clear sequence
+  // ==========================================================================
+  // Words 144 to 207 of the accumulator memory hold the LMS integrators,
+  // which only a reset or BIST clears.
+  assign acc_in_range = (clear_addr_q < 8'(BANK_WORDS))
+                      | (clear_full_q & (clear_addr_q < 8'(INTEGRATOR_BASE + INTEGRATOR_WORDS)));
+
+  assign clear_hist_req = (state_q == ST_CLEAR) & run_clock_live;
+  assign clear_acc_req  = (state_q == ST_CLEAR) & run_clock_live & acc_in_range;
+  assign clear_addr     = clear_addr_q;
+
+  assign clear_step = clear_hist_req
+                    & (&clear_hist_gnt)
+                    & (clear_acc_gnt | ~clear_acc_req);
+  assign clear_last = clear_step & (clear_addr_q == 8'd255);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr_q <= 8'd0;
+    end else if (state_q != ST_CLEAR) begin
+      clear_addr_q <= 8'd0;
+    end else if (clear_step) begin
+      clear_addr_q <= clear_addr_q + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // State machine
+  // ==========================================================================
+  // After reset the state is CLEAR with the integrators included, so the
+  // datapath reset counts as clearing and the ring refuses memory commands.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= ST_CLEAR;
+      clear_full_q  <= 1'b1;
+      clear_start_q <= 1'b0;
+      window_q      <= 3'd0;
+    end else begin
+      case (state_q)
+        ST_IDLE: begin
+          if (cmd_bist) begin
+            state_q <= ST_BIST;
+          end else if (start_request & tables_valid) begin
+            state_q       <= ST_CLEAR;
+            clear_full_q  <= 1'b0;
+            clear_start_q <= 1'b1;
+            window_q      <= (window_log2 > 4'd7) ? 3'd7 : window_log2[2:0];
+          end
+        end
+
+        ST_CLEAR: begin
+          if (cmd_stop & clear_start_q) begin
+            state_q <= ST_IDLE;
+          end else if (clear_last & clear_start_q) begin
+            state_q <= ST_ALIGN;
+          end else if (clear_last) begin
+            state_q <= ST_IDLE;
+          end
+        end
+
+        ST_ALIGN: begin
+          if (cmd_stop) begin
+            state_q <= ST_IDLE;
+          end else if (dac_launch) begin
+            state_q <= ST_RUN;
+          end
+        end
+
+        ST_RUN: begin
+          if (cmd_stop) begin
+            state_q <= ST_IDLE;
+          end else if (cmd_bist) begin
+            state_q <= ST_BIST;
+          end
+        end
+
+        ST_BIST: begin
+          if (bist_done) begin
+            state_q       <= ST_CLEAR;
+            clear_full_q  <= 1'b1;
+            clear_start_q <= 1'b0;
+          end
+        end
+
+        default: begin
+          state_q       <= ST_CLEAR;
+          clear_full_q  <= 1'b1;
+          clear_start_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Sample period and sample counters
+  // ==========================================================================
+  // RUN begins at a launch edge, so cycle 0 of every period has DAC phase 0
+  assign cyc_wrap = (cyc_q == 10'(SAMPLE_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cyc_q <= 10'd0;
+    end else if ((state_q != ST_RUN) | cyc_wrap) begin
+      cyc_q <= 10'd0;
+    end else begin
+      cyc_q <= cyc_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count_q <= 32'd0;
+    end else if (state_q == ST_ALIGN) begin
+      sample_count_q <= 32'd0;
+    end else if ((state_q == ST_RUN) & cyc_wrap) begin
+      sample_count_q <= sample_count_q + 32'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Mute and events
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overload_mute_q <= 4'd0;
+    end else if (state_q == ST_ALIGN) begin
+      overload_mute_q <= 4'd0;
+    end else if (state_q == ST_RUN) begin
+      overload_mute_q <= overload_mute_q | overload;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mute_q <= 4'hF;
+    end else begin
+      mute_q <= {4{state_q != ST_RUN}} | control_mute | overload_mute_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_q     <= 1'b1;
+      refused_q  <= 1'b0;
+      bist_end_q <= 1'b0;
+    end else begin
+      trig_q     <= trig_sync;
+      refused_q  <= start_request & (((state_q == ST_IDLE) & ~tables_valid & ~cmd_bist) | (state_q == ST_BIST));
+      bist_end_q <= (state_q == ST_BIST) & bist_done;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+  assign running         = (state_q == ST_RUN);
+  assign clearing        = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
+  assign bist_busy       = (state_q == ST_BIST);
+  assign clear           = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
+  assign cyc             = cyc_q;
+  assign sample_count    = sample_count_q;
+  assign run_window_log2 = window_q;
+  assign bist_request    = (state_q == ST_BIST);
+  assign bist_end        = bist_end_q;
+  assign start_refused   = refused_q;
+  assign clock_request   = (state_q != ST_IDLE);
+  assign mute            = mute_q;
+
+endmodule
