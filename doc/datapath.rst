@@ -254,7 +254,7 @@ and the overload count restarts after each trip.
 
 Inputs within the stable range do not cause overload. For orders 5 and 6
 this holds for every input sequence, because the sum of the magnitudes of the
-NTF impulse response (4.31 and 4.76) keeps |y - u| below 1.9 steps. For
+NTF impulse response (4.31 and 4.76) keeps the magnitude of y - u below 1.9 steps. For
 orders 7 and 8 that bound (5.18 and 5.62) allows 2.1 and 2.3 steps, so the
 claim rests on the stability runs, in which full-scale square waves and
 full-scale white noise did not overload either. The detector is therefore a

@@ -351,7 +351,8 @@ Bits     Field            Function
 5:2      mute[3:0]        mute channel c (bit 2 + c)
 12:8     lms_shift        step size mu = 2^-lms_shift, applied to the sums
 19:16    window_log2      window of 2^window_log2 fundamental periods,
-                          and a value above 7 is used as 7
+                          a value of 0 is used as 1 and a value above
+                          7 as 7
 23:20    overload_test    doubles the input of shaper c (bit 20 + c), which
                           drives it past its stable range to test the
                           overload detector

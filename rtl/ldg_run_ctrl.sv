@@ -122,7 +122,14 @@ module ldg_run_ctrl
             state_q       <= ST_CLEAR;
             clear_full_q  <= 1'b0;
             clear_start_q <= 1'b1;
-            window_q      <= (window_log2 > 4'd7) ? 3'd7 : window_log2[2:0];
+            // A one-period window leaks the fundamental at -18 dB, so 0 runs as 1
+            if (window_log2 > 4'd7) begin
+              window_q <= 3'd7;
+            end else if (window_log2 == 4'd0) begin
+              window_q <= 3'd1;
+            end else begin
+              window_q <= window_log2[2:0];
+            end
           end
         end
 
