@@ -8,7 +8,9 @@ package ldg_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  parameter int NS_ORDER          = 7;
+  // The first synthesis counted about 95,000 logic cells at order 7, so the
+  // smallest accepted order comes nearest the planned 31,000
+  parameter int NS_ORDER          = 5;
 
   localparam int CHANNELS         = 4;
   localparam int TONES_PER_CHAN   = 9;
