@@ -114,8 +114,8 @@ Cycle     Port                Access
 4t        ``u_tone_param``    read word t (increment, A or I)
 4t        ``u_tone_state``    read word t (phase, Q)
 4t + 4    ``u_tone_sine``     read the sine entry
-4t + 5    ``u_tone_sine``     read the cosine entry (harmonics only)
 4t + 5    ``u_tone_state``    write phase + increment, mask bits 47:0
+4t + 6    ``u_tone_sine``     read the cosine entry (harmonics only)
 ========  ==================  =================================================
 
 The write-back cycle is ``TONE_WB`` = 5. The mask leaves bits 63:48, so an
@@ -125,20 +125,45 @@ which are 0 and 1 modulo 4, and leaves cycles 2 and 3 modulo 4 to the other
 users. Read data are used two cycles after the request, as the wrappers
 register them.
 
-Each lookup passes nine pipeline stages from its read data to the channel
-accumulator: interpolation, negation, amplitude multiply and rounding. The last
-lookup of channel 3 (tone 35) reaches its channel register at cycle 157. The
-four samples are copied to ``tone_sample`` at the end of cycle 159, and
-``tone_valid`` is high during cycle 160 (``TONE_VALID_CYC``). ``tone_sample``
-then holds until the next ``tone_valid``. The model function
-``tone_run(param, state, table, periods)`` returns the samples of each
-period and the state memory after the last.
+Lookup j (j = 0 to 71, sine and cosine of tone j/2 in turn) is read in cycle
+E = 2j + 4. Each lookup has two cycles in every stage, so every multiplier
+takes one 8-bit digit of its second factor per cycle and keeps the partial
+product as a sum and a carry vector. The table below gives the stages,
+counted from E. A stage that ends with a carry-save result is followed by
+a stage with one carry-propagate adder, so that no stage holds both.
+
+==========  =================================================================
+Cycles      Work
+==========  =================================================================
+E, E+1      F x F, low and high digit of F
+E+2         F2 = floor(F x F / 2^16)
+E+2, E+3    s x F, and c x F2 from E+3 (table word from the read in E)
+E+4, E+5    slope and curvature terms, v + slope + 16
+E+7         m = (v + slope + 16 - curvature) / 32
+E+8, E+9    m x abs(factor), low and high digit
+E+10, E+11  sign, rounding and shift, with the negation in the carry-save sum
+E+12        channel sum
+E+13        saturated channel sample
+==========  =================================================================
+
+The sine wrapper holds its read data until the next read, and the tone
+engine is the only reader of ``u_tone_sine`` in RUN, so the word read in E
+is used in both E+2 and E+3. The last lookup of channel 3 (j = 71) reaches
+its channel register at the end of cycle 159, and ``tone_valid`` is high
+during cycle 160 (``TONE_VALID_CYC``). ``tone_sample`` is the four channel
+registers. It is valid in the ``tone_valid`` cycle, in which the filter lanes
+load it, and channel 0 changes again from cycle 52 of the next period. The
+model function ``tone_run(param, state, table, periods)`` returns the
+samples of each period and the state memory after the last.
 
 Run and clear
 .............
 
-Every register of the tone engine changes only while ``run`` is high, and the
-``clear`` pulse at every start empties the pipeline. A stop in the middle of
+The issue, write-back, lookup and channel registers change only while
+``run`` is high. The carry-save registers of the multipliers load in every
+cycle, and their contents are used only in the two cycles after a lookup,
+so the ``clear`` pulse at every start needs to empty only the lookup valid
+bit, ``tone_valid`` and the channel samples. A stop in the middle of
 cycles 0 to 145 leaves the tones issued before it advanced by one sample and
 the others not, so the host writes every phase before the next start when
 the tones must keep their relation.
@@ -163,7 +188,7 @@ state_gnt, _rdata    in   1,64  grant, read data
 sine_req, _addr      out  1, 8  ``u_tone_sine`` read
 sine_gnt, _rdata     in   1,64  grant, read data
 tone_valid           out  1     high in cycle 160 of every sample period
-tone_sample          out  96    channel c in bits 24c+23:24c
+tone_sample          out  96    channel c in bits 24c+23:24c, valid with tone_valid
 ===================  ===  ====  ============================================
 
 An assertion fails if one of the three requests is not granted in its cycle.
@@ -341,27 +366,45 @@ Words                                Contents
 Schedule and window end
 .......................
 
-A slot's processing starts in cycle H + 1. Ten cycles of preparation update
-the tracker and compute u. From H + 9 the correlator reads, for each tone in
-turn, the increment and the phase (in the same cycle where both are
-granted), then the offset word. Its requests to ``u_tone_param`` and
-``u_tone_state`` wait for their grants. Four pipeline stages turn each set of
-three words into the reference phase. The window rule and the weight lookup
-follow the fundamental's reference, and then the 18 sine and cosine lookups
-are issued on alternate cycles. Each sum is read from ``u_corr_acc`` two
-cycles before its term is ready and written five cycles after the read, and
-because reads fall on one cycle parity and writes on the other, the
-correlator never meets itself on that port. It is the highest-priority user
-of ``u_corr_sine`` and ``u_corr_acc``, and an assertion fails if either grant
-is missing.
+A slot's processing starts in cycle H + 1. The tracker update and u take
+13 steps on one 32-bit adder, ending with abs(u) and its sign. From H + 2
+the correlator reads, for each tone in turn, the increment and the phase
+(in the same cycle where both are granted), then the offset word. The first
+offset read waits for step 10, so that u is ready when the first reference
+reaches the multiplier. Requests to ``u_tone_param`` and ``u_tone_state``
+wait for their grants.
+
+One multiplier of a 24-bit factor by 12-bit digits serves three uses in
+turn: the advance (the increment's upper half times u), the weighted sample
+(x times w) and every sum (the weighted sample times the table value). It
+takes two cycles per product and gives the 48-bit two's-complement value of
+the signed product two cycles later. One table interpolator of the same
+form as the tone engine's serves the weight lookup and the 18 sum lookups.
+Because one tone's offset read follows its phase read, tones enter the
+reference pipeline at least two cycles apart, and lookups are issued at
+least two cycles apart, so every stage holds its value for the two cycles
+that its digits need.
+
+Six stages turn each tone's three words into its reference phase, which is
+kept in a file of nine 26-bit entries (the fundamental's 32 bits are kept
+in full). When all nine are present, the window rule is applied over two
+cycles, the weight lookup is issued, and the 18 sine and cosine lookups
+follow 6 cycles later, two cycles apart. Each sum is read from
+``u_corr_acc`` 8 cycles after its lookup and written 13 cycles after it, so
+reads fall on one cycle parity and writes on the other and the correlator
+never meets itself on that port. It is the highest-priority user of
+``u_corr_sine`` and ``u_corr_acc``, and an assertion fails if either grant
+is missing. As in the tone engine, the sine wrapper's held read data are used
+in the two cycles after each read.
 
 The window-end event (``end_valid`` with channel and bank) is raised in the
 cycle after the last sum of the window's last slot is written. ``end_age``
 then counts the cycles from H to that cycle. In the unit test, with a
 quarter of the remaining ``u_tone_param`` and ``u_tone_state`` grants
-withheld at random, it reached 104 cycles, and a slot's work always ended
-before the next slot. A slot handed off while the previous one is still in
-work is lost, and an assertion fails.
+withheld at random, it reached 143 cycles, and a slot's work always ended
+before the next slot, which comes at least 158 cycles later. A slot handed
+off while the previous one is still in work is lost, and an assertion
+fails.
 
 Ports
 .....
@@ -414,6 +457,30 @@ increment. Every request is held until its grant. Because a ring write of a
 term also loads its integrator with the term in bits 47:32, the first update
 after a host write continues from the host's term.
 
+Term interlock
+..............
+
+The ring writes a harmonic's term field and then its integrator, two
+accesses that must not interleave with the LMS update of any harmonic. Two
+registered signals keep them apart:
+
+* The ring sets ``host_term_busy`` only in a cycle after one in which it saw
+  ``lms_term_busy`` low, makes its first access no earlier than the first
+  cycle in which ``host_term_busy`` is high, and clears it after its second
+  access is granted.
+* The LMS sets ``lms_term_busy`` one cycle before it decides to start a
+  harmonic, and starts it only if ``host_term_busy`` is then low. Otherwise
+  it clears ``lms_term_busy`` and tries again once ``host_term_busy`` is low.
+  When it starts, ``lms_term_busy`` stays high from before the harmonic's
+  first read until its last term write is granted, and it is low for at
+  least one cycle before the next harmonic.
+
+So when both claim in the same cycle the ring goes first, and neither side
+can wait on the other for longer than one harmonic update or one ring
+sequence. An assertion in the LMS fails if ``host_term_busy`` is high while
+the LMS is inside a harmonic. The input defaults to low where it is left
+unconnected.
+
 Latency
 .......
 
@@ -422,13 +489,15 @@ the window's last slot to the cycle in which the last of the channel's writes
 is granted. It is written to ``adapt_latency`` with a one-cycle
 ``latency_valid`` pulse, and ``adapt_late`` pulses with it when the latency is
 above 640. An assertion in the RTL fails above 640. The budget is made up as
-follows: the correlator's last slot takes at most about 105 cycles to its
+follows: the correlator's last slot takes at most about 145 cycles to its
 window end, one channel's update takes 48 ``u_corr_acc`` accesses and 16
-term writes, about 100 cycles when the correlator holds the port for a slot
-in between, and a second channel whose window ended one slot earlier can be
-ahead in the queue for about as long. In the unit test, with ages up to 120
-cycles, a second channel queued behind the first and a third to a half of
-the grants withheld at random, the largest latency was 332 cycles.
+term writes, about 120 cycles with the two claim cycles of each harmonic and
+the correlator holding the port for a slot in between, and a second channel
+whose window ended one slot earlier can be ahead in the queue for about as
+long. In the unit test, with ages up to 120 cycles, a second channel queued
+behind the first, a third to a half of the grants withheld at random and
+host term sequences on ``host_term_busy`` in one cycle in eight while
+``lms_term_busy`` is low, the largest latency was 374 cycles.
 
 Ports
 .....
@@ -453,6 +522,8 @@ param_gnt              in   1      grant
 state_req, _we, _addr  out  1,1,6  ``u_tone_state`` term write
 state_wdata, _wmask    out  64     Q term in 63:48, mask 63:48
 state_gnt              in   1      grant
+host_term_busy         in   1      ring term sequence under way
+lms_term_busy          out  1      LMS harmonic update under way
 adapt_latency          out  16     last latency in cycles
 latency_valid          out  1      pulse when adapt_latency is new
 adapt_late             out  1      pulse with a latency above 640

@@ -103,6 +103,8 @@ module ldg_core
   logic [4:0]  lms_shift;
   logic [3:0]  window_log2;
   logic [3:0]  overload_test;
+  logic        host_term_busy;
+  logic        lms_term_busy;
   logic        cmd_start;
   logic        cmd_stop;
   logic        cmd_bist;
@@ -203,6 +205,8 @@ module ldg_core
     .mem_pending         (ring_pending),
     .mem_req             (ring_req),
     .mem_urgent          (ring_urgent),
+    .lms_term_busy       (lms_term_busy),
+    .host_term_busy      (host_term_busy),
     .mem_we              (ring_we),
     .mem_addr            (ring_addr),
     .mem_wdata           (ring_wdata),
@@ -848,11 +852,13 @@ module ldg_core
   end
 
   // ==========================================================================
-  // CIC interpolators and noise shapers
+  // CIC interpolators and noise shaper
   // ==========================================================================
-  logic [25:0] cic_sample [4];
-  logic [5:0]  code [4];
-  logic [3:0]  shaper_overload;
+  logic [25:0]      cic_sample [4];
+  logic [5:0]       code [4];
+  logic [3:0][25:0] shaper_in;
+  logic [3:0][5:0]  shaper_code;
+  logic [3:0]       shaper_overload;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     ldg_cic u_cic (
@@ -866,18 +872,21 @@ module ldg_core
       .out_sample (cic_sample[c])
     );
 
-    ldg_shaper u_shaper (
-      .clk           (clk_run),
-      .rst_n         (rst_dp_n),
-      .run           (running),
-      .clear         (dp_clear),
-      .cyc           (cyc),
-      .in_sample     (cic_sample[c]),
-      .overload_test (overload_test[c]),
-      .code          (code[c]),
-      .overload      (shaper_overload[c])
-    );
+    assign shaper_in[c] = cic_sample[c];
+    assign code[c] = shaper_code[c];
   end
+
+  ldg_shaper u_shaper (
+    .clk           (clk_run),
+    .rst_n         (rst_dp_n),
+    .run           (running),
+    .clear         (dp_clear),
+    .cyc           (cyc),
+    .in_sample     (shaper_in),
+    .overload_test (overload_test),
+    .code          (shaper_code),
+    .overload      (shaper_overload)
+  );
 
   assign overload = shaper_overload;
 
@@ -999,7 +1008,9 @@ module ldg_core
     .state_gnt     (lms_state_gnt),
     .adapt_latency (adapt_latency),
     .latency_valid (adapt_latency_valid),
-    .adapt_late    (adapt_late)
+    .adapt_late    (adapt_late),
+    .host_term_busy (host_term_busy),
+    .lms_term_busy  (lms_term_busy)
   );
 
   // ==========================================================================

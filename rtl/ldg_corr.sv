@@ -48,8 +48,55 @@ module ldg_corr (
   localparam logic [31:0] SLOT_SPACING  = 32'd160 << 16;
   localparam logic [35:0] NOMINAL_FRAME = 36'd640 << 24;
   localparam logic [31:0] TRACK_LIMIT   = 32'd64 << 16;
-  localparam logic [3:0]  PREP_FETCH    = 4'd8;
-  localparam logic [3:0]  PREP_DONE     = 4'd10;
+  localparam logic [3:0]  PREP_FETCH    = 4'd1;
+  localparam logic [3:0]  PREP_OFFSET   = 4'd10;
+  localparam logic [3:0]  PREP_DONE     = 4'd13;
+  localparam int          PIPE          = 14;
+
+  // --------------------------------------------------------------------------
+  // Carry-save arithmetic
+  // --------------------------------------------------------------------------
+  function automatic logic [95:0] csa(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    logic [47:0] sum;
+    logic [47:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // wide * digit + sum_in + carry_in + bit_in, as a sum and a carry vector
+  function automatic logic [95:0] digit_product(input logic [27:0] wide, input logic [11:0] digit,
+                                                input logic [47:0] sum_in, input logic [47:0] carry_in,
+                                                input logic bit_in);
+    logic [47:0] row [15];
+    logic [95:0] t [13];
+    for (int i = 0; i < 12; i++) begin
+      row[i] = digit[i] ? (48'(wide) << i) : 48'd0;
+    end
+    row[12] = sum_in;
+    row[13] = carry_in;
+    row[14] = 48'(bit_in);
+    t[0]  = csa(row[0], row[1], row[2]);
+    t[1]  = csa(row[3], row[4], row[5]);
+    t[2]  = csa(row[6], row[7], row[8]);
+    t[3]  = csa(row[9], row[10], row[11]);
+    t[4]  = csa(row[12], row[13], row[14]);
+    t[5]  = csa(t[0][47:0], t[0][95:48], t[1][47:0]);
+    t[6]  = csa(t[1][95:48], t[2][47:0], t[2][95:48]);
+    t[7]  = csa(t[3][47:0], t[3][95:48], t[4][47:0]);
+    t[8]  = csa(t[5][47:0], t[5][95:48], t[6][47:0]);
+    t[9]  = csa(t[6][95:48], t[7][47:0], t[7][95:48]);
+    t[10] = csa(t[8][47:0], t[8][95:48], t[9][47:0]);
+    t[11] = csa(t[10][47:0], t[10][95:48], t[9][95:48]);
+    t[12] = csa(t[11][47:0], t[11][95:48], t[4][95:48]);
+    return t[12];
+  endfunction
+
+  function automatic logic low_carry(input logic [11:0] sum, input logic [11:0] carry);
+    logic [12:0] total;
+    total = {1'b0, sum} + {1'b0, carry};
+    return total[12];
+  endfunction
 
   // --------------------------------------------------------------------------
   // Run cycle count, the time base of the frame tracker
@@ -71,43 +118,32 @@ module ldg_corr (
   // --------------------------------------------------------------------------
   logic        job_busy;
   logic [1:0]  job_chan;
-  logic [23:0] job_sample;
+  logic [23:0] job_magnitude;
+  logic        job_negative;
   logic [9:0]  job_cyc;
   logic [15:0] job_now;
   logic [15:0] job_age;
   logic [1:0]  job_wraps;
   logic [5:0]  job_base;
   logic        job_finish;
+  logic        job_start;
+
+  assign job_start = run & slot_valid & ~job_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_busy   <= 1'b0;
-      job_chan   <= '0;
-      job_sample <= '0;
-      job_cyc    <= '0;
-      job_now    <= '0;
-      job_age    <= '0;
-      job_wraps  <= '0;
-      job_base   <= '0;
+      job_busy  <= 1'b0;
+      job_age   <= '0;
+      job_wraps <= '0;
     end else if (clear) begin
-      job_busy   <= 1'b0;
-      job_chan   <= '0;
-      job_sample <= '0;
-      job_cyc    <= '0;
-      job_now    <= '0;
-      job_age    <= '0;
-      job_wraps  <= '0;
-      job_base   <= '0;
+      job_busy  <= 1'b0;
+      job_age   <= '0;
+      job_wraps <= '0;
     end else if (run) begin
-      if (slot_valid & ~job_busy) begin
-        job_busy   <= 1'b1;
-        job_chan   <= slot_chan;
-        job_sample <= slot_data;
-        job_cyc    <= cyc;
-        job_now    <= now;
-        job_age    <= 16'd1;
-        job_wraps  <= {1'b0, cyc == LAST_CYCLE};
-        job_base   <= {1'b0, slot_chan, 3'b000} + {4'b0000, slot_chan};
+      if (job_start) begin
+        job_busy  <= 1'b1;
+        job_age   <= 16'd1;
+        job_wraps <= {1'b0, cyc == LAST_CYCLE};
       end else begin
         if (job_finish) begin
           job_busy <= 1'b0;
@@ -122,101 +158,170 @@ module ldg_corr (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_chan      <= '0;
+      job_magnitude <= '0;
+      job_negative  <= 1'b0;
+      job_cyc       <= '0;
+      job_now       <= '0;
+      job_base      <= '0;
+    end else if (job_start) begin
+      job_chan      <= slot_chan;
+      job_magnitude <= slot_data[23] ? 24'(-slot_data) : slot_data;
+      job_negative  <= slot_data[23];
+      job_cyc       <= cyc;
+      job_now       <= now;
+      job_base      <= {1'b0, slot_chan, 3'b000} + {4'b0000, slot_chan};
+    end
+  end
+
   // --------------------------------------------------------------------------
-  // Preparation: frame tracker and elapsed fraction
+  // Preparation: frame tracker and elapsed fraction on one adder
   // --------------------------------------------------------------------------
   logic [3:0]         prep_step;
-  logic               trk_locked;
-  logic [31:0]        trk_estimate;
-  logic [35:0]        trk_frame;
+  logic               track_locked;
+  logic [31:0]        track_estimate;
+  logic [35:0]        track_frame;
+  logic [31:0]        work_a;
+  logic [31:0]        work_b;
+  logic               frame_carry;
+  logic               reset_taken;
+  logic [18:0]        fraction_magnitude;
+  logic               fraction_negative;
   logic [31:0]        observed;
-  logic [31:0]        predicted;
-  logic signed [31:0] track_error;
-  logic [31:0]        expected;
-  logic signed [31:0] time_offset;
-  logic signed [19:0] time256;
-  logic signed [21:0] time_x3;
-  logic signed [25:0] time_x51;
-  logic signed [33:0] time_x13107;
-  logic signed [18:0] fraction;
   logic               track_reset;
+  logic [35:0]        frame_step;
+  logic [31:0]        alu_a;
+  logic [31:0]        alu_b;
+  logic               alu_carry;
+  logic [31:0]        alu_sum;
+  logic [19:0]        time256;
+  logic [21:0]        time_x3;
+  logic [25:0]        time_x51;
 
   assign observed    = {job_now, 16'd0};
-  assign track_reset = ~trk_locked | (track_error > $signed(TRACK_LIMIT)) | (track_error < -$signed(TRACK_LIMIT));
-  assign fraction    = time_x13107[33:15];
+  assign track_reset = ~track_locked | ($signed(work_b) > $signed(TRACK_LIMIT)) | ($signed(work_b) < -$signed(TRACK_LIMIT));
+  assign frame_step  = 36'($signed(work_b) >>> 10);
+  assign time256     = work_a[19:0];
+  assign time_x3     = work_a[21:0];
+  assign time_x51    = work_a[25:0];
+
+  // operand selection from a one-hot copy of the step count
+  logic [12:1] step;
+
+  assign alu_a = ({32{step[1] | step[6]}} & track_estimate)
+               | ({32{step[2]}} & observed)
+               | ({32{step[3] | step[7]}} & work_a)
+               | ({32{step[4]}} & {14'd0, track_frame[17:0]})
+               | ({32{step[5]}} & {14'd0, track_frame[35:18]})
+               | ({32{step[8]}} & {14'd0, job_cyc, 8'd0})
+               | ({32{step[9]}} & 32'($signed(time256)))
+               | ({32{step[10]}} & 32'($signed(time_x3)))
+               | ({32{step[11]}} & 32'($signed(time_x51)))
+               | ({32{step[12]}} & ({13'd0, fraction_magnitude} ^ {32{fraction_negative}}));
+  assign alu_b = ({32{step[1]}} & {4'd0, track_frame[35:8]})
+               | ({32{step[2]}} & ~work_a)
+               | ({32{step[3] | step[8]}} & 32'($signed(work_b) >>> 8))
+               | ({32{step[4]}} & {14'd0, frame_step[17:0]})
+               | ({32{step[5]}} & {14'd0, frame_step[35:18]})
+               | ({32{step[6]}} & (SLOT_SPACING * 32'(job_chan)))
+               | ({32{step[7]}} & ~observed)
+               | ({32{step[9]}} & (32'($signed(time256)) << 1))
+               | ({32{step[10]}} & (32'($signed(time_x3)) << 4))
+               | ({32{step[11]}} & 32'($signed(time_x51) >>> 8));
+  assign alu_carry = step[2] | step[7] | (step[5] & frame_carry) | (step[12] & fraction_negative);
+
+  // carry select on the upper half to keep the step within one cycle
+  logic [16:0] alu_low;
+  logic [15:0] alu_high_zero;
+  logic [15:0] alu_high_one;
+
+  assign alu_low       = {1'b0, alu_a[15:0]} + {1'b0, alu_b[15:0]} + {16'd0, alu_carry};
+  assign alu_high_zero = alu_a[31:16] + alu_b[31:16];
+  assign alu_high_one  = alu_a[31:16] + alu_b[31:16] + 16'd1;
+  assign alu_sum       = {alu_low[16] ? alu_high_one : alu_high_zero, alu_low[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prep_step    <= '0;
-      trk_locked   <= 1'b0;
-      trk_estimate <= '0;
-      trk_frame    <= NOMINAL_FRAME;
-      predicted    <= '0;
-      track_error  <= '0;
-      expected     <= '0;
-      time_offset  <= '0;
-      time256      <= '0;
-      time_x3      <= '0;
-      time_x51     <= '0;
-      time_x13107  <= '0;
+      prep_step          <= '0;
+      step               <= '0;
+      track_locked       <= 1'b0;
+      track_estimate     <= '0;
+      track_frame        <= NOMINAL_FRAME;
+      work_a             <= '0;
+      work_b             <= '0;
+      frame_carry        <= 1'b0;
+      reset_taken        <= 1'b0;
+      fraction_magnitude <= '0;
+      fraction_negative  <= 1'b0;
     end else if (clear) begin
-      prep_step    <= '0;
-      trk_locked   <= 1'b0;
-      trk_estimate <= '0;
-      trk_frame    <= NOMINAL_FRAME;
-      predicted    <= '0;
-      track_error  <= '0;
-      expected     <= '0;
-      time_offset  <= '0;
-      time256      <= '0;
-      time_x3      <= '0;
-      time_x51     <= '0;
-      time_x13107  <= '0;
+      prep_step          <= '0;
+      step               <= '0;
+      track_locked       <= 1'b0;
+      track_estimate     <= '0;
+      track_frame        <= NOMINAL_FRAME;
+      work_a             <= '0;
+      work_b             <= '0;
+      frame_carry        <= 1'b0;
+      reset_taken        <= 1'b0;
+      fraction_magnitude <= '0;
+      fraction_negative  <= 1'b0;
     end else if (run) begin
-      if (slot_valid & ~job_busy) begin
+      if (job_start) begin
         prep_step <= 4'd1;
       end else if (job_busy & (prep_step != PREP_DONE)) begin
         prep_step <= prep_step + 4'd1;
       end else if (~job_busy) begin
         prep_step <= '0;
       end
+      step <= {step[11:1], job_start};
 
       case (prep_step)
         4'd1: begin
-          predicted <= trk_estimate + {4'd0, trk_frame[35:8]};
+          work_a <= alu_sum;
         end
         4'd2: begin
-          track_error <= $signed(observed - predicted);
+          work_b <= alu_sum;
         end
         4'd3: begin
           if (job_chan == 2'd0) begin
-            trk_locked <= 1'b1;
-            if (track_reset) begin
-              trk_estimate <= observed;
-              trk_frame    <= NOMINAL_FRAME;
-            end else begin
-              trk_estimate <= predicted + 32'(track_error >>> 8);
-              trk_frame    <= trk_frame + 36'(track_error >>> 10);
-            end
+            track_locked   <= 1'b1;
+            track_estimate <= track_reset ? observed : alu_sum;
+            reset_taken    <= track_reset;
           end
         end
         4'd4: begin
-          expected <= trk_estimate + (job_chan == 2'd0 ? 32'd0 : (job_chan == 2'd1 ? SLOT_SPACING : (job_chan == 2'd2 ? SLOT_SPACING << 1 : SLOT_SPACING * 32'd3)));
+          if (job_chan == 2'd0) begin
+            frame_carry <= alu_sum[18];
+            if (~reset_taken) begin
+              track_frame[17:0] <= alu_sum[17:0];
+            end
+          end
         end
         4'd5: begin
-          time_offset <= $signed(expected - observed);
+          if (job_chan == 2'd0) begin
+            track_frame[35:18] <= reset_taken ? NOMINAL_FRAME[35:18] : alu_sum[17:0];
+            if (reset_taken) begin
+              track_frame[17:0] <= NOMINAL_FRAME[17:0];
+            end
+          end
         end
         4'd6: begin
-          time256 <= $signed({2'b00, job_cyc, 8'd0}) + 20'(time_offset >>> 8);
+          work_a <= alu_sum;
         end
         4'd7: begin
-          time_x3 <= 22'(time256) + (22'(time256) <<< 1);
+          work_b <= alu_sum;
         end
-        4'd8: begin
-          time_x51 <= 26'(time_x3) + (26'(time_x3) <<< 4);
+        4'd8, 4'd9, 4'd10: begin
+          work_a <= alu_sum;
         end
-        4'd9: begin
-          time_x13107 <= 34'(time_x51) + (34'(time_x51) <<< 8);
+        4'd11: begin
+          fraction_magnitude <= alu_sum[25:7];
+          fraction_negative  <= alu_sum[25];
+        end
+        4'd12: begin
+          fraction_magnitude <= alu_sum[18:0];
         end
         default: begin
         end
@@ -240,11 +345,13 @@ module ldg_corr (
   assign fetch_tone      = job_base + {2'b00, fetch_k};
   assign writeback_cycle = {fetch_tone, 2'b00} + 8'd5;
   assign written_back    = cyc > {2'b00, writeback_cycle};
-  assign fetch_start     = job_busy & (prep_step == PREP_FETCH);
+  assign fetch_start     = run & job_busy & (prep_step == PREP_FETCH);
 
   assign param_req  = run & fetch_active & ~fetch_offset & ~param_done;
   assign param_addr = fetch_tone;
-  assign state_req  = run & fetch_active & (fetch_offset | ~phase_done);
+  // The first offset read waits for the fraction, which the multiplier
+  // needs two cycles after the offset returns.
+  assign state_req  = run & fetch_active & (fetch_offset ? (prep_step >= PREP_OFFSET) : ~phase_done);
   assign state_addr = fetch_offset ? (6'd36 + {2'b00, fetch_k}) : fetch_tone;
 
   // return tracking, data two cycles after the grant
@@ -338,10 +445,16 @@ module ldg_corr (
   // --------------------------------------------------------------------------
   // Reference phase: period-start phase plus increment times fraction
   // --------------------------------------------------------------------------
-  logic [47:0]        gather_increment;
-  logic [47:0]        gather_phase;
-  logic [1:0]         gather_count;
-  logic [15:0]        offset_field;
+  // One tone enters every second cycle at most, because its offset read
+  // follows its phase read, so every stage below holds for two cycles.
+  logic [47:0] gather_increment;
+  logic [47:0] gather_phase;
+  logic [1:0]  gather_count;
+  logic [15:0] offset_field;
+  logic        fetch_done;
+  logic [6:0]  reference_pulse;
+
+  assign fetch_done = run & state_return2 & state_offset2;
 
   always_comb begin
     case (job_chan)
@@ -352,113 +465,11 @@ module ldg_corr (
     endcase
   end
 
-  logic               c1_valid;
-  logic [3:0]         c1_k;
-  logic [47:0]        c1_increment;
-  logic [47:0]        c1_phase;
-  logic [1:0]         c1_count;
-  logic [15:0]        c1_offset;
-  logic [48:0]        c1_subtrahend;
-  logic [24:0]        c1_low;
-
-  assign c1_subtrahend = (c1_count == 2'd2) ? {c1_increment, 1'b0} : ((c1_count == 2'd1) ? {1'b0, c1_increment} : 49'd0);
-  assign c1_low        = {1'b0, c1_phase[23:0]} - {1'b0, c1_subtrahend[23:0]};
-
-  logic               c2_valid;
-  logic [3:0]         c2_k;
-  logic [23:0]        c2_low;
-  logic               c2_borrow;
-  logic [23:0]        c2_phase_high;
-  logic [23:0]        c2_subtrahend_high;
-  logic [33:0]        c2_product_low;
-  logic signed [33:0] c2_product_high;
-  logic [15:0]        c2_offset;
-  logic signed [43:0] c2_product;
-
-  assign c2_product = $signed({10'd0, c2_product_low}) + ($signed(44'(c2_product_high)) <<< 10);
-
-  logic               c3_valid;
-  logic [3:0]         c3_k;
-  logic [31:0]        c3_start;
-  logic [31:0]        c3_advance;
-  logic [15:0]        c3_offset;
-
-  logic               c4_valid;
-  logic [3:0]         c4_k;
-  logic [31:0]        c4_phase;
-  logic [15:0]        c4_offset;
-
-  logic [31:0]        reference [9];
-  logic [8:0]         reference_valid;
-  logic [31:0]        fundamental;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gather_increment   <= '0;
-      gather_phase       <= '0;
-      gather_count       <= '0;
-      c1_valid           <= 1'b0;
-      c1_k               <= '0;
-      c1_increment       <= '0;
-      c1_phase           <= '0;
-      c1_count           <= '0;
-      c1_offset          <= '0;
-      c2_valid           <= 1'b0;
-      c2_k               <= '0;
-      c2_low             <= '0;
-      c2_borrow          <= 1'b0;
-      c2_phase_high      <= '0;
-      c2_subtrahend_high <= '0;
-      c2_product_low     <= '0;
-      c2_product_high    <= '0;
-      c2_offset          <= '0;
-      c3_valid           <= 1'b0;
-      c3_k               <= '0;
-      c3_start           <= '0;
-      c3_advance         <= '0;
-      c3_offset          <= '0;
-      c4_valid           <= 1'b0;
-      c4_k               <= '0;
-      c4_phase           <= '0;
-      c4_offset          <= '0;
-      reference_valid    <= '0;
-      fundamental        <= '0;
-      for (int k = 0; k < 9; k++) begin
-        reference[k] <= '0;
-      end
-    end else if (clear) begin
-      gather_increment   <= '0;
-      gather_phase       <= '0;
-      gather_count       <= '0;
-      c1_valid           <= 1'b0;
-      c1_k               <= '0;
-      c1_increment       <= '0;
-      c1_phase           <= '0;
-      c1_count           <= '0;
-      c1_offset          <= '0;
-      c2_valid           <= 1'b0;
-      c2_k               <= '0;
-      c2_low             <= '0;
-      c2_borrow          <= 1'b0;
-      c2_phase_high      <= '0;
-      c2_subtrahend_high <= '0;
-      c2_product_low     <= '0;
-      c2_product_high    <= '0;
-      c2_offset          <= '0;
-      c3_valid           <= 1'b0;
-      c3_k               <= '0;
-      c3_start           <= '0;
-      c3_advance         <= '0;
-      c3_offset          <= '0;
-      c4_valid           <= 1'b0;
-      c4_k               <= '0;
-      c4_phase           <= '0;
-      c4_offset          <= '0;
-      reference_valid    <= '0;
-      fundamental        <= '0;
-      for (int k = 0; k < 9; k++) begin
-        reference[k] <= '0;
-      end
+      gather_increment <= '0;
+      gather_phase     <= '0;
+      gather_count     <= '0;
     end else if (run) begin
       if (param_return2) begin
         gather_increment <= param_rdata[47:0];
@@ -467,44 +478,103 @@ module ldg_corr (
         gather_phase <= state_rdata[47:0];
         gather_count <= state_count2;
       end
+    end
+  end
 
-      c1_valid <= state_return2 & state_offset2;
-      if (state_return2 & state_offset2) begin
-        c1_k         <= state_k2;
-        c1_increment <= gather_increment;
-        c1_phase     <= gather_phase;
-        c1_count     <= gather_count;
-        c1_offset    <= offset_field;
+  logic [48:0] subtrahend;
+  logic [24:0] start_low;
+
+  assign subtrahend = (gather_count == 2'd2) ? {gather_increment, 1'b0} : ((gather_count == 2'd1) ? {1'b0, gather_increment} : 49'd0);
+  assign start_low  = {1'b0, gather_phase[23:0]} - {1'b0, subtrahend[23:0]};
+
+  typedef struct packed {
+    logic [31:0] start;
+    logic [15:0] offset;
+    logic [3:0]  k;
+  } reference_t;
+
+  logic [7:0]  c1_low;
+  logic        c1_borrow;
+  logic [23:0] c1_phase_high;
+  logic [23:0] c1_subtrahend_high;
+  logic [23:0] c1_increment_high;
+  logic [15:0] c1_offset;
+  logic [3:0]  c1_k;
+  reference_t  c2;
+  reference_t  c3;
+  reference_t  c4;
+  logic [47:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_pulse <= '0;
+    end else if (clear) begin
+      reference_pulse <= '0;
+    end else if (run) begin
+      reference_pulse <= {reference_pulse[5:0], fetch_done};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_low             <= '0;
+      c1_borrow          <= 1'b0;
+      c1_phase_high      <= '0;
+      c1_subtrahend_high <= '0;
+      c1_increment_high  <= '0;
+      c1_offset          <= '0;
+      c1_k               <= '0;
+      c2                 <= '0;
+      c3                 <= '0;
+      c4                 <= '0;
+    end else begin
+      if (fetch_done) begin
+        c1_low             <= start_low[23:16];
+        c1_borrow          <= start_low[24];
+        c1_phase_high      <= gather_phase[47:24];
+        c1_subtrahend_high <= subtrahend[47:24];
+        c1_increment_high  <= gather_increment[47:24];
+        c1_offset          <= offset_field;
+        c1_k               <= state_k2;
       end
+      if (reference_pulse[0]) begin
+        c2.start  <= {c1_phase_high - c1_subtrahend_high - {23'd0, c1_borrow}, c1_low};
+        c2.offset <= c1_offset;
+        c2.k      <= c1_k;
+      end
+      if (reference_pulse[2]) begin
+        c3 <= c2;
+      end
+      if (reference_pulse[4]) begin
+        c4.start  <= c3.start + product[39:8];
+        c4.offset <= c3.offset;
+        c4.k      <= c3.k;
+      end
+    end
+  end
 
-      c2_valid           <= c1_valid;
-      c2_k               <= c1_k;
-      c2_low             <= c1_low[23:0];
-      c2_borrow          <= c1_low[24];
-      c2_phase_high      <= c1_phase[47:24];
-      c2_subtrahend_high <= c1_subtrahend[47:24];
-      c2_product_low     <= c1_increment[47:24] * fraction[9:0];
-      c2_product_high    <= $signed({1'b0, c1_increment[47:24]}) * $signed(fraction[18:10]);
-      c2_offset          <= c1_offset;
+  // reference file, upper 26 bits of each tone's reference phase
+  logic [25:0] reference [9];
+  logic [8:0]  reference_valid;
+  logic [31:0] fundamental;
 
-      c3_valid   <= c2_valid;
-      c3_k       <= c2_k;
-      c3_start   <= {c2_phase_high - c2_subtrahend_high - {23'd0, c2_borrow}, c2_low[23:16]};
-      c3_advance <= c2_product[39:8];
-      c3_offset  <= c2_offset;
-
-      c4_valid  <= c3_valid;
-      c4_k      <= c3_k;
-      c4_phase  <= c3_start + c3_advance;
-      c4_offset <= c3_offset;
-
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_valid <= '0;
+      fundamental     <= '0;
+      for (int k = 0; k < 9; k++) begin
+        reference[k] <= '0;
+      end
+    end else if (clear) begin
+      reference_valid <= '0;
+    end else if (run) begin
       if (fetch_start) begin
         reference_valid <= '0;
-      end else if (c4_valid) begin
-        reference[c4_k]       <= {c4_phase[31:16] + c4_offset, c4_phase[15:0]};
-        reference_valid[c4_k] <= 1'b1;
-        if (c4_k == 4'd0) begin
-          fundamental <= c4_phase;
+      end else if (reference_pulse[5]) begin
+        reference[c4.k]       <= {c4.start[31:16] + c4.offset, c4.start[15:6]};
+        reference_valid[c4.k] <= 1'b1;
+        if (c4.k == 4'd0) begin
+          fundamental <= c4.start;
         end
       end
     end
@@ -516,8 +586,8 @@ module ldg_corr (
   typedef enum logic [2:0] {
     SEQ_IDLE,
     SEQ_WINDOW,
+    SEQ_DECIDE,
     SEQ_HANN,
-    SEQ_WEIGHT,
     SEQ_SUMS,
     SEQ_DRAIN,
     SEQ_WAIT
@@ -537,13 +607,13 @@ module ldg_corr (
 
   logic [15:0] theta;
   logic        wrap;
+  logic        window_wrap;
   logic [8:0]  count_next;
   logic        window_last;
   logic [39:0] angle_full;
-  logic [31:0] angle;
 
   assign theta       = fundamental[31:16];
-  assign wrap        = theta < chan_previous[job_chan];
+  assign wrap        = window_wrap;
   assign count_next  = {1'b0, chan_count[job_chan]} + {8'd0, wrap};
   assign window_last = wrap & (count_next >= (9'd1 << window_log2));
   assign angle_full  = {count_next[7:0], fundamental} >> window_log2;
@@ -552,69 +622,58 @@ module ldg_corr (
   logic        job_first;
   logic        job_last;
   logic        job_bank;
-  logic [31:0] hann_angle;
-  logic [4:0]  sum_index;
-  logic        sum_parity;
-  logic        weight_ready;
-  logic        drain_done;
+  logic [25:0] hann_angle;
+  logic [4:0]  issue_count;
+  logic [2:0]  issue_wait;
+  logic        sums_done;
   logic        fetch_drained;
 
-  assign angle         = angle_full[31:0];
-  assign fetch_drained = ~fetch_active & ~param_return1 & ~param_return2 & ~state_return1 & ~state_return2 & ~c1_valid & ~c2_valid & ~c3_valid & ~c4_valid;
+  assign fetch_drained = ~fetch_active & ~param_return1 & ~param_return2 & ~state_return1 & ~state_return2 & ~(|reference_pulse);
   assign job_finish    = (seq == SEQ_WAIT) & fetch_drained & ~fetch_start & (prep_step == PREP_DONE);
 
-  // lookup issue
+  // lookup issue: the Hann weight, then 18 sums two cycles apart
   logic        issue_valid;
+  logic        issue_hann;
   logic        issue_cosine;
   logic [25:0] issue_phase;
-  logic        issue_hann;
-  logic        issue_fund;
-  logic [7:0]  issue_addr;
-  logic        issue_final;
-  logic [3:0]  sum_k;
+  logic [3:0]  issue_k;
 
-  assign sum_k        = sum_index[4:1];
+  assign issue_k      = issue_count[4:1];
   assign issue_hann   = (seq == SEQ_HANN);
-  assign issue_valid  = issue_hann | ((seq == SEQ_SUMS) & ~sum_parity & reference_valid[sum_k]);
-  assign issue_cosine = issue_hann | sum_index[0];
-  assign issue_phase  = issue_hann ? hann_angle[31:6] : reference[sum_k][31:6];
-  assign issue_fund   = (sum_k == 4'd0);
-  assign issue_final  = (sum_index == 5'd17);
-  assign issue_addr   = (job_bank ? 8'd72 : 8'd0) + {2'd0, job_chan, 4'd0} + {5'd0, job_chan, 1'b0} + {3'd0, sum_index};
+  assign issue_valid  = issue_hann | ((seq == SEQ_SUMS) & (issue_wait == 3'd0));
+  assign issue_cosine = issue_hann | issue_count[0];
+  assign issue_phase  = issue_hann ? hann_angle : reference[issue_k];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq        <= SEQ_IDLE;
-      bank_of    <= '0;
-      first_of   <= '1;
-      job_first  <= 1'b0;
-      job_last   <= 1'b0;
-      job_bank   <= 1'b0;
-      hann_angle <= '0;
-      sum_index  <= '0;
-      sum_parity <= 1'b0;
+      seq         <= SEQ_IDLE;
+      bank_of     <= '0;
+      first_of    <= '1;
+      job_first   <= 1'b0;
+      job_last    <= 1'b0;
+      job_bank    <= 1'b0;
+      issue_count <= '0;
+      issue_wait  <= '0;
       for (int c = 0; c < 4; c++) begin
         chan_mode[c]     <= CH_IDLE;
         chan_previous[c] <= '0;
         chan_count[c]    <= '0;
       end
     end else if (clear) begin
-      seq        <= SEQ_IDLE;
-      bank_of    <= '0;
-      first_of   <= '1;
-      job_first  <= 1'b0;
-      job_last   <= 1'b0;
-      job_bank   <= 1'b0;
-      hann_angle <= '0;
-      sum_index  <= '0;
-      sum_parity <= 1'b0;
+      seq         <= SEQ_IDLE;
+      bank_of     <= '0;
+      first_of    <= '1;
+      job_first   <= 1'b0;
+      job_last    <= 1'b0;
+      job_bank    <= 1'b0;
+      issue_count <= '0;
+      issue_wait  <= '0;
       for (int c = 0; c < 4; c++) begin
         chan_mode[c]     <= CH_IDLE;
         chan_previous[c] <= '0;
         chan_count[c]    <= '0;
       end
     end else if (run) begin
-      sum_parity <= ~sum_parity;
       case (seq)
         SEQ_IDLE: begin
           if (fetch_start) begin
@@ -623,12 +682,17 @@ module ldg_corr (
         end
 
         SEQ_WINDOW: begin
-          if (reference_valid[0]) begin
+          if (&reference_valid) begin
+            seq <= SEQ_DECIDE;
+          end
+        end
+
+        SEQ_DECIDE: begin
+          begin
             chan_previous[job_chan] <= theta;
             job_first               <= first_of[job_chan];
             job_last                <= window_last;
             job_bank                <= chan_bank;
-            hann_angle              <= angle;
             seq                     <= SEQ_WAIT;
             if (chan_mode[job_chan] == CH_IDLE) begin
               chan_mode[job_chan] <= CH_ARMED;
@@ -639,8 +703,8 @@ module ldg_corr (
                 first_of[job_chan]   <= 1'b1;
               end
             end else begin
-              seq                 <= SEQ_HANN;
-              first_of[job_chan]  <= window_last;
+              seq                <= SEQ_HANN;
+              first_of[job_chan] <= window_last;
               if (window_last) begin
                 chan_count[job_chan] <= '0;
                 bank_of[job_chan]    <= ~chan_bank;
@@ -651,30 +715,26 @@ module ldg_corr (
           end
         end
 
+        // the weighted sample is ready for the first sum's product
         SEQ_HANN: begin
-          seq <= SEQ_WEIGHT;
-        end
-
-        SEQ_WEIGHT: begin
-          if (weight_ready) begin
-            seq        <= SEQ_SUMS;
-            sum_index  <= '0;
-            sum_parity <= 1'b0;
-          end
+          seq         <= SEQ_SUMS;
+          issue_count <= '0;
+          issue_wait  <= 3'd5;
         end
 
         SEQ_SUMS: begin
-          if (issue_valid) begin
-            if (issue_final) begin
-              seq <= SEQ_DRAIN;
-            end else begin
-              sum_index <= sum_index + 5'd1;
-            end
+          if (issue_wait != 3'd0) begin
+            issue_wait <= issue_wait - 3'd1;
+          end else if (issue_count == 5'd17) begin
+            seq <= SEQ_DRAIN;
+          end else begin
+            issue_count <= issue_count + 5'd1;
+            issue_wait  <= 3'd1;
           end
         end
 
         SEQ_DRAIN: begin
-          if (drain_done) begin
+          if (sums_done) begin
             seq <= SEQ_WAIT;
           end
         end
@@ -692,369 +752,327 @@ module ldg_corr (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wrap <= 1'b0;
+      hann_angle  <= '0;
+    end else if (run) begin
+      if (seq == SEQ_WINDOW) begin
+        window_wrap <= theta < chan_previous[job_chan];
+      end
+      if (seq == SEQ_DECIDE) begin
+        hann_angle <= angle_full[31:6];
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Table lookup and interpolation
   // --------------------------------------------------------------------------
+  // Lookups are at least two cycles apart. Stage n below acts n cycles after
+  // the table read, and every register holds for the two cycles its users
+  // need. The wrapper holds the read data until the next read.
+  typedef struct packed {
+    logic valid;
+    logic hann;
+    logic fund;
+    logic negative;
+  } lookup_t;
+
   logic [1:0]  l0_quadrant;
   logic [23:0] l0_offset;
+  lookup_t     lookup_pipe [PIPE];
+  logic        lookup_negative;
+  logic [7:0]  lookup_index;
+  logic [15:0] lookup_frac;
 
   assign l0_quadrant = issue_phase[25:24] + {1'b0, issue_cosine};
   assign l0_offset   = l0_quadrant[0] ? ~issue_phase[23:0] : issue_phase[23:0];
 
-  // metadata that travels with each lookup: hann, fund, final, first, address
-  localparam int META = 12;
-
-  logic            l1_valid;
-  logic [7:0]      l1_index;
-  logic [15:0]     l1_frac;
-  logic            l1_negate;
-  logic [META-1:0] l1_meta;
-
-  logic            l2_valid;
-  logic [15:0]     l2_frac;
-  logic [23:0]     l2_square_low;
-  logic [23:0]     l2_square_high;
-  logic            l2_negate;
-  logic [META-1:0] l2_meta;
-  logic [31:0]     l2_square;
-
-  assign l2_square = {8'd0, l2_square_low} + {l2_square_high, 8'd0};
-
-  logic            l3_valid;
-  logic [15:0]     l3_frac;
-  logic [15:0]     l3_frac_square;
-  logic            l3_negate;
-  logic [META-1:0] l3_meta;
-
-  assign sine_req  = run & l1_valid;
-  assign sine_addr = l1_index;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l1_valid       <= 1'b0;
-      l1_index       <= '0;
-      l1_frac        <= '0;
-      l1_negate      <= 1'b0;
-      l1_meta        <= '0;
-      l2_valid       <= 1'b0;
-      l2_frac        <= '0;
-      l2_square_low  <= '0;
-      l2_square_high <= '0;
-      l2_negate      <= 1'b0;
-      l2_meta        <= '0;
-      l3_valid       <= 1'b0;
-      l3_frac        <= '0;
-      l3_frac_square <= '0;
-      l3_negate      <= 1'b0;
-      l3_meta        <= '0;
-    end else if (clear) begin
-      l1_valid       <= 1'b0;
-      l1_index       <= '0;
-      l1_frac        <= '0;
-      l1_negate      <= 1'b0;
-      l1_meta        <= '0;
-      l2_valid       <= 1'b0;
-      l2_frac        <= '0;
-      l2_square_low  <= '0;
-      l2_square_high <= '0;
-      l2_negate      <= 1'b0;
-      l2_meta        <= '0;
-      l3_valid       <= 1'b0;
-      l3_frac        <= '0;
-      l3_frac_square <= '0;
-      l3_negate      <= 1'b0;
-      l3_meta        <= '0;
-    end else if (run) begin
-      l1_valid       <= issue_valid;
-      l1_index       <= l0_offset[23:16];
-      l1_frac        <= l0_offset[15:0];
-      l1_negate      <= l0_quadrant[1];
-      l1_meta        <= {issue_hann, issue_fund, issue_final, job_first, issue_addr};
-      l2_valid       <= l1_valid;
-      l2_frac        <= l1_frac;
-      l2_square_low  <= l1_frac * l1_frac[7:0];
-      l2_square_high <= l1_frac * l1_frac[15:8];
-      l2_negate      <= l1_negate;
-      l2_meta        <= l1_meta;
-      l3_valid       <= l2_valid;
-      l3_frac        <= l2_frac;
-      l3_frac_square <= l2_square[31:16];
-      l3_negate      <= l2_negate;
-      l3_meta        <= l2_meta;
-    end
-  end
-
-  logic            i4_valid;
-  logic [15:0]     i4_frac;
-  logic [15:0]     i4_frac_square;
-  logic [27:0]     i4_value;
-  logic [21:0]     i4_slope;
-  logic [13:0]     i4_curvature;
-  logic            i4_negate;
-  logic [META-1:0] i4_meta;
-
-  logic            i5_valid;
-  logic [27:0]     i5_value;
-  logic [29:0]     i5_slope_low;
-  logic [29:0]     i5_slope_high;
-  logic [21:0]     i5_curvature_low;
-  logic [21:0]     i5_curvature_high;
-  logic            i5_negate;
-  logic [META-1:0] i5_meta;
-  logic [37:0]     i5_slope_product;
-  logic [29:0]     i5_curvature_product;
-
-  assign i5_slope_product     = {8'd0, i5_slope_low} + {i5_slope_high, 8'd0};
-  assign i5_curvature_product = {8'd0, i5_curvature_low} + {i5_curvature_high, 8'd0};
-
-  logic               i6_valid;
-  logic [27:0]        i6_value;
-  logic [21:0]        i6_slope_term;
-  logic [13:0]        i6_curvature_term;
-  logic               i6_negate;
-  logic [META-1:0]    i6_meta;
-
-  logic               i7_valid;
-  logic [28:0]        i7_partial;
-  logic signed [15:0] i7_rounding;
-  logic               i7_negate;
-  logic [META-1:0]    i7_meta;
-  logic [28:0]        i7_sum;
-
-  assign i7_sum = i7_partial + 29'($signed(i7_rounding));
-
-  logic               i8_valid;
-  logic [22:0]        i8_magnitude;
-  logic               i8_negate;
-  logic [META-1:0]    i8_meta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      i4_valid          <= 1'b0;
-      i4_frac           <= '0;
-      i4_frac_square    <= '0;
-      i4_value          <= '0;
-      i4_slope          <= '0;
-      i4_curvature      <= '0;
-      i4_negate         <= 1'b0;
-      i4_meta           <= '0;
-      i5_valid          <= 1'b0;
-      i5_value          <= '0;
-      i5_slope_low      <= '0;
-      i5_slope_high     <= '0;
-      i5_curvature_low  <= '0;
-      i5_curvature_high <= '0;
-      i5_negate         <= 1'b0;
-      i5_meta           <= '0;
-      i6_valid          <= 1'b0;
-      i6_value          <= '0;
-      i6_slope_term     <= '0;
-      i6_curvature_term <= '0;
-      i6_negate         <= 1'b0;
-      i6_meta           <= '0;
-      i7_valid          <= 1'b0;
-      i7_partial        <= '0;
-      i7_rounding       <= '0;
-      i7_negate         <= 1'b0;
-      i7_meta           <= '0;
-      i8_valid          <= 1'b0;
-      i8_magnitude      <= '0;
-      i8_negate         <= 1'b0;
-      i8_meta           <= '0;
-    end else if (clear) begin
-      i4_valid          <= 1'b0;
-      i4_frac           <= '0;
-      i4_frac_square    <= '0;
-      i4_value          <= '0;
-      i4_slope          <= '0;
-      i4_curvature      <= '0;
-      i4_negate         <= 1'b0;
-      i4_meta           <= '0;
-      i5_valid          <= 1'b0;
-      i5_value          <= '0;
-      i5_slope_low      <= '0;
-      i5_slope_high     <= '0;
-      i5_curvature_low  <= '0;
-      i5_curvature_high <= '0;
-      i5_negate         <= 1'b0;
-      i5_meta           <= '0;
-      i6_valid          <= 1'b0;
-      i6_value          <= '0;
-      i6_slope_term     <= '0;
-      i6_curvature_term <= '0;
-      i6_negate         <= 1'b0;
-      i6_meta           <= '0;
-      i7_valid          <= 1'b0;
-      i7_partial        <= '0;
-      i7_rounding       <= '0;
-      i7_negate         <= 1'b0;
-      i7_meta           <= '0;
-      i8_valid          <= 1'b0;
-      i8_magnitude      <= '0;
-      i8_negate         <= 1'b0;
-      i8_meta           <= '0;
-    end else if (run) begin
-      i4_valid          <= l3_valid;
-      i4_frac           <= l3_frac;
-      i4_frac_square    <= l3_frac_square;
-      i4_value          <= sine_rdata[63:36];
-      i4_slope          <= sine_rdata[35:14];
-      i4_curvature      <= sine_rdata[13:0];
-      i4_negate         <= l3_negate;
-      i4_meta           <= l3_meta;
-      i5_valid          <= i4_valid;
-      i5_value          <= i4_value;
-      i5_slope_low      <= i4_slope * i4_frac[7:0];
-      i5_slope_high     <= i4_slope * i4_frac[15:8];
-      i5_curvature_low  <= i4_curvature * i4_frac_square[7:0];
-      i5_curvature_high <= i4_curvature * i4_frac_square[15:8];
-      i5_negate         <= i4_negate;
-      i5_meta           <= i4_meta;
-      i6_valid          <= i5_valid;
-      i6_value          <= i5_value;
-      i6_slope_term     <= i5_slope_product[37:16];
-      i6_curvature_term <= i5_curvature_product[29:16];
-      i6_negate         <= i5_negate;
-      i6_meta           <= i5_meta;
-      i7_valid          <= i6_valid;
-      i7_partial        <= {1'b0, i6_value} + {7'd0, i6_slope_term};
-      i7_rounding       <= 16'sd16 - $signed({2'b00, i6_curvature_term});
-      i7_negate         <= i6_negate;
-      i7_meta           <= i6_meta;
-      i8_valid          <= i7_valid;
-      i8_magnitude      <= i7_sum[27:5];
-      i8_negate         <= i7_negate;
-      i8_meta           <= i7_meta;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Weight and product
-  // --------------------------------------------------------------------------
-  logic               v9_valid;
-  logic signed [23:0] v9_value;
-  logic [META-1:0]    v9_meta;
-  logic [24:0]        v9_weight_sub;
-
-  assign v9_weight_sub = 25'h0800000 - 25'($signed(v9_value));
-
-  logic signed [23:0] weighted;
-
-  logic               p0_valid;
-  logic signed [23:0] p0_left;
-  logic signed [24:0] p0_right;
-  logic [META-1:0]    p0_meta;
-
-  logic               p1_valid;
-  logic signed [35:0] p1_low;
-  logic signed [36:0] p1_high;
-  logic [META-1:0]    p1_meta;
-
-  logic               p2_valid;
-  logic [24:0]        p2_low_sum;
-  logic [11:0]        p2_low_upper;
-  logic signed [24:0] p2_high_upper;
-  logic [META-1:0]    p2_meta;
-
-  logic               p3_valid;
-  logic signed [47:0] p3_product;
-  logic [META-1:0]    p3_meta;
-
-  logic               p4_valid;
-  logic signed [47:0] p4_term;
-  logic [META-1:0]    p4_meta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v9_valid      <= 1'b0;
-      v9_value      <= '0;
-      v9_meta       <= '0;
-      p0_valid      <= 1'b0;
-      p0_left       <= '0;
-      p0_right      <= '0;
-      p0_meta       <= '0;
-      p1_valid      <= 1'b0;
-      p1_low        <= '0;
-      p1_high       <= '0;
-      p1_meta       <= '0;
-      p2_valid      <= 1'b0;
-      p2_low_sum    <= '0;
-      p2_low_upper  <= '0;
-      p2_high_upper <= '0;
-      p2_meta       <= '0;
-      p3_valid      <= 1'b0;
-      p3_product    <= '0;
-      p3_meta       <= '0;
-      p4_valid      <= 1'b0;
-      p4_term       <= '0;
-      p4_meta       <= '0;
-      weighted      <= '0;
-      weight_ready  <= 1'b0;
-    end else if (clear) begin
-      v9_valid      <= 1'b0;
-      v9_value      <= '0;
-      v9_meta       <= '0;
-      p0_valid      <= 1'b0;
-      p0_left       <= '0;
-      p0_right      <= '0;
-      p0_meta       <= '0;
-      p1_valid      <= 1'b0;
-      p1_low        <= '0;
-      p1_high       <= '0;
-      p1_meta       <= '0;
-      p2_valid      <= 1'b0;
-      p2_low_sum    <= '0;
-      p2_low_upper  <= '0;
-      p2_high_upper <= '0;
-      p2_meta       <= '0;
-      p3_valid      <= 1'b0;
-      p3_product    <= '0;
-      p3_meta       <= '0;
-      p4_valid      <= 1'b0;
-      p4_term       <= '0;
-      p4_meta       <= '0;
-      weighted      <= '0;
-      weight_ready  <= 1'b0;
-    end else if (run) begin
-      v9_valid <= i8_valid;
-      v9_value <= i8_negate ? -$signed({1'b0, i8_magnitude}) : $signed({1'b0, i8_magnitude});
-      v9_meta  <= i8_meta;
-
-      // the Hann lookup multiplies the sample, every other lookup the weighted sample
-      p0_valid <= v9_valid;
-      p0_meta  <= v9_meta;
-      if (v9_meta[11]) begin
-        p0_left  <= $signed(job_sample);
-        p0_right <= $signed({9'd0, v9_weight_sub[23:8]});
-      end else begin
-        p0_left  <= weighted;
-        p0_right <= 25'(v9_value);
+      for (int s = 0; s < PIPE; s++) begin
+        lookup_pipe[s] <= '0;
       end
+    end else if (clear) begin
+      for (int s = 0; s < PIPE; s++) begin
+        lookup_pipe[s] <= '0;
+      end
+    end else if (run) begin
+      lookup_pipe[0].valid    <= issue_valid;
+      lookup_pipe[0].hann     <= issue_hann;
+      lookup_pipe[0].fund     <= ~issue_hann & (issue_k == 4'd0);
+      lookup_pipe[0].negative <= l0_quadrant[1];
+      for (int s = 1; s < PIPE; s++) begin
+        lookup_pipe[s] <= lookup_pipe[s-1];
+      end
+    end
+  end
 
-      p1_valid <= p0_valid;
-      p1_meta  <= p0_meta;
-      p1_low   <= p0_left * $signed({1'b0, p0_right[11:0]});
-      p1_high  <= p0_left * $signed(p0_right[24:12]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_index <= '0;
+      lookup_frac  <= '0;
+    end else if (run & issue_valid) begin
+      lookup_index <= l0_offset[23:16];
+      lookup_frac  <= l0_offset[15:0];
+    end
+  end
 
-      p2_valid      <= p1_valid;
-      p2_meta       <= p1_meta;
-      p2_low_sum    <= {1'b0, p1_low[23:0]} + {1'b0, p1_high[11:0], 12'd0};
-      p2_low_upper  <= p1_low[35:24];
-      p2_high_upper <= p1_high[36:12];
+  assign sine_req  = run & lookup_pipe[0].valid;
+  assign sine_addr = lookup_index;
 
-      p3_valid   <= p2_valid;
-      p3_meta    <= p2_meta;
-      p3_product <= {24'($signed(p2_low_upper) + p2_high_upper + $signed({24'd0, p2_low_sum[24]})), p2_low_sum[23:0]};
+  // stage flags: lookup_pipe[n] describes the lookup read n cycles ago
+  logic at1;
+  logic at2;
+  logic at3;
+  logic at4;
+  logic at5;
+  logic at6;
 
-      p4_valid <= p3_valid & ~p3_meta[11];
-      p4_meta  <= p3_meta;
-      p4_term  <= p3_meta[10] ? (p3_product >>> 20) : (p3_product >>> 2);
+  assign at1 = lookup_pipe[1].valid;
+  assign at2 = lookup_pipe[2].valid;
+  assign at3 = lookup_pipe[3].valid;
+  assign at4 = lookup_pipe[4].valid;
+  assign at5 = lookup_pipe[5].valid;
+  assign at6 = lookup_pipe[6].valid;
 
-      if (p3_valid & p3_meta[11]) begin
-        weighted     <= p3_product[39:16];
-        weight_ready <= 1'b1;
-      end else if (seq == SEQ_SUMS) begin
-        weight_ready <= 1'b0;
+  // fraction square
+  logic [23:0] square_sum;
+  logic [23:0] square_carry;
+  logic [95:0] square_next;
+  logic [15:0] frac_b;
+  logic [15:0] frac_square;
+
+  assign square_next = digit_product(28'(lookup_frac), at1 ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
+                                     at1 ? 48'(square_sum[23:8]) : 48'd0, at1 ? 48'(square_carry[23:8]) : 48'd0,
+                                     at1 & low_carry({4'd0, square_sum[7:0]}, {4'd0, square_carry[7:0]}));
+
+  // slope and curvature products
+  logic [29:0] slope_sum;
+  logic [29:0] slope_carry;
+  logic [95:0] slope_next;
+  logic [21:0] curvature_sum;
+  logic [21:0] curvature_carry;
+  logic [95:0] curvature_next;
+  logic [13:0] curvature_b;
+  logic [13:0] curvature_operand;
+  logic [27:0] value_b;
+
+  assign slope_next = digit_product(28'(sine_rdata[35:14]), at3 ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
+                                    at3 ? 48'(slope_sum[29:8]) : 48'd0, at3 ? 48'(slope_carry[29:8]) : 48'd0,
+                                    at3 & low_carry({4'd0, slope_sum[7:0]}, {4'd0, slope_carry[7:0]}));
+
+  assign curvature_operand = at4 ? curvature_b : sine_rdata[13:0];
+  assign curvature_next    = digit_product(28'(curvature_operand), at4 ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
+                                           at4 ? 48'(curvature_sum[21:8]) : 48'd0, at4 ? 48'(curvature_carry[21:8]) : 48'd0,
+                                           at4 & low_carry({4'd0, curvature_sum[7:0]}, {4'd0, curvature_carry[7:0]}));
+
+  // interpolation sum
+  logic [21:0] slope_term;
+  logic [13:0] curvature_term;
+  logic [28:0] partial;
+  logic [22:0] magnitude;
+  logic [95:0] partial_rows;
+  logic [28:0] interpolated;
+
+  assign partial_rows = csa(48'(value_b), 48'(slope_term), 48'd16);
+  assign interpolated = partial - {15'd0, curvature_term};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_sum      <= '0;
+      square_carry    <= '0;
+      slope_sum       <= '0;
+      slope_carry     <= '0;
+      curvature_sum   <= '0;
+      curvature_carry <= '0;
+    end else begin
+      square_sum      <= square_next[23:0];
+      square_carry    <= square_next[71:48];
+      slope_sum       <= slope_next[29:0];
+      slope_carry     <= slope_next[77:48];
+      curvature_sum   <= curvature_next[21:0];
+      curvature_carry <= curvature_next[69:48];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frac_b         <= '0;
+      frac_square    <= '0;
+      value_b        <= '0;
+      curvature_b    <= '0;
+      slope_term     <= '0;
+      curvature_term <= '0;
+      partial        <= '0;
+      magnitude      <= '0;
+    end else begin
+      if (at1) begin
+        frac_b <= lookup_frac;
+      end
+      if (at2) begin
+        frac_square <= 16'((square_sum + square_carry) >> 8);
+      end
+      if (at3) begin
+        value_b     <= sine_rdata[63:36];
+        curvature_b <= sine_rdata[13:0];
+      end
+      if (at4) begin
+        slope_term <= 22'((slope_sum + slope_carry) >> 8);
+      end
+      if (at5) begin
+        curvature_term <= 14'((curvature_sum + curvature_carry) >> 8);
+        partial        <= partial_rows[28:0] + partial_rows[76:48];
+      end
+      if (at6) begin
+        magnitude <= interpolated[27:5];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shared multiplier: increment x fraction, sample x weight, weighted x value
+  // --------------------------------------------------------------------------
+  // Operands: a wide factor up to 24 bits and a digit factor up to 24 bits,
+  // taken 12 bits per cycle. The signed product p appears as the 48-bit
+  // two's-complement value of +/-p four cycles after the first digit.
+  logic        weight_first;
+  logic        weight_second;
+  logic        sum_first;
+  logic        sum_second;
+  logic        advance_first;
+  logic        advance_second;
+  logic        multiply_first;
+  logic        multiply_second;
+  logic [23:0] multiply_wide;
+  logic [23:0] multiply_digits;
+  logic        multiply_negative;
+  logic [15:0] weight;
+  logic [23:0] weighted_magnitude;
+  logic        weighted_negative;
+
+  assign advance_first   = reference_pulse[0];
+  assign advance_second  = reference_pulse[1];
+  assign weight_first    = lookup_pipe[8].valid & lookup_pipe[8].hann;
+  assign weight_second   = lookup_pipe[9].valid & lookup_pipe[9].hann;
+  assign sum_first       = lookup_pipe[7].valid & ~lookup_pipe[7].hann;
+  assign sum_second      = lookup_pipe[8].valid & ~lookup_pipe[8].hann;
+  assign multiply_first  = advance_first | weight_first | sum_first;
+  assign multiply_second = advance_second | weight_second | sum_second;
+
+  always_comb begin
+    multiply_wide     = 24'(magnitude);
+    multiply_digits   = weighted_magnitude;
+    multiply_negative = lookup_pipe[8].negative ^ weighted_negative;
+    if (advance_first | advance_second) begin
+      multiply_wide     = c1_increment_high;
+      multiply_digits   = {5'd0, fraction_magnitude};
+      multiply_negative = fraction_negative;
+    end else if (weight_first | weight_second) begin
+      multiply_wide     = job_magnitude;
+      multiply_digits   = {8'd0, weight};
+      multiply_negative = job_negative;
+    end
+  end
+
+  logic [35:0] multiply_sum;
+  logic [35:0] multiply_carry;
+  logic [95:0] multiply_next;
+  logic [11:0] multiply_low;
+  logic        product_negative;
+  logic [3:0]  multiply_pulse;
+
+  assign multiply_next = digit_product(28'(multiply_wide), multiply_second ? multiply_digits[23:12] : multiply_digits[11:0],
+                                       multiply_second ? 48'(multiply_sum[35:12]) : 48'd0,
+                                       multiply_second ? 48'(multiply_carry[35:12]) : 48'd0,
+                                       multiply_second & low_carry(multiply_sum[11:0], multiply_carry[11:0]));
+
+  // With p = 4096 h + l and h held as sum + carry, -p is
+  // 4096 ((sum ^ 1) + (carry ^ 1) + 1 + [l = 0]) + (-l mod 4096).
+  logic [95:0] negate_rows;
+  logic [18:0] negate_low_next;
+  logic [17:0] negate_low;
+  logic        negate_carry;
+  logic [17:0] negate_high_sum;
+  logic [17:0] negate_high_carry;
+  logic [11:0] product_bottom;
+  logic [47:0] product_next;
+  logic        product_shift;
+  logic        product_fund;
+
+  // a sum's product is stored already shifted into its term
+  assign product_next  = {negate_high_sum + negate_high_carry + {17'd0, negate_carry}, negate_low, product_bottom};
+  assign product_shift = lookup_pipe[10].valid & ~lookup_pipe[10].hann;
+  assign product_fund  = lookup_pipe[10].fund;
+
+  assign negate_rows     = csa(48'(multiply_sum ^ {36{product_negative}}), 48'(multiply_carry ^ {36{product_negative}}),
+                               48'(product_negative));
+  assign negate_low_next = {1'b0, negate_rows[17:0]} + {1'b0, negate_rows[65:48]}
+                         + {18'd0, product_negative & (multiply_low == 12'd0)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_sum   <= '0;
+      multiply_carry <= '0;
+    end else begin
+      multiply_sum   <= multiply_next[35:0];
+      multiply_carry <= multiply_next[83:48];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_pulse <= '0;
+    end else if (clear) begin
+      multiply_pulse <= '0;
+    end else if (run) begin
+      multiply_pulse <= {multiply_pulse[2:0], multiply_second};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_low      <= '0;
+      product_negative  <= 1'b0;
+      negate_low        <= '0;
+      negate_carry      <= 1'b0;
+      negate_high_sum   <= '0;
+      negate_high_carry <= '0;
+      product_bottom    <= '0;
+      product           <= '0;
+    end else begin
+      if (multiply_second) begin
+        multiply_low     <= multiply_sum[11:0] + multiply_carry[11:0];
+        product_negative <= multiply_negative;
+      end
+      if (multiply_pulse[0]) begin
+        negate_low        <= negate_low_next[17:0];
+        negate_carry      <= negate_low_next[18];
+        negate_high_sum   <= negate_rows[35:18];
+        negate_high_carry <= negate_rows[83:66];
+        product_bottom    <= product_negative ? 12'(-multiply_low) : multiply_low;
+      end
+      if (multiply_pulse[1]) begin
+        product <= product_shift ? (product_fund ? 48'($signed(product_next) >>> 20) : 48'($signed(product_next) >>> 2))
+                                 : product_next;
+      end
+    end
+  end
+
+  // Hann weight w = (2^23 - cos) / 2^8, then the weighted sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight             <= '0;
+      weighted_magnitude <= '0;
+      weighted_negative  <= 1'b0;
+    end else begin
+      if (lookup_pipe[7].valid & lookup_pipe[7].hann) begin
+        weight <= 16'((lookup_pipe[7].negative ? (24'h800000 + {1'b0, magnitude}) : (24'h800000 - {1'b0, magnitude})) >> 8);
+      end
+      if (lookup_pipe[12].valid & lookup_pipe[12].hann) begin
+        weighted_magnitude <= product[39] ? 24'(-product[39:16]) : product[39:16];
+        weighted_negative  <= product[39];
       end
     end
   end
@@ -1062,72 +1080,73 @@ module ldg_corr (
   // --------------------------------------------------------------------------
   // Accumulator read-modify-write
   // --------------------------------------------------------------------------
-  // Sums are issued on one cycle parity only: reads fall 2 cycles ahead of
-  // the term and writes 3 cycles after it, so the two never meet.
-  logic               read_request;
-  logic               a5_valid;
-  logic [24:0]        a5_low;
-  logic [23:0]        a5_term_high;
-  logic [23:0]        a5_sum_high;
-  logic [META-1:0]    a5_meta;
-  logic               a6_valid;
-  logic [47:0]        a6_sum;
-  logic [META-1:0]    a6_meta;
-  logic               a7_valid;
-  logic [47:0]        a7_sum;
-  logic [META-1:0]    a7_meta;
-  logic [47:0]        old_sum;
+  // Sums are read on one cycle parity and written on the other, so the
+  // two never meet while lookups are two cycles apart.
+  logic        read_now;
+  logic        add_low_now;
+  logic        add_high_now;
+  logic        write_now;
+  logic [4:0]  read_index;
+  logic [4:0]  write_index;
+  logic [7:0]  sum_base;
+  logic [47:0] old_sum;
+  logic [47:0] term;
+  logic [24:0] acc_low;
+  logic [23:0] acc_high;
 
-  assign read_request = run & p2_valid & ~p2_meta[11] & ~p2_meta[8];
-  assign old_sum      = p4_meta[8] ? 48'd0 : acc_rdata;
+  assign read_now     = run & lookup_pipe[8].valid & ~lookup_pipe[8].hann & ~job_first;
+  assign add_low_now  = lookup_pipe[11].valid & ~lookup_pipe[11].hann;
+  assign add_high_now = lookup_pipe[12].valid & ~lookup_pipe[12].hann;
+  assign write_now    = run & lookup_pipe[13].valid & ~lookup_pipe[13].hann;
+  assign sum_base     = (job_bank ? 8'd72 : 8'd0) + {2'd0, job_chan, 4'd0} + {5'd0, job_chan, 1'b0};
+  assign term         = product;
+  assign sums_done    = write_now & (write_index == 5'd17);
 
-  assign acc_req   = read_request | (run & a7_valid);
-  assign acc_we    = a7_valid;
-  assign acc_addr  = a7_valid ? a7_meta[7:0] : p2_meta[7:0];
-  assign acc_wdata = a7_sum;
+  assign acc_req   = read_now | write_now;
+  assign acc_we    = write_now;
+  assign acc_addr  = sum_base + {3'd0, write_now ? write_index : read_index};
+  assign acc_wdata = {acc_high, acc_low[23:0]};
   assign acc_wmask = '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a5_valid     <= 1'b0;
-      a5_low       <= '0;
-      a5_term_high <= '0;
-      a5_sum_high  <= '0;
-      a5_meta      <= '0;
-      a6_valid     <= 1'b0;
-      a6_sum       <= '0;
-      a6_meta      <= '0;
-      a7_valid     <= 1'b0;
-      a7_sum       <= '0;
-      a7_meta      <= '0;
+      read_index  <= '0;
+      write_index <= '0;
     end else if (clear) begin
-      a5_valid     <= 1'b0;
-      a5_low       <= '0;
-      a5_term_high <= '0;
-      a5_sum_high  <= '0;
-      a5_meta      <= '0;
-      a6_valid     <= 1'b0;
-      a6_sum       <= '0;
-      a6_meta      <= '0;
-      a7_valid     <= 1'b0;
-      a7_sum       <= '0;
-      a7_meta      <= '0;
+      read_index  <= '0;
+      write_index <= '0;
     end else if (run) begin
-      a5_valid     <= p4_valid;
-      a5_low       <= {1'b0, old_sum[23:0]} + {1'b0, p4_term[23:0]};
-      a5_term_high <= p4_term[47:24];
-      a5_sum_high  <= old_sum[47:24];
-      a5_meta      <= p4_meta;
-      a6_valid     <= a5_valid;
-      a6_sum       <= {a5_sum_high + a5_term_high + {23'd0, a5_low[24]}, a5_low[23:0]};
-      a6_meta      <= a5_meta;
-      a7_valid     <= a6_valid;
-      a7_sum       <= a6_sum;
-      a7_meta      <= a6_meta;
+      if (seq == SEQ_HANN) begin
+        read_index  <= '0;
+        write_index <= '0;
+      end else begin
+        if (lookup_pipe[8].valid & ~lookup_pipe[8].hann) begin
+          read_index <= read_index + 5'd1;
+        end
+        if (write_now) begin
+          write_index <= write_index + 5'd1;
+        end
+      end
     end
   end
 
-  assign drain_done = a7_valid & a7_meta[9];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_sum  <= '0;
+      acc_low  <= '0;
+      acc_high <= '0;
+    end else begin
+      if (lookup_pipe[10].valid & ~lookup_pipe[10].hann) begin
+        old_sum <= job_first ? 48'd0 : acc_rdata;
+      end
+      if (add_low_now) begin
+        acc_low <= {1'b0, old_sum[23:0]} + {1'b0, term[23:0]};
+      end
+      if (add_high_now) begin
+        acc_high <= old_sum[47:24] + term[47:24] + {23'd0, acc_low[24]};
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Window end event
@@ -1144,8 +1163,8 @@ module ldg_corr (
       end_bank  <= 1'b0;
       end_age   <= '0;
     end else begin
-      end_valid <= run & drain_done & job_last;
-      if (run & drain_done & job_last) begin
+      end_valid <= run & sums_done & job_last;
+      if (run & sums_done & job_last) begin
         end_chan <= job_chan;
         end_bank <= job_bank;
         end_age  <= job_age + 16'd1;
@@ -1162,7 +1181,7 @@ module ldg_corr (
       assert (!acc_req | acc_gnt);
       assert (!sine_req | sine_gnt);
       assert (!job_busy | (job_wraps != 2'd2));
-      assert (!(read_request & a7_valid));
+      assert (!(read_now & write_now));
     end
   end
 

@@ -37,6 +37,9 @@ module ldg_lms (
   output logic [63:0] state_wmask,
   input  logic        state_gnt,
 
+  input  logic        host_term_busy,
+  output logic        lms_term_busy,
+
   output logic [15:0] adapt_latency,
   output logic        latency_valid,
   output logic        adapt_late
@@ -54,6 +57,7 @@ module ldg_lms (
 
   typedef enum logic [2:0] {
     LMS_IDLE,
+    LMS_CLAIM,
     LMS_READ,
     LMS_WAIT,
     LMS_SHIFT,
@@ -258,12 +262,19 @@ module ldg_lms (
       case (state)
         LMS_IDLE: begin
           if (any_pending) begin
-            state      <= LMS_READ;
+            state      <= LMS_CLAIM;
             chan       <= next_chan;
             bank       <= pending_bank[next_chan];
             k          <= 4'd1;
             read_index <= '0;
             returned   <= '0;
+          end
+        end
+
+        // lms_term_busy has been high for a cycle; the host's sequence wins a tie
+        LMS_CLAIM: begin
+          if (~host_term_busy & lms_term_busy) begin
+            state <= LMS_READ;
           end
         end
 
@@ -333,7 +344,7 @@ module ldg_lms (
               state <= LMS_IDLE;
             end else begin
               k     <= k + 4'd1;
-              state <= LMS_READ;
+              state <= LMS_CLAIM;
             end
           end
         end
@@ -342,6 +353,24 @@ module ldg_lms (
           state <= LMS_IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Term interlock with the host
+  // --------------------------------------------------------------------------
+  // Raised one cycle before the claim is checked and dropped after the last
+  // term write of each harmonic, so it is low for at least one cycle between
+  // harmonics. A claim that meets host_term_busy is withdrawn.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_term_busy <= 1'b0;
+    end else if (!run) begin
+      lms_term_busy <= 1'b0;
+    end else if (state == LMS_CLAIM) begin
+      lms_term_busy <= ~host_term_busy;
+    end else if (all_written_now) begin
+      lms_term_busy <= 1'b0;
     end
   end
 
@@ -368,6 +397,9 @@ module ldg_lms (
     end
     if (rst_n & run & end_valid & adapt_en) begin
       assert (!pending[end_chan]);
+    end
+    if (rst_n & run & host_term_busy) begin
+      assert ((state == LMS_IDLE) | (state == LMS_CLAIM));
     end
   end
 

@@ -45,6 +45,8 @@ module ldg_ring
   output logic        mem_pending,
   output logic [9:0]  mem_req,
   output logic        mem_urgent,
+  input  logic        lms_term_busy,
+  output logic        host_term_busy,
   output logic        mem_we,
   output logic [7:0]  mem_addr,
   output logic [63:0] mem_wdata,
@@ -573,6 +575,29 @@ module ldg_ring
   end
 
   // ==========================================================================
+  // Term interlock with the LMS
+  // ==========================================================================
+  // A harmonic's term and its integrator are written as one unit against the
+  // LMS. The ring takes the interlock only after a cycle in which the LMS was
+  // not inside that update, and holds it until its integrator write is granted.
+  logic host_term_busy_q;
+  logic term_hold;
+
+  assign term_hold = (cstate_q == CS_ISSUE) & load_q & ~host_term_busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_term_busy_q <= 1'b0;
+    end else if (term_hold & ~lms_term_busy) begin
+      host_term_busy_q <= 1'b1;
+    end else if (cstate_q == CS_RESPOND) begin
+      host_term_busy_q <= 1'b0;
+    end
+  end
+
+  assign host_term_busy = host_term_busy_q;
+
+  // ==========================================================================
   // Memory requests
   // ==========================================================================
   // Requests go out only when the coming edge reaches the gated branch. After
@@ -583,7 +608,7 @@ module ldg_ring
                      | (cstate_q == CS_WAIT2)
                      | (cstate_q == CS_LOAD);
 
-  assign mem_req    = remaining_q & {10{((cstate_q == CS_ISSUE) | (cstate_q == CS_LOAD)) & run_clock_live}};
+  assign mem_req    = remaining_q & {10{((cstate_q == CS_ISSUE) | (cstate_q == CS_LOAD)) & run_clock_live & ~term_hold}};
   assign mem_urgent = wait_q[3];
   assign mem_we     = write_cmd;
   assign mem_addr   = (cstate_q == CS_LOAD) ? load_addr_q : addr;

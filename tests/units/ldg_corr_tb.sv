@@ -115,6 +115,7 @@ module ldg_corr_tb;
   logic [63:0] param_pipe;
   logic [63:0] state_pipe;
   logic [63:0] sine_pipe;
+  logic        sine_read;
   logic [47:0] acc_pipe;
 
   always_ff @(posedge clk) begin
@@ -122,8 +123,12 @@ module ldg_corr_tb;
     param_rdata <= param_pipe;
     state_pipe  <= state_gnt ? state_mem[state_addr] : 64'hDEAD_BEEF_DEAD_BEEF;
     state_rdata <= state_pipe;
+    // the sine wrapper holds its read data until the next read
     sine_pipe   <= sine_req ? sine_mem[sine_addr] : 64'hDEAD_BEEF_DEAD_BEEF;
-    sine_rdata  <= sine_pipe;
+    sine_read   <= sine_req;
+    if (sine_read) begin
+      sine_rdata <= sine_pipe;
+    end
     acc_pipe    <= (acc_req & ~acc_we) ? acc_mem[acc_addr] : 48'hBAD0_BAD0_BAD0;
     acc_rdata   <= acc_pipe;
     if (acc_req & acc_we) begin

@@ -41,6 +41,8 @@ module ldg_lms_tb;
   logic [15:0] adapt_latency;
   logic        latency_valid;
   logic        adapt_late;
+  logic        host_term_busy = 1'b0;
+  logic        lms_term_busy;
 
   always #4.069 clk = ~clk;
 
@@ -73,6 +75,8 @@ module ldg_lms_tb;
     .state_wdata   (state_wdata),
     .state_wmask   (state_wmask),
     .state_gnt     (state_gnt),
+    .host_term_busy (host_term_busy),
+    .lms_term_busy (lms_term_busy),
     .adapt_latency (adapt_latency),
     .latency_valid (latency_valid),
     .adapt_late    (adapt_late)
@@ -119,6 +123,36 @@ module ldg_lms_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Host term sequences, as the ring runs them
+  // --------------------------------------------------------------------------
+  // A sequence starts only in a cycle after lms_term_busy was seen low and
+  // holds host_term_busy for its two accesses. No LMS access may fall inside.
+  int host_hold = 0;
+  int host_sequences = 0;
+  int host_inside = 0;
+  int overlaps = 0;
+  int updating = 0;
+
+  always_ff @(posedge clk) begin
+    if (host_hold > 1) begin
+      host_hold <= host_hold - 1;
+    end else if (host_hold == 1) begin
+      host_hold      <= 0;
+      host_term_busy <= 1'b0;
+    end else if (run && !lms_term_busy && ($urandom(seed + 29) % 8) == 0) begin
+      host_term_busy <= 1'b1;
+      host_hold      <= 2 + int'($urandom(seed + 31) % 5);
+      host_sequences <= host_sequences + 1;
+      if (updating > 0) begin
+        host_inside <= host_inside + 1;
+      end
+    end
+    if (host_term_busy && (acc_req || param_req || state_req)) begin
+      overlaps <= overlaps + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Window-end events
   // --------------------------------------------------------------------------
   int cycle = 0;
@@ -142,6 +176,11 @@ module ldg_lms_tb;
       lms_shift  <= events[next_event][5:1];
       adapt_en   <= events[next_event][0];
       next_event <= next_event + 1;
+    end
+    if (end_valid && adapt_en && !latency_valid) begin
+      updating <= updating + 1;
+    end else if (latency_valid && !(end_valid && adapt_en)) begin
+      updating <= updating - 1;
     end
     if (latency_valid) begin
       latencies <= latencies + 1;
@@ -193,8 +232,13 @@ module ldg_lms_tb;
       $display("%0d latency reports (%0d late), expected %0d", latencies, late, counts[1]);
       errors++;
     end
+    if (overlaps != 0 || host_inside == 0) begin
+      $display("host term sequences: %0d, %0d during updates, %0d LMS accesses inside one", host_sequences, host_inside, overlaps);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("ldg_lms: %0d updates match the model, latency up to %0d cycles", latencies, max_latency);
+      $display("ldg_lms: %0d updates match the model, latency up to %0d cycles, %0d host term sequences (%0d during updates) kept apart",
+               latencies, max_latency, host_sequences, host_inside);
       $display("UNIT PASS");
     end else begin
       $display("ldg_lms: %0d mismatches", errors);

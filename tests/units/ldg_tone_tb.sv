@@ -71,6 +71,7 @@ module ldg_tone_tb;
   logic [63:0] param_pipe;
   logic [63:0] state_pipe;
   logic [63:0] sine_pipe;
+  logic        sine_read;
 
   // host port: quadrature writes, lower priority than the tone engine
   logic        host_req;
@@ -80,8 +81,12 @@ module ldg_tone_tb;
   always_ff @(posedge clk) begin
     param_pipe <= param_req ? param_mem[param_addr] : 64'hDEAD_BEEF_DEAD_BEEF;
     param_rdata <= param_pipe;
+    // the wrapper holds its read data until the next read
     sine_pipe <= sine_req ? sine_mem[sine_addr] : 64'hDEAD_BEEF_DEAD_BEEF;
-    sine_rdata <= sine_pipe;
+    sine_read <= sine_req;
+    if (sine_read) begin
+      sine_rdata <= sine_pipe;
+    end
     state_pipe <= (state_req & ~state_we) ? state_mem[state_addr] : 64'hDEAD_BEEF_DEAD_BEEF;
     state_rdata <= state_pipe;
     if (state_req & state_we) begin
