@@ -22,7 +22,7 @@ The filter sequencer ``ldg_hb_seq`` drives the four lanes ``ldg_hb_lane`` in
 lockstep, one coefficient per cycle for all of them. Every register of the
 sample path is on ``clk_run``. It changes only while ``run`` is high, and the
 one-cycle ``clear`` pulse at every start returns it to zero (the shaper's code
-register to 32).
+registers to 32).
 
 
 Number formats
@@ -226,20 +226,58 @@ sums need 28 or 29 bits.
 Pipeline
 ........
 
-One iteration takes five cycles, one per stage, and the loop closes through
-the state registers without a multicycle path. The table below gives the
-stages by DAC phase (cycle modulo 5).
+One shaper serves all four channels. The loop is five single-cycle stages,
+and every channel passes through each stage once per DAC period, so the
+channels follow one another through the pipeline one cycle apart. The loop
+closes through the state registers without a multicycle path. The table
+below gives the work of each step, including the two input steps ahead of
+stage 1.
 
-=======  =====  ==================================================================
-Stage    Phase  Work
-=======  =====  ==================================================================
-1        1      carry-save tree of u, the rounding constant and all weighted terms
-2        2      carry-propagate addition (low 20 bits with carry select), x_1 + u
-3        3      quantizer with saturation, code register
-4        4      integrator sums
-5        0      state clamps, overload detector, state registers
-pre      1, 2   input scale of the latest CIC output, loaded into u at phase 0
-=======  =====  ==================================================================
+=======  ==================================================================
+Step     Work
+=======  ==================================================================
+read     CIC output of the channel, carry-save rows and low 14 bits of u
+scale    high bits of u, doubled while ``overload_test`` is set
+1        carry-save tree of u, the rounding constant and all weighted terms
+2        carry-propagate addition (low 20 bits with carry select), x_1 + u
+3        quantizer with saturation, code register of the channel
+4        integrator sums
+5        state clamps, overload detector, state write
+=======  ==================================================================
+
+Channel c occupies step n in DAC phase (n + 2 + c) modulo 5, the read step
+counting as n = -1 and the scale step as n = 0. The table below gives the
+channel in every step by DAC phase (cycle modulo 5). Each step is idle in one
+phase, marked with a dash.
+
+=======  =====  =====  =====  =====  =====
+Step     0      1      2      3      4
+=======  =====  =====  =====  =====  =====
+read     --     0      1      2      3
+scale    3      --     0      1      2
+1        2      3      --     0      1
+2        1      2      3      --     0
+3        0      1      2      3      --
+4        --     0      1      2      3
+5        3      --     0      1      2
+=======  =====  =====  =====  =====  =====
+
+Iteration j of channel c therefore reads c[j - 2] in cycle 5j - 4 + c,
+quantizes in cycle 5j + c and writes its states in cycle 5j + 2 + c. Its
+code register loads at the end of cycle 5j + c, after the launch edge of
+code j - 1, so the codes of iteration j of all four channels are launched
+together at the end of cycle 5j + 4. At a start the steps of iteration 0
+that would fall before cycle 0 are not run. The cleared pipeline registers
+give the same level and sums as those steps, because iteration 0 has zero
+input and zero states.
+
+Every state has a queue of four registers that moves one place in every
+cycle of the run. Stage 5 writes position 0, stage 1 of the same channel
+reads position 0 in the next cycle, and stage 4 reads position 3 three cycles
+later, so each channel finds its own states without a multiplexer. The entry
+written in the idle slot is read only by idle steps. The code register, the
+overload count and the overload flag are held per channel, and every other
+pipeline register is shared.
 
 Overload
 ........
@@ -247,9 +285,11 @@ Overload
 An iteration is in overload when its quantizer saturates (floor(y) outside
 -32 to 31) or any of its new states hits a clamp. When OVERLOAD_COUNT = 8
 iterations in a row are in overload, the states of the next iteration are
-zero, the shaper's ``overload`` output is set and stays set until the next
-``clear``, and from the next iteration on the code is 32. The run control
-mutes the channel and sets STATUS.overload for it. The loop keeps running,
+zero, the channel's bit of the ``overload`` output is set and stays set until
+the next ``clear``, and from the next iteration on the code is 32. The
+``overload`` bits change only at the end of DAC phase 0, so a trip in
+iteration j is reported at the end of cycle 5j + 5 on every channel. The run
+control mutes the channel and sets STATUS.overload for it. The loop keeps running,
 and the overload count restarts after each trip.
 
 Inputs within the stable range do not cause overload. For orders 5 and 6
@@ -260,7 +300,8 @@ claim rests on the stability runs, in which full-scale square waves and
 full-scale white noise did not overload either. The detector is therefore a
 guard against upsets of the state registers. The input ``overload_test``
 doubles u, so a full-scale tone drives the quantizer into saturation and the
-detector can be exercised from the host. It is sampled with u, at phase 0.
+detector can be exercised from the host. Bit c is sampled with the CIC
+output of channel c, in the read step.
 
 Stability runs
 ..............
@@ -359,16 +400,17 @@ hb_sample             out  24     HB2 output, held for 160 cycles
 
 The table below gives the ports of ``ldg_cic`` and ``ldg_shaper``.
 
-====================  ===  =====  ==================================================
-Port                  Dir  Bits   Function
-====================  ===  =====  ==================================================
-hb_valid, hb_sample   in   1, 24  CIC input from the lane
-out_sample            out  26     CIC output bits 43:18, new at the end of phase 0
-in_sample             in   26     shaper input from the CIC
-overload_test         in   1      doubles the shaper input
-code                  out  6      DAC code, new at the end of phase 3
-overload              out  1      sticky until clear, mute request
-====================  ===  =====  ==================================================
+====================  ===  ======  ==================================================
+Port                  Dir  Bits    Function
+====================  ===  ======  ==================================================
+hb_valid, hb_sample   in   1, 24   CIC input from the lane
+out_sample            out  26      CIC output bits 43:18, new at the end of phase 0
+in_sample             in   4 x 26  CIC output of channel c in bits 26c + 25 to 26c
+overload_test         in   4       bit c doubles the input of channel c
+code                  out  4 x 6   DAC code of channel c in bits 6c + 5 to 6c, new
+                                   at the end of phase c
+overload              out  4       bit c sticky until clear, mute request
+====================  ===  ======  ==================================================
 
 ``ldg_cic`` and ``ldg_shaper`` hold their DAC phase in a one-hot register that
 starts at phase 0 after ``clear`` and advances with ``run``. An assertion

@@ -1,22 +1,23 @@
 // ============================================================================
 // ldg_shaper.sv
-// Noise shaper with 6-bit quantizer, one code per 5 cycles
+// Four-channel noise shaper on one shared pipeline
 // ============================================================================
 
 module ldg_shaper
   import ldg_pkg::NS_ORDER;
+  import ldg_pkg::CHANNELS;
   import ldg_pkg::MUTE_CODE;
   import ldg_coef_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      run,
-  input  logic                      clear,
-  input  logic [9:0]                cyc,
-  input  logic [SHAPER_IN_BITS-1:0] in_sample,
-  input  logic                      overload_test,
-  output logic [5:0]                code,
-  output logic                      overload
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    run,
+  input  logic                                    clear,
+  input  logic [9:0]                              cyc,
+  input  logic [CHANNELS-1:0][SHAPER_IN_BITS-1:0] in_sample,
+  input  logic [CHANNELS-1:0]                     overload_test,
+  output logic [CHANNELS-1:0][5:0]                code,
+  output logic [CHANNELS-1:0]                     overload
 );
 
   // ==========================================================================
@@ -167,51 +168,74 @@ module ldg_shaper
     end
   end
 
-  logic step1;
-  logic step2;
-  logic step3;
-  logic step4;
-  logic step5;
+  // ==========================================================================
+  // Channel slots
+  // ==========================================================================
+  // The read step, stage 3 and stage 5 serve channel c in DAC phase
+  // (slot + c) modulo 5 and are idle in the fifth phase. The other steps
+  // follow one cycle apart without a select. Shared pipeline registers load
+  // in idle phases too, because no channel register is written from them.
+  localparam int READ_SLOT     = 1;
+  localparam int QUANTIZE_SLOT = 0;
+  localparam int WRITE_SLOT    = 2;
 
-  assign step1 = run & phase_hot[1];
-  assign step2 = run & phase_hot[2];
-  assign step3 = run & phase_hot[3];
-  assign step4 = run & phase_hot[4];
-  assign step5 = run & phase_hot[0];
+  logic [CHANNELS-1:0] slot_select  [5];
+  logic [1:0]          slot_channel [5];
+
+  for (genvar k = 0; k < 5; k++) begin : g_slot
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+      assign slot_select[k][c] = phase_hot[(k + c) % 5];
+    end
+
+    assign slot_channel[k] = {slot_select[k][2] | slot_select[k][3], slot_select[k][1] | slot_select[k][3]};
+  end
 
   // ==========================================================================
   // States
   // ==========================================================================
-  logic signed [SUM_BITS-1:0]    state_sum   [NS_ORDER];
-  logic signed [UPDATE_BITS-1:0] state_upd   [NS_ORDER];
-  logic signed [UPDATE_BITS-1:0] update      [NS_ORDER];
-  logic signed [UPDATE_BITS-1:0] clamped     [NS_ORDER];
-  logic                          hit         [NS_ORDER];
+  // The states of the four channels circulate through a queue of four
+  // registers that moves every cycle. Stage 5 writes position 0, stage 1 of
+  // the same channel reads it in the next cycle and stage 4 reads position 3
+  // three cycles later. The entry written in the idle slot is never used.
+  localparam int QUEUE_DEPTH = 4;
+
+  logic signed [SUM_BITS-1:0]    sum_state    [NS_ORDER];
+  logic signed [UPDATE_BITS-1:0] update_state [NS_ORDER];
+  logic signed [UPDATE_BITS-1:0] update       [NS_ORDER];
+  logic signed [UPDATE_BITS-1:0] clamped      [NS_ORDER];
+  logic                          hit          [NS_ORDER];
   logic                          trip;
 
   for (genvar i = 0; i < NS_ORDER; i++) begin : g_state
     localparam int BITS = clamp_bits(i) + 1;
 
-    logic signed [BITS-1:0] value;
+    logic signed [BITS-1:0] queue [QUEUE_DEPTH];
     logic                   above;
     logic                   below;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        value <= '0;
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+          queue[p] <= '0;
+        end
       end else if (clear) begin
-        value <= '0;
-      end else if (step5) begin
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+          queue[p] <= '0;
+        end
+      end else if (run) begin
         if (trip) begin
-          value <= '0;
+          queue[0] <= '0;
         end else begin
-          value <= clamped[i][BITS-1:0];
+          queue[0] <= clamped[i][BITS-1:0];
+        end
+        for (int p = 1; p < QUEUE_DEPTH; p++) begin
+          queue[p] <= queue[p-1];
         end
       end
     end
 
-    assign state_sum[i] = SUM_BITS'(value);
-    assign state_upd[i] = UPDATE_BITS'(value);
+    assign sum_state[i] = SUM_BITS'(queue[0]);
+    assign update_state[i] = UPDATE_BITS'(queue[QUEUE_DEPTH-1]);
 
     // clamp to [-2^(BITS-1), 2^(BITS-1) - 1]
     assign above = ~update[i][UPDATE_BITS-1] & (|update[i][UPDATE_BITS-2:BITS-1]);
@@ -234,14 +258,13 @@ module ldg_shaper
   // ==========================================================================
   logic signed [SHAPER_IN_BITS-1:0] sample_in;
   logic [U_BITS-1:0]                in_rows   [IN_LEVELS + 1][IN_ROWS] /* verilator split_var */;
-  logic [U_BITS-1:0]                in_sum;
-  logic [U_BITS-1:0]                in_carry;
   logic [U_LOW_BITS:0]              in_low;
   logic [U_BITS-U_LOW_BITS-1:0]     in_high_sum;
   logic [U_BITS-U_LOW_BITS-1:0]     in_high_carry;
+  logic                             in_test;
   logic signed [U_BITS-1:0]         u;
 
-  assign sample_in = in_sample;
+  assign sample_in = in_sample[slot_channel[READ_SLOT]];
 
   for (genvar d = 0; d < IN_ROWS - 1; d++) begin : g_input_row
     localparam int SIGN  = input_sign(d);
@@ -286,45 +309,41 @@ module ldg_shaper
     end
   end
 
+  logic [U_BITS-1:0]        in_sum;
+  logic [U_BITS-1:0]        in_carry;
   logic signed [U_BITS-1:0] u_scaled;
   logic signed [U_BITS-1:0] u_next;
+
+  assign in_sum = in_rows[IN_LEVELS][0];
+  assign in_carry = in_rows[IN_LEVELS][1];
 
   assign u_scaled[U_BITS-1:U_LOW_BITS] = in_high_sum + in_high_carry + (U_BITS - U_LOW_BITS)'(in_low[U_LOW_BITS]);
   assign u_scaled[U_LOW_BITS-1:0] = in_low[U_LOW_BITS-1:0];
 
   // The test input doubles the gain, so a full-scale input leaves the stable
   // range and the overload detector can be exercised from the host.
-  assign u_next = overload_test ? (u_scaled <<< 1) : u_scaled;
+  assign u_next = in_test ? (u_scaled <<< 1) : u_scaled;
 
-  // pre-stage 1: carry-save rows; pre-stage 2: low half; phase 0: high half
+  // read slot: carry-save rows and low half; scale slot: high half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_sum        <= '0;
-      in_carry      <= '0;
       in_low        <= '0;
       in_high_sum   <= '0;
       in_high_carry <= '0;
+      in_test       <= 1'b0;
       u             <= '0;
     end else if (clear) begin
-      in_sum        <= '0;
-      in_carry      <= '0;
       in_low        <= '0;
       in_high_sum   <= '0;
       in_high_carry <= '0;
+      in_test       <= 1'b0;
       u             <= '0;
-    end else begin
-      if (step1) begin
-        in_sum   <= in_rows[IN_LEVELS][0];
-        in_carry <= in_rows[IN_LEVELS][1];
-      end
-      if (step2) begin
-        in_low        <= (U_LOW_BITS + 1)'(in_sum[U_LOW_BITS-1:0]) + (U_LOW_BITS + 1)'(in_carry[U_LOW_BITS-1:0]);
-        in_high_sum   <= in_sum[U_BITS-1:U_LOW_BITS];
-        in_high_carry <= in_carry[U_BITS-1:U_LOW_BITS];
-      end
-      if (step5) begin
-        u <= u_next;
-      end
+    end else if (run) begin
+      in_low        <= (U_LOW_BITS + 1)'(in_sum[U_LOW_BITS-1:0]) + (U_LOW_BITS + 1)'(in_carry[U_LOW_BITS-1:0]);
+      in_high_sum   <= in_sum[U_BITS-1:U_LOW_BITS];
+      in_high_carry <= in_carry[U_BITS-1:U_LOW_BITS];
+      in_test       <= overload_test[slot_channel[READ_SLOT]];
+      u             <= u_next;
     end
   end
 
@@ -344,7 +363,7 @@ module ldg_shaper
 
       logic signed [SUM_BITS-1:0] shifted;
 
-      assign shifted = state_sum[i] >>> SHIFT;
+      assign shifted = sum_state[i] >>> SHIFT;
 
       if (SIGN > 0) begin : g_plus
         assign tree[0][ROW] = shifted;
@@ -380,15 +399,15 @@ module ldg_shaper
     end
   end
 
-  logic [SUM_BITS-1:0]    sum_row;
-  logic [SUM_BITS-1:0]    carry_row;
-  logic [FRACTION:0]      first_low;
+  logic [SUM_BITS-1:0]             sum_row;
+  logic [SUM_BITS-1:0]             carry_row;
+  logic [FRACTION:0]               first_low;
   logic [UPDATE_BITS-FRACTION-1:0] first_high_a;
   logic [UPDATE_BITS-FRACTION-1:0] first_high_b;
-  logic signed [UPDATE_BITS-1:0] first_ext;
-  logic signed [UPDATE_BITS-1:0] u_ext;
+  logic signed [UPDATE_BITS-1:0]   first_ext;
+  logic signed [UPDATE_BITS-1:0]   u_ext;
 
-  assign first_ext = state_upd[0];
+  assign first_ext = UPDATE_BITS'(sum_state[0]);
   assign u_ext = UPDATE_BITS'(u);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,7 +423,7 @@ module ldg_shaper
       first_low    <= '0;
       first_high_a <= '0;
       first_high_b <= '0;
-    end else if (step1) begin
+    end else if (run) begin
       sum_row      <= tree[LEVELS][0];
       carry_row    <= tree[LEVELS][1];
       first_low    <= (FRACTION + 1)'(first_ext[FRACTION-1:0]) + (FRACTION + 1)'(u_ext[FRACTION-1:0]);
@@ -416,11 +435,11 @@ module ldg_shaper
   // ==========================================================================
   // Stage 2: carry-propagate addition
   // ==========================================================================
-  logic [FRACTION:0]       low_sum;
-  logic [HIGH_BITS-1:0]    high_plain;
-  logic [HIGH_BITS-1:0]    high_carried;
+  logic [FRACTION:0]           low_sum;
+  logic [HIGH_BITS-1:0]        high_plain;
+  logic [HIGH_BITS-1:0]        high_carried;
   logic signed [HIGH_BITS-1:0] level_wide;
-  logic [UPDATE_BITS-1:0]  first_sum;
+  logic [UPDATE_BITS-1:0]      first_sum;
 
   // low half resolves only the carry; both high sums are ready for it
   assign low_sum = (FRACTION + 1)'(sum_row[FRACTION-1:0]) + (FRACTION + 1)'(carry_row[FRACTION-1:0]);
@@ -434,7 +453,7 @@ module ldg_shaper
     end else if (clear) begin
       level_wide <= '0;
       first_sum  <= '0;
-    end else if (step2) begin
+    end else if (run) begin
       if (low_sum[FRACTION]) begin
         level_wide <= high_carried;
       end else begin
@@ -446,13 +465,15 @@ module ldg_shaper
   end
 
   // ==========================================================================
-  // Stage 3: quantizer
+  // Stage 3: quantizer and code registers
   // ==========================================================================
-  logic              level_high;
-  logic              level_low;
-  logic signed [5:0] level_next;
-  logic signed [5:0] level;
-  logic              saturated;
+  logic                   level_high;
+  logic                   level_low;
+  logic signed [5:0]      level_next;
+  logic signed [5:0]      level;
+  logic                   saturated;
+  logic [UPDATE_BITS-1:0] first_hold;
+  logic [CHANNELS-1:0]    overload_state;
 
   assign level_high = ~level_wide[HIGH_BITS-1] & (|level_wide[HIGH_BITS-2:5]);
   assign level_low = level_wide[HIGH_BITS-1] & ~(&level_wide[HIGH_BITS-2:5]);
@@ -469,20 +490,36 @@ module ldg_shaper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level     <= '0;
-      saturated <= 1'b0;
-      code      <= MUTE_CODE;
+      level      <= '0;
+      saturated  <= 1'b0;
+      first_hold <= '0;
     end else if (clear) begin
-      level     <= '0;
-      saturated <= 1'b0;
-      code      <= MUTE_CODE;
-    end else if (step3) begin
-      level     <= level_next;
-      saturated <= level_high | level_low;
-      if (overload) begin
-        code <= MUTE_CODE;
-      end else begin
-        code <= {~level_next[5], level_next[4:0]};
+      level      <= '0;
+      saturated  <= 1'b0;
+      first_hold <= '0;
+    end else if (run) begin
+      level      <= level_next;
+      saturated  <= level_high | level_low;
+      first_hold <= first_sum;
+    end
+  end
+
+  // Channel c loads its code in cycle 5j + c, so every code is held through
+  // the common launch edge at the end of cycle 5j + 4.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code <= {CHANNELS{MUTE_CODE}};
+    end else if (clear) begin
+      code <= {CHANNELS{MUTE_CODE}};
+    end else if (run) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (slot_select[QUANTIZE_SLOT][c]) begin
+          if (overload_state[c]) begin
+            code[c] <= MUTE_CODE;
+          end else begin
+            code[c] <= {~level_next[5], level_next[4:0]};
+          end
+        end
       end
     end
   end
@@ -491,21 +528,25 @@ module ldg_shaper
   // Stage 4: integrator sums
   // ==========================================================================
   logic [UPDATE_BITS-1:0] sums [NS_ORDER];
+  logic                   saturated_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      saturated_hold <= 1'b0;
       for (int i = 0; i < NS_ORDER; i++) begin
         sums[i] <= '0;
       end
     end else if (clear) begin
+      saturated_hold <= 1'b0;
       for (int i = 0; i < NS_ORDER; i++) begin
         sums[i] <= '0;
       end
-    end else if (step4) begin
-      sums[0][FRACTION-1:0]           <= first_sum[FRACTION-1:0];
-      sums[0][UPDATE_BITS-1:FRACTION] <= first_sum[UPDATE_BITS-1:FRACTION] - (UPDATE_BITS - FRACTION)'(level);
+    end else if (run) begin
+      saturated_hold                  <= saturated;
+      sums[0][FRACTION-1:0]           <= first_hold[FRACTION-1:0];
+      sums[0][UPDATE_BITS-1:FRACTION] <= first_hold[UPDATE_BITS-1:FRACTION] - (UPDATE_BITS - FRACTION)'(level);
       for (int i = 1; i < NS_ORDER; i++) begin
-        sums[i] <= state_upd[i] + (state_upd[i-1] >>> stage_shift(i));
+        sums[i] <= update_state[i] + (update_state[i-1] >>> stage_shift(i));
       end
     end
   end
@@ -519,7 +560,8 @@ module ldg_shaper
   // ==========================================================================
   localparam int COUNT_BITS = $clog2(OVERLOAD_COUNT + 1);
 
-  logic [COUNT_BITS-1:0] overload_run;
+  logic [COUNT_BITS-1:0] overload_run [CHANNELS];
+  logic [COUNT_BITS-1:0] run_length;
   logic                  any_hit;
   logic                  event_now;
 
@@ -530,24 +572,48 @@ module ldg_shaper
     end
   end
 
-  assign event_now = saturated | any_hit;
-  assign trip = event_now & (overload_run == COUNT_BITS'(OVERLOAD_COUNT - 1));
+  assign run_length = overload_run[slot_channel[WRITE_SLOT]];
+  assign event_now = saturated_hold | any_hit;
+  assign trip = event_now & (run_length == COUNT_BITS'(OVERLOAD_COUNT - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overload_run <= '0;
-      overload     <= 1'b0;
+      overload_state <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        overload_run[c] <= '0;
+      end
     end else if (clear) begin
-      overload_run <= '0;
-      overload     <= 1'b0;
-    end else if (step5) begin
-      if (trip) begin
-        overload_run <= '0;
-        overload     <= 1'b1;
-      end else if (event_now) begin
-        overload_run <= overload_run + COUNT_BITS'(1);
-      end else begin
-        overload_run <= '0;
+      overload_state <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        overload_run[c] <= '0;
+      end
+    end else if (run) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (slot_select[WRITE_SLOT][c]) begin
+          if (trip) begin
+            overload_run[c]   <= '0;
+            overload_state[c] <= 1'b1;
+          end else if (event_now) begin
+            overload_run[c] <= run_length + COUNT_BITS'(1);
+          end else begin
+            overload_run[c] <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // The overload outputs change only at the end of phase 0, where channel 3
+  // writes, so every channel reports a trip in the same cycle of its code
+  // period as a shaper that writes all its states in phase 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overload <= '0;
+    end else if (clear) begin
+      overload <= '0;
+    end else if (run && phase_hot[0]) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        overload[c] <= overload_state[c] | (slot_select[WRITE_SLOT][c] & trip);
       end
     end
   end

@@ -1,6 +1,6 @@
 // ============================================================================
 // ldg_chain_tb.sv
-// Sequencer, lanes, CIC, shapers and DAC outputs against the model
+// Sequencer, lanes, CIC, shaper and DAC outputs against the model
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -86,11 +86,14 @@ module ldg_chain_tb;
   // ==========================================================================
   // Four channels
   // ==========================================================================
-  logic [5:0]  code [4];
-  logic        overload [4];
-  logic        hb_valid [4];
-  logic [23:0] hb_sample [4];
-  logic [25:0] cic_sample [4];
+  logic [5:0]       code [4];
+  logic             overload [4];
+  logic             hb_valid [4];
+  logic [23:0]      hb_sample [4];
+  logic [25:0]      cic_sample [4];
+  logic [3:0][25:0] shaper_in;
+  logic [3:0][5:0]  shaper_code;
+  logic [3:0]       shaper_overload;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        hist_req;
@@ -159,18 +162,25 @@ module ldg_chain_tb;
       .out_sample (cic_sample[c])
     );
 
-    ldg_shaper u_shaper (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .run           (run),
-      .clear         (clear),
-      .cyc           (cyc),
-      .in_sample     (cic_sample[c]),
-      .overload_test (1'b0),
-      .code          (code[c]),
-      .overload      (overload[c])
-    );
+    assign shaper_in[c] = cic_sample[c];
+    assign code[c] = shaper_code[c];
+    assign overload[c] = shaper_overload[c];
   end
+
+  // ==========================================================================
+  // Shared shaper
+  // ==========================================================================
+  ldg_shaper u_shaper (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .run           (run),
+    .clear         (clear),
+    .cyc           (cyc),
+    .in_sample     (shaper_in),
+    .overload_test (4'b0000),
+    .code          (shaper_code),
+    .overload      (shaper_overload)
+  );
 
   // ==========================================================================
   // DAC outputs

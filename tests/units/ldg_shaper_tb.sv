@@ -1,24 +1,26 @@
 // ============================================================================
 // ldg_shaper_tb.sv
-// Shaper against model vectors, with stalls and clears
+// Shared shaper against model vectors on four channels
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module ldg_shaper_tb;
   import ldg_pkg::NS_ORDER;
+  import ldg_pkg::CHANNELS;
 
   localparam int MAX_LINES = 4096;
+  localparam int CASES     = 4;
 
-  logic       clk;
-  logic       rst_n;
-  logic       run;
-  logic       clear;
-  logic [9:0] cyc;
-  logic [25:0] in_sample;
-  logic       overload_test;
-  logic [5:0] code;
-  logic       overload;
+  logic                  clk;
+  logic                  rst_n;
+  logic                  run;
+  logic                  clear;
+  logic [9:0]            cyc;
+  logic [3:0][25:0]      in_sample;
+  logic [3:0]            overload_test;
+  logic [3:0][5:0]       code;
+  logic [3:0]            overload;
 
   ldg_shaper dut (
     .clk           (clk),
@@ -35,31 +37,66 @@ module ldg_shaper_tb;
   initial clk = 1'b0;
   always #4 clk = ~clk;
 
-  logic [31:0] stimulus [MAX_LINES];
-  logic [7:0]  expected [MAX_LINES];
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+  // Case 0 is a tone sweep, 1 an overload through the test input, 2 a small
+  // tone and 3 a square wave with a burst of the test input.
+  logic [31:0] stimulus [CASES][MAX_LINES];
+  logic [7:0]  expected [CASES][MAX_LINES];
+  int          count    [CASES];
+  string       names    [CASES] = '{"a", "b", "c", "d"};
   int          errors;
   int          checked;
+  int          trips    [CHANNELS];
 
-  task automatic run_case(input string name, input int stall_rate);
-    int count;
+  logic [31:0] stimulus_file [MAX_LINES];
+  logic [7:0]  expected_file [MAX_LINES];
+
+  task automatic load_cases();
+    string path;
+
+    for (int k = 0; k < CASES; k++) begin
+      path = $sformatf("tests/cases/units/shaper_o%0d_%s_in.hex", NS_ORDER, names[k]);
+      $readmemh(path, stimulus_file);
+      path = $sformatf("tests/cases/units/shaper_o%0d_%s_exp.hex", NS_ORDER, names[k]);
+      $readmemh(path, expected_file);
+      stimulus[k] = stimulus_file;
+      expected[k] = expected_file;
+      count[k] = int'(stimulus[k][0]);
+      if (count[k] <= 0 || count[k] > MAX_LINES - 3) begin
+        $fatal(1, "bad vector count %0d in case %s", count[k], names[k]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // One run
+  // ==========================================================================
+  // Channel c plays case (c + rotation) modulo 4 from a clear. The run stops
+  // after limit codes, or when every case is done.
+  task automatic run_cases(input int rotation, input int stall_rate, input int limit);
+    int which [CHANNELS];
+    int longest;
     int t;
     int j;
     int s;
-    string path;
 
-    path = $sformatf("tests/cases/units/shaper_o%0d_%s_in.hex", NS_ORDER, name);
-    $readmemh(path, stimulus);
-    path = $sformatf("tests/cases/units/shaper_o%0d_%s_exp.hex", NS_ORDER, name);
-    $readmemh(path, expected);
-    count = int'(stimulus[0]);
-    if (count <= 0 || count > MAX_LINES - 3) begin
-      $fatal(1, "bad vector count %0d in case %s", count, name);
+    longest = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      which[c] = (c + rotation) % CASES;
+      if (count[which[c]] > longest) begin
+        longest = count[which[c]];
+      end
+    end
+    if (limit < longest + 2) begin
+      longest = limit - 2;
     end
 
     // clear pulse between runs
     run = 1'b0;
     in_sample = '0;
-    overload_test = 1'b0;
+    overload_test = '0;
     @(posedge clk);
     #1;
     clear = 1'b1;
@@ -70,7 +107,7 @@ module ldg_shaper_tb;
     #1;
 
     t = 0;
-    while (t < 5 * (count + 2)) begin
+    while (t < 5 * (longest + 2)) begin
       if ($urandom_range(0, 99) < stall_rate) begin
         run = 1'b0;
         @(posedge clk);
@@ -79,23 +116,40 @@ module ldg_shaper_tb;
       end
       run = 1'b1;
       cyc = 10'(t % 640);
+
+      // code j of every channel in the launch cycle 5j + 4
       if (t % 5 == 4) begin
         j = (t - 4) / 5;
-        checked++;
-        if (code !== expected[j][5:0] || overload !== expected[j][6]) begin
-          errors++;
-          if (errors < 10) begin
-            $display("MISMATCH case %s code %0d: got %0d/%0b want %0d/%0b", name, j, code, overload, expected[j][5:0], expected[j][6]);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (j < count[which[c]] + 2) begin
+            checked++;
+            if (code[c] !== expected[which[c]][j][5:0] || overload[c] !== expected[which[c]][j][6]) begin
+              errors++;
+              if (errors < 10) begin
+                $display("MISMATCH channel %0d case %s code %0d: got %0d/%0b want %0d/%0b", c, names[which[c]], j,
+                         code[c], overload[c], expected[which[c]][j][5:0], expected[which[c]][j][6]);
+              end
+            end
+            if (overload[c] && expected[which[c]][j][6]) begin
+              trips[c]++;
+            end
           end
         end
       end
+
+      // input s from cycle 5s + 6, as the CIC output
       @(posedge clk);
       #1;
       if (t % 5 == 0 && t >= 5) begin
         s = t / 5 - 1;
-        if (s < count) begin
-          in_sample = stimulus[s + 1][25:0];
-          overload_test = stimulus[s + 1][26];
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (s < count[which[c]]) begin
+            in_sample[c] = stimulus[which[c]][s + 1][25:0];
+            overload_test[c] = stimulus[which[c]][s + 1][26];
+          end else begin
+            in_sample[c] = '0;
+            overload_test[c] = 1'b0;
+          end
         end
       end
       t++;
@@ -103,22 +157,44 @@ module ldg_shaper_tb;
     run = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
   initial begin
+    int detector;
+
     rst_n = 1'b0;
     run = 1'b0;
     clear = 1'b0;
     cyc = '0;
     in_sample = '0;
-    overload_test = 1'b0;
+    overload_test = '0;
     errors = 0;
     checked = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      trips[c] = 0;
+    end
+    load_cases();
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    run_case("a", 10);
-    run_case("b", 0);
-    run_case("c", 30);
-    if (errors == 0 && checked > 0) begin
+
+    // every rotation once, and a run stopped after its trips and restarted
+    run_cases(0, 10, MAX_LINES);
+    run_cases(1, 0, 150);
+    run_cases(1, 0, MAX_LINES);
+    run_cases(2, 30, MAX_LINES);
+    run_cases(3, 10, MAX_LINES);
+
+    // every channel must have seen its detector trip
+    detector = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (trips[c] == 0) begin
+        detector++;
+        $display("MISMATCH channel %0d never reported an overload", c);
+      end
+    end
+    if (errors == 0 && detector == 0 && checked > 0) begin
       $display("PASS ldg_shaper order %0d, %0d codes", NS_ORDER, checked);
     end else begin
       $display("FAIL ldg_shaper order %0d, %0d of %0d codes wrong", NS_ORDER, errors, checked);

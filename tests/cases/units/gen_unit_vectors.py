@@ -48,6 +48,11 @@ def shaper_inputs(rng, kind, count):
         value = np.round(np.sin(2 * np.pi * n / 200) * (IN_FULL - 1)).astype(np.int64)
         test = (n >= 50).astype(np.int64)
         return value, test
+    if kind == "pulse":
+        # full-scale square wave with a burst of the test input
+        value = np.where((n // 20) % 2 == 0, IN_FULL - 1, -IN_FULL).astype(np.int64)
+        test = ((n >= 100) & (n < 180)).astype(np.int64)
+        return value, test
     value = np.round(np.sin(2 * np.pi * n / 97) * 0.4 * IN_FULL).astype(np.int64)
     return value, np.zeros(count, dtype=np.int64)
 
@@ -67,13 +72,21 @@ def shaper_expected(params, value, test):
     return codes, overload
 
 
+# The testbench plays the four cases on the four channels at once, rotated
+# from run to run, so every channel trips its detector at least once.
+SHAPER_CASES = (("a", "tone", 2400, False), ("b", "overload", 400, True),
+                ("c", "small", 300, False), ("d", "pulse", 360, True))
+
+
 def shaper_cases(out):
     rng = np.random.default_rng(7)
     for order in ORDERS:
         params = ldg_shaper.load(order)
-        for case, kind, count in (("a", "tone", 2400), ("b", "overload", 400), ("c", "small", 300)):
+        for case, kind, count, trips in SHAPER_CASES:
             value, test = shaper_inputs(rng, kind, count)
             codes, overload = shaper_expected(params, value, test)
+            if bool(overload.any()) != trips:
+                raise SystemExit(f"order {order} case {case}: overload {'missing' if trips else 'unexpected'}")
             stimulus = [count] + [(int(t) << 26) | (int(v) & ((1 << 26) - 1)) for v, t in zip(value, test)]
             expected = [(int(o) << 6) | int(c) for c, o in zip(codes, overload)]
             write_hex(os.path.join(out, f"shaper_o{order}_{case}_in.hex"), stimulus, 8)
