@@ -178,3 +178,14 @@ does not exist yet.
        slots outside RUN are discarded, and accumulation starts at the first
        frame in RUN.
      - ``+test=restart`` (start at every phase of a slot hand-off)
+   * - R21
+     - major
+     - The first synthesis counted about 95,000 logic cells at order 7, three
+       times the estimate, with four shaper copies at 7,800 cells each. A
+       single shared shaper sends channel 3's code to both DAC sides with one
+       cycle to spare before the launch edge.
+     - ``NS_ORDER`` is 5, and one shaper pipeline serves the four channels in
+       four of its five slots with unchanged arithmetic. It is placed at the
+       south-east corner between the two DAC bands.
+     - tests/units/run_units.sh (every code of every order against the model);
+       placed timing at the slow corner

@@ -65,8 +65,9 @@ their copies and clock branches. The ``clk_aon`` branch runs always, and
 ==================  ======  ==================  =========================================================
 Module              Copies  Clock               Function
 ==================  ======  ==================  =========================================================
-``ldg_shaper``      4       clk_run             order ``NS_ORDER`` (7 planned, 5 to 8 accepted), 40-bit
-                                                states, 6-bit quantizer, one code per 5 cycles
+``ldg_shaper``      1       clk_run             four channels on one five-stage loop pipeline, order
+                                                ``NS_ORDER`` (5 to 8 accepted), 40-bit states, 6-bit
+                                                quantizer, one code per channel every 5 cycles
 ``ldg_tone``        1       clk_run             36 tones per sample period, 48-bit phase, quarter-wave
                                                 table with slope and curvature
 ``ldg_hb_lane``     4       clk_run             HB1 and HB2 polyphase MAC on the lane's history memory
@@ -409,8 +410,8 @@ north   ``test_mode``, ``scan_en``, ``scan_in[3:0]``,      2 VDD,      1 IOVDD,
 
 The pad cells and the timing budget of every port are given in the
 Bintulu-LDG Interface, section 1. The ``clk`` pad sits at the middle of the
-west side. The east DAC pads sit below the macro column, facing shapers 0 and
-1. The twelve core supply pads are spread over all four sides and feed the
+west side. The east DAC pads sit below the macro column, and the south DAC
+pads face the south band. The twelve core supply pads are spread over all four sides and feed the
 core ring.
 
 
@@ -465,8 +466,9 @@ north-east          tone engine, correlator references, LMS       ``u_tone_sine`
                                                                   ``u_tone_state`` in one
                                                                   column
 centre              filter sequencer, root clock gate             ``u_coef``
-east band           lanes, CIC, shapers 0 and 1, east outputs     ``u_hist0``, ``u_hist1``
-south band          lanes, CIC, shapers 2 and 3, south outputs    ``u_hist2``, ``u_hist3``
+east band           lanes and CIC 0 and 1, east outputs           ``u_hist0``, ``u_hist1``
+south band          lanes and CIC 2 and 3, south outputs          ``u_hist2``, ``u_hist3``
+south-east corner   shared noise shaper                           none
 west edge, middle   clock and reset block                         none
 ==================  ============================================  ==========================
 
