@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# Targets that signoff does not measure
+# ----------------------------------------------------------------------------
+CHECKS       := $(PROJECT)/build/checks
+SIGNOFF_OUT  := $(PROJECT)/build/signoff/ldg_chip
+FINAL_ODB    := $(RESULTS)/6_final.odb
+FINAL_V      := $(RESULTS)/6_final.v
+FINAL_GDS    := $(RESULTS)/6_final.gds
+CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
+SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
+
+.PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
+        check-four-state check-scan check-scripts-fail
+
+# Every script runs, and the target fails if any of them failed.
+signoff-scripts:
+	status=0; \
+	for target in check-floorplan check-clock-tree check-trunk check-em check-tm2 \
+	              check-idle-power check-four-state check-scan; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	status=0; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  cd $(PROJECT) && ODB=$(FINAL_ODB) CORNER=$${corner%%:*} \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    $(CHECK_TCL) signoff/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-trunk:
+	cd $(PROJECT) && ODB=$(FINAL_ODB) $(CHECK_TCL) signoff/check_trunk_width.tcl
+
+check-em:
+	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB)
+
+check-tm2:
+	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(FINAL_GDS)
+
+check-idle-power:
+	cd $(PROJECT) && signoff/bench_activity.sh $(FINAL_V) $(CHECKS)/power idle workload
+	set -e; cd $(PROJECT); for run in idle workload; do \
+	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ACTIVITY=$(CHECKS)/power/$$run.saif \
+	    SCOPE=bench_activity/bench/dut REPORT=$(CHECKS)/power/$$run.rpt $(CHECK_TCL) signoff/idle_power.tcl; \
+	done
+	cd $(PROJECT) && $(PYTHON) signoff/check_idle_power.py $(CHECKS)/power/idle.rpt $(CHECKS)/power/workload.rpt
+
+check-four-state:
+	cd $(PROJECT) && signoff/four_state_reset.sh $(RESULTS)/1_2_yosys.v $(CHECKS)/four_state
+
+check-scan:
+	cd $(PROJECT) && signoff/scan_shift.sh $(FINAL_V) $(SCAN_LENGTHS) $(CHECKS)/scan_shift
+
+# Each script must fail on its own bad input, and for the figure it judges.
+check-scripts-fail:
+	mkdir -p $(CHECKS)/cases
+	cd $(PROJECT) && CASE_DEF=tests/cases/clock_trunk_narrow.def CASE_ODB=$(CHECKS)/cases/clock_trunk_narrow.odb \
+	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/clock_trunk_narrow.log
+	cd $(PROJECT) && ODB=$(CHECKS)/cases/clock_trunk_narrow.odb CORNER=slow SDC=tests/cases/clock_tree_skewed.sdc \
+	  $(CHECK_TCL) signoff/check_clock_tree.tcl | tee $(CHECKS)/cases/clock_tree.log \
+	  | grep -q '^FAIL  clock tree: slow insertion'
+	cd $(PROJECT) && ODB=$(CHECKS)/cases/clock_trunk_narrow.odb $(CHECK_TCL) signoff/check_trunk_width.tcl \
+	  | tee $(CHECKS)/cases/trunk_width.log | grep -q '^FAIL  clock trunk width: [1-9][0-9]* of'
+	cd $(PROJECT) && CASE_DEF=tests/cases/em_hot_rail.def CASE_ODB=$(CHECKS)/cases/em_hot_rail.odb \
+	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/em_hot_rail.log
+	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir tests/cases/em_hot_rail --odb $(CHECKS)/cases/em_hot_rail.odb \
+	  | tee $(CHECKS)/cases/em.log | grep -q '^FAIL  supply EM: worst current density'
+	cd $(PROJECT) && $$PYTHON_EXE tests/cases/tm2_close_straps.py $(CHECKS)/cases/tm2_close_straps.gds
+	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(CHECKS)/cases/tm2_close_straps.gds \
+	  | tee $(CHECKS)/cases/tm2_spacing.log | grep -q '^FAIL  TopMetal2 spacing: [1-9]'
+	cd $(PROJECT) && $(PYTHON) signoff/check_idle_power.py tests/cases/idle_power_high/idle.rpt \
+	  tests/cases/idle_power_high/workload.rpt | tee $(CHECKS)/cases/idle_power.log \
+	  | grep -q '^FAIL  idle power: standard cells'
+	cd $(PROJECT) && signoff/four_state_reset.sh tests/cases/mini_chip_faults.v $(CHECKS)/cases/four_state \
+	  | tee $(CHECKS)/cases/four_state.log | grep -q '^FAIL  four-state reset: unknown after reset: stat_run'
+	cd $(PROJECT) && signoff/scan_shift.sh tests/cases/mini_chip_faults.v 3 3 3 3 $(CHECKS)/cases/scan_shift \
+	  | tee $(CHECKS)/cases/scan_shift.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
+	@echo "every script failed on its bad input"
