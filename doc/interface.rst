@@ -652,7 +652,8 @@ The tone engine and the half-band sequencer have the highest priority at
 their memories and run on a fixed schedule. The ring has the lowest priority
 at every memory and is served in cycles that no other user requests, until it
 has waited 8 cycles. It then ranks just below the tone engine at
-``u_tone_param`` and ``u_tone_state`` and first at ``u_corr_acc``, so every
+``u_tone_param`` and ``u_tone_state`` and just below the correlator at
+``u_corr_acc``, so every
 command completes within the ring gap. A start that leaves IDLE while a ring
 memory command still waits refuses that command with the error bit, so no
 ring write lands behind the clear sequence. Each

@@ -693,7 +693,8 @@ module ldg_core
   );
 
   // ---- Correlator accumulators --------------------------------------------
-  // Users: raised ring, correlator, LMS, clear sequence, ring
+  // Users: correlator, raised ring, LMS, clear sequence, ring. The correlator
+  // keeps the top place because its read-modify-write schedule takes no stall.
   logic [4:0]  acc_grants;
   logic        acc_en;
   logic        acc_we;
@@ -702,11 +703,11 @@ module ldg_core
   logic [47:0] acc_wmask;
 
   ldg_mem_arb #(.USERS(5), .AW(8), .DW(48)) u_arb_corr_acc (
-    .req       ({ring_req[9] & ring_normal, clear_acc_req, lms_acc_req, corr_acc_req, ring_req[9] & ring_raised}),
-    .we        ({ring_we, 1'b1, lms_acc_we, corr_acc_we, ring_we}),
-    .addr      ({ring_addr, clear_addr, lms_acc_addr, corr_acc_addr, ring_addr}),
-    .wdata     ({ring_wdata[47:0], 48'd0, lms_acc_wdata, corr_acc_wdata, ring_wdata[47:0]}),
-    .wmask     ({ones[47:0], ones[47:0], lms_acc_wmask, corr_acc_wmask, ones[47:0]}),
+    .req       ({ring_req[9] & ring_normal, clear_acc_req, lms_acc_req, ring_req[9] & ring_raised, corr_acc_req}),
+    .we        ({ring_we, 1'b1, lms_acc_we, ring_we, corr_acc_we}),
+    .addr      ({ring_addr, clear_addr, lms_acc_addr, ring_addr, corr_acc_addr}),
+    .wdata     ({ring_wdata[47:0], 48'd0, lms_acc_wdata, ring_wdata[47:0], corr_acc_wdata}),
+    .wmask     ({ones[47:0], ones[47:0], lms_acc_wmask, ones[47:0], corr_acc_wmask}),
     .hold      (func_hold),
     .gnt       (acc_grants),
     .mem_en    (acc_en),
@@ -716,10 +717,10 @@ module ldg_core
     .mem_wmask (acc_wmask)
   );
 
-  assign corr_acc_gnt  = acc_grants[1];
+  assign corr_acc_gnt  = acc_grants[0];
   assign lms_acc_gnt   = acc_grants[2];
   assign clear_acc_gnt = acc_grants[3];
-  assign ring_gnt[9]   = acc_grants[0] | acc_grants[4];
+  assign ring_gnt[9]   = acc_grants[1] | acc_grants[4];
 
   ldg_sram_256x48 u_corr_acc (
     .clk       (clk_run),
