@@ -463,7 +463,7 @@ def convergence_run(delay_samples=72.37, ppm=0.0, fundamental_hz=1000.0, windows
 
 
 def leakage_run(ppm=50.0, fundamental_hz=1000.0, window_log2=3, windows=4):
-    """Issue case 4: a pure full-scale fundamental, non-coherent ADC clock.
+    """Review finding R18: a pure full-scale fundamental, non-coherent ADC clock.
 
     Returns the largest harmonic sum relative to the sum a full-scale harmonic
     would give, in dB."""
