@@ -283,16 +283,25 @@ module ldg_ring
     end
   end
 
-  // Sticky status; an event in the cycle of clear_status keeps its bit
+  // Sticky status; an event in the cycle of clear_status keeps its bit. The
+  // shaper holds its overload flag until the next start, so only its rising
+  // edge sets the sticky bit, and clear_status can clear it.
+  logic [3:0] overload_prev_q;
+  logic [3:0] overload_rise;
+
+  assign overload_rise = overload & ~overload_prev_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      overload_prev_q <= 4'd0;
       overload_q      <= 4'd0;
       start_refused_q <= 1'b0;
       overrun_q       <= 1'b0;
       adapt_late_q    <= 1'b0;
       overrun_seen_q  <= 1'b0;
     end else begin
-      overload_q      <= (overload_q & ~{4{clear_status}}) | overload;
+      overload_prev_q <= overload;
+      overload_q      <= (overload_q & ~{4{clear_status}}) | overload_rise;
       start_refused_q <= (start_refused_q & ~clear_status) | start_refused;
       overrun_q       <= (overrun_q & ~clear_status) | overrun_event;
       adapt_late_q    <= (adapt_late_q & ~clear_status) | late_event;
