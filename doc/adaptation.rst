@@ -219,7 +219,7 @@ accepted only while ``run`` is high, and only if it is slot 0 or the slot
 that follows the previous accepted one. Accepting therefore begins at the
 first slot 0 handed over in RUN, a frame with a missing slot is dropped from
 the gap to its end, and ``slot_valid`` pulses for one cycle with the slot.
-``frame_seen`` is set by the first valid slot after ``rst_n`` and stays set.
+``frame_seen`` is set by the first ``tdm_fs`` after the receiver leaves reset and stays set until its next reset.
 
 A reset of either side alone can let the far side see one stale toggle edge.
 After a bit-clock reset the copied valid mark is 0, and after a ``clk``
@@ -241,7 +241,7 @@ run                 in   1     slots are accepted only while high
 slot_valid          out  1     one-cycle pulse per accepted slot
 slot_chan           out  2     slot number, the channel
 slot_data           out  24    signed sample
-frame_seen          out  1     a slot has been received since ``rst_n``
+frame_seen          out  1     a ``tdm_fs`` was received since reset 
 ==================  ===  ====  =========================================
 
 

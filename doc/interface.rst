@@ -417,8 +417,11 @@ ADAPT_LATENCY holds, in bits 15:0, the latency in ``clk`` cycles of the last
 LMS update, from the hand-off of the window's last slot to the last write of
 the injection terms. Bits 31:16 hold the largest value since the last
 clear_status. SAMPLE_COUNT holds in bits 31:0 the number of sample periods
-since the run began. It is cleared at each start and holds its value after a
-stop. SCRATCH is a plain 64-bit register for the host.
+since the run began. It is cleared at each start, counts at the last cycle of
+every completed sample period and holds its value after a stop. CONTROL reads
+back the value written, and the substitutions for window_log2 of 0 and above
+7 act only on the value taken at a start. SCRATCH is a plain 64-bit register
+for the host.
 
 
 Run control
@@ -549,7 +552,9 @@ rising edge is a start request. It must stay high, and then low, for at least
 two ``clk`` periods (16.3 ns) so that a ``clk`` edge samples each level
 clear of the flip-flop's setup and hold time.
 
-``stat_run`` is high in RUN. ``stat_fault`` is the OR of the overload bits
+``stat_run`` is high in RUN. It rises one ``clk`` cycle after the launch
+edge at which the state becomes RUN and falls one cycle after the state
+leaves RUN. ``stat_fault`` is the OR of the overload bits
 and bist_fail. Both come from flip-flops on the always-on branch and change
 only at ``clk`` edges, but they are read asynchronously, with no timing
 relation to any clock.
