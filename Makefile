@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout, hand-off views and checks for ldg_chip
+# ============================================================================
+
+SHELL        := /bin/bash
+PROJECT      := $(CURDIR)
+BUILD        := $(PROJECT)/build/flow
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+CONFIG       := $(PROJECT)/flow/config.mk
+VARIANT      ?= base
+
+# ----------------------------------------------------------------------------
+# Flow engine
+# ----------------------------------------------------------------------------
+LDG_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join("$(PROJECT)/" + f for f in d["files"]))' 2>/dev/null)
+RESULTS      := $(BUILD)/results/ihp-sg13g2/ldg_chip/$(VARIANT)
+REPORTS      := $(BUILD)/reports/ihp-sg13g2/ldg_chip/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) \
+       PROJECT_DIR=$(PROJECT) LDG_RTL_FILES="$(LDG_RTL_FILES)" NUM_CORES=8
+
+OPENROAD = openroad -no_init -no_splash -exit -threads 8
+
+# Library lists of the flow, for the project's scripts run outside its stages
+orfs_var = $(shell $(ORFS) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+ORFS_ENV = FLOW_DIR=$(PROJECT)/flow PROJECT_DIR=$(PROJECT) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SLOW_LIB_FILES="$(call orfs_var,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call orfs_var,FAST_LIB_FILES)" \
+  TYP_LIB_FILES="$(call orfs_var,TYP_LIB_FILES)" \
+  RCX_RULES="$(call orfs_var,RCX_RULES)" \
+  FILL_CELLS="$(call orfs_var,FILL_CELLS)"
+
+.PHONY: synth floorplan place cts route final views report power-sources snapshot check-floorplan \
+        check-floorplan-fails check-place ci-flow ci signoff clean
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth:
+	@test -n "$(LDG_RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# Global placement with scan stitching, then repair and legalization
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+views: final
+	set -e; for corner in typ slow fast; do \
+	  cd $(PROJECT) && $(ORFS_ENV) VIEW_CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(BUILD)/views \
+	    $(OPENROAD) flow/views.tcl; \
+	done
+
+# Timing summary of a stage: make report STAGE=4_cts CORNER=fast MODE=shift
+STAGE  ?= 3_place
+CORNER ?= slow
+MODE   ?= func
+report:
+	mkdir -p $(REPORTS)
+	cd $(PROJECT) && $(ORFS_ENV) REPORT_ODB=$(RESULTS)/$(STAGE).odb REPORT_CORNER=$(CORNER) \
+	  REPORT_MODE=$(MODE) REPORT_FILE=$(REPORTS)/ldg_$(STAGE)_$(CORNER)_$(MODE).rpt \
+	  $(OPENROAD) flow/report.tcl
+
+# Core supply feed points for sign-off, from the grid of the floorplan
+power-sources: floorplan
+	cd $(PROJECT) && SOURCES_ODB=$(RESULTS)/2_floorplan.odb \
+	  SOURCES_TOML=signoff/ldg_chip.sources.toml $(OPENROAD) flow/power_sources.tcl
+
+# Layout picture of a stage: make snapshot STAGE=4_cts PICTURE=runs/NAME.png
+PICTURE ?= $(REPORTS)/$(STAGE).png
+SNAPSHOT_LEFS = $(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)
+snapshot:
+	cd $(PROJECT) && SNAPSHOT_ODB=$(RESULTS)/$(STAGE).odb SNAPSHOT_DEF=$(REPORTS)/$(STAGE).def \
+	  $(OPENROAD) flow/snapshot.tcl
+	cd $(PROJECT) && klayout -zz -r flow/snapshot.py -rd def=$(REPORTS)/$(STAGE).def \
+	  -rd png=$(PICTURE) -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd lefs="$(SNAPSHOT_LEFS)"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Open supplies and unplaced cells; the early sign-off run in ci-flow holds the
+# constraints to their names and endpoints.
+check-place: place
+	mkdir -p $(REPORTS)
+	cd $(PROJECT) && $(ORFS_ENV) LDG_ODB=$(RESULTS)/3_place.odb LDG_REPORTS=$(REPORTS) \
+	  $(OPENROAD) flow/check_place.tcl
+
+CHECK_INPUTS = CHECK_PLACED=$(RESULTS)/3_place.odb CHECK_SYNTH=$(RESULTS)/1_synth.odb
+
+check-floorplan: place
+	cd $(PROJECT) && $(CHECK_INPUTS) CHECK_SETTINGS=$(CONFIG) CHECK_PENDING=signoff/pending \
+	  $(OPENROAD) signoff/check_floorplan.tcl
+
+# A settings file with a wrong halo and a wrong layer must fail the check.
+check-floorplan-fails: place
+	cd $(PROJECT) && ! $(CHECK_INPUTS) CHECK_SETTINGS=tests/cases/bad_floorplan.mk \
+	  $(OPENROAD) signoff/check_floorplan.tcl
+
+ci-flow: check-place
+	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml --early $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+
+# Both halves run, so that one failure does not hide the other.
+ci:
+	@passed=0; failed=0; cd $(PROJECT); \
+	if $(SIGNOFF) run signoff/ldg_chip.toml --only lock,design,bench; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory ci-flow; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: views
+	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/views

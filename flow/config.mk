@@ -1,0 +1,110 @@
+# ============================================================================
+# config.mk
+# Flow settings for the ldg_chip layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM           = ihp-sg13g2
+export DESIGN_NAME        = ldg_chip
+export DESIGN_NICKNAME    = ldg_chip
+export PROJECT_DIR       ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR           = $(PROJECT_DIR)/flow
+
+# The file list comes from design.json through the project Makefile.
+export VERILOG_FILES     ?= $(LDG_RTL_FILES)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_PROJECT        = $(SDC_FILE)
+export LDG_TEST_FREE      = 1
+
+export NUM_CORES          = 8
+
+# ----------------------------------------------------------------------------
+# Libraries and macros
+# ----------------------------------------------------------------------------
+SRAM_DIR                  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS               = RM_IHPSG13_1P_256x64_c2_bm_bist \
+                            RM_IHPSG13_1P_64x64_c2_bm_bist \
+                            RM_IHPSG13_1P_256x32_c2_bm_bist \
+                            RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS   += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS    += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+# The SRAMs ship their fast view at -55 C only; it stands in for the -40 C corner.
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS    = $(ADDITIONAL_TYP_LIBS)
+
+export CORNERS            = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+# flow/synth.tcl runs the area script with a delay target for map.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+# 5.9 ns of logic per stage at the slow corner, scaled to the typical library
+export ABC_CLOCK_PERIOD_IN_PS = 3900
+export DONT_USE_CELLS    += sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
+export CLOCK_GATE_CELL    = sg13g2_slgcp_1
+
+# ----------------------------------------------------------------------------
+# Floorplan and pads
+# ----------------------------------------------------------------------------
+export START_UTILIZATION  = 52
+# Empty until RTL freeze, so that the core follows the netlist at 52%. At the
+# freeze the side (um) is written here and the outline stays fixed.
+export LDG_CORE_SIDE     ?=
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pads.tcl
+export DONT_BUFFER_PORTS  = 1
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ----------------------------------------------------------------------------
+# Macros, grid and scan
+# ----------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO   = 40 40
+export POST_TAPCELL_TCL   = $(FLOW_DIR)/clock_root.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export PRE_PDN_TCL        = $(FLOW_DIR)/scan_replace.tcl
+export SCAN_CHAINS        = 4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export LEAF_GATE_FLOPS    = 6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE   = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE   = 200
+# CTS_ARGS replaces the three settings above, so they are repeated in it.
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
+                            -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                            -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                            -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export SKIP_REPORT_METRICS = 1
+export USE_FILL           = 1

@@ -1,0 +1,200 @@
+# ============================================================================
+# setup.tcl
+# Shared names, floorplan geometry and helpers for the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan constants (um)
+# ----------------------------------------------------------------------------
+set ::ldg(halo)            40.0
+set ::ldg(pair_channel)    100.0
+set ::ldg(back_gap)        40.0
+set ::ldg(east_strip)      300.0
+set ::ldg(south_base)      0.1875
+set ::ldg(pad_depth)       320.0
+set ::ldg(pad_clearance)   60.0
+set ::ldg(seal_offset)     140.0
+set ::ldg(row_height)      3.78
+set ::ldg(site_width)      0.48
+set ::ldg(core_side_min)   1600.0
+set ::ldg(core_side_max)   1800.0
+
+set ::ldg(signal_layers)   {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Object names
+# ----------------------------------------------------------------------------
+set ::ldg(macros) {
+  u_tone_param u_tone_state u_corr_sine u_tone_sine
+  u_corr_acc u_coef u_hist0 u_hist1 u_hist2 u_hist3
+}
+set ::ldg(root_gate)       u_cg_run
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc ldg_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ldg_dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Core box in um: x0 y0 x1 y1
+proc ldg_core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [ldg_um [$core xMin]] [ldg_um [$core yMin]] \
+               [ldg_um [$core xMax]] [ldg_um [$core yMax]]]
+}
+
+# The macro (block master) instance of one memory, found by its wrapper name
+proc ldg_find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set full [$inst getName]
+    if {[regexp "(^|\[/.\])${name}(\[/.\]u_macro)?\$" $full]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "LDG: memory $name matches [llength $found] macro instances"
+  }
+  return [lindex $found 0]
+}
+
+# The root clock gate, the kit cell inside the u_cg_run wrapper
+proc ldg_root_gate {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[string match "*$::ldg(root_gate)*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "LDG: root clock gate matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc ldg_input_iterms {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  return $inputs
+}
+
+# ----------------------------------------------------------------------------
+# Macro plan
+# ----------------------------------------------------------------------------
+# The column stands up to two halos off the east edge, so that the nets of its
+# channels can leave eastwards too. The north edge must first hold two halos
+# west of the accumulator, the accumulator, two halos and the column.
+proc ldg_east_gap {side} {
+  set halo $::ldg(halo)
+  set spare [expr {$side - 2 * $halo - 596.48 - 2 * $halo - 784.48}]
+  return [expr {max(0.0, min(2 * $halo, $spare))}]
+}
+
+# Lower-left corner (core coordinates, um) and orientation of every memory for
+# a core of side S. Pins lie on the bottom edge of each macro, so R0 faces them
+# south and MX faces them north.
+proc ldg_macro_plan {side} {
+  set halo    $::ldg(halo)
+  set channel $::ldg(pair_channel)
+  set back    $::ldg(back_gap)
+  set plan {}
+
+  # north-east column, two pin-to-pin pairs
+  set wide   784.48
+  set h64    64.36
+  set h256   118.78
+  set acc_width 596.48
+  set column [expr {$side - $wide - [ldg_east_gap $side]}]
+  set top    $side
+  dict set plan u_tone_param [list $column [expr {$top - $h64}] R0]
+  set top [expr {$top - $h64 - $channel}]
+  dict set plan u_tone_state [list $column [expr {$top - $h64}] MX]
+  set top [expr {$top - $h64 - $back}]
+  dict set plan u_corr_sine  [list $column [expr {$top - $h256}] R0]
+  set top [expr {$top - $h256 - $channel}]
+  dict set plan u_tone_sine  [list $column [expr {$top - $h256}] MX]
+  set column_bottom [expr {$top - $h256}]
+
+  # north-west accumulator, centred in the space west of the column and at
+  # least two halos off the west edge, so that the west pads reach the core
+  set west_gap  [expr {max(2 * $halo, ($column - 2 * $halo - $acc_width) / 2.0)}]
+  dict set plan u_corr_acc [list $west_gap [expr {$side - $h256}] R0]
+
+  # coefficients north of the centre, pins facing it, leaving 20 um beyond
+  # the halo at the centre for the root gate and the filter sequencer
+  set coef_width 416.64
+  set coef_right [expr {min($side / 2.0 + $coef_width / 2.0, $column - 2 * $halo)}]
+  dict set plan u_coef [list [expr {$coef_right - $coef_width}] [expr {$side / 2.0 + 60.0}] R0]
+
+  # east band: lanes 0 and 1 between a pin-to-pin pair, two halos below the
+  # column, with a strip along the east edge for the CIC, shaper and outputs
+  set hist_width 416.64
+  set hist_right [expr {$side - $::ldg(east_strip)}]
+  set hist_top   [expr {$column_bottom - 2 * $halo}]
+  dict set plan u_hist0 [list [expr {$hist_right - $hist_width}] [expr {$hist_top - $h256}] R0]
+  set hist_top [expr {$hist_top - $h256 - $channel}]
+  dict set plan u_hist1 [list [expr {$hist_right - $hist_width}] [expr {$hist_top - $h256}] MX]
+
+  # south band: lanes 2 and 3 between a pin-to-pin pair, west of the centre
+  # and above a strip along the south edge for the CIC, shaper and outputs
+  set south_right [expr {$side / 2.0 - 143.0}]
+  set south_base  [expr {$side * $::ldg(south_base)}]
+  dict set plan u_hist3 [list [expr {$south_right - $hist_width}] $south_base MX]
+  dict set plan u_hist2 [list [expr {$south_right - $hist_width}] \
+                              [expr {$south_base + $h256 + $channel}] R0]
+  return $plan
+}
+
+# ----------------------------------------------------------------------------
+# Pad plan
+# ----------------------------------------------------------------------------
+# Order of the pads on each side: west and east from bottom to top, north and
+# south from left to right. A bus bit goes by port_bit.
+proc ldg_pad_order {side} {
+  set dac0 {}
+  set dac1 {}
+  set dac2 {}
+  set dac3 {}
+  foreach bit {0 1 2 3 4 5} {
+    lappend dac0 u_pad_dac0_d_$bit
+    lappend dac1 u_pad_dac1_d_[expr {5 - $bit}]
+    lappend dac2 u_pad_dac2_d_[expr {5 - $bit}]
+    lappend dac3 u_pad_dac3_d_$bit
+  }
+  switch $side {
+    west {
+      return {
+        u_pad_vdd_w1 u_pad_iovss_w u_pad_vss_w1 u_pad_rst_n u_pad_trig
+        u_pad_iovdd_w u_pad_vdd_w2 u_pad_vss_w2 u_pad_clk u_pad_vss_w3
+        u_pad_tdm_bclk u_pad_tdm_fs u_pad_tdm_sd
+        u_pad_ring_clk u_pad_ring_sel u_pad_ring_din u_pad_ring_dout
+      }
+    }
+    north {
+      return {
+        u_pad_test_mode u_pad_scan_en u_pad_scan_in_0 u_pad_scan_out_0
+        u_pad_scan_in_1 u_pad_scan_out_1 u_pad_vdd_n1 u_pad_stat_run
+        u_pad_stat_fault u_pad_scan_in_2 u_pad_scan_out_2 u_pad_vss_n1
+        u_pad_scan_in_3 u_pad_scan_out_3 u_pad_iovdd_n u_pad_vdd_n2 u_pad_iovss_n
+      }
+    }
+    east {
+      return [concat $dac1 u_pad_dac_clk_e $dac0 \
+                     u_pad_vss_e1 u_pad_iovss_e u_pad_vdd_e1 u_pad_iovdd_e]
+    }
+    south {
+      return [concat u_pad_vss_s1 $dac2 u_pad_iovdd_s u_pad_dac_clk_s \
+                     u_pad_iovss_s $dac3 u_pad_vdd_s1]
+    }
+  }
+  error "LDG: unknown pad side $side"
+}

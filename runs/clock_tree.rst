@@ -1,0 +1,79 @@
+First clock trees
+=================
+
+The first clock-tree runs were made on the trial netlist of 87,073 cells
+(see the first-synthesis record) at a core side of 1909.44 um, then repeated
+on the current netlist. Each run took the legalized placement through
+``clock_tree_synthesis``, the trunk rule and ``repair_timing`` of
+``flow/cts.tcl``. Figures come from ``make report STAGE=4_cts`` at the slow
+corner in functional mode, with placement parasitics.
+
+Cause
+-----
+
+The first tree put 5.76 ns between the clock pin and the deepest flop, and
+3.99 ns of skew between the always-on and the gated branch::
+
+   0.61 ^ u_pad_clk/p2c (sg13g2_IOPadIn)
+   1.95 ^ u_core/u_clkrst/u_cg_run.u_cell/GCLK (sg13g2_slgcp_1)
+   3.47 ^ clkbuf_leaf_27_u_core/clk_run/X (sg13g2_buf_16)
+   3.70 ^ u_core/u_tone/_21187_/GCLK (sg13g2_slgcp_1)
+   5.76 ^ u_core/u_tone/s2_tone[5]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+
+Synthesis gives one clock gate to each enable, so a single gate in the tone
+engine clocked several hundred flops through eleven buffers of its own. The
+always-on registers hung straight off the pad net and were clocked at about
+1.8 ns.
+
+Fixes
+-----
+
+Three changes followed, one at a time:
+
+1. ``flow/place.tcl`` splits every gate that clocks more than six flops into
+   copies that each clock a compact group of at most six, so the tree is built
+   above the gates, as the plan's budget assumes.
+2. The tree builder takes buffers 200 um apart instead of 100 um and is asked
+   to balance gate levels (``CTS_ARGS`` in ``flow/config.mk``).
+3. The always-on registers hang on a buffer beside the root gate at the core
+   centre, so that both branches leave the trunk at the same point.
+
+The table gives the clk tree and the worst slack after each step on the trial
+netlist, and the current netlist with all three.
+
+===========================  =========  =======  ========  =========  ========
+Run                          Latency    Skew     WNS (ns)  TNS (ns)   Hold
+===========================  =========  =======  ========  =========  ========
+trial, stock tree            5.76       3.99     -5.91     -4868.7    -1.98
+trial, split gates           4.94       3.37     -8.91     -9017.0    +0.12
+trial, 200 um, level balance 4.46       3.16     -5.53     -5613.6    +0.09
+trial, always-on at centre   3.67       2.02     -3.31     -1613.6    -0.21
+current netlist, all three   3.84       2.13     -3.74     -135.2     -0.58
+with ABC target, delayed     3.28       2.48     -1.76     -57.5      +0.06
+===========================  =========  =======  ========  =========  ========
+
+Latency and skew are those of the worst register pair that
+``report_clock_skew`` finds for clk: the launching flop's arrival from the
+clock pin, and the setup skew of the pair, in ns. Over all flops of the
+current netlist, ``report_clock_latency`` gives 1.79 to 3.87 ns before the
+always-on branch was delayed, and 2.42 to 4.42 ns after.
+
+The last run added a fourth step, in ``flow/cts.tcl``: delay cells after the
+always-on buffer until the mean arrivals of the two branches meet. Its one
+``sg13g2_dlygate4sd3_1`` moved the always-on mean from 2.417 to 3.599 ns
+against 3.275 ns for the gated branch, an overshoot of 0.32 ns, so the script
+now picks smaller cells as the gap closes. The worst pair is then the root
+gate's own clock pin (0.90 ns) against the register that drives its enable
+(3.28 ns), which is a clock-gating check and not a register pair.
+
+Open
+----
+
+The tree still misses the specification's 3.5 ns insertion and 0.6 ns skew.
+The gated branch runs ten to eleven buffer levels below the root gate, and
+every leaf gate still gets two buffers of its own, which the tree builder adds
+to any clock net. The always-on branch is shallower by about 2 ns. The next
+attempt is a tree built only on the nets above the leaf gates
+(``clock_tree_synthesis -clk_nets``), with the always-on branch delayed to
+match. No run was routed, and nothing was timed at the fast corner or in the
+test modes.

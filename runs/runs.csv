@@ -1,0 +1,11 @@
+run,netlist,stage,cells,core_side_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+trial-a,87073 cells,3_place,87073,1909.44,49.46,-6.40,-10051.6,-0.44,,,1200677,first_synthesis.rst
+trial-a,87073 cells,4_cts stock tree,87073,1909.44,49.46,-5.91,-4868.7,-1.98,,,,clock_tree.rst
+trial-a,87073 cells,4_cts split gates,87073,1909.44,49.46,-8.91,-9017.0,0.12,,,,clock_tree.rst
+trial-a,87073 cells,4_cts 200 um and level balance,87073,1909.44,49.46,-5.53,-5613.6,0.09,,,,clock_tree.rst
+trial-a,87073 cells,4_cts always-on at centre,87073,1909.44,49.46,-3.31,-1613.6,-0.21,,,,clock_tree.rst
+base-1,59351 cells,3_place,59351,1678.08,51.97,-6.46,-6514.4,-0.36,,,858057,first_synthesis.rst
+base-1,59351 cells,4_cts,59351,1678.08,51.97,-3.74,-135.2,-0.58,,,,clock_tree.rst
+abc-1,59139 cells,3_place,59139,1677.12,51.96,-4.97,-7432.1,-0.36,,,856881,abc_delay_target.rst
+abc-1,59139 cells,4_cts,59139,1677.12,51.96,-2.29,-92.3,-0.04,,,,abc_delay_target.rst
+abc-2 (ci netlist),59338 cells,4_cts always-on delayed,59338,1678.08,51.97,-1.76,-57.5,0.06,,,,clock_tree.rst
