@@ -189,3 +189,12 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 what   = "latch"
 names  = ["ldg_scan_lockup_*"]
 reason = "lockup latches between clock domains in the scan chains"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run loads tables and fills the filters first; its power window
+# is the stretch with all channels at full scale and adaptation running.
+[power]
+from_ns = "workload_from_ns"
+to_ns   = "workload_to_ns"

@@ -1,0 +1,69 @@
+# Bintulu-LDG
+
+Bintulu-LDG is a four-channel low-distortion generator back end for audio
+analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
+ten single-port SRAMs, clocked at 122.88 MHz. Each channel sums a fundamental and
+eight cancelling harmonics from a quarter-wave sine table, interpolates by 128
+through two half-band stages and a fifth-order CIC, and drives an external
+segmented DAC through a noise shaper with a 6-bit quantizer, one code every five
+cycles. A correlator takes the analyzer ADC's samples from a four-slot TDM input
+and an LMS updater adjusts the injection terms. Configuration, table loading,
+memory BIST and readback run over a daisy-chained register ring.
+
+![layout](runs/layout.png)
+
+The specification is `doc/spec.rst`, the pins and registers are in
+`doc/interface.rst`, and the review findings with their covering tests are in
+`doc/design_review.rst`.
+
+## Targets and measured results
+
+The chip is not signed off. The table gives each target of the specification
+against the latest measured figure, with the commit and run behind it. Figures
+from placement rest on placement parasitics, not extraction; no routed database
+exists yet.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Main clock | 122.88 MHz (8.138 ns) | slow func WNS -1.76 ns after the clock tree, -4.52 ns after global route | ec1bf2f, runs abc-2 and base (runs/runs.csv) | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -1.76 ns after the clock tree | ec1bf2f, run abc-2 | open |
+| Hold, every mode | met at the fast corner | func -0.08 ns, shift and capture -1.02 to -1.88 ns at global route | ec1bf2f, run base | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.28 ns (worst pair) | ec1bf2f, run abc-2 (runs/clock_tree.rst) | met at the tree, not signed off |
+| Clock skew, main domain | 0.6 ns or less | 2.48 ns | ec1bf2f, run abc-2 | open |
+| Starting utilization | 52% | 51.93% at a core of 1672.32 x 1674.54 um, die 2439 um | ec1bf2f RTL, run ci1 | met |
+| Cells | about 31,000 placed (estimate) | 57,805 standard cells at NS_ORDER 5 | ec1bf2f RTL, run ci1 | over the estimate |
+| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
+| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
+| Static IR drop | 2% at 1.25 x peak power | not measured | | open |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
+| Clock trunks | twice minimum width or more | not routed | | open |
+| Idle power | 15% of full load or less | not measured on a routed netlist | | open |
+| DRC, LVS, antennas, sign-off | SIGNOFF PASS | not run | | open |
+
+Open items with their figures stand in `signoff/pending`. The locked planned
+size of 62,000 cells is twice the requirements' estimate of about 31,000; the
+first synthesis at order 7 counted about 95,000 logic cells, and `NS_ORDER` is 5,
+the accepted order nearest the estimate (runs/first_synthesis.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off judge), Yosys with
+read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Icarus
+Verilog, KLayout, Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+## Test command
+
+    make ci
+
+`make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench`, the
+flow through global placement with its constraint and supply checks,
+`signoff run --early` on the placed database and the floorplan and scan check.
+`.ci/run` installs what it needs and calls it. Unit benches of every block run with
+`tests/units/run_units.sh`, `tests/units/run_adapt_units.sh` and
+`tests/units/run_ctrl_units.sh`.
+
+## Layout
+
+`make place` synthesizes the RTL and places it, `make route` and `make final`
+continue to the GDS, `make views` writes the hand-off views, and `make signoff`
+rebuilds every level from a clean checkout and runs the sign-off.
