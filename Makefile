@@ -122,11 +122,18 @@ ci:
 	else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory ci-flow; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory check-scripts-fail; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The project's own scripts run whatever the verdict, straight after it,
+# because they read the sign-off run's folder.
 signoff: views
-	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml
+	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+include signoff/scripts.mk
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/views
