@@ -55,10 +55,11 @@ Verilog, KLayout, Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make ci
 
-`make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench`, the
+`make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench,mutants`, the
 flow through global placement with its constraint and supply checks,
-`signoff run --early` on the placed database and the floorplan and scan check.
-`.ci/run` installs what it needs and calls it. Unit benches of every block run with
+`signoff run --early` on the placed database, the floorplan and scan check,
+and each of the project's own sign-off scripts on its bad input
+(`make check-scripts-fail`). `.ci/run` installs what it needs and calls it. Unit benches of every block run with
 `tests/units/run_units.sh`, `tests/units/run_adapt_units.sh` and
 `tests/units/run_ctrl_units.sh`.
 
