@@ -6,7 +6,7 @@ The architecture was worked through concrete cases before design began, and
 each fault that could be shown is kept below with its fix and the test or run
 that covers it. Rows R15 to R20 came from a second pass over the plan. Every
 fix is part of the Bintulu-LDG Specification. A covering test marked open
-does not exist yet.
+does not exist yet, and a run that misses is marked with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ does not exist yet.
      - A loop-phase offset for each tone, loaded by the host, is added to the
        correlator's reference. The update converges while the remaining error
        is within 60 degrees.
-     - ``+test=adapt_delay``; model/ldg_adapt.py convergence run (open)
+     - ``+test=adapt_delay``; model/ldg_adapt.py convergence run
    * - R2
      - major
      - With a whole-frame hand-off, channel 0 waits 520 cycles after its last
@@ -33,8 +33,8 @@ does not exist yet.
        the 640-cycle bound.
      - Each slot is handed over when complete, and the correlator and LMS
        finish one channel (about 110 cycles) before the next slot arrives.
-     - RTL assertion on the bound (open); ``+test=workload``, figure
-       ``bench_adapt_cycles`` at most 640
+     - RTL assertion on the bound in ``ldg_lms``; ``+test=workload``, figure
+       ``bench_adapt_cycles`` (264 cycles)
    * - R3
      - critical
      - After reset the root gate is off, so ring loads, readback and BIST
@@ -67,7 +67,8 @@ does not exist yet.
        resets its whole domain, and a flush reads back zeros.
      - With ``test_mode`` high every domain's reset comes straight from
        ``rst_n``.
-     - scan shift simulation through every chain on the final netlist (open)
+     - scan shift simulation through every chain (passes on the placed trial
+       netlist; the final netlist is open)
    * - R7
      - major
      - ``rst_n`` falling just after a forwarded-clock edge clears the divider
@@ -76,7 +77,7 @@ does not exist yet.
      - The divider has no reset and starts by itself, and the output
        registers load the mute code synchronously at a launch edge.
      - ``+test=reset_mid`` with the code-timing assertion; four-state reset
-       simulation (open)
+       simulation on the synthesized netlist
    * - R8
      - major
      - Tap histories and LMS integrators power up random, so HB1 overloads
@@ -92,7 +93,7 @@ does not exist yet.
      - The four 784 um macros stand in one column at the north-east in two
        pin-to-pin pairs, and only ``u_corr_acc`` shares the north edge
        (1,501 um).
-     - floorplan check in CI (open); placed trial run (open)
+     - floorplan check in CI; placed trial run
    * - R10
      - major
      - A 7.3 ns stage budget that leaves out clock-to-output, setup and OCV
@@ -101,15 +102,15 @@ does not exist yet.
      - About 5.9 ns of logic per stage, and every SRAM wrapper registers its
        read data.
      - placed trial run, slow-corner timing with scan flip-flops, gates and
-       OCV (open)
+       OCV (misses by 1.76 ns after the clock tree, listed as pending)
    * - R11
      - major
      - Without a full-adder cell the design needs 40,000 to 49,000 cells, not
        31,000, and the core grows to about 1.69 mm.
      - The floorplan scripts are legal for cores of 1.6 to 1.8 mm, and
        ``NS_ORDER`` is set after the first synthesis.
-     - first-synthesis cell count in the run records (open); floorplan check
-       in CI at the final core size (open)
+     - first-synthesis cell count in the run records; floorplan check in CI
+       (core side 1672 um)
    * - R12
      - minor
      - With the ADC clock 50 ppm off, a reference taken at the tone's last
@@ -129,7 +130,8 @@ does not exist yet.
        with 5% OCV puts the insertion delay at about 3.55 ns against 3.5 ns.
      - Budget of 3.3 ns before derate, 0.5 ns for a leaf gate and buffer,
        leaf gates driving about six flip-flops unbuffered.
-     - clock-tree insertion and skew script on the first tree (open)
+     - clock-tree insertion and skew on the first trees (3.28 ns insertion;
+       skew 2.48 ns misses and is listed as pending)
    * - R15
      - major
      - A slot that arrives after the tone engine has written a tone back
@@ -161,8 +163,8 @@ does not exist yet.
        shows a false second harmonic near -29 dB, and the LMS injects it.
      - The window is 2^window_log2 periods of the fundamental, ended by its
        phase, with a Hann weight. The sums are sized for the longest window.
-     - model/ldg_adapt.py convergence run with non-coherent tones and offset
-       clocks (open); ``+test=adapt_ppm``
+     - model/ldg_adapt.py leakage run with non-coherent tones and offset
+       clocks; ``+test=adapt_ppm``
    * - R19
      - major
      - An asynchronous reset near a ``clk`` edge can disturb a macro word in
