@@ -179,7 +179,9 @@ does not exist yet, and a run that misses is marked with its figure.
      - The slot synchronizer and edge detector run on the always-on branch,
        slots outside RUN are discarded, and accumulation starts at the first
        frame in RUN.
-     - ``+test=restart`` (start at every phase of a slot hand-off)
+     - ``+test=restart`` (exact fresh runs after a stop and after BIST with
+       the ADC running); the TDM receiver's unit bench (gaps in RUN, early
+       frame sync)
    * - R21
      - major
      - The first synthesis counted about 95,000 logic cells at order 7, three
