@@ -425,6 +425,34 @@
     if (stat_run !== 1'b0)
       fail("stop in the clear after a start did not return to IDLE");
     reg_check(REG_STATUS, 64'd0, 64'h207);
+    check_stop_sweep();
+  endtask
+
+  // The stop lands one cycle later on each attempt, from inside the clear,
+  // across the wait for the launch edge, into RUN. Every attempt must end in
+  // IDLE, and the sweep must hold attempts on both sides of RUN's start.
+  task automatic check_stop_sweep();
+    realtime run_seen;
+    int      stopped_in_clear;
+    int      stopped_in_run;
+    stopped_in_clear = 0;
+    stopped_in_run = 0;
+    for (int offset = -40; offset <= 8; offset++) begin
+      run_seen = run_start_ns;
+      trig_before_frame_end((CLEAR_CYCLES + offset) * clk_ns);
+      command(DO_STOP);
+      wait_clk(2 * CLEAR_CYCLES);
+      if (run_start_ns != run_seen)
+        stopped_in_run++;
+      else
+        stopped_in_clear++;
+      if (stat_run !== 1'b0)
+        fail($sformatf("stop %0d cycles after the nominal end of the clear did not return to IDLE", offset));
+      reg_check(REG_STATUS, 64'd0, 64'h207);
+    end
+    note($sformatf("stop sweep: %0d stops within the clear, %0d in RUN", stopped_in_clear, stopped_in_run));
+    if (stopped_in_clear == 0 || stopped_in_run == 0)
+      fail("stop sweep does not straddle the start of RUN");
   endtask
 
   // ==========================================================================
@@ -1089,6 +1117,11 @@
     longint      last;
     logic [63:0] data;
     realtime     slot_target;
+    int          terms_first[$];
+    int          terms_held[$];
+    int          terms_last[$];
+    int          change;
+    longint      held_periods;
 
     watchdog_ns = 12.0e6;
     read_case("adapt");
@@ -1112,18 +1145,33 @@
       adc_start_ns = $realtime + ($urandom % 5000);
     adc_clear_record();
     adc_enable = 1'b1;
+    read_probe_terms(terms_first);
 
     // Adaptation starts once the tone has passed the filters, so the first
     // residual is measured on the settled path before any update reaches it.
+    // It runs with lms_shift 31 first, where a window's update moves no term
+    // by more than one LSB, and then with the case's step size.
     periods = info_int("periods");
     factor = info("factor");
     wait_until(run_start_ns + (SETTLED_PERIODS - 2) * PERIOD_CYCLES * clk_ns);
-    reg_write(REG_CONTROL, case_control());
+    reg_write(REG_CONTROL, case_control() | 64'h1F00);
     wait_until(run_start_ns + (SETTLED_PERIODS + 72) * PERIOD_CYCLES * clk_ns);
     for (int channel = 0; channel < CHANNELS; channel++)
       for (int order = 2; order <= HARMONICS; order++)
         first_level[channel][order] = residual(channel, order, frame_at_period(SETTLED_PERIODS), 3);
-    wait_until(run_start_ns + periods * PERIOD_CYCLES * clk_ns);
+
+    note("terms under lms_shift 31");
+    read_probe_terms(terms_held);
+    reg_read(REG_ADAPT_LATENCY, data);
+    if (data[15:0] == 16'd0)
+      fail("no LMS update under lms_shift 31");
+    largest_change(terms_first, terms_held, change);
+    note($sformatf("largest H2 or H3 term change under lms_shift 31: %0d", change));
+    if (change > 2)
+      fail($sformatf("a term moved by %0d under lms_shift 31", change));
+    reg_write(REG_CONTROL, case_control());
+    held_periods = run_period_now() - (SETTLED_PERIODS - 2);
+    wait_until(run_start_ns + (periods + held_periods) * PERIOD_CYCLES * clk_ns);
 
     if (offset_clock)
       note($sformatf("slot %0d hand-off moved from cycle %0.1f to %0.1f of the sample period",
@@ -1143,8 +1191,38 @@
     $display("adaptation latency: last %0d, largest %0d cycles", data[15:0], data[31:16]);
     if (data[15:0] == 16'd0 || data[31:16] > 16'(ADAPT_BOUND))
       fail($sformatf("ADAPT_LATENCY %016h", data));
+    read_probe_terms(terms_last);
+    largest_change(terms_held, terms_last, change);
+    data = case_control();
+    note($sformatf("largest H2 or H3 term change under lms_shift %0d: %0d", data[12:8], change));
     check_status_clean("adapt");
     stop_run();
+  endtask
+
+  // H2 and H3 terms of every channel, I then Q
+  task automatic read_probe_terms(ref int terms[$]);
+    logic [63:0] word;
+    terms.delete();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int k = 1; k <= 2; k++)
+        for (int quadrature = 0; quadrature < 2; quadrature++) begin
+          mem_read(quadrature ? MEM_STATE : MEM_PARAM, 8'(9 * channel + k), word);
+          terms.push_back(int'($signed(word[63:48])));
+        end
+  endtask
+
+  task automatic largest_change(ref int first[$], ref int second[$], output int change);
+    int difference;
+    change = 0;
+    if (first.size() != second.size()) begin
+      fail("probed term lists differ in length");
+      return;
+    end
+    foreach (first[index]) begin
+      difference = (second[index] > first[index]) ? second[index] - first[index] : first[index] - second[index];
+      if (difference > change)
+        change = difference;
+    end
   endtask
 
   // ==========================================================================
