@@ -34,6 +34,7 @@ exists yet.
 | Cells | about 31,000 placed (estimate) | 57,805 standard cells at NS_ORDER 5 | ec1bf2f RTL, run ci1 | over the estimate |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%); the control draw passes | 70e2058, signoff --only mutants | open |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
 | Clock trunks | twice minimum width or more | not routed | | open |
