@@ -49,12 +49,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# The layout flow leaves the test pins free (LDG_TEST_FREE), so that shift
-# paths and the test-mode paths between the clk, TDM and ring registers get
-# their hold repair too.
-if {![info exists ::env(LDG_TEST_FREE)]} {
-  # Functional mode holds test_mode low, which selects the functional clocks
-  set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds test_mode low, which selects the functional clocks
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow leaves scan_en free (LDG_SCAN_FREE), so that shift paths
+# get their hold repair too.
+if {![info exists ::env(LDG_SCAN_FREE)]} {
   # Functional mode holds scan_en low
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -16,7 +16,7 @@ export FLOW_DIR           = $(PROJECT_DIR)/flow
 export VERILOG_FILES     ?= $(LDG_RTL_FILES)
 export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
 export SDC_PROJECT        = $(SDC_FILE)
-export LDG_TEST_FREE      = 1
+export LDG_SCAN_FREE      = 1
 
 export NUM_CORES          = 8
 

@@ -34,11 +34,13 @@ Fix
 The column now stands two halos off the east edge (less on a core under
 1,621 um, where the north edge has no room), so a channel can also be left
 eastwards, and ``flow/route.tcl`` derates Metal2 to Metal5 by 0.50, 0.30, 0.10
-and 0.10. The run was stopped and repeated from the floorplan.
+and 0.10. The run was stopped and repeated from synthesis, on RTL that had meanwhile
+shrunk to 57,805 cells.
 
 ======================  ===========  ===========
 Figure                  Before       After
 ======================  ===========  ===========
+Cells                   59,338       57,805
 Core side (um)          1678.08      1672.32
 Overflowing tiles       1,235        0
 Global route time       over 36 min  2 min

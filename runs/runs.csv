@@ -9,3 +9,6 @@ base-1,59351 cells,4_cts,59351,1678.08,51.97,-3.74,-135.2,-0.58,,,,clock_tree.rs
 abc-1,59139 cells,3_place,59139,1677.12,51.96,-4.97,-7432.1,-0.36,,,856881,abc_delay_target.rst
 abc-1,59139 cells,4_cts,59139,1677.12,51.96,-2.29,-92.3,-0.04,,,,abc_delay_target.rst
 abc-2 (ci netlist),59338 cells,4_cts always-on delayed,59338,1678.08,51.97,-1.76,-57.5,0.06,,,,clock_tree.rst
+base-2,59338 cells,5_1_grt stopped at 36 min,59338,1678.08,51.97,,,,1235 tiles,,,global_route.rst
+r2,57805 cells,5_1_grt,57805,1672.32,51.93,-4.52,-218.1,0.15,0,,,global_route.rst
+test-free,57805 cells,4_cts,57805,1672.32,51.93,-5.68,-7447.3,-2.43,,,,test_mode_in_flow.rst
