@@ -10,6 +10,8 @@ PYTHON       ?= python3
 SIGNOFF      ?= signoff
 CONFIG       := $(PROJECT)/flow/config.mk
 VARIANT      ?= base
+# Threads of every flow stage; results repeat only at the same count
+FLOW_THREADS ?= 8
 
 # ----------------------------------------------------------------------------
 # Flow engine
@@ -20,9 +22,9 @@ REPORTS      := $(BUILD)/reports/ihp-sg13g2/ldg_chip/$(VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) \
-       PROJECT_DIR=$(PROJECT) LDG_RTL_FILES="$(LDG_RTL_FILES)" NUM_CORES=8
+       PROJECT_DIR=$(PROJECT) LDG_RTL_FILES="$(LDG_RTL_FILES)" NUM_CORES=$(FLOW_THREADS)
 
-OPENROAD = openroad -no_init -no_splash -exit -threads 8
+OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # Library lists of the flow, for the project's scripts run outside its stages
 orfs_var = $(shell $(ORFS) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -129,7 +131,7 @@ ci:
 
 # The project's own scripts run whatever the verdict, straight after it,
 # because they read the sign-off run's folder.
-signoff: views
+signoff: views power-sources
 	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 

@@ -80,7 +80,9 @@ export SCAN_CHAINS        = 4
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY      = 0.62
+# 0.62 packed the correlator into the channels between the memories, where
+# detailed routing then met most of its markers (runs/global_route.rst).
+export PLACE_DENSITY      = 0.58
 export GPL_TIMING_DRIVEN  = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl

@@ -50,6 +50,7 @@ trial, 200 um, level balance 4.46       3.16     -5.53     -5613.6    +0.09
 trial, always-on at centre   3.67       2.02     -3.31     -1613.6    -0.21
 current netlist, all three   3.84       2.13     -3.74     -135.2     -0.58
 with ABC target, delayed     3.28       2.48     -1.76     -57.5      +0.06
+57,805 cells, smaller delay  2.90       2.10     -2.85     -118.8     +0.08
 ===========================  =========  =======  ========  =========  ========
 
 Latency and skew are those of the worst register pair that
@@ -62,7 +63,9 @@ The last run added a fourth step, in ``flow/cts.tcl``: delay cells after the
 always-on buffer until the mean arrivals of the two branches meet. Its one
 ``sg13g2_dlygate4sd3_1`` moved the always-on mean from 2.417 to 3.599 ns
 against 3.275 ns for the gated branch, an overshoot of 0.32 ns, so the script
-now picks smaller cells as the gap closes. The worst pair is then the root
+now picks smaller cells as the gap closes. On the 57,805-cell netlist one
+``sg13g2_dlygate4sd1_1`` brought the means to 3.221 and 3.230 ns, and the
+registers' arrivals span 2.43 to 4.25 ns. The worst pair is then the root
 gate's own clock pin (0.90 ns) against the register that drives its enable
 (3.28 ns), which is a clock-gating check and not a register pair.
 

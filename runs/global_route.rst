@@ -72,8 +72,34 @@ pins at 10 pF against a strobe a fifth of the period before the edge. The
 tester masks outputs during the at-speed capture pulse, so the capture
 constraints now keep only the outputs' hold.
 
+Detailed route
+--------------
+
+A full run of ``make final`` on the 57,805-cell netlist (core side
+1672.32 um) reached detailed routing with the same settings. Global routing
+again ended with no overflow (27.6% of the derated resources), and the
+repair that follows it left, with placement parasitics::
+
+  slow func     wns -3.17   tns -192.70   worst hold +0.10
+  fast func     wns  0.00                 worst hold -0.11
+
+The global-route step took 43 minutes, most of it in that repair. Detailed
+routing (8 threads) was stopped in its tenth round, 2 hours 7 minutes in;
+its first four rounds took 15 to 19 minutes each. The markers after each
+round lie almost all on Metal2, in the channels between the memories near
+the core's centre (x 750 to 1,100 um)::
+
+  iteration   markers   Metal2 spacing   Metal2 short
+  0           53,225
+  1           21,425
+  2           20,123    7,335            7,649
+  4            1,408
+  8              512      248              190
+  9              456
+
 Not run
 -------
 
-No extraction was made, so all figures rest on placement parasitics, and
-nothing here was timed by sign-off.
+No extraction was made, so all figures rest on placement parasitics.
+Detailed routing had not finished, so there is no GDS, no hand-off view and
+no sign-off run yet.

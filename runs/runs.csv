@@ -12,3 +12,6 @@ abc-2 (ci netlist),59338 cells,4_cts always-on delayed,59338,1678.08,51.97,-1.76
 base-2,59338 cells,5_1_grt stopped at 36 min,59338,1678.08,51.97,,,,1235 tiles,,,global_route.rst
 r2,57805 cells,5_1_grt,57805,1672.32,51.93,-4.52,-218.1,0.15,0,,,global_route.rst
 test-free,57805 cells,4_cts,57805,1672.32,51.93,-5.68,-7447.3,-2.43,,,,test_mode_in_flow.rst
+final-1,57805 cells,4_cts,57805,1672.32,51.93,-2.85,-118.8,0.08,,,,clock_tree.rst
+final-1,57805 cells,5_1_grt,57805,1672.32,51.93,-3.17,-192.7,0.10,0,,,global_route.rst
+final-1,57805 cells,5_2_route stopped in round 10,57805,1672.32,51.93,,,,0,456,,global_route.rst
