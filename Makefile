@@ -19,6 +19,7 @@ FLOW_THREADS ?= 8
 LDG_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join("$(PROJECT)/" + f for f in d["files"]))' 2>/dev/null)
 RESULTS      := $(BUILD)/results/ihp-sg13g2/ldg_chip/$(VARIANT)
 REPORTS      := $(BUILD)/reports/ihp-sg13g2/ldg_chip/$(VARIANT)
+LOGS         := $(BUILD)/logs/ihp-sg13g2/ldg_chip/$(VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) \
