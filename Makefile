@@ -121,7 +121,7 @@ ci-flow: check-place
 # Both halves run, so that one failure does not hide the other.
 ci:
 	@passed=0; failed=0; cd $(PROJECT); \
-	if $(SIGNOFF) run signoff/ldg_chip.toml --only lock,design,bench,mutants; then passed=$$((passed + 1)); \
+	if $(SIGNOFF) run signoff/ldg_chip.toml --only lock,design,bench,coverage,mutants; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory ci-flow; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \

@@ -34,6 +34,7 @@ exists yet.
 | Cells | about 31,000 placed (estimate) | 57,805 standard cells at NS_ORDER 5 | ec1bf2f RTL, run ci1 | over the estimate |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
+| Bench coverage | 90% of lines and of branches | 98.9% of lines (1,910 of 1,931), 97.3% of branches (817 of 840) | 4cae50a, signoff --only coverage | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%); the control draw passes | 70e2058, signoff --only mutants | open |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
@@ -56,7 +57,7 @@ Verilog, KLayout, Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make ci
 
-`make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench,mutants`, the
+`make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its constraint and supply checks,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and each of the project's own sign-off scripts on its bad input
