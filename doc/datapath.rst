@@ -148,18 +148,23 @@ and modulo arithmetic gives the exact result. All its taps are positive, so no
 output exceeds the largest input times 2^20.
 
 Each comb computes c_k = c_(k-1) - (previous c_(k-1)) in 29 bits. Every
-addition is split into a low half (15 bits) and a high half (14 bits) one
-cycle apart, with the carry kept in a register. Comb k does its low half in
-cycle H + k and its high half in cycle H + k + 1, where H is the ``hb_valid``
-cycle, so the comb result is complete at the end of cycle H + 6.
+subtraction is cut into pieces of 11, 11 and 7 bits, taken one cycle apart
+from the lowest, with the borrow kept in a register. Piece q of comb k runs
+in cycle H + k + q, where H is the ``hb_valid`` cycle, so the low 11 bits of
+the comb result are complete at the end of cycle H + 5 and all 29 bits at the
+end of cycle H + 7.
 
-The integrators step once per 5 cycles. Step s uses cycles 5s to 5s + 5,
-where cycle 0 is the first cycle of the run. Integrator k adds the new value
-of integrator k - 1 (for k = 1, the comb result or zero) to its low 22 bits
-in cycle 5s + k - 1 and to its high 22 bits in cycle 5s + k. A comb result
-enters at the first step s with 5s >= H + 7, and only at that step. The CIC
-output register loads bits 43:18 of integrator 5 at the end of cycle 5s + 5,
-and it then holds output c[s] for five cycles.
+The integrators step once per 5 cycles. Every 44-bit integrator is cut into
+four pieces of 11 bits, taken one cycle apart from the lowest, with the
+carry kept in a register. In step s, piece q of integrator k adds the new
+value of the same piece of integrator k - 1 (for k = 1, the comb result or
+zero) in cycle 5s + k + q - 3, where cycle 0 is the first cycle of the run.
+Step s therefore uses cycles 5s - 2 to 5s + 5. A comb result enters at the
+first step s with 5s >= H + 8, and only at that step. The CIC output register
+loads bits 43:18 of integrator 5 at the end of cycle 5s + 5, and it then
+holds output c[s] for five cycles. At a start, the pieces of step 0 that
+would fall before cycle 0 are not run. The cleared registers give the same
+sums, because step 0 adds zero to zero.
 
 
 Noise shaper
@@ -344,7 +349,7 @@ delay of the filters comes on top of this: 63.5 periods in HB1, 15.5 HB1
 output samples (7.75 periods) in HB2 and 77.5 codes (0.6 period) in the
 CIC. Because the sequencer starts from ``tone_valid`` and a comb result
 waits for the next step, a different tone cycle TONE_CYC moves only the entry
-step, which is ceil((TONE_CYC + 179) / 5) for y2[0].
+step, which is ceil((TONE_CYC + 180) / 5) for y2[0].
 
 
 Ports

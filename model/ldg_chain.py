@@ -26,7 +26,7 @@ SAMPLE_CYCLES = 640
 
 # Lane hand-off slot after tone_valid, comb latency, shaper input latency
 SLOT_OFFSET = 12
-COMB_CYCLES = 7
+COMB_CYCLES = 8
 SHAPER_DELAY = 2
 
 

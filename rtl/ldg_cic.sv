@@ -14,13 +14,14 @@ module ldg_cic (
   output logic [25:0] out_sample
 );
 
-  localparam int STAGES     = 5;
-  localparam int COMB_BITS  = 29;
-  localparam int COMB_LOW   = 15;
-  localparam int COMB_HIGH  = COMB_BITS - COMB_LOW;
-  localparam int INT_BITS   = 44;
-  localparam int INT_HALF   = 22;
-  localparam int OUT_SHIFT  = 18;
+  localparam int STAGES      = 5;
+  localparam int COMB_BITS   = 29;
+  localparam int INT_BITS    = 44;
+  localparam int PIECE       = 11;
+  localparam int COMB_PIECES = 3;
+  localparam int INT_PIECES  = 4;
+  localparam int OUT_SHIFT   = 18;
+  localparam int OUT_SPLIT   = OUT_SHIFT - PIECE;
 
   // ==========================================================================
   // DAC phase
@@ -56,74 +57,84 @@ module ldg_cic (
   // ==========================================================================
   // Combs
   // ==========================================================================
-  // The five delay registers of each half form a ring that turns once per
-  // half-operation, so the comb being computed always sits at position 0.
-  logic [STAGES:0]              comb_slot;
-  logic [COMB_LOW-1:0]          comb_low;
-  logic [COMB_HIGH-1:0]         comb_high;
-  logic                         comb_borrow;
-  logic                         comb_ready;
-  logic [COMB_LOW-1:0]          prev_low  [STAGES];
-  logic [COMB_HIGH-1:0]         prev_high [STAGES];
-  logic signed [COMB_BITS-1:0]  sample_ext;
-  logic                         low_active;
-  logic                         high_active;
-  logic [COMB_LOW-1:0]          low_source;
-  logic [COMB_HIGH-1:0]         high_source;
-  logic [COMB_LOW:0]            low_result;
-  logic [COMB_HIGH-1:0]         high_result;
+  // Every comb subtraction is cut into 11-bit pieces, one cycle apart, with
+  // the borrow kept in a register. Piece q of comb k runs in cycle
+  // H + k + q, where H is the hb_valid cycle, so comb 5 is complete at the
+  // end of cycle H + 7. The delay registers of each piece form a ring that
+  // turns once per operation, so the comb being computed sits at position 0.
+  logic [STAGES+COMB_PIECES-2:0] comb_slot;
+  logic [COMB_PIECES:0]          comb_borrow;
+  logic [COMB_BITS-1:0]          comb_value;
+  logic                          comb_ready;
+  logic signed [COMB_BITS-1:0]   sample_ext;
 
-  assign sample_ext = COMB_BITS'($signed(hb_sample));
-
-  // comb_slot[m] marks cycle m after hb_valid: low half of comb m+1, high half of comb m
-  assign low_active = |comb_slot[STAGES-1:0];
-  assign high_active = |comb_slot[STAGES:1];
-  assign low_source = comb_slot[0] ? sample_ext[COMB_LOW-1:0] : comb_low;
-  assign high_source = comb_slot[1] ? sample_ext[COMB_BITS-1:COMB_LOW] : comb_high;
-  assign low_result = {1'b0, low_source} - {1'b0, prev_low[0]};
-  assign high_result = high_source - prev_high[0] - COMB_HIGH'(comb_borrow);
+  assign sample_ext     = COMB_BITS'($signed(hb_sample));
+  assign comb_borrow[0] = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      comb_slot   <= '0;
-      comb_low    <= '0;
-      comb_high   <= '0;
-      comb_borrow <= 1'b0;
-      comb_ready  <= 1'b0;
-      for (int k = 0; k < STAGES; k++) begin
-        prev_low[k]  <= '0;
-        prev_high[k] <= '0;
-      end
+      comb_slot <= '0;
     end else if (clear) begin
-      comb_slot   <= '0;
-      comb_low    <= '0;
-      comb_high   <= '0;
-      comb_borrow <= 1'b0;
-      comb_ready  <= 1'b0;
-      for (int k = 0; k < STAGES; k++) begin
-        prev_low[k]  <= '0;
-        prev_high[k] <= '0;
-      end
+      comb_slot <= '0;
     end else if (run) begin
-      comb_slot <= {comb_slot[STAGES-1:0], hb_valid};
-      if (low_active) begin
-        comb_low    <= low_result[COMB_LOW-1:0];
-        comb_borrow <= low_result[COMB_LOW];
-        for (int k = 0; k < STAGES - 1; k++) begin
-          prev_low[k] <= prev_low[k+1];
+      comb_slot <= {comb_slot[STAGES+COMB_PIECES-3:0], hb_valid};
+    end
+  end
+
+  for (genvar q = 0; q < COMB_PIECES; q++) begin : g_comb
+    localparam int LOW   = q * PIECE;
+    localparam int WIDTH = (COMB_BITS - LOW < PIECE) ? (COMB_BITS - LOW) : PIECE;
+
+    logic [WIDTH-1:0] result;
+    logic             borrow;
+    logic [WIDTH-1:0] delayed [STAGES];
+    logic             active;
+    logic [WIDTH-1:0] source;
+    logic [WIDTH:0]   difference;
+
+    // comb_slot[m] marks cycle H + 1 + m, in which piece q serves comb m - q + 1
+    assign active     = |comb_slot[q+STAGES-1:q];
+    assign source     = comb_slot[q] ? sample_ext[LOW+WIDTH-1:LOW] : result;
+    assign difference = {1'b0, source} - {1'b0, delayed[0]} - (WIDTH+1)'(comb_borrow[q]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result <= '0;
+        borrow <= 1'b0;
+        for (int k = 0; k < STAGES; k++) begin
+          delayed[k] <= '0;
         end
-        prev_low[STAGES-1] <= low_source;
-      end
-      if (high_active) begin
-        comb_high <= high_result;
-        for (int k = 0; k < STAGES - 1; k++) begin
-          prev_high[k] <= prev_high[k+1];
+      end else if (clear) begin
+        result <= '0;
+        borrow <= 1'b0;
+        for (int k = 0; k < STAGES; k++) begin
+          delayed[k] <= '0;
         end
-        prev_high[STAGES-1] <= high_source;
+      end else if (run & active) begin
+        result <= difference[WIDTH-1:0];
+        borrow <= difference[WIDTH];
+        for (int k = 0; k < STAGES - 1; k++) begin
+          delayed[k] <= delayed[k+1];
+        end
+        delayed[STAGES-1] <= source;
       end
-      if (comb_slot[STAGES]) begin
+    end
+
+    assign comb_borrow[q+1]            = borrow;
+    assign comb_value[LOW+WIDTH-1:LOW] = result;
+  end
+
+  // Piece 0 of comb 5 ends in cycle H + 5, in time for the integrators'
+  // first piece in the next cycle of phase 3.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_ready <= 1'b0;
+    end else if (clear) begin
+      comb_ready <= 1'b0;
+    end else if (run) begin
+      if (comb_slot[STAGES-1]) begin
         comb_ready <= 1'b1;
-      end else if (phase_hot[0]) begin
+      end else if (phase_hot[3]) begin
         comb_ready <= 1'b0;
       end
     end
@@ -132,67 +143,91 @@ module ldg_cic (
   // ==========================================================================
   // Integrators
   // ==========================================================================
-  // Integrator k adds its low half in phase k-1 and its high half in phase k
-  // (phase 0 of the next step for k = 5), each from the new value of k-1,
-  // which is the previous cycle's result at ring position 4. The halves are held in rings that
-  // turn every cycle, so the integrator being updated sits at position 0.
-  logic [INT_HALF-1:0]        ring_low  [STAGES];
-  logic [INT_HALF-1:0]        ring_high [STAGES];
-  logic                       int_carry;
-  logic                       entry_high;
-  logic [INT_HALF-1:0]        add_low_input;
-  logic [INT_HALF-1:0]        add_high_input;
-  logic [INT_HALF:0]          add_low_result;
-  logic [INT_HALF-1:0]        add_high_result;
+  // Each integrator is cut into four 11-bit pieces, one cycle apart, with the
+  // carry kept in a register. Piece q of integrator k in step s runs in
+  // cycle 5s + k + q - 3 and adds the new value of the same piece of
+  // integrator k - 1, which is that piece's result of the previous cycle at
+  // ring position 4. For k = 1 it adds the comb result instead, in phase
+  // 3 + q. Each piece holds its five integrators in a ring that turns every
+  // cycle, so the integrator being updated sits at position 0.
+  logic [INT_PIECES:0]        int_carry;
+  logic [INT_PIECES-1:1]      take;
   logic signed [INT_BITS-1:0] entry;
+  logic [PIECE-1:0]           out_top;
+  logic [PIECE-1:0]           out_middle;
+  logic [PIECE-1:0]           out_low;
 
-  assign entry = INT_BITS'($signed({comb_high, comb_low}));
-
-  always_comb begin
-    if (phase_hot[0]) begin
-      add_low_input = comb_ready ? entry[INT_HALF-1:0] : '0;
-    end else begin
-      add_low_input = ring_low[STAGES-1];
-    end
-    if (phase_hot[1]) begin
-      add_high_input = entry_high ? entry[INT_BITS-1:INT_HALF] : '0;
-    end else begin
-      add_high_input = ring_high[STAGES-1];
-    end
-  end
-
-  assign add_low_result = {1'b0, ring_low[0]} + {1'b0, add_low_input};
-  assign add_high_result = ring_high[0] + add_high_input + INT_HALF'(int_carry);
+  assign entry        = INT_BITS'($signed(comb_value));
+  assign int_carry[0] = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      int_carry  <= 1'b0;
-      entry_high <= 1'b0;
-      out_sample <= '0;
-      for (int k = 0; k < STAGES; k++) begin
-        ring_low[k]  <= '0;
-        ring_high[k] <= '0;
-      end
+      take <= '0;
     end else if (clear) begin
-      int_carry  <= 1'b0;
-      entry_high <= 1'b0;
-      out_sample <= '0;
-      for (int k = 0; k < STAGES; k++) begin
-        ring_low[k]  <= '0;
-        ring_high[k] <= '0;
-      end
+      take <= '0;
     end else if (run) begin
-      for (int k = 0; k < STAGES - 1; k++) begin
-        ring_low[k]  <= ring_low[k+1];
-        ring_high[k] <= ring_high[k+1];
+      take <= {take[INT_PIECES-2:1], phase_hot[3] & comb_ready};
+    end
+  end
+
+  for (genvar q = 0; q < INT_PIECES; q++) begin : g_int
+    localparam int LOW   = q * PIECE;
+    localparam int PHASE = (3 + q) % 5;
+
+    logic [PIECE-1:0] ring [STAGES];
+    logic             carry;
+    logic             taken;
+    logic [PIECE-1:0] addend;
+    logic [PIECE:0]   total;
+
+    if (q == 0) begin : g_first
+      assign taken = comb_ready;
+    end else begin : g_next
+      assign taken = take[q];
+    end
+
+    assign addend = phase_hot[PHASE] ? (taken ? entry[LOW+PIECE-1:LOW] : '0) : ring[STAGES-1];
+    assign total  = {1'b0, ring[0]} + {1'b0, addend} + (PIECE+1)'(int_carry[q]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        carry <= 1'b0;
+        for (int k = 0; k < STAGES; k++) begin
+          ring[k] <= '0;
+        end
+      end else if (clear) begin
+        carry <= 1'b0;
+        for (int k = 0; k < STAGES; k++) begin
+          ring[k] <= '0;
+        end
+      end else if (run) begin
+        carry <= total[PIECE];
+        for (int k = 0; k < STAGES - 1; k++) begin
+          ring[k] <= ring[k+1];
+        end
+        ring[STAGES-1] <= total[PIECE-1:0];
       end
-      ring_low[STAGES-1]  <= add_low_result[INT_HALF-1:0];
-      ring_high[STAGES-1] <= add_high_result;
-      int_carry           <= add_low_result[INT_HALF];
-      entry_high          <= phase_hot[0] & comb_ready;
-      if (phase_hot[0]) begin
-        out_sample <= {add_high_result, ring_low[STAGES-1][INT_HALF-1:OUT_SHIFT]};
-      end
+    end
+
+    assign int_carry[q+1] = carry;
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+  // Integrator 5 ends with its top piece in phase 0 of the next step, when
+  // the middle pieces are one and two places back in their rings.
+  assign out_top    = g_int[3].total[PIECE-1:0];
+  assign out_middle = g_int[2].ring[STAGES-1];
+  assign out_low    = g_int[1].ring[STAGES-2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sample <= '0;
+    end else if (clear) begin
+      out_sample <= '0;
+    end else if (run & phase_hot[0]) begin
+      out_sample <= {out_top, out_middle, out_low[PIECE-1:OUT_SPLIT]};
     end
   end
 

@@ -83,7 +83,10 @@ module ldg_core
   logic        clearing;
   logic        bist_busy;
   logic        dp_clear;
+  logic        run_next;
+  logic        clear_next;
   logic [9:0]  cyc;
+  logic [9:0]  cyc_next;
   logic [31:0] sample_count;
   logic [2:0]  run_window_log2;
   logic        bist_request;
@@ -131,7 +134,10 @@ module ldg_core
     .clearing        (clearing),
     .bist_busy       (bist_busy),
     .clear           (dp_clear),
+    .run_next        (run_next),
+    .clear_next      (clear_next),
     .cyc             (cyc),
+    .cyc_next        (cyc_next),
     .sample_count    (sample_count),
     .run_window_log2 (run_window_log2),
     .bist_request    (bist_request),
@@ -225,6 +231,71 @@ module ldg_core
 
   // The root gate opens for the run states and for a pending ring command
   assign run_clock_request = run_clock_wanted | ring_pending;
+
+  // ==========================================================================
+  // Run and clear enables
+  // ==========================================================================
+  // Each unit gets its own copy of the run and clear registers, loaded from
+  // the next state, so the enables reach every unit one flop away and in the
+  // same cycle as the state register. The keep attribute stops synthesis
+  // from merging the copies back into one register.
+  localparam int EN_TONE   = 0;
+  localparam int EN_SEQ    = 1;
+  localparam int EN_LANE   = 2;
+  localparam int EN_CIC    = 6;
+  localparam int EN_SHAPER = 10;
+  localparam int EN_CORR   = 11;
+  localparam int EN_TDM    = 12;
+  localparam int EN_LMS    = 13;
+  localparam int EN_UNITS  = 14;
+
+  logic [EN_UNITS-1:0] run_copy;
+  logic [EN_CORR:0]    clear_copy;
+
+  for (genvar i = 0; i < EN_UNITS; i++) begin : g_run_copy
+    (* keep *)
+    always_ff @(posedge clk_aon or negedge rst_dp_n) begin
+      if (!rst_dp_n) begin
+        run_copy[i] <= 1'b0;
+      end else begin
+        run_copy[i] <= run_next;
+      end
+    end
+  end
+
+  // The tone engine and the correlator decode their memory requests from
+  // the cycle count, so each gets its own copy of it as well.
+  logic [9:0] cyc_tone;
+  logic [9:0] cyc_corr;
+
+  (* keep *)
+  always_ff @(posedge clk_aon or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      cyc_tone <= 10'd0;
+    end else begin
+      cyc_tone <= cyc_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_aon or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      cyc_corr <= 10'd0;
+    end else begin
+      cyc_corr <= cyc_next;
+    end
+  end
+
+  for (genvar i = 0; i <= EN_CORR; i++) begin : g_clear_copy
+    (* keep *)
+    always_ff @(posedge clk_aon or negedge rst_dp_n) begin
+      if (!rst_dp_n) begin
+        clear_copy[i] <= 1'b1;
+      end else begin
+        clear_copy[i] <= clear_next;
+      end
+    end
+  end
 
   // ==========================================================================
   // Memory BIST
@@ -750,9 +821,9 @@ module ldg_core
   ldg_tone u_tone (
     .clk         (clk_run),
     .rst_n       (rst_dp_n),
-    .run         (running),
-    .clear       (dp_clear),
-    .cyc         (cyc),
+    .run         (run_copy[EN_TONE]),
+    .clear       (clear_copy[EN_TONE]),
+    .cyc         (cyc_tone),
     .param_req   (tone_param_req),
     .param_addr  (tone_param_addr),
     .param_gnt   (tone_param_gnt),
@@ -795,8 +866,8 @@ module ldg_core
   ldg_hb_seq u_hb_seq (
     .clk           (clk_run),
     .rst_n         (rst_dp_n),
-    .run           (running),
-    .clear         (dp_clear),
+    .run           (run_copy[EN_SEQ]),
+    .clear         (clear_copy[EN_SEQ]),
     .tone_valid    (tone_valid),
     .coef_req      (coef_req),
     .coef_addr     (coef_addr),
@@ -821,8 +892,8 @@ module ldg_core
     ldg_hb_lane u_lane (
       .clk             (clk_run),
       .rst_n           (rst_dp_n),
-      .run             (running),
-      .clear           (dp_clear),
+      .run             (run_copy[EN_LANE + c]),
+      .clear           (clear_copy[EN_LANE + c]),
       .tone_valid      (tone_valid),
       .tone_sample     (tone_sample[24*c +: 24]),
       .ctl_hist_req    (ctl_hist_req),
@@ -865,8 +936,8 @@ module ldg_core
     ldg_cic u_cic (
       .clk        (clk_run),
       .rst_n      (rst_dp_n),
-      .run        (running),
-      .clear      (dp_clear),
+      .run        (run_copy[EN_CIC + c]),
+      .clear      (clear_copy[EN_CIC + c]),
       .cyc        (cyc),
       .hb_valid   (hb_valid[c]),
       .hb_sample  (hb_sample[c]),
@@ -880,8 +951,8 @@ module ldg_core
   ldg_shaper u_shaper (
     .clk           (clk_run),
     .rst_n         (rst_dp_n),
-    .run           (running),
-    .clear         (dp_clear),
+    .run           (run_copy[EN_SHAPER]),
+    .clear         (clear_copy[EN_SHAPER]),
     .cyc           (cyc),
     .in_sample     (shaper_in),
     .overload_test (overload_test),
@@ -936,7 +1007,7 @@ module ldg_core
     .tdm_sd     (tdm_sd),
     .clk        (clk_aon),
     .rst_n      (rst_tdm_aon_n),
-    .run        (running),
+    .run        (run_copy[EN_TDM]),
     .slot_valid (slot_valid),
     .slot_chan  (slot_chan),
     .slot_data  (slot_data),
@@ -946,9 +1017,9 @@ module ldg_core
   ldg_corr u_corr (
     .clk         (clk_run),
     .rst_n       (rst_dp_n),
-    .run         (running),
-    .clear       (dp_clear),
-    .cyc         (cyc),
+    .run         (run_copy[EN_CORR]),
+    .clear       (clear_copy[EN_CORR]),
+    .cyc         (cyc_corr),
     .slot_valid  (slot_valid),
     .slot_chan   (slot_chan),
     .slot_data   (slot_data),
@@ -981,7 +1052,7 @@ module ldg_core
   ldg_lms u_lms (
     .clk           (clk_run),
     .rst_n         (rst_dp_n),
-    .run           (running),
+    .run           (run_copy[EN_LMS]),
     .adapt_en      (adapt_en),
     .lms_shift     (lms_shift),
     .end_valid     (end_valid),

@@ -196,41 +196,98 @@ module ldg_corr (
   logic [31:0]        alu_b;
   logic               alu_carry;
   logic [31:0]        alu_sum;
-  logic [19:0]        time256;
-  logic [21:0]        time_x3;
-  logic [25:0]        time_x51;
 
   assign observed    = {job_now, 16'd0};
   assign track_reset = ~track_locked | ($signed(work_b) > $signed(TRACK_LIMIT)) | ($signed(work_b) < -$signed(TRACK_LIMIT));
   assign frame_step  = 36'($signed(work_b) >>> 10);
-  assign time256     = work_a[19:0];
-  assign time_x3     = work_a[21:0];
-  assign time_x51    = work_a[25:0];
 
-  // operand selection from a one-hot copy of the step count
+  // Operands are registered one step ahead, so each step is one adder.
+  // Where a step takes the previous step's result, the operand is formed
+  // from alu_sum in the cycle that writes it.
   logic [12:1] step;
+  logic [31:0] next_a;
+  logic [31:0] next_b;
+  logic        next_carry;
+  logic [19:0] sum_time256;
+  logic [21:0] sum_time_x3;
+  logic [25:0] sum_time_x51;
 
-  assign alu_a = ({32{step[1] | step[6]}} & track_estimate)
-               | ({32{step[2]}} & observed)
-               | ({32{step[3] | step[7]}} & work_a)
-               | ({32{step[4]}} & {14'd0, track_frame[17:0]})
-               | ({32{step[5]}} & {14'd0, track_frame[35:18]})
-               | ({32{step[8]}} & {14'd0, job_cyc, 8'd0})
-               | ({32{step[9]}} & 32'($signed(time256)))
-               | ({32{step[10]}} & 32'($signed(time_x3)))
-               | ({32{step[11]}} & 32'($signed(time_x51)))
-               | ({32{step[12]}} & ({13'd0, fraction_magnitude} ^ {32{fraction_negative}}));
-  assign alu_b = ({32{step[1]}} & {4'd0, track_frame[35:8]})
-               | ({32{step[2]}} & ~work_a)
-               | ({32{step[3] | step[8]}} & 32'($signed(work_b) >>> 8))
-               | ({32{step[4]}} & {14'd0, frame_step[17:0]})
-               | ({32{step[5]}} & {14'd0, frame_step[35:18]})
-               | ({32{step[6]}} & (SLOT_SPACING * 32'(job_chan)))
-               | ({32{step[7]}} & ~observed)
-               | ({32{step[9]}} & (32'($signed(time256)) << 1))
-               | ({32{step[10]}} & (32'($signed(time_x3)) << 4))
-               | ({32{step[11]}} & 32'($signed(time_x51) >>> 8));
-  assign alu_carry = step[2] | step[7] | (step[5] & frame_carry) | (step[12] & fraction_negative);
+  assign sum_time256  = alu_sum[19:0];
+  assign sum_time_x3  = alu_sum[21:0];
+  assign sum_time_x51 = alu_sum[25:0];
+
+  always_comb begin
+    next_a     = '0;
+    next_b     = '0;
+    next_carry = 1'b0;
+    if (job_start) begin
+      next_a = track_estimate;
+      next_b = {4'd0, track_frame[35:8]};
+    end
+    if (step[1]) begin
+      next_a     = observed;
+      next_b     = ~alu_sum;
+      next_carry = 1'b1;
+    end
+    if (step[2]) begin
+      next_a = work_a;
+      next_b = 32'($signed(alu_sum) >>> 8);
+    end
+    if (step[3]) begin
+      next_a = {14'd0, track_frame[17:0]};
+      next_b = {14'd0, frame_step[17:0]};
+    end
+    if (step[4]) begin
+      next_a     = {14'd0, track_frame[35:18]};
+      next_b     = {14'd0, frame_step[35:18]};
+      next_carry = (job_chan == 2'd0) ? alu_sum[18] : frame_carry;
+    end
+    if (step[5]) begin
+      next_a = track_estimate;
+      next_b = SLOT_SPACING * 32'(job_chan);
+    end
+    if (step[6]) begin
+      next_a     = alu_sum;
+      next_b     = ~observed;
+      next_carry = 1'b1;
+    end
+    if (step[7]) begin
+      next_a = {14'd0, job_cyc, 8'd0};
+      next_b = 32'($signed(alu_sum) >>> 8);
+    end
+    if (step[8]) begin
+      next_a = 32'($signed(sum_time256));
+      next_b = 32'($signed(sum_time256)) << 1;
+    end
+    if (step[9]) begin
+      next_a = 32'($signed(sum_time_x3));
+      next_b = 32'($signed(sum_time_x3)) << 4;
+    end
+    if (step[10]) begin
+      next_a = 32'($signed(sum_time_x51));
+      next_b = 32'($signed(sum_time_x51) >>> 8);
+    end
+    if (step[11]) begin
+      next_a     = {13'd0, alu_sum[25:7]} ^ {32{alu_sum[25]}};
+      next_carry = alu_sum[25];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alu_a     <= '0;
+      alu_b     <= '0;
+      alu_carry <= 1'b0;
+    end else if (clear) begin
+      alu_a     <= '0;
+      alu_b     <= '0;
+      alu_carry <= 1'b0;
+    end else if (run) begin
+      alu_a     <= next_a;
+      alu_b     <= next_b;
+      alu_carry <= next_carry;
+    end
+  end
 
   // carry select on the upper half to keep the step within one cycle
   logic [16:0] alu_low;
@@ -495,6 +552,7 @@ module ldg_corr (
 
   logic [7:0]  c1_low;
   logic        c1_borrow;
+  logic        c2_borrow;
   logic [23:0] c1_phase_high;
   logic [23:0] c1_subtrahend_high;
   logic [23:0] c1_increment_high;
@@ -524,6 +582,7 @@ module ldg_corr (
       c1_increment_high  <= '0;
       c1_offset          <= '0;
       c1_k               <= '0;
+      c2_borrow          <= 1'b0;
       c2                 <= '0;
       c3                 <= '0;
       c4                 <= '0;
@@ -537,10 +596,16 @@ module ldg_corr (
         c1_offset          <= offset_field;
         c1_k               <= state_k2;
       end
+      // The upper 24 bits of the start phase are taken in two halves, one
+      // in each cycle of the stage.
       if (reference_pulse[0]) begin
-        c2.start  <= {c1_phase_high - c1_subtrahend_high - {23'd0, c1_borrow}, c1_low};
-        c2.offset <= c1_offset;
-        c2.k      <= c1_k;
+        {c2_borrow, c2.start[19:8]} <= {1'b0, c1_phase_high[11:0]} - {1'b0, c1_subtrahend_high[11:0]} - {12'd0, c1_borrow};
+        c2.start[7:0]               <= c1_low;
+        c2.offset                   <= c1_offset;
+        c2.k                        <= c1_k;
+      end
+      if (reference_pulse[1]) begin
+        c2.start[31:20] <= c1_phase_high[23:12] - c1_subtrahend_high[23:12] - {11'd0, c2_borrow};
       end
       if (reference_pulse[2]) begin
         c3 <= c2;

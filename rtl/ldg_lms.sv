@@ -158,14 +158,20 @@ module ldg_lms (
   logic               param_done;
   logic               state_done;
 
+  logic [4:0]         shift_amount;
   logic [24:0]        high_in_phase;
   logic [24:0]        high_quadrature;
+  logic [24:0]        high_in_phase_zero;
+  logic [24:0]        high_in_phase_one;
+  logic [24:0]        high_quadrature_zero;
+  logic [24:0]        high_quadrature_one;
   logic               overflow_in_phase;
   logic               overflow_quadrature;
 
-  // difference of the upper halves, sign-extended by one bit to see overflow
-  assign high_in_phase       = {integrator_in_phase[47], integrator_in_phase[47:24]} - {step_in_phase[47], step_in_phase[47:24]} - {24'd0, low_in_phase[24]};
-  assign high_quadrature     = {integrator_quadrature[47], integrator_quadrature[47:24]} - {step_quadrature[47], step_quadrature[47:24]} - {24'd0, low_quadrature[24]};
+  // Upper halves, sign-extended by one bit to see overflow. Both borrow
+  // cases are formed with the lower half, so the saturation step only selects.
+  assign high_in_phase       = low_in_phase[24] ? high_in_phase_one : high_in_phase_zero;
+  assign high_quadrature     = low_quadrature[24] ? high_quadrature_one : high_quadrature_zero;
   assign overflow_in_phase   = high_in_phase[24] ^ high_in_phase[23];
   assign overflow_quadrature = high_quadrature[24] ^ high_quadrature[23];
 
@@ -232,6 +238,11 @@ module ldg_lms (
       step_quadrature       <= '0;
       low_in_phase          <= '0;
       low_quadrature        <= '0;
+      shift_amount          <= '0;
+      high_in_phase_zero    <= '0;
+      high_in_phase_one     <= '0;
+      high_quadrature_zero  <= '0;
+      high_quadrature_one   <= '0;
       new_in_phase          <= '0;
       new_quadrature        <= '0;
       write_in_phase_done   <= 1'b0;
@@ -273,6 +284,8 @@ module ldg_lms (
 
         // lms_term_busy has been high for a cycle; the host's sequence wins a tie
         LMS_CLAIM: begin
+          // the shift of a pending channel holds until its last harmonic
+          shift_amount <= pending_shift[chan];
           if (~host_term_busy & lms_term_busy) begin
             state <= LMS_READ;
           end
@@ -294,15 +307,19 @@ module ldg_lms (
         end
 
         LMS_SHIFT: begin
-          step_in_phase   <= sum_in_phase >>> pending_shift[chan];
-          step_quadrature <= sum_quadrature >>> pending_shift[chan];
+          step_in_phase   <= sum_in_phase >>> shift_amount;
+          step_quadrature <= sum_quadrature >>> shift_amount;
           state           <= LMS_LOW;
         end
 
         LMS_LOW: begin
-          low_in_phase   <= {1'b0, integrator_in_phase[23:0]} - {1'b0, step_in_phase[23:0]};
-          low_quadrature <= {1'b0, integrator_quadrature[23:0]} - {1'b0, step_quadrature[23:0]};
-          state          <= LMS_HIGH;
+          low_in_phase         <= {1'b0, integrator_in_phase[23:0]} - {1'b0, step_in_phase[23:0]};
+          low_quadrature       <= {1'b0, integrator_quadrature[23:0]} - {1'b0, step_quadrature[23:0]};
+          high_in_phase_zero   <= {integrator_in_phase[47], integrator_in_phase[47:24]} - {step_in_phase[47], step_in_phase[47:24]};
+          high_in_phase_one    <= {integrator_in_phase[47], integrator_in_phase[47:24]} - {step_in_phase[47], step_in_phase[47:24]} - 25'd1;
+          high_quadrature_zero <= {integrator_quadrature[47], integrator_quadrature[47:24]} - {step_quadrature[47], step_quadrature[47:24]};
+          high_quadrature_one  <= {integrator_quadrature[47], integrator_quadrature[47:24]} - {step_quadrature[47], step_quadrature[47:24]} - 25'd1;
+          state                <= LMS_HIGH;
         end
 
         LMS_HIGH: begin

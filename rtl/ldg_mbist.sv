@@ -73,16 +73,16 @@ module ldg_mbist (
   logic        check_q;
   logic        check_64_q;
 
-  logic [7:0]  group_tone_sine_q;
-  logic [7:0]  group_corr_sine_q;
-  logic [7:0]  group_tone_param_q;
-  logic [7:0]  group_tone_state_q;
-  logic [3:0]  group_hist0_q;
-  logic [3:0]  group_hist1_q;
-  logic [3:0]  group_hist2_q;
-  logic [3:0]  group_hist3_q;
-  logic [3:0]  group_coef_q;
-  logic [5:0]  group_corr_acc_q;
+  logic [15:0] group_tone_sine_q;
+  logic [15:0] group_corr_sine_q;
+  logic [15:0] group_tone_param_q;
+  logic [15:0] group_tone_state_q;
+  logic [7:0]  group_hist0_q;
+  logic [7:0]  group_hist1_q;
+  logic [7:0]  group_hist2_q;
+  logic [7:0]  group_hist3_q;
+  logic [7:0]  group_coef_q;
+  logic [11:0] group_corr_acc_q;
   logic [9:0]  fail_q;
 
   // ==========================================================================
@@ -217,7 +217,8 @@ module ldg_mbist (
       issue_addr_q <= address_q;
       issue_data_q <= op_data;
       bist_en_q    <= (phase_q == PH_ENTER) | (phase_q == PH_MARCH) | (phase_q == PH_LEAVE);
-      hold_q       <= (phase_q != PH_IDLE) & (phase_q != PH_DONE);
+      // set together with the HOLD state, so the arbiters see a register
+      hold_q       <= ((phase_q != PH_IDLE) & (phase_q != PH_DONE)) | ((phase_q == PH_IDLE) & request);
     end
   end
 
@@ -228,14 +229,14 @@ module ldg_mbist (
   assign bist_ren     = issue_ren_q;
   assign bist_addr    = issue_addr_q;
   assign bist_data    = issue_data_q;
-  assign func_hold    = hold_q | (phase_q == PH_HOLD);
+  assign func_hold    = hold_q;
   assign done         = (phase_q == PH_DONE);
 
   // ==========================================================================
   // Comparators
   // ==========================================================================
   // A read issued in cycle n has its data on the macro output in cycle n+1.
-  // Mismatches are reduced to groups of eight bits in that cycle, which is
+  // Mismatches are reduced to groups of four bits in that cycle, which is
   // the only logic behind a macro output, and ORed into the fail bits a
   // cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,21 +268,21 @@ module ldg_mbist (
       group_coef_q       <= '0;
       group_corr_acc_q   <= '0;
     end else begin
+      for (int g = 0; g < 16; g++) begin
+        group_tone_sine_q[g]  <= compare_q    & (|(dout_tone_sine[4*g +: 4]  ^ {4{expect_q}}));
+        group_corr_sine_q[g]  <= compare_q    & (|(dout_corr_sine[4*g +: 4]  ^ {4{expect_q}}));
+        group_tone_param_q[g] <= compare_64_q & (|(dout_tone_param[4*g +: 4] ^ {4{expect_q}}));
+        group_tone_state_q[g] <= compare_64_q & (|(dout_tone_state[4*g +: 4] ^ {4{expect_q}}));
+      end
       for (int g = 0; g < 8; g++) begin
-        group_tone_sine_q[g]  <= compare_q    & (|(dout_tone_sine[8*g +: 8]  ^ {8{expect_q}}));
-        group_corr_sine_q[g]  <= compare_q    & (|(dout_corr_sine[8*g +: 8]  ^ {8{expect_q}}));
-        group_tone_param_q[g] <= compare_64_q & (|(dout_tone_param[8*g +: 8] ^ {8{expect_q}}));
-        group_tone_state_q[g] <= compare_64_q & (|(dout_tone_state[8*g +: 8] ^ {8{expect_q}}));
+        group_hist0_q[g] <= compare_q & (|(dout_hist0[4*g +: 4] ^ {4{expect_q}}));
+        group_hist1_q[g] <= compare_q & (|(dout_hist1[4*g +: 4] ^ {4{expect_q}}));
+        group_hist2_q[g] <= compare_q & (|(dout_hist2[4*g +: 4] ^ {4{expect_q}}));
+        group_hist3_q[g] <= compare_q & (|(dout_hist3[4*g +: 4] ^ {4{expect_q}}));
+        group_coef_q[g]  <= compare_q & (|(dout_coef[4*g +: 4]  ^ {4{expect_q}}));
       end
-      for (int g = 0; g < 4; g++) begin
-        group_hist0_q[g] <= compare_q & (|(dout_hist0[8*g +: 8] ^ {8{expect_q}}));
-        group_hist1_q[g] <= compare_q & (|(dout_hist1[8*g +: 8] ^ {8{expect_q}}));
-        group_hist2_q[g] <= compare_q & (|(dout_hist2[8*g +: 8] ^ {8{expect_q}}));
-        group_hist3_q[g] <= compare_q & (|(dout_hist3[8*g +: 8] ^ {8{expect_q}}));
-        group_coef_q[g]  <= compare_q & (|(dout_coef[8*g +: 8]  ^ {8{expect_q}}));
-      end
-      for (int g = 0; g < 6; g++) begin
-        group_corr_acc_q[g] <= compare_q & (|(dout_corr_acc[8*g +: 8] ^ {8{expect_q}}));
+      for (int g = 0; g < 12; g++) begin
+        group_corr_acc_q[g] <= compare_q & (|(dout_corr_acc[4*g +: 4] ^ {4{expect_q}}));
       end
     end
   end

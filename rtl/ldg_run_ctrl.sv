@@ -26,7 +26,10 @@ module ldg_run_ctrl
   output logic        clearing,
   output logic        bist_busy,
   output logic        clear,
+  output logic        run_next,
+  output logic        clear_next,
   output logic [9:0]  cyc,
+  output logic [9:0]  cyc_next,
   output logic [31:0] sample_count,
   output logic [2:0]  run_window_log2,
   output logic        bist_request,
@@ -51,8 +54,12 @@ module ldg_run_ctrl
   } state_t;
 
   state_t      state_q;
+  state_t      state_d;
   logic        clear_full_q;
+  logic        clear_full_d;
   logic        clear_start_q;
+  logic        clear_start_d;
+  logic [2:0]  window_d;
   logic [7:0]  clear_addr_q;
   logic [9:0]  cyc_q;
   logic [31:0] sample_count_q;
@@ -107,6 +114,74 @@ module ldg_run_ctrl
   // ==========================================================================
   // After reset the state is CLEAR with the integrators included, so the
   // datapath reset counts as clearing and the ring refuses memory commands.
+  // The next state is also an output, so that the run and clear enables can
+  // be registered next to each unit in step with state_q.
+  always_comb begin
+    state_d       = state_q;
+    clear_full_d  = clear_full_q;
+    clear_start_d = clear_start_q;
+    window_d      = window_q;
+    case (state_q)
+      ST_IDLE: begin
+        if (cmd_bist) begin
+          state_d = ST_BIST;
+        end else if (start_request & tables_valid) begin
+          state_d       = ST_CLEAR;
+          clear_full_d  = 1'b0;
+          clear_start_d = 1'b1;
+          // A one-period window leaks the fundamental at -18 dB, so 0 runs as 1
+          if (window_log2 > 4'd7) begin
+            window_d = 3'd7;
+          end else if (window_log2 == 4'd0) begin
+            window_d = 3'd1;
+          end else begin
+            window_d = window_log2[2:0];
+          end
+        end
+      end
+
+      ST_CLEAR: begin
+        if (cmd_stop & clear_start_q) begin
+          state_d = ST_IDLE;
+        end else if (clear_last & clear_start_q) begin
+          state_d = ST_ALIGN;
+        end else if (clear_last) begin
+          state_d = ST_IDLE;
+        end
+      end
+
+      ST_ALIGN: begin
+        if (cmd_stop) begin
+          state_d = ST_IDLE;
+        end else if (dac_launch) begin
+          state_d = ST_RUN;
+        end
+      end
+
+      ST_RUN: begin
+        if (cmd_stop) begin
+          state_d = ST_IDLE;
+        end else if (cmd_bist) begin
+          state_d = ST_BIST;
+        end
+      end
+
+      ST_BIST: begin
+        if (bist_done) begin
+          state_d       = ST_CLEAR;
+          clear_full_d  = 1'b1;
+          clear_start_d = 1'b0;
+        end
+      end
+
+      default: begin
+        state_d       = ST_CLEAR;
+        clear_full_d  = 1'b1;
+        clear_start_d = 1'b0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= ST_CLEAR;
@@ -114,65 +189,10 @@ module ldg_run_ctrl
       clear_start_q <= 1'b0;
       window_q      <= 3'd0;
     end else begin
-      case (state_q)
-        ST_IDLE: begin
-          if (cmd_bist) begin
-            state_q <= ST_BIST;
-          end else if (start_request & tables_valid) begin
-            state_q       <= ST_CLEAR;
-            clear_full_q  <= 1'b0;
-            clear_start_q <= 1'b1;
-            // A one-period window leaks the fundamental at -18 dB, so 0 runs as 1
-            if (window_log2 > 4'd7) begin
-              window_q <= 3'd7;
-            end else if (window_log2 == 4'd0) begin
-              window_q <= 3'd1;
-            end else begin
-              window_q <= window_log2[2:0];
-            end
-          end
-        end
-
-        ST_CLEAR: begin
-          if (cmd_stop & clear_start_q) begin
-            state_q <= ST_IDLE;
-          end else if (clear_last & clear_start_q) begin
-            state_q <= ST_ALIGN;
-          end else if (clear_last) begin
-            state_q <= ST_IDLE;
-          end
-        end
-
-        ST_ALIGN: begin
-          if (cmd_stop) begin
-            state_q <= ST_IDLE;
-          end else if (dac_launch) begin
-            state_q <= ST_RUN;
-          end
-        end
-
-        ST_RUN: begin
-          if (cmd_stop) begin
-            state_q <= ST_IDLE;
-          end else if (cmd_bist) begin
-            state_q <= ST_BIST;
-          end
-        end
-
-        ST_BIST: begin
-          if (bist_done) begin
-            state_q       <= ST_CLEAR;
-            clear_full_q  <= 1'b1;
-            clear_start_q <= 1'b0;
-          end
-        end
-
-        default: begin
-          state_q       <= ST_CLEAR;
-          clear_full_q  <= 1'b1;
-          clear_start_q <= 1'b0;
-        end
-      endcase
+      state_q       <= state_d;
+      clear_full_q  <= clear_full_d;
+      clear_start_q <= clear_start_d;
+      window_q      <= window_d;
     end
   end
 
@@ -182,13 +202,13 @@ module ldg_run_ctrl
   // RUN begins at a launch edge, so cycle 0 of every period has DAC phase 0
   assign cyc_wrap = (cyc_q == 10'(SAMPLE_CYCLES - 1));
 
+  assign cyc_next = ((state_q != ST_RUN) | cyc_wrap) ? 10'd0 : (cyc_q + 10'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cyc_q <= 10'd0;
-    end else if ((state_q != ST_RUN) | cyc_wrap) begin
-      cyc_q <= 10'd0;
     end else begin
-      cyc_q <= cyc_q + 10'd1;
+      cyc_q <= cyc_next;
     end
   end
 
@@ -242,6 +262,8 @@ module ldg_run_ctrl
   assign clearing        = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
   assign bist_busy       = (state_q == ST_BIST);
   assign clear           = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
+  assign run_next        = (state_d == ST_RUN);
+  assign clear_next      = (state_d == ST_CLEAR) | (state_d == ST_ALIGN);
   assign cyc             = cyc_q;
   assign sample_count    = sample_count_q;
   assign run_window_log2 = window_q;

@@ -147,6 +147,7 @@ module ldg_shaper
   logic [5:0] residue_sum;
   logic [2:0] cyc_phase;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_hot <= 5'b00001;
@@ -264,7 +265,30 @@ module ldg_shaper
   logic                             in_test;
   logic signed [U_BITS-1:0]         u;
 
-  assign sample_in = in_sample[slot_channel[READ_SLOT]];
+  // The read select is a copy of the phase register. Both carry the keep
+  // attribute, so synthesis leaves the copy apart and the channel mux needs
+  // no decode and no fanout from phase_hot.
+  logic [CHANNELS-1:0] read_hot;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hot <= '0;
+    end else if (clear) begin
+      read_hot <= '0;
+    end else if (run) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_hot[c] <= phase_hot[(READ_SLOT + c + 4) % 5];
+      end
+    end
+  end
+
+  always_comb begin
+    sample_in = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sample_in = sample_in | ({SHAPER_IN_BITS{read_hot[c]}} & in_sample[c]);
+    end
+  end
 
   for (genvar d = 0; d < IN_ROWS - 1; d++) begin : g_input_row
     localparam int SIGN  = input_sign(d);
@@ -342,7 +366,7 @@ module ldg_shaper
       in_low        <= (U_LOW_BITS + 1)'(in_sum[U_LOW_BITS-1:0]) + (U_LOW_BITS + 1)'(in_carry[U_LOW_BITS-1:0]);
       in_high_sum   <= in_sum[U_BITS-1:U_LOW_BITS];
       in_high_carry <= in_carry[U_BITS-1:U_LOW_BITS];
-      in_test       <= overload_test[slot_channel[READ_SLOT]];
+      in_test       <= |(overload_test & read_hot);
       u             <= u_next;
     end
   end

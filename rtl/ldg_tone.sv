@@ -109,35 +109,45 @@ module ldg_tone (
   assign param_addr = issue_tone;
 
   // --------------------------------------------------------------------------
-  // Parameter and state capture at 4t+2, phase sum at 4t+2 and 4t+3
+  // Parameter and state capture at 4t+2, phase sum from 4t+2 to 4t+4
   // --------------------------------------------------------------------------
   logic [24:0]        sum_low;
   logic [23:0]        phase_high;
   logic [1:0]         phase_bits;
   logic [23:0]        increment_high;
+  logic               high_carry;
   logic signed [15:0] in_phase;
   logic signed [15:0] quadrature;
+  logic [15:0]        in_phase_magnitude;
+  logic [15:0]        quadrature_magnitude;
   logic               tone_fund;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_low        <= '0;
-      phase_high     <= '0;
-      phase_bits     <= '0;
-      increment_high <= '0;
-      in_phase       <= '0;
-      quadrature     <= '0;
-      tone_fund      <= 1'b0;
+      sum_low              <= '0;
+      phase_high           <= '0;
+      phase_bits           <= '0;
+      increment_high       <= '0;
+      high_carry           <= 1'b0;
+      in_phase             <= '0;
+      quadrature           <= '0;
+      in_phase_magnitude   <= '0;
+      quadrature_magnitude <= '0;
+      tone_fund            <= 1'b0;
     end else if (capture) begin
-      sum_low        <= {1'b0, state_rdata[23:0]} + {1'b0, param_rdata[23:0]};
-      phase_high     <= state_rdata[47:24];
-      phase_bits     <= state_rdata[23:22];
-      increment_high <= param_rdata[47:24];
-      in_phase       <= param_rdata[63:48];
-      quadrature     <= state_rdata[63:48];
-      tone_fund      <= (issue_tone == 6'd0) | (issue_tone == 6'd9) | (issue_tone == 6'd18) | (issue_tone == 6'd27);
+      sum_low              <= {1'b0, state_rdata[23:0]} + {1'b0, param_rdata[23:0]};
+      phase_high           <= state_rdata[47:24];
+      phase_bits           <= state_rdata[23:22];
+      increment_high       <= param_rdata[47:24];
+      in_phase             <= param_rdata[63:48];
+      quadrature           <= state_rdata[63:48];
+      in_phase_magnitude   <= param_rdata[63] ? 16'(-param_rdata[63:48]) : param_rdata[63:48];
+      quadrature_magnitude <= state_rdata[63] ? 16'(-state_rdata[63:48]) : state_rdata[63:48];
+      tone_fund            <= (issue_tone == 6'd0) | (issue_tone == 6'd9) | (issue_tone == 6'd18) | (issue_tone == 6'd27);
     end else if (run & (cyc[1:0] == 2'd3)) begin
-      increment_high <= phase_high + increment_high + {23'd0, sum_low[24]};
+      {high_carry, increment_high[11:0]} <= {1'b0, phase_high[11:0]} + {1'b0, increment_high[11:0]} + {12'd0, sum_low[24]};
+    end else if (run & (cyc[1:0] == 2'd0)) begin
+      increment_high[23:12] <= phase_high[23:12] + increment_high[23:12] + {11'd0, high_carry};
     end
   end
 
@@ -168,7 +178,7 @@ module ldg_tone (
   assign offset              = quadrant[0] ? ~{phase_high[21:0], phase_bits} : {phase_high[21:0], phase_bits};
   assign silent              = cosine & tone_fund;
   assign amplitude           = cosine ? quadrature : in_phase;
-  assign amplitude_magnitude = amplitude[15] ? 16'(-amplitude) : amplitude;
+  assign amplitude_magnitude = cosine ? quadrature_magnitude : in_phase_magnitude;
 
   // amplitude, product sign and fundamental flag travel with the lookup
   typedef struct packed {
