@@ -93,12 +93,15 @@ export LEAF_GATE_FLOPS    = 6
 # ----------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE   = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE   = 200
-# CTS_ARGS replaces the three settings above, so they are repeated in it.
+export CTS_BUF_DISTANCE   = 400
+# CTS_ARGS replaces the three settings above, so they are repeated in it. The
+# tree is built to the clock pins themselves, macros and leaf gates included,
+# because the skew limit is measured there.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
                             -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                             -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                            -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
+                            -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay
+export PRE_CTS_TCL        = $(FLOW_DIR)/clock_leaves.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN  = 0.05

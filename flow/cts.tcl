@@ -1,9 +1,50 @@
 # ============================================================================
 # cts.tcl
-# Clock trunk rule and timing repair after the tree
+# Clock trunk, branch balance and repair after CTS
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc ldg_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set ::ldg_root [ldg_root_gate]
+
+proc ldg_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc ldg_is_leaf_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $::ldg_root}]
+}
+
+# The tree cell that drives a tree cell, or nothing above the tree
+proc ldg_tree_parent {inst} {
+  if {![string match clkbuf_* [$inst getName]] && ![string match ldg_clk_* [$inst getName]]} {
+    return ""
+  }
+  set net [[lindex [ldg_input_iterms $inst] 0] getNet]
+  if {$net eq "NULL"} { return "" }
+  return [ldg_driver $net]
+}
+
+# Latest clock arrival at an STA pin in ns; with both corners loaded this is
+# the slow corner's.
+proc ldg_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} { return "" }
+  return [expr {[$path arrival] * 1e9}]
+}
 
 # ----------------------------------------------------------------------------
 # Clock trunk
@@ -12,17 +53,12 @@ source $::env(FLOW_DIR)/setup.tcl
 # twice the minimum width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 
-set gate [ldg_root_gate]
-set net  [[$gate findITerm CLK] getNet]
+set net [[$::ldg_root findITerm CLK] getNet]
 set trunk {}
 while {$net ne "NULL"} {
   lappend trunk $net
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq ""} break
-  set source [$driver getInst]
+  set source [ldg_driver $net]
+  if {$source eq ""} break
   if {![string match "*buf*" [[$source getMaster] getName]] && \
       ![string match "*inv*" [[$source getMaster] getName]]} break
   set net [[lindex [ldg_input_iterms $source] 0] getNet]
@@ -42,79 +78,214 @@ read_sdc $::env(SDC_PROJECT)
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-# The branch (gated or always-on) that clocks a register pin
-proc ldg_branch {pin aon_net run_net} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {$net eq $aon_net} { return aon }
-    if {$net eq $run_net} { return run }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# Tree buffers above the clock pins of clk, each with the earliest and latest
+# arrival of the pins that it drives itself (through leaf gates) and the
+# latest arrival of every pin below it. Arrivals are in ns at the slow corner.
+proc ldg_tree_arrivals {} {
+  sta::find_timing
+  set early {}
+  set own {}
+  set late {}
+  set ::ldg_load_arrival {}
+  foreach pin [sta::find_register_clk_pins [get_clocks clk] "rise_fall" 1 1] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || "clk" ni [get_property $clocks full_name]} continue
+    set arrival [ldg_arrival $pin]
+    if {$arrival eq ""} continue
+    set load [sta::sta_to_db_pin $pin]
+    set driver [ldg_driver [$load getNet]]
+    if {$driver ne "" && [ldg_is_leaf_gate $driver]} {
+      set load [$driver findITerm CLK]
+      set driver [ldg_driver [$load getNet]]
     }
-    if {$driver eq ""} { return other }
+    if {$driver eq ""} continue
+    if {![dict exists $::ldg_load_arrival $load] || $arrival < [dict get $::ldg_load_arrival $load]} {
+      dict set ::ldg_load_arrival $load $arrival
+    }
+    if {![dict exists $early $driver] || $arrival < [dict get $early $driver]} {
+      dict set early $driver $arrival
+    }
+    if {![dict exists $own $driver] || $arrival > [dict get $own $driver]} {
+      dict set own $driver $arrival
+    }
+    while {$driver ne ""} {
+      if {![dict exists $late $driver] || $arrival > [dict get $late $driver]} {
+        dict set late $driver $arrival
+      }
+      set driver [ldg_tree_parent $driver]
+    }
+  }
+  return [list $early $own $late]
+}
+
+proc ldg_tree_span {arrivals label} {
+  lassign $arrivals early own late
+  set first [tcl::mathfunc::min {*}[dict values $early]]
+  set last  [tcl::mathfunc::max {*}[dict values $early] {*}[dict values $late]]
+  puts [format "LDG: %s clock arrivals %.3f to %.3f ns below %d tree buffers" \
+          $label $first $last [dict size $early]]
+  return [list $first $last]
+}
+
+# Delay cells and the delay in ns that each adds at the slow corner ahead of a
+# tree buffer
+set ::ldg_delays {
+  sg13g2_dlygate4sd3_1 0.69
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd1_1 0.31
+  sg13g2_buf_2         0.16
+  sg13g2_buf_4         0.13
+}
+
+# A tree buffer whose own pins start before the window that ends at the latest
+# pin of clk gets a delay cell ahead of it, as far as the latest pin below it
+# allows. Buffers above one that was delayed wait for the next round, and a
+# cell that overshot is taken out and a smaller one tried later. A buffer held
+# back by later pins, further down its tree or among its own, hands its early
+# pins to a copy of itself, which is delayed in the next round.
+proc ldg_balance {arrivals drivers window latest tag} {
+  set block [ord::get_db_block]
+  lassign $arrivals early own late
+  set added {}
+  set held {}
+  set ordered {}
+  foreach driver $drivers {
+    set depth 0
+    for {set above $driver} {$above ne ""} {set above [ldg_tree_parent $above]} { incr depth }
+    lappend ordered [list $depth $driver]
+  }
+  set copies 0
+  foreach entry [lsort -integer -decreasing -index 0 $ordered] {
+    set driver [lindex $entry 1]
+    if {![dict exists $early $driver] || [dict exists $held $driver]} continue
+    if {![string match clkbuf_* [$driver getName]] && ![string match ldg_clk_copy_* [$driver getName]]} continue
+    set need  [expr {$latest - $window - [dict get $early $driver]}]
+    set allow [expr {$latest - [dict get $late $driver]}]
+    set smallest [lindex $::ldg_delays end]
+    if {$need < $smallest - 0.05} continue
+    if {$allow < $smallest} {
+      set limit [expr {min($latest - $window - $smallest + 0.05, $latest - $smallest)}]
+      if {[ldg_copy_driver $driver $limit] > 0} {
+        incr copies
+      }
+      continue
+    }
+    set limit [expr {[dict exists $::ldg_cap $driver] ? [dict get $::ldg_cap $driver] : 1e9}]
+    set master ""
+    foreach {name delay} $::ldg_delays {
+      if {$delay <= $need + 0.05 && $delay <= $allow && $delay < $limit} {
+        set master $name
+        break
+      }
+    }
+    if {$master eq ""} continue
     set input [lindex [ldg_input_iterms $driver] 0]
-    if {[$driver findITerm CLK] ne "NULL"} { set input [$driver findITerm CLK] }
-    set net [$input getNet]
+    set name "ldg_clk_${tag}_$::ldg_pad_index"
+    incr ::ldg_pad_index
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set added $driver [list $cell [dict get $::ldg_delays $master]]
+    for {set above [ldg_tree_parent $cell]} {$above ne ""} {set above [ldg_tree_parent $above]} {
+      dict set held $above 1
+    }
   }
-  return other
+  estimate_parasitics -placement
+
+  lassign [ldg_tree_arrivals] early own late
+  set removed 0
+  dict for {driver entry} $added {
+    lassign $entry cell delay
+    if {[dict get $late $driver] <= $latest + 0.02} continue
+    set upper [[$cell findITerm A] getNet]
+    set lower [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    set input [lindex [ldg_input_iterms $driver] 0]
+    $input disconnect
+    $input connect $upper
+    odb::dbNet_destroy $lower
+    dict set ::ldg_cap $driver $delay
+    incr removed
+  }
+  if {$removed > 0} { estimate_parasitics -placement }
+  return [list [expr {[dict size $added] + $copies}] $removed]
 }
 
-# Mean arrival (ns, slow corner) of the registers on each branch
-proc ldg_branch_means {aon_net run_net} {
-  set sums {aon 0.0 run 0.0}
-  set counts {aon 0 run 0}
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $latencies clk] {
-    set branch [ldg_branch $pin $aon_net $run_net]
-    if {$branch eq "other"} continue
-    set value [dict get $corners [lindex [dict keys $corners] 0]]
-    if {[dict exists $corners slow]} { set value [dict get $corners slow] }
-    dict set sums $branch [expr {[dict get $sums $branch] + $value * 1e9}]
-    dict incr counts $branch
+# The clock pins and leaf gates of a tree buffer that are clocked before the
+# limit move to a copy of it. The copy stands beside it, so that the net above
+# gains no wire.
+proc ldg_copy_driver {driver limit} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach iterm [[ldg_output_net $driver] getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $::ldg_load_arrival $iterm]} continue
+    if {[dict get $::ldg_load_arrival $iterm] < $limit} { lappend pins $iterm }
   }
-  return [list [expr {[dict get $sums aon] / max(1, [dict get $counts aon])}] \
-               [expr {[dict get $sums run] / max(1, [dict get $counts run])}]]
-}
-
-# The always-on branch is shallower than the gated one, whose registers sit
-# below the root gate and a leaf gate. Cells after the always-on buffer delay
-# its branch until the two mean arrivals lie within 0.15 ns, the larger delay
-# cells first.
-set block    [ord::get_db_block]
-set aon_root [$block findInst ldg_clk_aon_root]
-set aon_net  [[$aon_root findITerm X] getNet]
-set run_net  [[[ldg_root_gate] findITerm GCLK] getNet]
-for {set step 0} {$step < 12} {incr step} {
-  lassign [ldg_branch_means $aon_net $run_net] aon_mean run_mean
-  set gap [expr {$run_mean - $aon_mean}]
-  puts [format "LDG: mean clock arrival %.3f ns always-on, %.3f ns gated" $aon_mean $run_mean]
-  if {$gap < 0.15} break
-  if {$gap >= 1.0} {
-    set master sg13g2_dlygate4sd3_1
-  } elseif {$gap >= 0.45} {
-    set master sg13g2_dlygate4sd1_1
-  } else {
-    set master sg13g2_buf_2
-  }
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ldg_clk_aon_delay_$step]
-  set net [odb::dbNet_create $block ldg_clk_aon_delay_$step]
-  foreach iterm [$aon_net getITerms] {
-    if {[$iterm getInst] eq $aon_root} continue
+  if {[llength $pins] == 0} { return 0 }
+  set name "ldg_clk_copy_$::ldg_copy_index"
+  incr ::ldg_copy_index
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[lindex [ldg_input_iterms $driver] 0] getNet]
+  [$copy findITerm X] connect $net
+  foreach iterm $pins {
     $iterm disconnect
     $iterm connect $net
   }
-  [$cell findITerm A] connect $aon_net
-  [$cell findITerm X] connect $net
-  lassign [$aon_root getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  estimate_parasitics -placement
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return [llength $pins]
+}
+
+# The window is 0.35 ns, well inside the specification's 0.6 ns of skew,
+# because the delay cells come in coarse steps and routing moves the
+# arrivals again.
+set window 0.35
+set ::ldg_pad_index 0
+set ::ldg_copy_index 0
+set ::ldg_cap {}
+set arrivals [ldg_tree_arrivals]
+lassign [ldg_tree_span $arrivals "functional"] first latest
+for {set round 0} {$round < 12} {incr round} {
+  lassign [ldg_balance $arrivals [dict keys [lindex $arrivals 0]] $window $latest func] added removed
+  set arrivals [ldg_tree_arrivals]
+  ldg_tree_span $arrivals "functional round $round, $added delay cells ($removed taken out),"
+  if {$added == 0} break
+}
+
+# The ring and TDM branches are on clk only in test mode, so they are timed
+# there and brought into the same window.
+set functional [dict keys [lindex $arrivals 0]]
+set_case_analysis 1 [get_ports test_mode]
+set arrivals [ldg_tree_arrivals]
+for {set round 0} {$round < 12} {incr round} {
+  set test [lmap driver [dict keys [lindex $arrivals 0]] {
+    expr {$driver in $functional ? [continue] : $driver}
+  }]
+  lassign [ldg_balance $arrivals $test $window $latest test] added removed
+  set arrivals [ldg_tree_arrivals]
+  ldg_tree_span $arrivals "test-mode round $round, $added delay cells ($removed taken out),"
+  if {$added == 0} break
 }
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The flow's constraints hold test_mode low, where the crossings into the ring
+# and TDM registers carry no hold check. They are repaired for hold here with
+# test_mode high, and scan_en still free for the shift paths.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -69,14 +69,56 @@ registers' arrivals span 2.43 to 4.25 ns. The worst pair is then the root
 gate's own clock pin (0.90 ns) against the register that drives its enable
 (3.28 ns), which is a clock-gating check and not a register pair.
 
+Leaf gates, one tree and balancing by branch
+--------------------------------------------
+
+Per-branch arrivals on the 57,805-cell database after the tree showed four
+causes. The tree builder added two ``sg13g2_buf_16`` behind each of the 1,615
+leaf gates, although each drives at most six flops (about 5,600 of the 6,249
+clock cells and 0.3 ns of insertion). It grouped gates and memories over
+clusters up to 1,569 um across, and about 120 gates still drove a flop 300 to
+880 um away. The branches were balanced only by their mean arrival, so leaf
+arrivals spread over 0.7 ns inside the gated branch. The ring and TDM muxes
+took clk from the always-on branch, 0.6 to 1.3 ns after the rest.
+
+``flow/clock_leaves.tcl`` now runs before the tree: a copy of the gate beside
+each flop more than 100 um from its group (194 copies), mux input A1 fed from
+the pad net, and the leaf-gate nets skipped by the tree builder. The tree is
+built with ``-no_insertion_delay`` and 400 um between buffers, so gates,
+memories and flops share one tree. ``flow/cts.tcl`` then puts delay cells ahead
+of each tree buffer whose pins arrive before a 0.35 ns window that ends at the
+latest clock pin, brings the ring and TDM branches into the window with
+test_mode high, and repairs hold with test_mode high before the usual repair.
+
+Both runs start from the same placed database (density 0.62, the RTL before
+the pipelining of ab0cba4), with placement parasitics. Skew includes the
+memories' clock pins, as ``signoff/check_clock_tree.tcl`` measures it:
+
+=============================  ==============  ==============
+Figure                         base (4_cts)    ctsD2 (4_cts)
+=============================  ==============  ==============
+Insertion, slow / fast (ns)    4.298 / 2.227   3.207 / 1.712
+Skew, slow / fast (ns)         1.527 / 0.931   0.459 / 0.424
+Setup func, WNS / TNS (ns)     -2.85 / -118.8  -0.39 / -0.88
+Setup capture, WNS / TNS (ns)  -2.85 / -143.9  -3.63 / -157.5
+Hold func, slow / fast (ns)    +0.08 / +0.05   +0.04 / +0.03
+Hold shift, slow / fast (ns)   not run / -1.09 +0.04 / +0.03
+Hold capture, slow / fast (ns) -1.95 / not run +0.04 / +0.03
+Clock-tree cells               6,249           2,400
+Hold buffers                   1,721           933
+=============================  ==============  ==============
+
+The tree step takes about 10 minutes on two threads, 6 of them in the
+balancing rounds. Nothing of ctsD2 was routed or extracted, so the 0.14 ns of
+skew margin has still to hold after routing. Clock-pin slew at the typical
+corner was not measured, and the tree still holds 549 dummy loads. The slow
+capture miss runs from ring_sel through the ring's hold buffers into the ring
+clock gates' enables, at the full 8.138 ns period. It is a matter of the
+capture constraints or the RTL, not of the tree.
+
 Open
 ----
 
-The tree still misses the specification's 3.5 ns insertion and 0.6 ns skew.
-The gated branch runs ten to eleven buffer levels below the root gate, and
-every leaf gate still gets two buffers of its own, which the tree builder adds
-to any clock net. The always-on branch is shallower by about 2 ns. The next
-attempt is a tree built only on the nets above the leaf gates
-(``clock_tree_synthesis -clk_nets``), with the always-on branch delayed to
-match. No run was routed, and nothing was timed at the fast corner or in the
-test modes.
+Run ctsD2 meets the 3.5 ns insertion and 0.6 ns skew at both corners at the
+tree, on placement parasitics only. The routed figures are sign-off's, and
+run full1 was started with the tree of the previous section.

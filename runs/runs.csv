@@ -15,3 +15,4 @@ test-free,57805 cells,4_cts,57805,1672.32,51.93,-5.68,-7447.3,-2.43,,,,test_mode
 final-1,57805 cells,4_cts,57805,1672.32,51.93,-2.85,-118.8,0.08,,,,clock_tree.rst
 final-1,57805 cells,5_1_grt,57805,1672.32,51.93,-3.17,-192.7,0.10,0,,,global_route.rst
 final-1,57805 cells,5_2_route stopped in round 10,57805,1672.32,51.93,,,,0,456,,global_route.rst
+ctsD2,57805 cells (base placement),4_cts leaf gates skipped and branch balance,57805,1672.32,51.93,-0.39,-0.88,0.03,,,,clock_tree.rst
