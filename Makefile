@@ -62,6 +62,29 @@ route: cts
 
 final: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory finish-gds
+
+# ----------------------------------------------------------------------------
+# Seal ring and fill
+# ----------------------------------------------------------------------------
+# The flow's merged GDS is read and never changed, so that the step can
+# repeat, and the finished GDS replaces 6_final.gds, which sign-off and the
+# views read. The kit's seal ring spans the die 25 um inside its edge, in the
+# margin that the pad ring leaves.
+KIT_SCRIPTS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+SEAL_GDS     = $(BUILD)/objects/ihp-sg13g2/ldg_chip/$(VARIANT)/sealring.gds
+
+.PHONY: finish-gds
+finish-gds:
+	@test -r $(RESULTS)/6_1_merged.gds || { echo "FAIL  finish GDS: cannot read $(RESULTS)/6_1_merged.gds"; exit 1; }
+	mkdir -p $(dir $(SEAL_GDS)) && rm -f $(SEAL_GDS)
+	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(RESULTS)/6_final.def); \
+	  test -n "$$height" || { echo "FAIL  finish GDS: no DIEAREA in $(RESULTS)/6_final.def"; exit 1; }; \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$$width -rd height=$$height -rd output=$(SEAL_GDS)
+	cd $(PROJECT) && $$PYTHON_EXE flow/finish_gds.py --input $(RESULTS)/6_1_merged.gds --seal $(SEAL_GDS) \
+	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json --output $(RESULTS)/6_final.gds
 
 views: final
 	set -e; for corner in typ slow fast; do \

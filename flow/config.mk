@@ -113,3 +113,4 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

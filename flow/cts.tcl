@@ -183,7 +183,7 @@ proc ldg_balance {arrivals drivers window latest tag} {
     set name "ldg_clk_${tag}_$::ldg_pad_index"
     incr ::ldg_pad_index
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$cell findITerm A] connect [$input getNet]
     $input disconnect
@@ -232,7 +232,7 @@ proc ldg_copy_driver {driver limit} {
   set name "ldg_clk_copy_$::ldg_copy_index"
   incr ::ldg_copy_index
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$copy findITerm A] connect [[lindex [ldg_input_iterms $driver] 0] getNet]
   [$copy findITerm X] connect $net

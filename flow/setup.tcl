@@ -28,7 +28,7 @@ set ::ldg(macros) {
   u_tone_param u_tone_state u_corr_sine u_tone_sine
   u_corr_acc u_coef u_hist0 u_hist1 u_hist2 u_hist3
 }
-set ::ldg(root_gate)       u_cg_run
+set ::ldg(root_gate)       u_core/u_clkrst/u_cg_run.u_cell
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -69,7 +69,7 @@ proc ldg_root_gate {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    if {[string match "*$::ldg(root_gate)*" [$inst getName]]} {
+    if {[$inst getName] eq $::ldg(root_gate)} {
       lappend found $inst
     }
   }

@@ -102,8 +102,12 @@ if {$spef ne ""} {
   set parasitics "estimated from placement"
 }
 
-set root_gates [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1" *u_cg_run*]
-if {[llength $root_gates] != 1} { fail "[llength $root_gates] clock gates match *u_cg_run*" }
+set root_cell  u_core/u_clkrst/u_cg_run.u_cell
+set root_gates {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1" *] {
+  if {[get_full_name $gate] eq $root_cell} { lappend root_gates $gate }
+}
+if {[llength $root_gates] != 1} { fail "no sg13g2_slgcp_1 named $root_cell" }
 set root_output [get_pins -of_objects $root_gates -filter "direction==output"]
 set root_name   [get_full_name $root_output]
 

@@ -6,7 +6,7 @@
 # ODB=6_final.odb openroad -exit -no_init signoff/check_trunk_width.tcl
 #
 # The trunk is every net from the clk pad's p2c pin, through buffers and
-# inverters, to the clock pin of the root gate u_cg_run.
+# inverters, to the clock pin of the root gate u_core/u_clkrst/u_cg_run.u_cell.
 
 set width_factor 2.0
 
@@ -25,14 +25,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Trunk nets
 # ============================================================================
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match "*u_cg_run*" [$inst getName]]} {
-    lappend gates $inst
-  }
+set root_cell u_core/u_clkrst/u_cg_run.u_cell
+set gate [$block findInst $root_cell]
+if {$gate eq "NULL" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  fail "no sg13g2_slgcp_1 named $root_cell"
 }
-if {[llength $gates] != 1} { fail "[llength $gates] clock gates match *u_cg_run*" }
-set gate [lindex $gates 0]
 set pad [$block findInst u_pad_clk]
 if {$pad eq "NULL"} { fail "the clock pad u_pad_clk is missing" }
 set pad_net [[$pad findITerm p2c] getNet]
