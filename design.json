@@ -51,7 +51,8 @@
       "+test=overload",
       "+test=adapt_delay",
       "+test=adapt_ppm",
-      "+test=restart"
+      "+test=restart",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

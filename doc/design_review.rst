@@ -68,7 +68,8 @@ does not exist yet, and a run that misses is marked with its figure.
      - With ``test_mode`` high every domain's reset comes straight from
        ``rst_n``.
      - scan shift simulation through every chain (passes on the placed trial
-       netlist; the final netlist is open)
+       netlist; the final netlist is open); ``+test=capture`` (reset bypass,
+       ring and TDM flops on clk in test mode, return to functional mode)
    * - R7
      - major
      - ``rst_n`` falling just after a forwarded-clock edge clears the divider

@@ -250,6 +250,7 @@ module ldg_tb;
       "adapt_delay": run_adapt(1'b0);
       "adapt_ppm":   run_adapt(1'b1);
       "restart":     run_restart();
+      "capture":     run_capture();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -153,6 +153,7 @@
   // previous bit, inside the 2 to 18 ns input delay. The eight bits after
   // each sample are random, since the receiver must ignore them.
   bit          adc_enable   = 1'b0;
+  bit          adc_detached = 1'b0;
   realtime     adc_start_ns = 0.0;
   longint      adc_frames_left = -1;
   realtime     adc_frame_edge  = 0.0;
@@ -170,6 +171,8 @@
     forever begin
       @(posedge tdm_bclk);
       #(tdm_drive_ns);
+      if (adc_detached)
+        continue;
       if (adc_bit == 0) begin
         if (!adc_enable || $realtime < adc_start_ns || adc_frames_left == 0) begin
           tdm_fs = 1'b0;

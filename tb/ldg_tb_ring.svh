@@ -22,6 +22,7 @@
 
   ring_expect_t ring_expected[$];
   bit           ring_suspend = 1'b0;
+  bit           ring_on_clk  = 1'b0;
   logic [79:0]  ring_last_response = 80'd0;
   int           ring_gap_edges = RING_GAP_EDGES;
   longint       ring_frame_count = 0;
@@ -29,6 +30,24 @@
   function automatic logic [79:0] ring_reply(input logic error, input logic [3:0] target,
                                              input logic [7:0] addr, input logic [63:0] data);
     return {1'b1, error, 2'b00, target, addr, data};
+  endfunction
+
+  // In shift and capture the ring flops run on clk, so the host follows clk
+  // with the capture mode's port timing (inputs at 40% of the period, outputs
+  // strobed a fifth of the period ahead of the next edge).
+  task automatic ring_edge();
+    if (ring_on_clk)
+      @(posedge clk);
+    else
+      @(posedge ring_clk);
+  endtask
+
+  function automatic real ring_drive_ns();
+    return ring_on_clk ? 0.4 * clk_ns : RING_DRIVE_NS;
+  endfunction
+
+  function automatic real ring_sample_ns();
+    return ring_on_clk ? 0.8 * clk_ns : RING_SAMPLE_NS;
   endfunction
 
   // ==========================================================================
@@ -39,19 +58,19 @@
   // The response of the previous frame is read while this one shifts in.
   task automatic ring_shift(input logic [79:0] frame, output logic [79:0] response);
     for (int bit_index = 79; bit_index >= 0; bit_index--) begin
-      @(posedge ring_clk);
-      #(RING_DRIVE_NS);
+      ring_edge();
+      #(ring_drive_ns());
       ring_sel = 1'b1;
       ring_din = frame[bit_index];
-      #(RING_SAMPLE_NS - RING_DRIVE_NS);
+      #(ring_sample_ns() - ring_drive_ns());
       response[bit_index] = ring_dout;
     end
-    @(posedge ring_clk);
-    #(RING_DRIVE_NS);
+    ring_edge();
+    #(ring_drive_ns());
     ring_sel = 1'b0;
     ring_din = 1'b0;
     repeat (ring_gap_edges - 1)
-      @(posedge ring_clk);
+      ring_edge();
     ring_frame_count++;
   endtask
 

@@ -101,7 +101,7 @@
   // fourth edge and shifts from the fifth.
   task automatic ring_after_reset();
     repeat (3)
-      @(posedge ring_clk);
+      ring_edge();
     ring_forget();
   endtask
 
@@ -1285,4 +1285,83 @@
         fail($sformatf("tone %0d term %04h after updates, host wrote %04h", tone, data[63:48], host));
     end
     stop_run();
+  endtask
+
+  // ==========================================================================
+  // capture: capture mode, with clk clocking the TDM and ring flops
+  // ==========================================================================
+  // One frame of four random slots, driven at 40% of the clk period after each
+  // edge while tdm_bclk keeps running.
+  task automatic tdm_frame_on_clk();
+    logic [23:0] sample;
+    int          position;
+    @(posedge clk);
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      #(0.4 * clk_ns);
+      position = bit_index % 32;
+      if (position == 0)
+        sample = 24'($urandom);
+      tdm_fs = (bit_index == 0);
+      tdm_sd = (position < 24) ? sample[23 - position] : 1'($urandom);
+      @(posedge clk);
+    end
+    #(0.4 * clk_ns);
+    tdm_fs = 1'b0;
+    tdm_sd = 1'b0;
+  endtask
+
+  // The mode pins change only while rst_n is low.
+  task automatic enter_mode(input logic capture);
+    ring_suspend = 1'b1;
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    test_mode = capture;
+    ring_on_clk = capture;
+    adc_detached = capture;
+    tdm_fs = 1'b0;
+    tdm_sd = 1'b0;
+    #(RESET_MIN_NS);
+  endtask
+
+  task automatic run_capture();
+    logic [63:0] pattern;
+
+    watchdog_ns = 2.0e6;
+    read_case("base");
+
+    note("capture mode: ring on clk");
+    enter_mode(1'b1);
+    rst_n = 1'b1;
+    ring_after_reset();
+    reg_check(REG_ID, chip_id(), {64{1'b1}});
+    pattern = {$urandom, $urandom};
+    reg_write(REG_SCRATCH, pattern);
+    reg_check(REG_SCRATCH, pattern, {64{1'b1}});
+    wait_clk(2 * CLEAR_CYCLES);
+    reg_check(REG_STATUS, 64'd0, {64{1'b1}});
+
+    note("capture mode: macro access through the root gate");
+    mem_write(4'd5, 8'h5A, pattern);
+    mem_write(MEM_ACC, 8'h21, ~pattern);
+    mem_check(4'd5, 8'h5A, pattern, {64{1'b1}});
+    mem_check(MEM_ACC, 8'h21, ~pattern, {64{1'b1}});
+    reg_check(REG_STATUS, 64'd0, {64{1'b1}});
+
+    note("capture mode: TDM frame on clk");
+    tdm_frame_on_clk();
+    wait_clk(8);
+    reg_check(REG_STATUS, 64'h2000, {64{1'b1}});
+    reg_check(REG_SCRATCH, pattern, {64{1'b1}});
+    ring_nop();
+
+    note("functional mode after capture");
+    enter_mode(1'b0);
+    power_up();
+    reg_check(REG_STATUS, 64'd0, {64{1'b1}});
+    reg_check(REG_SCRATCH, 64'd0, {64{1'b1}});
+    adc_single_frame($realtime);
+    wait (adc_frames_left == 0);
+    wait_until(adc_frame_edge + 128.0 * bclk_ns);
+    reg_check(REG_STATUS, 64'h2000, {64{1'b1}});
+    ring_nop();
   endtask

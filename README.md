@@ -35,7 +35,7 @@ exists yet.
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
 | Bench coverage | 90% of lines and of branches | 98.9% of lines (1,910 of 1,931), 97.3% of branches (817 of 840) | 4cae50a, signoff --only coverage | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%); the control draw passes | 70e2058, signoff --only mutants | open |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%); control draw 19 of 20 (95%) | ab0cba4 RTL with the bench of this commit, signoff --only mutants | met |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
 | Clock trunks | twice minimum width or more | not routed | | open |
