@@ -77,6 +77,33 @@ module ldg_core
   );
 
   // ==========================================================================
+  // Gate state copies
+  // ==========================================================================
+  // The run controller and the ring each take a copy of the root gate's
+  // enable register, loaded from the same request, because both feed memory
+  // requests into the arbiters far from the clock and reset block.
+  logic run_clock_live_ctrl;
+  logic run_clock_live_ring;
+
+  (* keep *)
+  always_ff @(posedge clk_aon or negedge rst_aon_n) begin
+    if (!rst_aon_n) begin
+      run_clock_live_ctrl <= 1'b0;
+    end else begin
+      run_clock_live_ctrl <= run_clock_request;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_aon or negedge rst_aon_n) begin
+    if (!rst_aon_n) begin
+      run_clock_live_ring <= 1'b0;
+    end else begin
+      run_clock_live_ring <= run_clock_request;
+    end
+  end
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   logic        running;
@@ -119,7 +146,7 @@ module ldg_core
   ldg_run_ctrl u_run_ctrl (
     .clk             (clk_aon),
     .rst_n           (rst_dp_n),
-    .run_clock_live  (run_clock_live),
+    .run_clock_live  (run_clock_live_ctrl),
     .dac_launch      (dac_launch),
     .trig_sync       (trig_sync),
     .cmd_start       (cmd_start),
@@ -183,7 +210,7 @@ module ldg_core
     .ring_dout           (ring_dout),
     .clk                 (clk_aon),
     .rst_n               (rst_aon_n),
-    .run_clock_live      (run_clock_live),
+    .run_clock_live      (run_clock_live_ring),
     .running             (running),
     .clearing            (clearing),
     .bist_busy           (bist_busy),

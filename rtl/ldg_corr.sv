@@ -676,10 +676,13 @@ module ldg_corr (
   logic [8:0]  count_next;
   logic        window_last;
   logic [39:0] angle_full;
+  logic [7:0]  job_count;
+  logic        count_write;
+  logic [7:0]  count_value;
 
   assign theta       = fundamental[31:16];
   assign wrap        = window_wrap;
-  assign count_next  = {1'b0, chan_count[job_chan]} + {8'd0, wrap};
+  assign count_next  = {1'b0, job_count} + {8'd0, wrap};
   assign window_last = wrap & (count_next >= (9'd1 << window_log2));
   assign angle_full  = {count_next[7:0], fundamental} >> window_log2;
   assign chan_bank   = bank_of[job_chan];
@@ -695,6 +698,30 @@ module ldg_corr (
 
   assign fetch_drained = ~fetch_active & ~param_return1 & ~param_return2 & ~state_return1 & ~state_return2 & ~(|reference_pulse);
   assign job_finish    = (seq == SEQ_WAIT) & fetch_drained & ~fetch_start & (prep_step == PREP_DONE);
+
+  // The job's channel count is held in a register of its own, in step with
+  // chan_count[job_chan], so the decision does not start with a 4:1 mux.
+  assign count_write = run & (seq == SEQ_DECIDE)
+                     & ((chan_mode[job_chan] == CH_ARMED) ? wrap : (chan_mode[job_chan] != CH_IDLE));
+  assign count_value = ((chan_mode[job_chan] == CH_ARMED) | window_last) ? 8'd0 : count_next[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_count <= '0;
+    end else if (clear) begin
+      job_count <= '0;
+    end else if (job_start) begin
+      job_count <= (count_write & (slot_chan == job_chan)) ? count_value : chan_count[slot_chan];
+    end else if (count_write) begin
+      job_count <= count_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (job_count == chan_count[job_chan]);
+    end
+  end
 
   // lookup issue: the Hann weight, then 18 sums two cycles apart
   logic        issue_valid;
@@ -902,6 +929,35 @@ module ldg_corr (
   assign at5 = lookup_pipe[5].valid;
   assign at6 = lookup_pipe[6].valid;
 
+  // Each multiplier takes two copies of its stage flag, one for the digit mux
+  // and one for the partial sum masks, so neither select waits on the fanout
+  // of the shared pipeline bit.
+  localparam int AT_COPIES = 6;
+
+  logic [AT_COPIES-1:0] at_copy;
+  logic [AT_COPIES-1:0] at_copy_next;
+
+  assign at_copy_next = {{2{lookup_pipe[3].valid}}, {2{lookup_pipe[2].valid}}, {2{lookup_pipe[0].valid}}};
+
+  for (genvar i = 0; i < AT_COPIES; i++) begin : g_at_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        at_copy[i] <= 1'b0;
+      end else if (clear) begin
+        at_copy[i] <= 1'b0;
+      end else if (run) begin
+        at_copy[i] <= at_copy_next[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (at_copy == {{2{at4}}, {2{at3}}, {2{at1}}});
+    end
+  end
+
   // fraction square
   logic [23:0] square_sum;
   logic [23:0] square_carry;
@@ -909,9 +965,9 @@ module ldg_corr (
   logic [15:0] frac_b;
   logic [15:0] frac_square;
 
-  assign square_next = digit_product(28'(lookup_frac), at1 ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
-                                     at1 ? 48'(square_sum[23:8]) : 48'd0, at1 ? 48'(square_carry[23:8]) : 48'd0,
-                                     at1 & low_carry({4'd0, square_sum[7:0]}, {4'd0, square_carry[7:0]}));
+  assign square_next = digit_product(28'(lookup_frac), at_copy[0] ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
+                                     at_copy[1] ? 48'(square_sum[23:8]) : 48'd0, at_copy[1] ? 48'(square_carry[23:8]) : 48'd0,
+                                     at_copy[1] & low_carry({4'd0, square_sum[7:0]}, {4'd0, square_carry[7:0]}));
 
   // slope and curvature products
   logic [29:0] slope_sum;
@@ -924,14 +980,16 @@ module ldg_corr (
   logic [13:0] curvature_operand;
   logic [27:0] value_b;
 
-  assign slope_next = digit_product(28'(sine_rdata[35:14]), at3 ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
-                                    at3 ? 48'(slope_sum[29:8]) : 48'd0, at3 ? 48'(slope_carry[29:8]) : 48'd0,
-                                    at3 & low_carry({4'd0, slope_sum[7:0]}, {4'd0, slope_carry[7:0]}));
+  assign slope_next = digit_product(28'(sine_rdata[35:14]), at_copy[2] ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
+                                    at_copy[3] ? 48'(slope_sum[29:8]) : 48'd0, at_copy[3] ? 48'(slope_carry[29:8]) : 48'd0,
+                                    at_copy[3] & low_carry({4'd0, slope_sum[7:0]}, {4'd0, slope_carry[7:0]}));
 
-  assign curvature_operand = at4 ? curvature_b : sine_rdata[13:0];
-  assign curvature_next    = digit_product(28'(curvature_operand), at4 ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
-                                           at4 ? 48'(curvature_sum[21:8]) : 48'd0, at4 ? 48'(curvature_carry[21:8]) : 48'd0,
-                                           at4 & low_carry({4'd0, curvature_sum[7:0]}, {4'd0, curvature_carry[7:0]}));
+  assign curvature_operand = at_copy[4] ? curvature_b : sine_rdata[13:0];
+  assign curvature_next    = digit_product(28'(curvature_operand),
+                                           at_copy[4] ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
+                                           at_copy[5] ? 48'(curvature_sum[21:8]) : 48'd0,
+                                           at_copy[5] ? 48'(curvature_carry[21:8]) : 48'd0,
+                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:0]}, {4'd0, curvature_carry[7:0]}));
 
   // interpolation sum
   logic [21:0] slope_term;
@@ -1026,15 +1084,38 @@ module ldg_corr (
   assign multiply_first  = advance_first | weight_first | sum_first;
   assign multiply_second = advance_second | weight_second | sum_second;
 
+  // The operand selects are registered from the stage flags one cycle
+  // earlier, so the wide operand muxes hang off flops of their own.
+  logic select_advance_q;
+  logic select_weight_q;
+  logic select_second_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_advance_q <= 1'b0;
+      select_weight_q  <= 1'b0;
+      select_second_q  <= 1'b0;
+    end else if (clear) begin
+      select_advance_q <= 1'b0;
+      select_weight_q  <= 1'b0;
+      select_second_q  <= 1'b0;
+    end else if (run) begin
+      select_advance_q <= fetch_done | reference_pulse[0];
+      select_weight_q  <= (lookup_pipe[7].valid & lookup_pipe[7].hann) | (lookup_pipe[8].valid & lookup_pipe[8].hann);
+      select_second_q  <= reference_pulse[0] | (lookup_pipe[8].valid & lookup_pipe[8].hann)
+                        | (lookup_pipe[7].valid & ~lookup_pipe[7].hann);
+    end
+  end
+
   always_comb begin
     multiply_wide     = 24'(magnitude);
     multiply_digits   = weighted_magnitude;
     multiply_negative = lookup_pipe[8].negative ^ weighted_negative;
-    if (advance_first | advance_second) begin
+    if (select_advance_q) begin
       multiply_wide     = c1_increment_high;
       multiply_digits   = {5'd0, fraction_magnitude};
       multiply_negative = fraction_negative;
-    end else if (weight_first | weight_second) begin
+    end else if (select_weight_q) begin
       multiply_wide     = job_magnitude;
       multiply_digits   = {8'd0, weight};
       multiply_negative = job_negative;
@@ -1048,10 +1129,10 @@ module ldg_corr (
   logic        product_negative;
   logic [3:0]  multiply_pulse;
 
-  assign multiply_next = digit_product(28'(multiply_wide), multiply_second ? multiply_digits[23:12] : multiply_digits[11:0],
-                                       multiply_second ? 48'(multiply_sum[35:12]) : 48'd0,
-                                       multiply_second ? 48'(multiply_carry[35:12]) : 48'd0,
-                                       multiply_second & low_carry(multiply_sum[11:0], multiply_carry[11:0]));
+  assign multiply_next = digit_product(28'(multiply_wide), select_second_q ? multiply_digits[23:12] : multiply_digits[11:0],
+                                       select_second_q ? 48'(multiply_sum[35:12]) : 48'd0,
+                                       select_second_q ? 48'(multiply_carry[35:12]) : 48'd0,
+                                       select_second_q & low_carry(multiply_sum[11:0], multiply_carry[11:0]));
 
   // With p = 4096 h + l and h held as sum + carry, -p is
   // 4096 ((sum ^ 1) + (carry ^ 1) + 1 + [l = 0]) + (-l mod 4096).

@@ -38,18 +38,23 @@ module ldg_mem_arb #(
   // ==========================================================================
   // Request mux
   // ==========================================================================
-  // The grant is one-hot, so an AND-OR mux keeps the path to the macro short
+  // The mux follows the requests in priority order and not the grants, so the
+  // grants that return to the users drive no data bits. The address and data
+  // are don't-care while mem_en is low.
   always_comb begin
     mem_we    = 1'b0;
-    mem_addr  = '0;
-    mem_wdata = '0;
-    mem_wmask = '0;
-    for (int u = 0; u < USERS; u++) begin
-      mem_we    = mem_we    | (gnt[u] & we[u]);
-      mem_addr  = mem_addr  | ({AW{gnt[u]}} & addr[u]);
-      mem_wdata = mem_wdata | ({DW{gnt[u]}} & wdata[u]);
-      mem_wmask = mem_wmask | ({DW{gnt[u]}} & wmask[u]);
+    mem_addr  = addr[USERS-1];
+    mem_wdata = wdata[USERS-1];
+    mem_wmask = wmask[USERS-1];
+    for (int u = USERS - 1; u >= 0; u--) begin
+      if (req[u]) begin
+        mem_we    = we[u];
+        mem_addr  = addr[u];
+        mem_wdata = wdata[u];
+        mem_wmask = wmask[u];
+      end
     end
+    mem_we = mem_we & mem_en;
   end
 
   assign mem_en = |gnt;

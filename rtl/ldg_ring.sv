@@ -466,6 +466,9 @@ module ldg_ring
   logic [63:0] resp_data_q;
   logic        resp_error_q;
   logic [3:0]  wait_q;
+  logic        issue_q;
+  logic        term_wait_q;
+  logic        load_state_q;
   logic [9:0]  granted;
   logic [63:0] mem_rdata;
 
@@ -499,6 +502,9 @@ module ldg_ring
       resp_q       <= '0;
       ack_toggle_q <= 1'b0;
       wait_q       <= 4'd0;
+      issue_q      <= 1'b0;
+      term_wait_q  <= 1'b0;
+      load_state_q <= 1'b0;
     end else begin
       case (cstate_q)
         CS_IDLE: begin
@@ -516,7 +522,11 @@ module ldg_ring
           load_q       <= load_needed;
           load_addr_q  <= load_addr;
           wait_q       <= 4'd0;
-          if (cmd == CMD_REG_READ & ~decode_error) begin
+          issue_q      <= is_mem & ~decode_error;
+          term_wait_q  <= is_mem & ~decode_error & load_needed;
+          // A read above REG_SCRATCH is a decode error and reg_rdata is zero
+          // there, so the read data does not wait for the error decode.
+          if (cmd == CMD_REG_READ) begin
             resp_data_q <= reg_rdata;
           end
           if (is_mem & ~decode_error) begin
@@ -533,15 +543,21 @@ module ldg_ring
           remaining_q <= remaining_q & ~granted;
           if ((granted == 10'd0) & state_error) begin
             resp_error_q <= 1'b1;
+            issue_q      <= 1'b0;
+            term_wait_q  <= 1'b0;
             cstate_q     <= CS_RESPOND;
           end else if ((remaining_q & ~granted) == 10'd0) begin
-            wait_q <= 4'd0;
+            wait_q      <= 4'd0;
+            term_wait_q <= 1'b0;
             if (!write_cmd) begin
+              issue_q  <= 1'b0;
               cstate_q <= CS_WAIT1;
             end else if (load_q) begin
-              remaining_q <= 10'd1 << TGT_CORR_ACC;
-              cstate_q    <= CS_LOAD;
+              remaining_q  <= 10'd1 << TGT_CORR_ACC;
+              load_state_q <= 1'b1;
+              cstate_q     <= CS_LOAD;
             end else begin
+              issue_q  <= 1'b0;
               cstate_q <= CS_RESPOND;
             end
           end
@@ -562,7 +578,9 @@ module ldg_ring
           end
           remaining_q <= remaining_q & ~granted;
           if ((remaining_q & ~granted) == 10'd0) begin
-            cstate_q <= CS_RESPOND;
+            issue_q      <= 1'b0;
+            load_state_q <= 1'b0;
+            cstate_q     <= CS_RESPOND;
           end
         end
 
@@ -577,7 +595,10 @@ module ldg_ring
         end
 
         default: begin
-          cstate_q <= CS_IDLE;
+          issue_q      <= 1'b0;
+          term_wait_q  <= 1'b0;
+          load_state_q <= 1'b0;
+          cstate_q     <= CS_IDLE;
         end
       endcase
     end
@@ -592,7 +613,7 @@ module ldg_ring
   logic host_term_busy_q;
   logic term_hold;
 
-  assign term_hold = (cstate_q == CS_ISSUE) & load_q & ~host_term_busy_q;
+  assign term_hold = term_wait_q & ~host_term_busy_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -611,16 +632,19 @@ module ldg_ring
   // ==========================================================================
   // Requests go out only when the coming edge reaches the gated branch. After
   // eight cycles without a grant the ring is raised above the correlator and
-  // the LMS, so the response meets its deadline under any traffic.
+  // the LMS, so the response meets its deadline under any traffic. The issue
+  // and load flags are registers of their own and not decoded from cstate_q,
+  // because the request feeds every arbiter's priority chain in the same
+  // cycle and the load flag selects 72 address and data bits.
   assign mem_pending = (cstate_q == CS_ISSUE)
                      | (cstate_q == CS_WAIT1)
                      | (cstate_q == CS_WAIT2)
                      | (cstate_q == CS_LOAD);
 
-  assign mem_req    = remaining_q & {10{((cstate_q == CS_ISSUE) | (cstate_q == CS_LOAD)) & run_clock_live & ~term_hold}};
+  assign mem_req    = remaining_q & {10{issue_q & run_clock_live & ~term_hold}};
   assign mem_urgent = wait_q[3];
   assign mem_we     = write_cmd;
-  assign mem_addr   = (cstate_q == CS_LOAD) ? load_addr_q : addr;
-  assign mem_wdata  = (cstate_q == CS_LOAD) ? {16'd0, data[63:48], 32'd0} : data;
+  assign mem_addr   = load_state_q ? load_addr_q : addr;
+  assign mem_wdata  = load_state_q ? {16'd0, data[63:48], 32'd0} : data;
 
 endmodule

@@ -97,7 +97,13 @@ module ldg_run_ctrl
   assign clear_step = clear_hist_req
                     & (&clear_hist_gnt)
                     & (clear_acc_gnt | ~clear_acc_req);
-  assign clear_last = clear_step & (clear_addr_q == 8'd255);
+
+  // Word 255 lies above the accumulator range, so the last step waits on the
+  // history grants alone. Leaving the accumulator grant out keeps the ring's
+  // request off the path into the next state and the enable copies.
+  assign clear_last = clear_hist_req
+                    & (&clear_hist_gnt)
+                    & (clear_addr_q == 8'd255);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,6 +203,39 @@ module ldg_run_ctrl
   end
 
   // ==========================================================================
+  // Enable next states
+  // ==========================================================================
+  // run_next and clear_next travel to copies next to every unit, so they are
+  // formed in two gate levels from one-hot copies of the state instead of
+  // from state_d.
+  logic [4:0] state_hot;
+
+  for (genvar i = 0; i < 5; i++) begin : g_state_hot
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_hot[i] <= (i == int'(ST_CLEAR));
+      end else begin
+        state_hot[i] <= (state_d == state_t'(i));
+      end
+    end
+  end
+
+  assign run_next   = (state_hot[ST_ALIGN] & ~cmd_stop & dac_launch)
+                    | (state_hot[ST_RUN] & ~cmd_stop & ~cmd_bist);
+  assign clear_next = (state_hot[ST_IDLE] & ~cmd_bist & start_request & tables_valid)
+                    | (state_hot[ST_CLEAR] & ~(cmd_stop & clear_start_q) & ~(clear_last & ~clear_start_q))
+                    | (state_hot[ST_ALIGN] & ~cmd_stop & ~dac_launch)
+                    | (state_hot[ST_BIST] & bist_done);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (run_next == (state_d == ST_RUN));
+      assert (clear_next == ((state_d == ST_CLEAR) | (state_d == ST_ALIGN)));
+    end
+  end
+
+  // ==========================================================================
   // Sample period and sample counters
   // ==========================================================================
   // RUN begins at a launch edge, so cycle 0 of every period has DAC phase 0
@@ -262,8 +301,6 @@ module ldg_run_ctrl
   assign clearing        = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
   assign bist_busy       = (state_q == ST_BIST);
   assign clear           = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
-  assign run_next        = (state_d == ST_RUN);
-  assign clear_next      = (state_d == ST_CLEAR) | (state_d == ST_ALIGN);
   assign cyc             = cyc_q;
   assign sample_count    = sample_count_q;
   assign run_window_log2 = window_q;

@@ -37,6 +37,7 @@ module ldg_tone (
   localparam logic [9:0] LOOKUP_LAST    = 10'd145;
   localparam logic [9:0] PIPE_END       = 10'd160;
   localparam logic [9:0] SAMPLE_LOAD    = 10'd159;
+  localparam logic [9:0] LAST_CYCLE     = 10'd639;
 
   // --------------------------------------------------------------------------
   // Carry-save arithmetic
@@ -88,9 +89,63 @@ module ldg_tone (
     return total[8];
   endfunction
 
-  logic odd;
+  // --------------------------------------------------------------------------
+  // Cycle decodes, registered a cycle ahead
+  // --------------------------------------------------------------------------
+  // cyc is a copy of the run controller's count, which advances only in RUN
+  // and wraps at the end of the period, so its next value is known here. Each
+  // multiplier gets its own copy of the odd flag, and the slot decodes come
+  // from registers, so that no wide select or macro request rides the buffer
+  // tree of one cycle bit. The copies are on the gated branch, which runs in
+  // every cycle in which cyc changes. The digit mux and the partial sum
+  // masks of a multiplier take separate copies.
+  localparam int ODD_COPIES          = 9;
+  localparam int ODD_SQUARE          = 0;
+  localparam int ODD_SLOPE           = 1;
+  localparam int ODD_CURVATURE       = 2;
+  localparam int ODD_PRODUCT         = 3;
+  localparam int ODD_SQUARE_DIGIT    = 4;
+  localparam int ODD_SLOPE_DIGIT     = 5;
+  localparam int ODD_CURVATURE_DIGIT = 6;
+  localparam int ODD_PRODUCT_DIGIT   = 7;
+  localparam int ODD_CONTROL         = 8;
 
-  assign odd = cyc[0];
+  logic [9:0]            cyc_following;
+  logic [ODD_COPIES-1:0] odd_copy;
+  logic                  odd;
+  logic [3:0]            quarter_q;
+  logic                  issue_window_q;
+  logic                  write_window_q;
+  logic                  cosine_q;
+
+  assign cyc_following = (run & (cyc != LAST_CYCLE)) ? (cyc + 10'd1) : 10'd0;
+
+  for (genvar i = 0; i < ODD_COPIES; i++) begin : g_odd_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_copy[i] <= 1'b0;
+      end else begin
+        odd_copy[i] <= cyc_following[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_q      <= 4'b0001;
+      issue_window_q <= 1'b1;
+      write_window_q <= 1'b0;
+      cosine_q       <= 1'b1;
+    end else begin
+      quarter_q      <= 4'b0001 << cyc_following[1:0];
+      issue_window_q <= (cyc_following < LAST_ISSUE_END);
+      write_window_q <= (cyc_following > 10'd4) & (cyc_following < LAST_ISSUE_END + 10'd5);
+      cosine_q       <= ~cyc_following[1];
+    end
+  end
+
+  assign odd = odd_copy[ODD_CONTROL];
 
   // --------------------------------------------------------------------------
   // Issue, one tone every 4 cycles
@@ -100,9 +155,9 @@ module ldg_tone (
   logic       write_back;
   logic [5:0] issue_tone;
 
-  assign issue      = run & (cyc[1:0] == 2'd0) & (cyc < LAST_ISSUE_END);
-  assign capture    = run & (cyc[1:0] == 2'd2) & (cyc < LAST_ISSUE_END);
-  assign write_back = run & (cyc[1:0] == 2'd1) & (cyc > 10'd4) & (cyc < LAST_ISSUE_END + 10'd5);
+  assign issue      = run & quarter_q[0] & issue_window_q;
+  assign capture    = run & quarter_q[2] & issue_window_q;
+  assign write_back = run & quarter_q[1] & write_window_q;
   assign issue_tone = cyc[7:2];
 
   assign param_req  = issue;
@@ -144,9 +199,9 @@ module ldg_tone (
       in_phase_magnitude   <= param_rdata[63] ? 16'(-param_rdata[63:48]) : param_rdata[63:48];
       quadrature_magnitude <= state_rdata[63] ? 16'(-state_rdata[63:48]) : state_rdata[63:48];
       tone_fund            <= (issue_tone == 6'd0) | (issue_tone == 6'd9) | (issue_tone == 6'd18) | (issue_tone == 6'd27);
-    end else if (run & (cyc[1:0] == 2'd3)) begin
+    end else if (run & quarter_q[3]) begin
       {high_carry, increment_high[11:0]} <= {1'b0, phase_high[11:0]} + {1'b0, increment_high[11:0]} + {12'd0, sum_low[24]};
-    end else if (run & (cyc[1:0] == 2'd0)) begin
+    end else if (run & quarter_q[0]) begin
       increment_high[23:12] <= phase_high[23:12] + increment_high[23:12] + {11'd0, high_carry};
     end
   end
@@ -173,7 +228,7 @@ module ldg_tone (
   logic        silent;
 
   assign lookup_load         = run & odd & (cyc >= LOOKUP_FIRST) & (cyc <= LOOKUP_LAST);
-  assign cosine              = ~cyc[1];
+  assign cosine              = cosine_q;
   assign quadrant            = phase_high[23:22] + {1'b0, cosine};
   assign offset              = quadrant[0] ? ~{phase_high[21:0], phase_bits} : {phase_high[21:0], phase_bits};
   assign silent              = cosine & tone_fund;
@@ -240,9 +295,10 @@ module ldg_tone (
   logic [15:0] frac_b;
   logic [15:0] frac_square;
 
-  assign square_next = digit_product(28'(lookup_frac), odd ? lookup_frac[15:8] : lookup_frac[7:0],
-                                     odd ? 48'(square_sum[23:8]) : 48'd0, odd ? 48'(square_carry[23:8]) : 48'd0,
-                                     odd & low_carry(square_sum[7:0], square_carry[7:0]));
+  assign square_next = digit_product(28'(lookup_frac), odd_copy[ODD_SQUARE_DIGIT] ? lookup_frac[15:8] : lookup_frac[7:0],
+                                     odd_copy[ODD_SQUARE] ? 48'(square_sum[23:8]) : 48'd0,
+                                     odd_copy[ODD_SQUARE] ? 48'(square_carry[23:8]) : 48'd0,
+                                     odd_copy[ODD_SQUARE] & low_carry(square_sum[7:0], square_carry[7:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,14 +338,17 @@ module ldg_tone (
   logic [13:0] curvature_operand;
   logic [27:0] value_b;
 
-  assign slope_next = digit_product(28'(sine_rdata[35:14]), odd ? frac_b[15:8] : frac_b[7:0],
-                                    odd ? 48'(slope_sum[29:8]) : 48'd0, odd ? 48'(slope_carry[29:8]) : 48'd0,
-                                    odd & low_carry(slope_sum[7:0], slope_carry[7:0]));
+  assign slope_next = digit_product(28'(sine_rdata[35:14]), odd_copy[ODD_SLOPE_DIGIT] ? frac_b[15:8] : frac_b[7:0],
+                                    odd_copy[ODD_SLOPE] ? 48'(slope_sum[29:8]) : 48'd0,
+                                    odd_copy[ODD_SLOPE] ? 48'(slope_carry[29:8]) : 48'd0,
+                                    odd_copy[ODD_SLOPE] & low_carry(slope_sum[7:0], slope_carry[7:0]));
 
-  assign curvature_operand = odd ? sine_rdata[13:0] : curvature_b;
-  assign curvature_next    = digit_product(28'(curvature_operand), odd ? frac_square[7:0] : frac_square[15:8],
-                                          odd ? 48'd0 : 48'(curvature_sum[21:8]), odd ? 48'd0 : 48'(curvature_carry[21:8]),
-                                          ~odd & low_carry(curvature_sum[7:0], curvature_carry[7:0]));
+  assign curvature_operand = odd_copy[ODD_CURVATURE_DIGIT] ? sine_rdata[13:0] : curvature_b;
+  assign curvature_next    = digit_product(28'(curvature_operand),
+                                           odd_copy[ODD_CURVATURE_DIGIT] ? frac_square[7:0] : frac_square[15:8],
+                                           odd_copy[ODD_CURVATURE] ? 48'd0 : 48'(curvature_sum[21:8]),
+                                           odd_copy[ODD_CURVATURE] ? 48'd0 : 48'(curvature_carry[21:8]),
+                                           ~odd_copy[ODD_CURVATURE] & low_carry(curvature_sum[7:0], curvature_carry[7:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,9 +406,10 @@ module ldg_tone (
   logic [95:0] product_next;
   logic [7:0]  product_low;
 
-  assign product_next = digit_product(28'(magnitude), odd ? amp[4].magnitude[15:8] : amp[4].magnitude[7:0],
-                                      odd ? 48'(product_sum[31:8]) : 48'd0, odd ? 48'(product_carry[31:8]) : 48'd0,
-                                      odd & low_carry(product_sum[7:0], product_carry[7:0]));
+  assign product_next = digit_product(28'(magnitude), odd_copy[ODD_PRODUCT_DIGIT] ? amp[4].magnitude[15:8] : amp[4].magnitude[7:0],
+                                      odd_copy[ODD_PRODUCT] ? 48'(product_sum[31:8]) : 48'd0,
+                                      odd_copy[ODD_PRODUCT] ? 48'(product_carry[31:8]) : 48'd0,
+                                      odd_copy[ODD_PRODUCT] & low_carry(product_sum[7:0], product_carry[7:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
