@@ -445,9 +445,30 @@ A_cells (mm2)     Core area (mm2)   Core side (mm)    Die side (mm)
 1.079             3.240             1.800             2.300
 ================  ================  ================  =================
 
-The die adds 250 um on each side for the 180 um pads, the core ring and its
-spacing. The floorplan scripts must be legal for every core from 1.6 to
+The die adds about 384 um on each side: a 140 um margin for the seal ring,
+the 180 um pads, and 60 um for the core ring and its spacing. The floorplan scripts must be legal for every core from 1.6 to
 1.8 mm, which admits a cell area of up to 0.52 x 1.8^2 - 0.606 = 1.079 mm2.
+
+RTL freeze
+::::::::::
+
+The RTL is frozen at commit c4b1289. Its synthesized netlist, with scan
+flip-flops, is summarized in the table below, together with the outline that
+52% starting utilization sets. The flow settings fix this outline
+(``LDG_CORE_SIDE``), so later netlists no longer resize the core. A later
+change of the RTL needs a reason from a timing or sign-off report, a review
+finding or a failing test.
+
+========================================  ===========================
+Item                                      Value
+========================================  ===========================
+Standard cells (synthesis, with scan)     58,888
+Standard-cell area                        0.874 mm2
+Macro area (ten SRAMs)                    0.606 mm2
+Core                                      1,686.72 x 1,689.66 um
+Starting utilization                      51.91%
+Die                                       2,454 x 2,454 um
+========================================  ===========================
 
 Regions and macros
 ::::::::::::::::::

@@ -57,9 +57,9 @@ export CLOCK_GATE_CELL    = sg13g2_slgcp_1
 # Floorplan and pads
 # ----------------------------------------------------------------------------
 export START_UTILIZATION  = 52
-# Empty until RTL freeze, so that the core follows the netlist at 52%. At the
-# freeze the side (um) is written here and the outline stays fixed.
-export LDG_CORE_SIDE     ?=
+# Fixed at RTL freeze from the frozen netlist at 52% (1,686.72 x 1,689.66 um
+# core, 2,454 um die)
+export LDG_CORE_SIDE     ?= 1686.70
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pads.tcl
 export DONT_BUFFER_PORTS  = 1

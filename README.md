@@ -30,11 +30,11 @@ exists yet.
 | Hold, every mode | met at the fast corner | func -0.08 ns, shift and capture -1.02 to -1.88 ns at global route | ec1bf2f, run base | open |
 | Clock insertion from the pad | 3.5 ns or less | 3.28 ns (worst pair) | ec1bf2f, run abc-2 (runs/clock_tree.rst) | met at the tree, not signed off |
 | Clock skew, main domain | 0.6 ns or less | 2.48 ns | ec1bf2f, run abc-2 | open |
-| Starting utilization | 52% | 51.93% at a core of 1672.32 x 1674.54 um, die 2439 um | ec1bf2f RTL, run ci1 | met |
-| Cells | about 31,000 placed (estimate) | 57,805 standard cells at NS_ORDER 5 | ec1bf2f RTL, run ci1 | over the estimate |
+| Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
+| Cells | about 31,000 placed (estimate) | 58,888 standard cells with scan at synthesis, NS_ORDER 5 | c4b1289, run freeze | over the estimate |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
-| Bench coverage | 90% of lines and of branches | 98.9% of lines (1,910 of 1,931), 97.3% of branches (817 of 840) | 4cae50a, signoff --only coverage | met |
+| Bench coverage | 90% of lines and of branches | 98.7% of lines (2,091 of 2,119), 97.8% of branches (906 of 926) | RTL between ab0cba4 and c4b1289 with the bench of f7d0a09, signoff --only coverage | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%); control draw 19 of 20 (95%) | ab0cba4 RTL with the bench of this commit, signoff --only mutants | met |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
@@ -46,6 +46,15 @@ Open items with their figures stand in `signoff/pending`. The locked planned
 size of 62,000 cells is twice the requirements' estimate of about 31,000; the
 first synthesis at order 7 counted about 95,000 logic cells, and `NS_ORDER` is 5,
 the accepted order nearest the estimate (runs/first_synthesis.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit c4b1289. Its synthesized netlist holds 58,888
+standard cells with scan flip-flops (0.874 mm2) beside 0.606 mm2 of SRAM, which
+at 52% starting utilization sets a core of 1,686.72 x 1,689.66 um and a die of
+2,454 x 2,454 um. `LDG_CORE_SIDE` in `flow/config.mk` fixes that outline. A
+later RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## Tools
 
