@@ -35,7 +35,7 @@ exists yet.
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
 | Bench coverage | 90% of lines and of branches | 98.7% of lines (2,091 of 2,119), 97.8% of branches (906 of 926) | RTL between ab0cba4 and c4b1289 with the bench of f7d0a09, signoff --only coverage | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%); control draw 19 of 20 (95%) | ab0cba4 RTL with the bench of this commit, signoff --only mutants | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%) at the frozen RTL, five survivors that no pin can show (signoff/pending); control draw 19 of 20 (95%) | 09c0e57, CI dry run cidry | open |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
 | Clock trunks | twice minimum width or more | not routed | | open |
