@@ -16,3 +16,5 @@ final-1,57805 cells,4_cts,57805,1672.32,51.93,-2.85,-118.8,0.08,,,,clock_tree.rs
 final-1,57805 cells,5_1_grt,57805,1672.32,51.93,-3.17,-192.7,0.10,0,,,global_route.rst
 final-1,57805 cells,5_2_route stopped in round 10,57805,1672.32,51.93,,,,0,456,,global_route.rst
 ctsD2,57805 cells (base placement),4_cts leaf gates skipped and branch balance,57805,1672.32,51.93,-0.39,-0.88,0.03,,,,clock_tree.rst
+rtlA,63560 cells (synthesis),3_place,63560,,,-4.39,-1404,,,,,rtl_timing.rst
+rtlA2,62867 cells (synthesis),3_place,62867,1686.72,51.91,-3.09,-282,,,,,rtl_timing.rst
