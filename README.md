@@ -76,6 +76,11 @@ and each of the project's own sign-off scripts on its bad input
 
 ## Layout
 
-`make place` synthesizes the RTL and places it, `make route` and `make final`
-continue to the GDS, `make views` writes the hand-off views, and `make signoff`
-rebuilds every level from a clean checkout and runs the sign-off.
+`make place` synthesizes the RTL and places it, `make cts` builds the clock
+tree, and `make route` and `make final` continue to the GDS, to which
+`make final` adds the kit's seal ring and the Activ, GatPoly and metal fill
+(`flow/finish_gds.py`). `make views` writes the hand-off views, and
+`make signoff` rebuilds every level from a clean checkout, runs
+`signoff run signoff/ldg_chip.toml` and then the project's own scripts under
+`signoff/` (`make signoff-scripts`). `FLOW_THREADS` sets the thread count of
+every stage (8 unless given); results repeat only at the same count.
