@@ -20,27 +20,28 @@ The specification is `doc/spec.rst`, the pins and registers are in
 
 The chip is not signed off. The table gives each target of the specification
 against the latest measured figure, with the commit and run behind it. Figures
-from placement rest on placement parasitics, not extraction; no routed database
-exists yet.
+from placement and the clock tree rest on placement parasitics, not extraction.
+Run full1 routed the chip of 4cae50a (runs/first_full_run.rst), but no sign-off
+run has judged a routed database yet.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func WNS -1.76 ns after the clock tree, -4.52 ns after global route | ec1bf2f, runs abc-2 and base (runs/runs.csv) | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -1.76 ns after the clock tree | ec1bf2f, run abc-2 | open |
-| Hold, every mode | met at the fast corner | func -0.08 ns, shift and capture -1.02 to -1.88 ns at global route | ec1bf2f, run base | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.28 ns (worst pair) | ec1bf2f, run abc-2 (runs/clock_tree.rst) | met at the tree, not signed off |
-| Clock skew, main domain | 0.6 ns or less | 2.48 ns | ec1bf2f, run abc-2 | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func WNS -3.09 ns at placement before repair (frozen RTL); -0.83 ns after the clock tree and its repair (RTL of 4cae50a) | c4b1289 run rtlA2 (runs/rtl_timing.rst); d9e212c run full1 (runs/first_full_run.rst) | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.83 ns after the clock tree; -0.39 ns with the new tree on the older placement | d9e212c run full1; 1ef0d44 run ctsD2 | open |
+| Hold, every mode | met at the fast corner | +0.03 ns in func, shift and capture at the tree (placement parasitics) | 1ef0d44, run ctsD2 (runs/clock_tree.rst) | met at the tree, not signed off |
+| Clock insertion from the pad | 3.5 ns or less | 3.21 ns slow, 1.71 ns fast, memories included | 1ef0d44, run ctsD2 | met at the tree, not signed off |
+| Clock skew, main domain | 0.6 ns or less | 0.46 ns slow, 0.42 ns fast, memories included | 1ef0d44, run ctsD2 | met at the tree, not signed off |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | about 31,000 placed (estimate) | 58,888 standard cells with scan at synthesis, NS_ORDER 5 | c4b1289, run freeze | over the estimate |
-| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 5038e46, signoff --only bench | met |
-| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 5038e46, signoff --only bench | met |
-| Bench coverage | 90% of lines and of branches | 98.7% of lines (2,091 of 2,119), 97.8% of branches (906 of 926) | RTL between ab0cba4 and c4b1289 with the bench of f7d0a09, signoff --only coverage | met |
+| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 09c0e57, CI dry run cidry | met |
+| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 09c0e57, CI dry run cidry | met |
+| Bench coverage | 90% of lines and of branches | 98.9% of lines (2,112 of 2,135), 98.0% of branches (916 of 935) | 09c0e57 (frozen RTL), CI dry run cidry | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%) at the frozen RTL, five survivors that no pin can show (signoff/pending); control draw 19 of 20 (95%) | 09c0e57, CI dry run cidry | open |
 | Static IR drop | 2% at 1.25 x peak power | not measured | | open |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | not measured | | open |
-| Clock trunks | twice minimum width or more | not routed | | open |
+| Clock trunks | twice minimum width or more | routed in run full1, not yet measured | | open |
 | Idle power | 15% of full load or less | not measured on a routed netlist | | open |
-| DRC, LVS, antennas, sign-off | SIGNOFF PASS | not run | | open |
+| DRC, LVS, antennas, sign-off | SIGNOFF PASS | routed with no router marker after 21 rounds; the sign-off run had not run | d9e212c and later flow commits, run full1 | open |
 
 Open items with their figures stand in `signoff/pending`. The locked planned
 size of 62,000 cells is twice the requirements' estimate of about 31,000; the
