@@ -39,6 +39,15 @@ rounds (2,165, 234, then 478 gcells). The settings now in
 ``flow/route.tcl`` (0.55, 0.30, 0.10, 0.10, with 50 rounds) reached no
 overflow: 462 gcells after 5 rounds, 59 after 10, 7 after 20.
 
+With global-route parasitics (``make report STAGE=5_1_grt``), slow func
+gives WNS -4.26 ns, TNS -184.8 ns and a worst hold slack of +0.07 ns. The worst
+endpoints are the CIC output and comb registers of channel 2, whose adders
+the pipelining of ab0cba4 splits::
+
+  u_core/g_channel[2].u_cic/out_sample[25]/D   required 10.74   arrival 15.00   -4.26
+  u_core/g_channel[2].u_cic/ring_high[21]/D    required 10.85   arrival 15.00   -4.15
+  u_core/g_channel[2].u_cic/comb_high[13]/D    required 11.05   arrival 14.97   -3.92
+
 The timing repair that follows global routing moved cells by up to 225 um,
 and the incremental reroute after it was still working on the same region
 after 50 minutes. The flow now skips that repair, so this run goes from the

@@ -18,3 +18,6 @@ final-1,57805 cells,5_2_route stopped in round 10,57805,1672.32,51.93,,,,0,456,,
 ctsD2,57805 cells (base placement),4_cts leaf gates skipped and branch balance,57805,1672.32,51.93,-0.39,-0.88,0.03,,,,clock_tree.rst
 rtlA,63560 cells (synthesis),3_place,63560,,,-4.39,-1404,,,,,rtl_timing.rst
 rtlA2,62867 cells (synthesis),3_place,62867,1686.72,51.91,-3.09,-282,,,,,rtl_timing.rst
+full1,57805 cells,4_cts,57805,1672.32,51.93,-0.83,-11.0,0.05,,,,first_full_run.rst
+full1,57805 cells,5_1_grt without repair,57805,1672.32,51.93,-4.26,-184.8,0.07,0,,,first_full_run.rst
+full1,57805 cells,5_2_route,57805,1672.32,51.93,,,,0,0,,first_full_run.rst
