@@ -116,9 +116,37 @@ capture miss runs from ring_sel through the ring's hold buffers into the ring
 clock gates' enables, at the full 8.138 ns period. It is a matter of the
 capture constraints or the RTL, not of the tree.
 
+Frozen RTL with the new tree
+----------------------------
+
+Run freeze places the frozen RTL (c4b1289, 58,888 cells) in its fixed outline
+and builds the tree of the previous section (``make cts``, 3 threads, 8
+minutes for the tree step). With placement parasitics,
+``signoff/check_clock_tree.tcl`` and ``make report STAGE=4_cts`` give::
+
+  FAIL  clock tree: slow insertion 3.292 ns (limit 3.5), skew 0.695 ns (limit 0.6), 8312 pins
+  PASS  clock tree: fast insertion 1.787 ns (limit 3.5), skew 0.490 ns (limit 0.6), 8312 pins
+
+==========================  ===========  ==========
+Mode, corner                Setup WNS    Worst hold
+==========================  ===========  ==========
+func, slow                  -0.53 ns     -0.02 ns
+func, fast                  met          -0.00 ns
+shift, fast                 met          -0.00 ns
+capture, fast               met          -0.00 ns
+==========================  ===========  ==========
+
+Setup fails at one endpoint (TNS -0.61 ns, an MBIST compare register of the
+tone state memory), and recovery at the lane registers by 0.02 ns. The slow
+skew of 0.695 ns runs from u_tone/curvature_b[11] (2.597 ns) to
+g_lane[1].u_lane/acc_carry[8] (3.292 ns). The output pads' 1.2 ns slew limit
+is still broken by the 5 pF board loads (-2.08 ns), as listed under
+``[[timing.macro_pin]]``.
+
 Open
 ----
 
-Run ctsD2 meets the 3.5 ns insertion and 0.6 ns skew at both corners at the
-tree, on placement parasitics only. The routed figures are sign-off's, and
+On the frozen RTL the tree meets insertion at both corners and skew at the
+fast one, and misses skew at the slow corner by 0.095 ns, on placement
+parasitics only. The routed figures are sign-off's, and
 run full1 was started with the tree of the previous section.

@@ -26,11 +26,11 @@ run has judged a routed database yet.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func WNS -3.09 ns at placement before repair (frozen RTL); -0.83 ns after the clock tree and its repair (RTL of 4cae50a) | c4b1289 run rtlA2 (runs/rtl_timing.rst); d9e212c run full1 (runs/first_full_run.rst) | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.83 ns after the clock tree; -0.39 ns with the new tree on the older placement | d9e212c run full1; 1ef0d44 run ctsD2 | open |
-| Hold, every mode | met at the fast corner | +0.03 ns in func, shift and capture at the tree (placement parasitics) | 1ef0d44, run ctsD2 (runs/clock_tree.rst) | met at the tree, not signed off |
-| Clock insertion from the pad | 3.5 ns or less | 3.21 ns slow, 1.71 ns fast, memories included | 1ef0d44, run ctsD2 | met at the tree, not signed off |
-| Clock skew, main domain | 0.6 ns or less | 0.46 ns slow, 0.42 ns fast, memories included | 1ef0d44, run ctsD2 | met at the tree, not signed off |
+| Main clock | 122.88 MHz (8.138 ns) | slow func WNS -0.53 ns, TNS -0.61 ns after the clock tree and its repair (frozen RTL, placement parasitics); run full1 on the RTL of 4cae50a read -4.26 ns at global route | 09c0e57 RTL and flow, run freeze (runs/clock_tree.rst); d9e212c, run full1 (runs/first_full_run.rst) | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.53 ns after the clock tree | 09c0e57, run freeze | open |
+| Hold, every mode | met at the fast corner | -0.00 ns in func, shift and capture at the tree (placement parasitics) | 09c0e57, run freeze | at the tree, not signed off |
+| Clock insertion from the pad | 3.5 ns or less | 3.29 ns slow, 1.79 ns fast, memories included | 09c0e57, run freeze | met at the tree, not signed off |
+| Clock skew, main domain | 0.6 ns or less | 0.695 ns slow, 0.490 ns fast, memories included | 09c0e57, run freeze | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | about 31,000 placed (estimate) | 58,888 standard cells with scan at synthesis, NS_ORDER 5 | c4b1289, run freeze | over the estimate |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 09c0e57, CI dry run cidry | met |
