@@ -41,17 +41,17 @@ Three changes followed, one at a time:
 The table gives the clk tree and the worst slack after each step on the trial
 netlist, and the current netlist with all three.
 
-===========================  =========  =======  ========  =========  ========
-Run                          Latency    Skew     WNS (ns)  TNS (ns)   Hold
-===========================  =========  =======  ========  =========  ========
-trial, stock tree            5.76       3.99     -5.91     -4868.7    -1.98
-trial, split gates           4.94       3.37     -8.91     -9017.0    +0.12
-trial, 200 um, level balance 4.46       3.16     -5.53     -5613.6    +0.09
-trial, always-on at centre   3.67       2.02     -3.31     -1613.6    -0.21
-current netlist, all three   3.84       2.13     -3.74     -135.2     -0.58
-with ABC target, delayed     3.28       2.48     -1.76     -57.5      +0.06
-57,805 cells, smaller delay  2.90       2.10     -2.85     -118.8     +0.08
-===========================  =========  =======  ========  =========  ========
+=============================  =========  =======  ========  =========  ========
+Run                            Latency    Skew     WNS (ns)  TNS (ns)   Hold
+=============================  =========  =======  ========  =========  ========
+trial, stock tree              5.76       3.99     -5.91     -4868.7    -1.98
+trial, split gates             4.94       3.37     -8.91     -9017.0    +0.12
+trial, 200 um, level balance   4.46       3.16     -5.53     -5613.6    +0.09
+trial, always-on at centre     3.67       2.02     -3.31     -1613.6    -0.21
+current netlist, all three     3.84       2.13     -3.74     -135.2     -0.58
+with ABC target, delayed       3.28       2.48     -1.76     -57.5      +0.06
+57,805 cells, smaller delay    2.90       2.10     -2.85     -118.8     +0.08
+=============================  =========  =======  ========  =========  ========
 
 Latency and skew are those of the worst register pair that
 ``report_clock_skew`` finds for clk: the launching flop's arrival from the
@@ -94,19 +94,19 @@ Both runs start from the same placed database (density 0.62, the RTL before
 the pipelining of ab0cba4), with placement parasitics. Skew includes the
 memories' clock pins, as ``signoff/check_clock_tree.tcl`` measures it:
 
-=============================  ==============  ==============
-Figure                         base (4_cts)    ctsD2 (4_cts)
-=============================  ==============  ==============
-Insertion, slow / fast (ns)    4.298 / 2.227   3.207 / 1.712
-Skew, slow / fast (ns)         1.527 / 0.931   0.459 / 0.424
-Setup func, WNS / TNS (ns)     -2.85 / -118.8  -0.39 / -0.88
-Setup capture, WNS / TNS (ns)  -2.85 / -143.9  -3.63 / -157.5
-Hold func, slow / fast (ns)    +0.08 / +0.05   +0.04 / +0.03
-Hold shift, slow / fast (ns)   not run / -1.09 +0.04 / +0.03
-Hold capture, slow / fast (ns) -1.95 / not run +0.04 / +0.03
-Clock-tree cells               6,249           2,400
-Hold buffers                   1,721           933
-=============================  ==============  ==============
+================================  =================  ================
+Figure                            base (4_cts)       ctsD2 (4_cts)
+================================  =================  ================
+Insertion, slow / fast (ns)       4.298 / 2.227      3.207 / 1.712
+Skew, slow / fast (ns)            1.527 / 0.931      0.459 / 0.424
+Setup func, WNS / TNS (ns)        -2.85 / -118.8     -0.39 / -0.88
+Setup capture, WNS / TNS (ns)     -2.85 / -143.9     -3.63 / -157.5
+Hold func, slow / fast (ns)       +0.08 / +0.05      +0.04 / +0.03
+Hold shift, slow / fast (ns)      not run / -1.09    +0.04 / +0.03
+Hold capture, slow / fast (ns)    -1.95 / not run    +0.04 / +0.03
+Clock-tree cells                  6,249              2,400
+Hold buffers                      1,721              933
+================================  =================  ================
 
 The tree step takes about 10 minutes on two threads, 6 of them in the
 balancing rounds. Nothing of ctsD2 was routed or extracted, so the 0.14 ns of
