@@ -64,13 +64,15 @@ The markers after each round fell faster than in the earlier, stopped run
 
 The wire lies on Metal2 (1.12 m), Metal3 (2.12 m), Metal4 (1.29 m) and
 Metal5 (1.62 m), with 604,229 vias. Antenna repair then found 48 violations
-and inserted 93 diodes, and the router ran again on the changed nets.
+and inserted 93 diodes, and the router's next pass again ended with no marker.
+A second check found 5 violations and inserted 6 diodes, and the third pass
+was running when this record was written.
 
 Not reached
 -----------
 
-This record was written while the run was in the router's pass after the
-antenna diodes. The fill, the GDS with the seal ring, the hand-off views, the
+This record was written while the run was in the router's third pass, after
+the second round of antenna diodes. The fill, the GDS with the seal ring, the hand-off views, the
 sign-off run (``signoff run signoff/ldg_chip.toml``) and the project's own
 scripts under ``signoff/`` had not run, so no check of sign-off has a verdict
 from this run, and no figure of extracted timing, power, drop, DRC or LVS
