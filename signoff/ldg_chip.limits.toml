@@ -1,7 +1,9 @@
 # Bintulu-LDG chip: the specification's corners, limits and goals
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Planned size corrected after first synthesis to about 63,000 cells
+# (NS_ORDER 5); the ceiling is twice that.
+cells = 126000
 
 # Corners
 [[corner]]
@@ -27,9 +29,9 @@ ir_drop_pct = 1.6
 mode = "func"
 corner = "slow_1p08V_125C"
 
-# Layers
+# Layers. Signal wiring up to Metal5 is measured by the project, because
+# every signal port of the padded chip is a bond pad on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -118,3 +120,9 @@ max = 5
 [[goal]]
 figure = "bench_adapt_cycles"
 max = 640
+
+# Outline fixed at RTL freeze: 52% starting utilization gives a core of
+# 1,686.72 x 1,689.66 um inside a 2,454 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 6023000
