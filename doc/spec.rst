@@ -409,11 +409,39 @@ north   ``test_mode``, ``scan_en``, ``scan_in[3:0]``,      2 VDD,      1 IOVDD,
 ======  =================================================  ==========  ==========
 
 The pad cells and the timing budget of every port are given in the
-Bintulu-LDG Interface, section 1. The ``clk`` pad sits at the middle of the
-west side. The east DAC pads sit below the macro column, and the south DAC
-pads face the south band. The twelve core supply pads are spread over all four sides and feed the
-core ring.
+Bintulu-LDG Interface, section 1, and the position of every pad in the
+Bintulu-LDG Integration Notes, section 1.2. The ``clk`` pad is the ninth of
+17 on the west side, at its middle. On the west, north and south sides the
+pads stand at an even pitch of about 106.7 um between the corner cells
+(1,814 um / 17). On the east side the 13 DAC pads stand at 91 um pitch below
+the macro column, facing the east band, and the four supply pads share the
+632 um above it at about 158 um pitch. The twelve core supply pads are
+spread over all four sides and feed the core ring.
 
+Every input uses ``sg13g2_IOPadIn``. The kit's output pads come in drives of
+4, 16 and 30 mA, and its pad libraries give every output pad pin a slew limit
+of 1.2 ns. The table below gives the pad that serves each output and its
+slew at the board load at the slow corner (1.08 V core, 3.0 V pad supply,
+125 C), from the kit's pad Liberty. Sign-off's slew report of run sign2
+reads the same figures at the pad pins.
+
+==================================  =======  ========================  ===============
+Outputs                             Load     Pad cell                  Slew, rise /
+                                                                       fall
+==================================  =======  ========================  ===============
+``dac0_d`` to ``dac3_d``,           10 pF    ``sg13g2_IOPadOut30mA``   2.44 / 2.55 ns
+``dac_clk_e``, ``dac_clk_s``,
+``ring_dout``
+``scan_out[3:0]``, ``stat_run``,    5 pF     ``sg13g2_IOPadOut4mA``    7.22 / 6.79 ns
+``stat_fault``
+==================================  =======  ========================  ===============
+
+At 5 pF and the slow corner no drive of the kit meets 1.2 ns. The 16 mA pad
+gives 2.08 / 2.02 ns and the 30 mA pad 1.55 / 1.85 ns, which is the nearest.
+The 10 pF and 5 pF loads also exceed the maximum capacitance of every output
+pad pin in the slow library (0.66 pF at 4 mA, 2.10 pF at 16 mA, 2.63 pF at
+30 mA). The pad pins therefore stand in the sign-off configuration as board
+loads, timed within the pads' delay tables, and their slew is an open item.
 
 Floorplan
 +++++++++
