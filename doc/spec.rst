@@ -458,36 +458,62 @@ standard cells and the macros over the core area:
    \qquad A_\mathrm{macro} = 0.606\ \mathrm{mm^2}
 
 Here A_cells is the standard-cell area of the synthesized netlist with its
-scan flip-flops. The number is fixed at RTL freeze from that netlist, and the
-outline then stays. The kit has no full-adder cell, and the units' adders put
-the cell area at 0.75 to 0.95 mm2, against about 31,000 cells in the estimate
-of the requirements. The first synthesis counts the cells, and ``NS_ORDER``
-is then set to come nearest to 31,000. The table below gives the resulting
-sizes.
+scan flip-flops. It is fixed at RTL freeze from that netlist, and the outline
+then stays. The frozen netlist holds 0.874 mm2 of cells, so the core side is
+sqrt(1.480 / 0.52) = 1.687 mm, which the flow settings fix as
+``LDG_CORE_SIDE`` (1,686.70 um). The core then snaps up to whole sites across
+and whole rows upwards. The table below derives the outline.
 
-================  ================  ================  =================
-A_cells (mm2)     Core area (mm2)   Core side (mm)    Die side (mm)
-================  ================  ================  =================
-0.75              2.608             1.615             2.115
-0.95              2.992             1.730             2.230
-1.079             3.240             1.800             2.300
-================  ================  ================  =================
+=====================  ===================================  ==============
+Item                   Derivation                           Result
+=====================  ===================================  ==============
+core width             3,514 sites of 0.48 um               1,686.72 um
+core height            447 rows of 3.78 um                  1,689.66 um
+starting utilization   1.480 mm2 / (1,686.72 x 1,689.66)    51.91%
+=====================  ===================================  ==============
 
-The die adds about 384 um on each side: a 140 um margin for the seal ring,
-the 180 um pads, and 60 um for the core ring and its spacing. The floorplan scripts must be legal for every core from 1.6 to
-1.8 mm, which admits a cell area of up to 0.52 x 1.8^2 - 0.606 = 1.079 mm2.
+The first synthesis counted far more cells than the requirements' estimate of
+about 31,000, because the kit has no full-adder cell, and ``NS_ORDER`` was
+set to 5 to come nearest it. The floorplan scripts stay legal for every core
+from 1.6 to 1.8 mm, and the floorplan check holds the outline to that range.
+The netlist of run sign2, with the later BIST compare change, holds 58,911
+cells of 0.874 mm2 and starts at 51.92% in the same outline.
+
+Die
+:::
+
+The die adds a margin of the same build-up on every side, from the die edge
+inwards. The table below derives it.
+
+=============================  =======================================  ==========
+Part                           Derivation                               Width
+=============================  =======================================  ==========
+seal margin                    kit seal ring at 25.0 to 36.4 um and     140 um
+                               70 um bond pads at 70 to 140 um
+pad cells                      pad depth                                180 um
+clearance to the core          core ring (4.5 + 10 + 5 + 10 = 29.5 um)  60 um
+                               and at least 30.5 um to the pads
+core offset, across            380 um, up to 792 sites of 0.48 um       380.16 um
+core offset, upwards           380 um, up to 101 rows of 3.78 um        381.78 um
+=============================  =======================================  ==========
+
+The die side is the larger of 1,686.72 + 2 x 380.16 = 2,447.04 um and
+1,689.66 + 2 x 381.78 = 2,453.22 um, rounded up to a whole micron, so
+2,454 um. The core's lower-left corner is at (380.16, 381.78), and the
+margins on the east and north are 387.12 and 382.56 um. The routed chip of
+run sign2 leaves 30.66 um (west), 32.28 um (south), 33.06 um (north) and
+37.62 um (east) between the core ring and the pad cells.
 
 RTL freeze
 ::::::::::
 
 The RTL is frozen at commit c4b1289. Its synthesized netlist, with scan
 flip-flops, is summarized in the table below, together with the outline that
-52% starting utilization sets. The flow settings fix this outline
-(``LDG_CORE_SIDE``), so later netlists no longer resize the core. A later
-change of the RTL needs a reason from a timing or sign-off report, a review
-finding or a failing test. One such change followed, for a sign-off timing
-report: the BIST compares the wrappers' read registers instead of the macro
-outputs, as the Test section describes. The outline stays as frozen.
+52% starting utilization sets. A later change of the RTL needs a reason from
+a timing or sign-off report, a review finding or a failing test. One such
+change followed, for a sign-off timing report: the BIST compares the
+wrappers' read registers instead of the macro outputs, as the Test section
+describes. The outline stays as frozen.
 
 ========================================  ===========================
 Item                                      Value
@@ -500,44 +526,84 @@ Starting utilization                      51.91%
 Die                                       2,454 x 2,454 um
 ========================================  ===========================
 
-Regions and macros
-::::::::::::::::::
+In the routed chip of run sign2 the standard cells, with the clock tree, hold
+buffers and timing repair, number 75,522 and cover 1.260 mm2. With the macros
+and 528 antenna diodes they fill 65.6% of the core.
 
-The floorplan follows the data flow from the west and north to the east and
-south. The table below gives each region with its logic and macros.
+Macros
+::::::
 
-==================  ============================================  ==========================
-Region              Logic                                         Macros
-==================  ============================================  ==========================
-north-west          correlator, TDM receiver, ring                ``u_corr_acc`` on the
-                                                                  north edge
-north-east          tone engine, correlator references, LMS       ``u_tone_sine``,
-                                                                  ``u_corr_sine``,
-                                                                  ``u_tone_param``,
-                                                                  ``u_tone_state`` in one
-                                                                  column
-centre              filter sequencer, root clock gate             ``u_coef``
-east band           lanes and CIC 0 and 1, east outputs           ``u_hist0``, ``u_hist1``
-south band          lanes and CIC 2 and 3, south outputs          ``u_hist2``, ``u_hist3``
-south-east corner   shared noise shaper                           none
-west edge, middle   clock and reset block                         none
-==================  ============================================  ==========================
+The macros follow the data flow from the west and north to the east and
+south. Two 784 um macros abreast need 2 x 784.48 + 3 x 40 = 1,689 um with
+halos, more than the core is wide, so the four 784 um macros stand in one
+column at the north-east, in two pairs. Each pair faces pin to pin across a
+100 um logic channel, so the users of both macros sit between them, and the
+pairs stand 40 um apart back to back. The column stands two halos (80 um) off
+the east edge of the core, so that the nets of its channels can also leave
+eastwards. Only ``u_corr_acc`` shares the north edge with it, two halos off
+the west edge, which leaves 1,686.72 - 80 - 596.48 - 784.48 - 80 = 145.6 um
+between the two. The macro plan takes the smaller core side (1,686.72 um) for
+both axes, so the north macros end 2.94 um below the top of the core. The
+table below gives the placement of run sign2 in die coordinates.
 
-Two 784 um macros abreast need 2 x 784.48 + 3 x 40 = 1,689 um with halos,
-more than a 1.6 mm core. The four 784 um macros therefore stand in one column
-at the north-east, in two pairs. The upper pair holds the two sine tables and
-the lower pair the tone parameters and the tone state. Each pair faces pin to
-pin across a logic channel, so the users of both macros sit between them. The
-column's macros are 2 x 118.78 + 2 x 64.36 = 366 um tall in all. Only
-``u_corr_acc`` shares the north edge with the column, which takes
-596.48 + 784.48 + 3 x 40 = 1,501 um of it, leaving 99 um in the smallest core.
+================  ========  ====================  ======  ===========  ==================================
+Instance          Macro     Lower-left (um)       Orient  Pins face    Position
+================  ========  ====================  ======  ===========  ==================================
+``u_tone_param``  64x64     (1,202.40, 2,004.14)  R0      south        top of the column
+``u_tone_state``  64x64     (1,202.40, 1,839.78)  MX      north        100 um below ``u_tone_param``
+``u_corr_sine``   256x64    (1,202.40, 1,681.00)  R0      south        40 um below ``u_tone_state``
+``u_tone_sine``   256x64    (1,202.40, 1,462.22)  MX      north        100 um below ``u_corr_sine``
+``u_corr_acc``    256x48    (460.32, 1,949.72)    R0      south        north edge, 80 um off the west
+``u_coef``        256x32    (706.08, 1,285.14)    R0      south        60 um above the core centre
+``u_hist0``       256x32    (1,350.72, 1,263.44)  R0      south        80 um below the column, about
+                                                                       300 um off the east edge
+``u_hist1``       256x32    (1,350.72, 1,044.66)  MX      north        100 um below ``u_hist0``
+``u_hist2``       256x32    (664.32, 916.81)      R0      south        100 um above ``u_hist3``, 143 um
+                                                                       west of the centre
+``u_hist3``       256x32    (664.32, 698.04)      MX      north        0.1875 of the side above the
+                                                                       bottom edge
+================  ========  ====================  ======  ===========  ==================================
 
-Every macro keeps a 40 um halo. Its pins lie on its bottom edge on Metal2, and
-it is oriented so that they face the logic that uses them. No macro stands in
-front of the west pads, so the clock pad reaches the core directly. Macro, pin
-and pad placement are scripts that find objects by name query. The floorplan
-check in CI holds the placed design to the utilization, halos, pin sides,
-macro orientations and routing layers given here.
+Every macro keeps a 40 um halo, in which rows are cut and the placer is
+blocked. Its pins lie on its bottom edge on Metal2, so R0 faces them south
+and MX north. No macro stands in front of the west pads, so the clock pad
+reaches the core directly. Macro, pin and pad placement are scripts that find
+objects by name query. The floorplan check in CI holds the placed design to
+the utilization, halos, pin sides, macro orientations and routing layers
+given here.
+
+Logic placement
+:::::::::::::::
+
+The logic is placed by the global placer around the fixed macros, and only
+the root clock gate is fixed (section 10). The table below gives where the
+larger units of run sign2 ended, as the mean position of their cells in die
+coordinates, with the core centre at (1,224, 1,227).
+
+======================  =======  ===============  ==========================================
+Unit                    Cells    Mean (um)        Region
+======================  =======  ===============  ==========================================
+``u_corr``              14,876   (775, 1,425)     north-west, below ``u_corr_acc``
+``u_lms``               4,200    (826, 1,648)     north-west, beside the correlator
+``u_tdm_rx``            224      (408, 1,476)     west edge, at the TDM pads
+``u_tone``              7,818    (1,843, 1,125)   east strip beside ``u_hist0`` and ``u_hist1``
+``u_ring``              2,447    (1,182, 1,359)   centre, spread towards the east
+``u_run_ctrl``          406      (909, 1,217)     centre
+``u_hb_seq``            500      (1,176, 859)     below the centre
+lanes 0 and 1           4,437,   (1,375, 803),    east band, below ``u_hist1``
+                        4,443    (1,342, 594)
+lanes 2 and 3           4,442,   (492, 953),      south-west, west of ``u_hist2`` and
+                        4,439    (562, 593)       ``u_hist3``
+CIC 0 and 1             1,858,   (1,539, 686),    south-east
+                        1,851    (1,469, 498)
+CIC 2 and 3             1,898,   (721, 421),      south edge
+                        1,868    (883, 538)
+``u_shaper``            7,052    (1,841, 582)     south-east corner, between the DAC pads
+======================  =======  ===============  ==========================================
+
+The plan put the tone engine and the LMS at the north-east with the column.
+The placer put the tone engine in the east strip below the column, and the LMS
+beside the correlator, whose accumulator memory both use.
 
 
 Clock tree
