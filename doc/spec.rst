@@ -609,13 +609,16 @@ beside the correlator, whose accumulator memory both use.
 Clock tree
 ++++++++++
 
-The ``clk`` pad sits at the middle of the west side. A trunk at twice the
-minimum width and twice the minimum spacing runs from the pad to the root gate
-``u_cg_run`` at the core centre, about 1.15 mm for the largest core (250 um
-of pad and ring and half the core side). Below the root gate the tree has a
-fanout of at most 8, the kit's Liberty limit. The insertion delay from the
-pad must be at most 3.5 ns at the slow corner with the 5% derate. The table
-below gives the budget.
+The ``clk`` pad is the ninth pad of the west side, at its middle. A trunk at
+twice the minimum width and twice the minimum spacing runs from the pad to
+the root gate ``u_cg_run``, which stands fixed at the core centre,
+(1,223.52, 1,224.72) in die coordinates. The trunk is the three nets from the
+pad through two ``sg13g2_buf_16`` of the tree builder to the root gate's
+clock pin, and is found by tracing back from that pin. It spans the 903 um
+from the pad cell's inner edge (x = 320 um) to the root gate. The insertion
+delay from the pad must be at most 3.5 ns at the slow corner with the 5%
+derate, and skew in the main domain, macro clock pins included, at most
+0.6 ns. The table below gives the planned budget.
 
 =========================================  ========
 Segment                                    Delay
@@ -629,16 +632,67 @@ total before derate                        3.3 ns
 total with 5% derate (3.3 x 1.05)          3.47 ns
 =========================================  ========
 
-Five levels of fanout 8 reach 8^5 = 32,768 sinks, more than the flip-flops of
-any design in the planned cell range. A leaf gate ``sg13g2_slgcp_1`` driving a
-40-bit register takes about 0.85 ns, more than its 0.5 ns share. The clock-pin
-slew limit of 150 ps at the typical corner binds harder. With six flip-flops a
-gate gave up to 227 ps at the pins, and with three up to 153 ps, so each leaf
-gate drives at most three flip-flops and is cloned for a larger register. The margin to the limit
-is 0.035 ns, so the first clock-tree run decides whether the budget holds,
-before routing. Skew in the main domain, macro clock pins included, must stay
-at 0.6 ns or less. The tree is built to meet its slew limits at the slow
-corner.
+Five levels of fanout 8, the kit's Liberty limit, reach 8^5 = 32,768 sinks.
+A leaf gate ``sg13g2_slgcp_1`` driving a 40-bit register takes about 0.85 ns,
+more than its 0.5 ns share, and the clock-pin slew limit of 150 ps at the
+typical corner binds harder still. With six flip-flops a gate gave up to
+227 ps at its pins, and with three up to 153 ps, so every leaf gate drives at
+most three flip-flops (``LEAF_GATE_FLOPS``).
+
+As built, the tree has the parts below, counted in the final database of run
+sign2.
+
+==============================  =======  =================================================
+Part                            Cells    Construction
+==============================  =======  =================================================
+trunk buffers                   2        ``sg13g2_buf_16``, trunk rule on all three nets
+root gate ``u_cg_run``          1        fixed at the core centre, drives ``clk_run``
+always-on root buffer           1        ``sg13g2_buf_16`` beside the root gate, drives the
+                                         345 clock pins of the always-on branch
+tree buffers                    1,128    ``sg13g2_buf_16`` of the tree builder (clusters of
+                                         8 within 60 um, a buffer every 400 um), with 40
+                                         copies that take a buffer's early pins
+leaf gates                      3,262    the 182 gates of synthesis split into groups of
+                                         at most three flip-flops, and 117 copies beside
+                                         flip-flops more than 100 um from their group
+balancing cells                 1,422    delay cells and small buffers ahead of tree
+                                         buffers, 1,368 for the functional branches and 54
+                                         for the ring and TDM branches in test mode
+test clock muxes                2        ``sg13g2_mux2_1``, fed from the pad net
+==============================  =======  =================================================
+
+The tree builder leaves the leaf-gate nets alone, so each gate drives its
+flip-flops directly. ``flow/cts.tcl`` then puts balancing cells ahead of every
+tree buffer whose pins arrive before a window of 0.35 ns that ends at the
+latest clock pin, first for the functional branches and then with
+``test_mode`` high for the ring and TDM branches. The window is well inside
+the 0.6 ns limit, because the delay cells come in coarse steps and routing
+moves the arrivals again. Hold is repaired with ``test_mode`` high before the
+usual repair.
+
+Sign-off's hold report of run sign2 traces the earliest path of the gated
+branch at the slow corner, with the 0.95 early derate: 0.41 ns in the pad,
+0.33 ns in the two trunk buffers, 0.20 ns in the root gate and 1.17 ns in six
+tree levels, so a flip-flop below the tree is clocked at 2.12 ns. The table
+below gives the figures of the routed and extracted chip of run sign2 against
+their limits, with those of run leaf3 on placement parasitics after the tree.
+
+==============================  ===========  ===================  ===================
+Figure                          Limit        Tree, run leaf3      Extracted, run sign2
+==============================  ===========  ===================  ===================
+insertion, slow / fast          3.5 ns       3.212 / 1.767 ns     3.215 / 1.496 ns
+skew, slow / fast               0.6 ns       0.536 / 0.514 ns     1.110 / 0.527 ns
+clock pins over 150 ps,         none         17 of 8,524          27 of 8,517
+typical corner
+trunk segments at minimum       none         not measured         5 of 45
+width
+==============================  ===========  ===================  ===================
+
+Insertion is met. The slow skew of run sign2 runs from ``run_copy[0]`` on the
+always-on branch (2.105 ns) to a lane register at 3.215 ns, and the same tree
+read 0.536 ns on placement parasitics, so the routed clock wires set the
+miss. The five narrow trunk segments are Metal2 pin access near the root
+gate, where the router leaves the double-width rule.
 
 
 Power grid
