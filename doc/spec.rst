@@ -698,11 +698,34 @@ gate, where the router leaves the double-width rule.
 Power grid
 ++++++++++
 
-Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2,
-and the core ring is on TopMetal1 and TopMetal2, fed by the twelve core supply
-pads. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``). The chip is one level, so the whole drop limit is
-its own.
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
+the memories, and TopMetal1 and TopMetal2 straps and core ring. The chip is
+one level, so the whole drop limit is its own. The table below gives the grid
+as built in run sign2.
+
+====================  ===========  =======  ======================  =============
+Part                  Direction    Width    Pitch of one net        Lines
+====================  ===========  =======  ======================  =============
+core ring             TopMetal1    10 um    VDD outside, VSS        one loop per
+                      vertical,             inside, 5 um apart,     net
+                      TopMetal2             4.5 um off the core
+                      horizontal
+TopMetal1 straps      vertical     4 um     50.4 um, VDD and VSS    33 VDD,
+                                            25.2 um apart           34 VSS
+TopMetal2 straps      horizontal   6 um     50.4 um, VDD and VSS    33 VDD,
+                                            25.2 um apart           34 VSS
+Metal5 straps         horizontal   2 um     20 um, over each        54 VDD,
+                                            memory only             54 VSS
+Metal1 rails          horizontal   0.44 um  every cell row          458 VDD,
+                                                                    452 VSS
+====================  ===========  =======  ======================  =============
+
+Via stacks join the Metal1 rails to the TopMetal1 straps, and TopMetal1 to
+TopMetal2. The memories bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on
+Metal4 lines across the macro, which the Metal5 straps cross and join to
+TopMetal1. The core ring is joined on TopMetal2 to the core supply rails of
+the pad ring at the pad cells of every side, and the pad ring is fed by the
+six VDD and six VSS pads.
 
 The drop limit is 2% at 1.25 times the peak workload's power. Static drop
 scales with current, so at the workload's own power the limit is
@@ -726,27 +749,44 @@ the technology LEF's DC limit on every layer and cut. That is 48% of the limit
 at the workload's own power (0.6 / 1.25). The part is rated for 15 years of
 continuous duty at 110 C junction. The LEF does not state the lifetime and
 temperature of its limits, so the 60% figure is the requirement's and is not
-derived further here. The table below gives 60% of the LEF's limits.
+derived further here. The table below gives 60% of the LEF's limits, and
+what that allows in each line of the grid.
 
-============  ===============  ===============
-Layer         LEF limit        60% at 1.25 P
-============  ===============  ===============
-Metal1        1 mA/um          0.6 mA/um
-Metal5        2 mA/um          1.2 mA/um
+============  ===============  ===============  ===================================
+Layer         LEF limit        60% at 1.25 P    Per line of the grid
+============  ===============  ===============  ===================================
+Metal1        1 mA/um          0.6 mA/um        0.26 mA in a 0.44 um rail
+Metal5        2 mA/um          1.2 mA/um        2.4 mA in a 2 um strap
 Via4          0.4 mA/cut       0.24 mA/cut
 TopVia1       1.4 mA/cut       0.84 mA/cut
-TopMetal1     15 mA/um         9.0 mA/um
+TopMetal1     15 mA/um         9.0 mA/um        36 mA in a strap, 90 mA in the ring
 TopVia2       10 mA/cut        6.0 mA/cut
-TopMetal2     16 mA/um         9.6 mA/um
-============  ===============  ===============
+TopMetal2     16 mA/um         9.6 mA/um        58 mA in a strap, 96 mA in the ring
+============  ===============  ===============  ===================================
 
-Each rail carries I = 1.25 P / 1.08 V at the check, shared by its six core
-pads. The widths of straps and ring follow from this current and the limits
-above.
+The core supply carries 80.0 mW in run sign2 (sign-off's drop analysis of
+VDD), so each rail carries 1.25 x 80.0 mW / 1.08 V = 92.6 mA at the check,
+about 15.4 mA for each of its six pads. A ring side alone could carry almost
+the whole rail, and the 33 straps of each net on TopMetal1 could carry 13
+times it, so the ring and top-metal straps are sized with margin. The Metal1
+rails carry the current of their own cells to the nearest via stack, and the
+one miss stands there. The table below gives the results of run sign2.
+
+==============================  ===========  ==========================================
+Figure                          Limit        Run sign2
+==============================  ===========  ==========================================
+static drop, VDD / VSS          1.6%         0.46% (4.93 mV) / 0.42%
+current density at 1.25 P,      60%          55.1% / 67.1%, the VSS figure on a
+VDD / VSS                                    0.26 um Metal1 rail near the south-west
+                                             corner of the core
+TopMetal2 spacing (TM2.bR)      5 um         no wide lines closer
+==============================  ===========  ==========================================
 
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This holds for straps and
 the core ring too, and is measured on the layout by the project's own check.
+The 6 um straps stand 19.2 um from their neighbours, and the two 10 um ring
+conductors exactly 5 um apart.
 
 
 Timing budgets
