@@ -409,11 +409,39 @@ north   ``test_mode``, ``scan_en``, ``scan_in[3:0]``,      2 VDD,      1 IOVDD,
 ======  =================================================  ==========  ==========
 
 The pad cells and the timing budget of every port are given in the
-Bintulu-LDG Interface, section 1. The ``clk`` pad sits at the middle of the
-west side. The east DAC pads sit below the macro column, and the south DAC
-pads face the south band. The twelve core supply pads are spread over all four sides and feed the
-core ring.
+Bintulu-LDG Interface, section 1, and the position of every pad in the
+Bintulu-LDG Integration Notes, section 1.2. The ``clk`` pad is the ninth of
+17 on the west side, at its middle. On the west, north and south sides the
+pads stand at an even pitch of about 106.7 um between the corner cells
+(1,814 um / 17). On the east side the 13 DAC pads stand at 91 um pitch below
+the macro column, facing the east band, and the four supply pads share the
+632 um above it at about 158 um pitch. The twelve core supply pads are
+spread over all four sides and feed the core ring.
 
+Every input uses ``sg13g2_IOPadIn``. The kit's output pads come in drives of
+4, 16 and 30 mA, and its pad libraries give every output pad pin a slew limit
+of 1.2 ns. The table below gives the pad that serves each output and its
+slew at the board load at the slow corner (1.08 V core, 3.0 V pad supply,
+125 C), from the kit's pad Liberty. Sign-off's slew report of run sign2
+reads the same figures at the pad pins.
+
+==================================  =======  ========================  ===============
+Outputs                             Load     Pad cell                  Slew, rise /
+                                                                       fall
+==================================  =======  ========================  ===============
+``dac0_d`` to ``dac3_d``,           10 pF    ``sg13g2_IOPadOut30mA``   2.44 / 2.55 ns
+``dac_clk_e``, ``dac_clk_s``,
+``ring_dout``
+``scan_out[3:0]``, ``stat_run``,    5 pF     ``sg13g2_IOPadOut4mA``    7.22 / 6.79 ns
+``stat_fault``
+==================================  =======  ========================  ===============
+
+At 5 pF and the slow corner no drive of the kit meets 1.2 ns. The 16 mA pad
+gives 2.08 / 2.02 ns and the 30 mA pad 1.55 / 1.85 ns, which is the nearest.
+The 10 pF and 5 pF loads also exceed the maximum capacitance of every output
+pad pin in the slow library (0.66 pF at 4 mA, 2.10 pF at 16 mA, 2.63 pF at
+30 mA). The pad pins therefore stand in the sign-off configuration as board
+loads, timed within the pads' delay tables, and their slew is an open item.
 
 Floorplan
 +++++++++
@@ -430,36 +458,62 @@ standard cells and the macros over the core area:
    \qquad A_\mathrm{macro} = 0.606\ \mathrm{mm^2}
 
 Here A_cells is the standard-cell area of the synthesized netlist with its
-scan flip-flops. The number is fixed at RTL freeze from that netlist, and the
-outline then stays. The kit has no full-adder cell, and the units' adders put
-the cell area at 0.75 to 0.95 mm2, against about 31,000 cells in the estimate
-of the requirements. The first synthesis counts the cells, and ``NS_ORDER``
-is then set to come nearest to 31,000. The table below gives the resulting
-sizes.
+scan flip-flops. It is fixed at RTL freeze from that netlist, and the outline
+then stays. The frozen netlist holds 0.874 mm2 of cells, so the core side is
+sqrt(1.480 / 0.52) = 1.687 mm, which the flow settings fix as
+``LDG_CORE_SIDE`` (1,686.70 um). The core then snaps up to whole sites across
+and whole rows upwards. The table below derives the outline.
 
-================  ================  ================  =================
-A_cells (mm2)     Core area (mm2)   Core side (mm)    Die side (mm)
-================  ================  ================  =================
-0.75              2.608             1.615             2.115
-0.95              2.992             1.730             2.230
-1.079             3.240             1.800             2.300
-================  ================  ================  =================
+=====================  ===================================  ==============
+Item                   Derivation                           Result
+=====================  ===================================  ==============
+core width             3,514 sites of 0.48 um               1,686.72 um
+core height            447 rows of 3.78 um                  1,689.66 um
+starting utilization   1.480 mm2 / (1,686.72 x 1,689.66)    51.91%
+=====================  ===================================  ==============
 
-The die adds about 384 um on each side: a 140 um margin for the seal ring,
-the 180 um pads, and 60 um for the core ring and its spacing. The floorplan scripts must be legal for every core from 1.6 to
-1.8 mm, which admits a cell area of up to 0.52 x 1.8^2 - 0.606 = 1.079 mm2.
+The first synthesis counted far more cells than the requirements' estimate of
+about 31,000, because the kit has no full-adder cell, and ``NS_ORDER`` was
+set to 5 to come nearest it. The floorplan scripts stay legal for every core
+from 1.6 to 1.8 mm, and the floorplan check holds the outline to that range.
+The netlist of run sign2, with the later BIST compare change, holds 58,911
+cells of 0.874 mm2 and starts at 51.92% in the same outline.
+
+Die
+:::
+
+The die adds a margin of the same build-up on every side, from the die edge
+inwards. The table below derives it.
+
+=============================  =======================================  ==========
+Part                           Derivation                               Width
+=============================  =======================================  ==========
+seal margin                    kit seal ring at 25.0 to 36.4 um and     140 um
+                               70 um bond pads at 70 to 140 um
+pad cells                      pad depth                                180 um
+clearance to the core          core ring (4.5 + 10 + 5 + 10 = 29.5 um)  60 um
+                               and at least 30.5 um to the pads
+core offset, across            380 um, up to 792 sites of 0.48 um       380.16 um
+core offset, upwards           380 um, up to 101 rows of 3.78 um        381.78 um
+=============================  =======================================  ==========
+
+The die side is the larger of 1,686.72 + 2 x 380.16 = 2,447.04 um and
+1,689.66 + 2 x 381.78 = 2,453.22 um, rounded up to a whole micron, so
+2,454 um. The core's lower-left corner is at (380.16, 381.78), and the
+margins on the east and north are 387.12 and 382.56 um. The routed chip of
+run sign2 leaves 30.66 um (west), 32.28 um (south), 33.06 um (north) and
+37.62 um (east) between the core ring and the pad cells.
 
 RTL freeze
 ::::::::::
 
 The RTL is frozen at commit c4b1289. Its synthesized netlist, with scan
 flip-flops, is summarized in the table below, together with the outline that
-52% starting utilization sets. The flow settings fix this outline
-(``LDG_CORE_SIDE``), so later netlists no longer resize the core. A later
-change of the RTL needs a reason from a timing or sign-off report, a review
-finding or a failing test. One such change followed, for a sign-off timing
-report: the BIST compares the wrappers' read registers instead of the macro
-outputs, as the Test section describes. The outline stays as frozen.
+52% starting utilization sets. A later change of the RTL needs a reason from
+a timing or sign-off report, a review finding or a failing test. One such
+change followed, for a sign-off timing report: the BIST compares the
+wrappers' read registers instead of the macro outputs, as the Test section
+describes. The outline stays as frozen.
 
 ========================================  ===========================
 Item                                      Value
@@ -472,56 +526,99 @@ Starting utilization                      51.91%
 Die                                       2,454 x 2,454 um
 ========================================  ===========================
 
-Regions and macros
-::::::::::::::::::
+In the routed chip of run sign2 the standard cells, with the clock tree, hold
+buffers and timing repair, number 75,522 and cover 1.260 mm2. With the macros
+and 528 antenna diodes they fill 65.6% of the core.
 
-The floorplan follows the data flow from the west and north to the east and
-south. The table below gives each region with its logic and macros.
+Macros
+::::::
 
-==================  ============================================  ==========================
-Region              Logic                                         Macros
-==================  ============================================  ==========================
-north-west          correlator, TDM receiver, ring                ``u_corr_acc`` on the
-                                                                  north edge
-north-east          tone engine, correlator references, LMS       ``u_tone_sine``,
-                                                                  ``u_corr_sine``,
-                                                                  ``u_tone_param``,
-                                                                  ``u_tone_state`` in one
-                                                                  column
-centre              filter sequencer, root clock gate             ``u_coef``
-east band           lanes and CIC 0 and 1, east outputs           ``u_hist0``, ``u_hist1``
-south band          lanes and CIC 2 and 3, south outputs          ``u_hist2``, ``u_hist3``
-south-east corner   shared noise shaper                           none
-west edge, middle   clock and reset block                         none
-==================  ============================================  ==========================
+The macros follow the data flow from the west and north to the east and
+south. Two 784 um macros abreast need 2 x 784.48 + 3 x 40 = 1,689 um with
+halos, more than the core is wide, so the four 784 um macros stand in one
+column at the north-east, in two pairs. Each pair faces pin to pin across a
+100 um logic channel, so the users of both macros sit between them, and the
+pairs stand 40 um apart back to back. The column stands two halos (80 um) off
+the east edge of the core, so that the nets of its channels can also leave
+eastwards. Only ``u_corr_acc`` shares the north edge with it, two halos off
+the west edge, which leaves 1,686.72 - 80 - 596.48 - 784.48 - 80 = 145.6 um
+between the two. The macro plan takes the smaller core side (1,686.72 um) for
+both axes, so the north macros end 2.94 um below the top of the core. The
+table below gives the placement of run sign2 in die coordinates.
 
-Two 784 um macros abreast need 2 x 784.48 + 3 x 40 = 1,689 um with halos,
-more than a 1.6 mm core. The four 784 um macros therefore stand in one column
-at the north-east, in two pairs. The upper pair holds the two sine tables and
-the lower pair the tone parameters and the tone state. Each pair faces pin to
-pin across a logic channel, so the users of both macros sit between them. The
-column's macros are 2 x 118.78 + 2 x 64.36 = 366 um tall in all. Only
-``u_corr_acc`` shares the north edge with the column, which takes
-596.48 + 784.48 + 3 x 40 = 1,501 um of it, leaving 99 um in the smallest core.
+================  ========  ====================  ======  ===========  ==================================
+Instance          Macro     Lower-left (um)       Orient  Pins face    Position
+================  ========  ====================  ======  ===========  ==================================
+``u_tone_param``  64x64     (1,202.40, 2,004.14)  R0      south        top of the column
+``u_tone_state``  64x64     (1,202.40, 1,839.78)  MX      north        100 um below ``u_tone_param``
+``u_corr_sine``   256x64    (1,202.40, 1,681.00)  R0      south        40 um below ``u_tone_state``
+``u_tone_sine``   256x64    (1,202.40, 1,462.22)  MX      north        100 um below ``u_corr_sine``
+``u_corr_acc``    256x48    (460.32, 1,949.72)    R0      south        north edge, 80 um off the west
+``u_coef``        256x32    (706.08, 1,285.14)    R0      south        60 um above the core centre
+``u_hist0``       256x32    (1,350.72, 1,263.44)  R0      south        80 um below the column, about
+                                                                       300 um off the east edge
+``u_hist1``       256x32    (1,350.72, 1,044.66)  MX      north        100 um below ``u_hist0``
+``u_hist2``       256x32    (664.32, 916.81)      R0      south        100 um above ``u_hist3``, 143 um
+                                                                       west of the centre
+``u_hist3``       256x32    (664.32, 698.04)      MX      north        0.1875 of the side above the
+                                                                       bottom edge
+================  ========  ====================  ======  ===========  ==================================
 
-Every macro keeps a 40 um halo. Its pins lie on its bottom edge on Metal2, and
-it is oriented so that they face the logic that uses them. No macro stands in
-front of the west pads, so the clock pad reaches the core directly. Macro, pin
-and pad placement are scripts that find objects by name query. The floorplan
-check in CI holds the placed design to the utilization, halos, pin sides,
-macro orientations and routing layers given here.
+Every macro keeps a 40 um halo, in which rows are cut and the placer is
+blocked. Its pins lie on its bottom edge on Metal2, so R0 faces them south
+and MX north. No macro stands in front of the west pads, so the clock pad
+reaches the core directly. Macro, pin and pad placement are scripts that find
+objects by name query. The floorplan check in CI holds the placed design to
+the utilization, halos, pin sides, macro orientations and routing layers
+given here.
+
+Logic placement
+:::::::::::::::
+
+The logic is placed by the global placer around the fixed macros, and only
+the root clock gate is fixed (section 10). The table below gives where the
+larger units of run sign2 ended, as the mean position of their cells in die
+coordinates, with the core centre at (1,224, 1,227).
+
+======================  =======  ===============  ==========================================
+Unit                    Cells    Mean (um)        Region
+======================  =======  ===============  ==========================================
+``u_corr``              14,876   (775, 1,425)     north-west, below ``u_corr_acc``
+``u_lms``               4,200    (826, 1,648)     north-west, beside the correlator
+``u_tdm_rx``            224      (408, 1,476)     west edge, at the TDM pads
+``u_tone``              7,818    (1,843, 1,125)   east strip beside ``u_hist0`` and ``u_hist1``
+``u_ring``              2,447    (1,182, 1,359)   centre, spread towards the east
+``u_run_ctrl``          406      (909, 1,217)     centre
+``u_hb_seq``            500      (1,176, 859)     below the centre
+lanes 0 and 1           4,437,   (1,375, 803),    east band, below ``u_hist1``
+                        4,443    (1,342, 594)
+lanes 2 and 3           4,442,   (492, 953),      south-west, west of ``u_hist2`` and
+                        4,439    (562, 593)       ``u_hist3``
+CIC 0 and 1             1,858,   (1,539, 686),    south-east
+                        1,851    (1,469, 498)
+CIC 2 and 3             1,898,   (721, 421),      south edge
+                        1,868    (883, 538)
+``u_shaper``            7,052    (1,841, 582)     south-east corner, between the DAC pads
+======================  =======  ===============  ==========================================
+
+The plan put the tone engine and the LMS at the north-east with the column.
+The placer put the tone engine in the east strip below the column, and the LMS
+beside the correlator, whose accumulator memory both use.
 
 
 Clock tree
 ++++++++++
 
-The ``clk`` pad sits at the middle of the west side. A trunk at twice the
-minimum width and twice the minimum spacing runs from the pad to the root gate
-``u_cg_run`` at the core centre, about 1.15 mm for the largest core (250 um
-of pad and ring and half the core side). Below the root gate the tree has a
-fanout of at most 8, the kit's Liberty limit. The insertion delay from the
-pad must be at most 3.5 ns at the slow corner with the 5% derate. The table
-below gives the budget.
+The ``clk`` pad is the ninth pad of the west side, at its middle. A trunk at
+twice the minimum width and twice the minimum spacing runs from the pad to
+the root gate ``u_cg_run``, which stands fixed at the core centre,
+(1,223.52, 1,224.72) in die coordinates. The trunk is the three nets from the
+pad through two ``sg13g2_buf_16`` of the tree builder to the root gate's
+clock pin, and is found by tracing back from that pin. It spans the 903 um
+from the pad cell's inner edge (x = 320 um) to the root gate. The insertion
+delay from the pad must be at most 3.5 ns at the slow corner with the 5%
+derate, and skew in the main domain, macro clock pins included, at most
+0.6 ns. The table below gives the planned budget.
 
 =========================================  ========
 Segment                                    Delay
@@ -535,26 +632,100 @@ total before derate                        3.3 ns
 total with 5% derate (3.3 x 1.05)          3.47 ns
 =========================================  ========
 
-Five levels of fanout 8 reach 8^5 = 32,768 sinks, more than the flip-flops of
-any design in the planned cell range. A leaf gate ``sg13g2_slgcp_1`` driving a
-40-bit register takes about 0.85 ns, more than its 0.5 ns share. The clock-pin
-slew limit of 150 ps at the typical corner binds harder. With six flip-flops a
-gate gave up to 227 ps at the pins, and with three up to 153 ps, so each leaf
-gate drives at most three flip-flops and is cloned for a larger register. The margin to the limit
-is 0.035 ns, so the first clock-tree run decides whether the budget holds,
-before routing. Skew in the main domain, macro clock pins included, must stay
-at 0.6 ns or less. The tree is built to meet its slew limits at the slow
-corner.
+Five levels of fanout 8, the kit's Liberty limit, reach 8^5 = 32,768 sinks.
+A leaf gate ``sg13g2_slgcp_1`` driving a 40-bit register takes about 0.85 ns,
+more than its 0.5 ns share, and the clock-pin slew limit of 150 ps at the
+typical corner binds harder still. With six flip-flops a gate gave up to
+227 ps at its pins, and with three up to 153 ps, so every leaf gate drives at
+most three flip-flops (``LEAF_GATE_FLOPS``).
+
+As built, the tree has the parts below, counted in the final database of run
+sign2.
+
+==============================  =======  =================================================
+Part                            Cells    Construction
+==============================  =======  =================================================
+trunk buffers                   2        ``sg13g2_buf_16``, trunk rule on all three nets
+root gate ``u_cg_run``          1        fixed at the core centre, drives ``clk_run``
+always-on root buffer           1        ``sg13g2_buf_16`` beside the root gate, drives the
+                                         345 clock pins of the always-on branch
+tree buffers                    1,128    ``sg13g2_buf_16`` of the tree builder (clusters of
+                                         8 within 60 um, a buffer every 400 um), with 40
+                                         copies that take a buffer's early pins
+leaf gates                      3,262    the 182 gates of synthesis split into groups of
+                                         at most three flip-flops, and 117 copies beside
+                                         flip-flops more than 100 um from their group
+balancing cells                 1,422    delay cells and small buffers ahead of tree
+                                         buffers, 1,368 for the functional branches and 54
+                                         for the ring and TDM branches in test mode
+test clock muxes                2        ``sg13g2_mux2_1``, fed from the pad net
+==============================  =======  =================================================
+
+The tree builder leaves the leaf-gate nets alone, so each gate drives its
+flip-flops directly. ``flow/cts.tcl`` then puts balancing cells ahead of every
+tree buffer whose pins arrive before a window of 0.35 ns that ends at the
+latest clock pin, first for the functional branches and then with
+``test_mode`` high for the ring and TDM branches. The window is well inside
+the 0.6 ns limit, because the delay cells come in coarse steps and routing
+moves the arrivals again. Hold is repaired with ``test_mode`` high before the
+usual repair.
+
+Sign-off's hold report of run sign2 traces the earliest path of the gated
+branch at the slow corner, with the 0.95 early derate: 0.41 ns in the pad,
+0.33 ns in the two trunk buffers, 0.20 ns in the root gate and 1.17 ns in six
+tree levels, so a flip-flop below the tree is clocked at 2.12 ns. The table
+below gives the figures of the routed and extracted chip of run sign2 against
+their limits, with those of run leaf3 on placement parasitics after the tree.
+
+==============================  ===========  ===================  ===================
+Figure                          Limit        Tree, run leaf3      Extracted, run sign2
+==============================  ===========  ===================  ===================
+insertion, slow / fast          3.5 ns       3.212 / 1.767 ns     3.215 / 1.496 ns
+skew, slow / fast               0.6 ns       0.536 / 0.514 ns     1.110 / 0.527 ns
+clock pins over 150 ps,         none         17 of 8,524          27 of 8,517
+typical corner
+trunk segments at minimum       none         not measured         5 of 45
+width
+==============================  ===========  ===================  ===================
+
+Insertion is met. The slow skew of run sign2 runs from ``run_copy[0]`` on the
+always-on branch (2.105 ns) to a lane register at 3.215 ns, and the same tree
+read 0.536 ns on placement parasitics, so the routed clock wires set the
+miss. The five narrow trunk segments are Metal2 pin access near the root
+gate, where the router leaves the double-width rule.
 
 
 Power grid
 ++++++++++
 
-Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2,
-and the core ring is on TopMetal1 and TopMetal2, fed by the twelve core supply
-pads. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``). The chip is one level, so the whole drop limit is
-its own.
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
+the memories, and TopMetal1 and TopMetal2 straps and core ring. The chip is
+one level, so the whole drop limit is its own. The table below gives the grid
+as built in run sign2.
+
+====================  ===========  =======  ======================  =============
+Part                  Direction    Width    Pitch of one net        Lines
+====================  ===========  =======  ======================  =============
+core ring             TopMetal1    10 um    VDD outside, VSS        one loop per
+                      vertical,             inside, 5 um apart,     net
+                      TopMetal2             4.5 um off the core
+                      horizontal
+TopMetal1 straps      vertical     4 um     50.4 um, VDD and VSS    33 VDD,
+                                            25.2 um apart           34 VSS
+TopMetal2 straps      horizontal   6 um     50.4 um, VDD and VSS    33 VDD,
+                                            25.2 um apart           34 VSS
+Metal5 straps         horizontal   2 um     20 um, over each        54 VDD,
+                                            memory only             54 VSS
+Metal1 rails          horizontal   0.44 um  every cell row          458 VDD,
+                                                                    452 VSS
+====================  ===========  =======  ======================  =============
+
+Via stacks join the Metal1 rails to the TopMetal1 straps, and TopMetal1 to
+TopMetal2. The memories bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on
+Metal4 lines across the macro, which the Metal5 straps cross and join to
+TopMetal1. The core ring is joined on TopMetal2 to the core supply rails of
+the pad ring at the pad cells of every side, and the pad ring is fed by the
+six VDD and six VSS pads.
 
 The drop limit is 2% at 1.25 times the peak workload's power. Static drop
 scales with current, so at the workload's own power the limit is
@@ -578,27 +749,44 @@ the technology LEF's DC limit on every layer and cut. That is 48% of the limit
 at the workload's own power (0.6 / 1.25). The part is rated for 15 years of
 continuous duty at 110 C junction. The LEF does not state the lifetime and
 temperature of its limits, so the 60% figure is the requirement's and is not
-derived further here. The table below gives 60% of the LEF's limits.
+derived further here. The table below gives 60% of the LEF's limits, and
+what that allows in each line of the grid.
 
-============  ===============  ===============
-Layer         LEF limit        60% at 1.25 P
-============  ===============  ===============
-Metal1        1 mA/um          0.6 mA/um
-Metal5        2 mA/um          1.2 mA/um
+============  ===============  ===============  ===================================
+Layer         LEF limit        60% at 1.25 P    Per line of the grid
+============  ===============  ===============  ===================================
+Metal1        1 mA/um          0.6 mA/um        0.26 mA in a 0.44 um rail
+Metal5        2 mA/um          1.2 mA/um        2.4 mA in a 2 um strap
 Via4          0.4 mA/cut       0.24 mA/cut
 TopVia1       1.4 mA/cut       0.84 mA/cut
-TopMetal1     15 mA/um         9.0 mA/um
+TopMetal1     15 mA/um         9.0 mA/um        36 mA in a strap, 90 mA in the ring
 TopVia2       10 mA/cut        6.0 mA/cut
-TopMetal2     16 mA/um         9.6 mA/um
-============  ===============  ===============
+TopMetal2     16 mA/um         9.6 mA/um        58 mA in a strap, 96 mA in the ring
+============  ===============  ===============  ===================================
 
-Each rail carries I = 1.25 P / 1.08 V at the check, shared by its six core
-pads. The widths of straps and ring follow from this current and the limits
-above.
+The core supply carries 80.0 mW in run sign2 (sign-off's drop analysis of
+VDD), so each rail carries 1.25 x 80.0 mW / 1.08 V = 92.6 mA at the check,
+about 15.4 mA for each of its six pads. A ring side alone could carry almost
+the whole rail, and the 33 straps of each net on TopMetal1 could carry 13
+times it, so the ring and top-metal straps are sized with margin. The Metal1
+rails carry the current of their own cells to the nearest via stack, and the
+one miss stands there. The table below gives the results of run sign2.
+
+==============================  ===========  ==========================================
+Figure                          Limit        Run sign2
+==============================  ===========  ==========================================
+static drop, VDD / VSS          1.6%         0.46% (4.93 mV) / 0.42%
+current density at 1.25 P,      60%          55.1% / 67.1%, the VSS figure on a
+VDD / VSS                                    0.26 um Metal1 rail near the south-west
+                                             corner of the core
+TopMetal2 spacing (TM2.bR)      5 um         no wide lines closer
+==============================  ===========  ==========================================
 
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This holds for straps and
 the core ring too, and is measured on the layout by the project's own check.
+The 6 um straps stand 19.2 um from their neighbours, and the two 10 um ring
+conductors exactly 5 um apart.
 
 
 Timing budgets
