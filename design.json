@@ -4,6 +4,7 @@
     "rtl/ldg_pkg.sv",
     "rtl/ldg_coef_pkg.sv",
     "rtl/ldg_sync.sv",
+    "rtl/ldg_reset_stage.sv",
     "rtl/ldg_icg.sv",
     "rtl/ldg_clkmux.sv",
     "rtl/ldg_sram_256x64.sv",

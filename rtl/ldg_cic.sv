@@ -6,13 +6,51 @@
 module ldg_cic (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
-  input  logic        clear,
-  input  logic [9:0]  cyc,
+  input  logic        test_mode,
+  input  logic        run_early,
+  input  logic        clear_early,
+  input  logic [9:0]  cyc_early,
   input  logic        hb_valid,
   input  logic [23:0] hb_sample,
   output logic [25:0] out_sample
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+  (* keep *)
+  logic [9:0] cyc;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+      cyc   <= 10'd0;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+      cyc   <= cyc_early;
+    end
+  end
 
   localparam int STAGES      = 5;
   localparam int COMB_BITS   = 29;
@@ -33,8 +71,8 @@ module ldg_cic (
   logic [5:0] residue_sum;
   logic [2:0] cyc_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       phase_hot <= 5'b00001;
     end else if (clear) begin
       phase_hot <= 5'b00001;
@@ -48,7 +86,7 @@ module ldg_cic (
   assign cyc_phase = 3'(residue_sum % 6'd5);
 
   always_ff @(posedge clk) begin
-    if (rst_n && run) begin
+    if (rst_local_n && run) begin
       assert (phase_hot[cyc_phase])
       else $error("DAC phase out of step with cyc");
     end
@@ -71,8 +109,8 @@ module ldg_cic (
   assign sample_ext     = COMB_BITS'($signed(hb_sample));
   assign comb_borrow[0] = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       comb_slot <= '0;
     end else if (clear) begin
       comb_slot <= '0;
@@ -97,8 +135,8 @@ module ldg_cic (
     assign source     = comb_slot[q] ? sample_ext[LOW+WIDTH-1:LOW] : result;
     assign difference = {1'b0, source} - {1'b0, delayed[0]} - (WIDTH+1)'(comb_borrow[q]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         result <= '0;
         borrow <= 1'b0;
         for (int k = 0; k < STAGES; k++) begin
@@ -126,8 +164,8 @@ module ldg_cic (
 
   // Piece 0 of comb 5 ends in cycle H + 5, in time for the integrators'
   // first piece in the next cycle of phase 3.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       comb_ready <= 1'b0;
     end else if (clear) begin
       comb_ready <= 1'b0;
@@ -160,8 +198,8 @@ module ldg_cic (
   assign entry        = INT_BITS'($signed(comb_value));
   assign int_carry[0] = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       take <= '0;
     end else if (clear) begin
       take <= '0;
@@ -189,8 +227,8 @@ module ldg_cic (
     assign addend = phase_hot[PHASE] ? (taken ? entry[LOW+PIECE-1:LOW] : '0) : ring[STAGES-1];
     assign total  = {1'b0, ring[0]} + {1'b0, addend} + (PIECE+1)'(int_carry[q]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         carry <= 1'b0;
         for (int k = 0; k < STAGES; k++) begin
           ring[k] <= '0;
@@ -221,8 +259,8 @@ module ldg_cic (
   assign out_middle = g_int[2].ring[STAGES-1];
   assign out_low    = g_int[1].ring[STAGES-2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       out_sample <= '0;
     end else if (clear) begin
       out_sample <= '0;

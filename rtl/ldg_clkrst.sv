@@ -31,6 +31,7 @@ module ldg_clkrst (
   output logic       trig_sync,
 
   output logic       dac_launch,
+  output logic       dac_launch_next,
   output logic       dac_clk_next
 );
 
@@ -124,7 +125,10 @@ module ldg_clkrst (
   // ==========================================================================
   // The enable is a register on the always-on branch, so a request made in
   // one cycle opens the gate for the edge after next. run_clock_live tells
-  // always-on users that the coming edge reaches the gated branch.
+  // always-on users that the coming edge reaches the gated branch. The run
+  // controller and the ring keep copies of this register, and the keep
+  // stops synthesis from merging them back into it.
+  (* keep *)
   always_ff @(posedge clk_aon or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
       cg_enable_q <= 1'b0;
@@ -157,7 +161,8 @@ module ldg_clkrst (
     endcase
   end
 
-  assign dac_launch   = (dac_phase_q == 3'd4);
-  assign dac_clk_next = (dac_phase_q == 3'd2) | (dac_phase_q == 3'd3);
+  assign dac_launch      = (dac_phase_q == 3'd4);
+  assign dac_launch_next = (dac_phase_q == 3'd3);
+  assign dac_clk_next    = (dac_phase_q == 3'd2) | (dac_phase_q == 3'd3);
 
 endmodule

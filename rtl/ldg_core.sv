@@ -46,6 +46,7 @@ module ldg_core
   logic        run_clock_request;
   logic        trig_sync;
   logic        dac_launch;
+  logic        dac_launch_next;
   logic        dac_clk_next;
   logic        dp_reset_request;
   logic        tdm_reset_request;
@@ -73,6 +74,7 @@ module ldg_core
     .run_clock_live    (run_clock_live),
     .trig_sync         (trig_sync),
     .dac_launch        (dac_launch),
+    .dac_launch_next   (dac_launch_next),
     .dac_clk_next      (dac_clk_next)
   );
 
@@ -82,7 +84,9 @@ module ldg_core
   // The run controller and the ring each take a copy of the root gate's
   // enable register, loaded from the same request, because both feed memory
   // requests into the arbiters far from the clock and reset block.
+  (* keep *)
   logic run_clock_live_ctrl;
+  (* keep *)
   logic run_clock_live_ring;
 
   (* keep *)
@@ -110,10 +114,9 @@ module ldg_core
   logic        clearing;
   logic        bist_busy;
   logic        dp_clear;
-  logic        run_next;
-  logic        clear_next;
-  logic [9:0]  cyc;
-  logic [9:0]  cyc_next;
+  logic        run_early;
+  logic        clear_early;
+  logic [9:0]  cyc_early;
   logic [31:0] sample_count;
   logic [2:0]  run_window_log2;
   logic        bist_request;
@@ -146,8 +149,9 @@ module ldg_core
   ldg_run_ctrl u_run_ctrl (
     .clk             (clk_aon),
     .rst_n           (rst_dp_n),
+    .test_mode       (test_mode),
     .run_clock_live  (run_clock_live_ctrl),
-    .dac_launch      (dac_launch),
+    .dac_launch_next (dac_launch_next),
     .trig_sync       (trig_sync),
     .cmd_start       (cmd_start),
     .cmd_stop        (cmd_stop),
@@ -161,10 +165,9 @@ module ldg_core
     .clearing        (clearing),
     .bist_busy       (bist_busy),
     .clear           (dp_clear),
-    .run_next        (run_next),
-    .clear_next      (clear_next),
-    .cyc             (cyc),
-    .cyc_next        (cyc_next),
+    .run_early       (run_early),
+    .clear_early     (clear_early),
+    .cyc_early       (cyc_early),
     .sample_count    (sample_count),
     .run_window_log2 (run_window_log2),
     .bist_request    (bist_request),
@@ -210,6 +213,7 @@ module ldg_core
     .ring_dout           (ring_dout),
     .clk                 (clk_aon),
     .rst_n               (rst_aon_n),
+    .test_mode           (test_mode),
     .run_clock_live      (run_clock_live_ring),
     .running             (running),
     .clearing            (clearing),
@@ -260,71 +264,6 @@ module ldg_core
   assign run_clock_request = run_clock_wanted | ring_pending;
 
   // ==========================================================================
-  // Run and clear enables
-  // ==========================================================================
-  // Each unit gets its own copy of the run and clear registers, loaded from
-  // the next state, so the enables reach every unit one flop away and in the
-  // same cycle as the state register. The keep attribute stops synthesis
-  // from merging the copies back into one register.
-  localparam int EN_TONE   = 0;
-  localparam int EN_SEQ    = 1;
-  localparam int EN_LANE   = 2;
-  localparam int EN_CIC    = 6;
-  localparam int EN_SHAPER = 10;
-  localparam int EN_CORR   = 11;
-  localparam int EN_TDM    = 12;
-  localparam int EN_LMS    = 13;
-  localparam int EN_UNITS  = 14;
-
-  logic [EN_UNITS-1:0] run_copy;
-  logic [EN_CORR:0]    clear_copy;
-
-  for (genvar i = 0; i < EN_UNITS; i++) begin : g_run_copy
-    (* keep *)
-    always_ff @(posedge clk_aon or negedge rst_dp_n) begin
-      if (!rst_dp_n) begin
-        run_copy[i] <= 1'b0;
-      end else begin
-        run_copy[i] <= run_next;
-      end
-    end
-  end
-
-  // The tone engine and the correlator decode their memory requests from
-  // the cycle count, so each gets its own copy of it as well.
-  logic [9:0] cyc_tone;
-  logic [9:0] cyc_corr;
-
-  (* keep *)
-  always_ff @(posedge clk_aon or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      cyc_tone <= 10'd0;
-    end else begin
-      cyc_tone <= cyc_next;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_aon or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      cyc_corr <= 10'd0;
-    end else begin
-      cyc_corr <= cyc_next;
-    end
-  end
-
-  for (genvar i = 0; i <= EN_CORR; i++) begin : g_clear_copy
-    (* keep *)
-    always_ff @(posedge clk_aon or negedge rst_dp_n) begin
-      if (!rst_dp_n) begin
-        clear_copy[i] <= 1'b1;
-      end else begin
-        clear_copy[i] <= clear_next;
-      end
-    end
-  end
-
-  // ==========================================================================
   // Memory BIST
   // ==========================================================================
   logic        func_hold;
@@ -347,6 +286,7 @@ module ldg_core
   ldg_mbist u_mbist (
     .clk             (clk_run),
     .rst_n           (rst_dp_n),
+    .test_mode       (test_mode),
     .request         (bist_request),
     .done            (bist_done),
     .func_hold       (func_hold),
@@ -469,6 +409,8 @@ module ldg_core
   assign sine_free = ~tone_sine_req & ~corr_sine_req;
 
   ldg_mem_arb #(.USERS(2), .AW(8), .DW(64)) u_arb_tone_sine (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[0] & sine_free, tone_sine_req}),
     .we        ({ring_we, 1'b0}),
     .addr      ({ring_addr, tone_sine_addr}),
@@ -489,6 +431,7 @@ module ldg_core
   ldg_sram_256x64 u_tone_sine (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (tone_sine_en),
     .we        (tone_sine_we),
     .addr      (tone_sine_maddr),
@@ -500,12 +443,13 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_data}}),
-    .bist_bm   (ones),
+    .bist_data (bist_data),
     .bist_dout (dout_tone_sine)
   );
 
   ldg_mem_arb #(.USERS(2), .AW(8), .DW(64)) u_arb_corr_sine (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[1] & sine_free, corr_sine_req}),
     .we        ({ring_we, 1'b0}),
     .addr      ({ring_addr, corr_sine_addr}),
@@ -526,6 +470,7 @@ module ldg_core
   ldg_sram_256x64 u_corr_sine (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (corr_sine_en),
     .we        (corr_sine_we),
     .addr      (corr_sine_maddr),
@@ -537,8 +482,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_data}}),
-    .bist_bm   (ones),
+    .bist_data (bist_data),
     .bist_dout (dout_corr_sine)
   );
 
@@ -552,6 +496,8 @@ module ldg_core
   logic [63:0] param_wmask;
 
   ldg_mem_arb #(.USERS(5), .AW(6), .DW(64)) u_arb_tone_param (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[2] & ring_normal, lms_param_req, corr_param_req, ring_req[2] & ring_raised, tone_param_req}),
     .we        ({ring_we, lms_param_we, 1'b0, ring_we, 1'b0}),
     .addr      ({ring_addr[5:0], lms_param_addr, corr_param_addr, ring_addr[5:0], tone_param_addr}),
@@ -574,6 +520,7 @@ module ldg_core
   ldg_sram_64x64 u_tone_param (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (param_en),
     .we        (param_we),
     .addr      (param_maddr),
@@ -585,8 +532,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_data}}),
-    .bist_bm   (ones),
+    .bist_data (bist_data),
     .bist_dout (dout_tone_param)
   );
 
@@ -600,6 +546,8 @@ module ldg_core
   logic [63:0] state_wmask;
 
   ldg_mem_arb #(.USERS(5), .AW(6), .DW(64)) u_arb_tone_state (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[3] & ring_normal, lms_state_req, corr_state_req, ring_req[3] & ring_raised, tone_state_req}),
     .we        ({ring_we, lms_state_we, 1'b0, ring_we, tone_state_we}),
     .addr      ({ring_addr[5:0], lms_state_addr, corr_state_addr, ring_addr[5:0], tone_state_addr}),
@@ -622,6 +570,7 @@ module ldg_core
   ldg_sram_64x64 u_tone_state (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (state_en),
     .we        (state_we),
     .addr      (state_maddr),
@@ -633,8 +582,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_data}}),
-    .bist_bm   (ones),
+    .bist_data (bist_data),
     .bist_dout (dout_tone_state)
   );
 
@@ -650,6 +598,8 @@ module ldg_core
     logic [2:0] grants;
 
     ldg_mem_arb #(.USERS(3), .AW(8), .DW(32)) u_arb (
+      .clk       (clk_run),
+      .rst_n     (rst_dp_n),
       .req       ({ring_req[4 + c], clear_hist_req, hist_req[c]}),
       .we        ({ring_we, 1'b1, hist_we[c]}),
       .addr      ({ring_addr, clear_addr, hist_addr[c]}),
@@ -672,6 +622,7 @@ module ldg_core
   ldg_sram_256x32 u_hist0 (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (hist_en[0]),
     .we        (hist_mwe[0]),
     .addr      (hist_maddr[0]),
@@ -683,14 +634,14 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({32{bist_data}}),
-    .bist_bm   (ones[31:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_hist[0])
   );
 
   ldg_sram_256x32 u_hist1 (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (hist_en[1]),
     .we        (hist_mwe[1]),
     .addr      (hist_maddr[1]),
@@ -702,14 +653,14 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({32{bist_data}}),
-    .bist_bm   (ones[31:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_hist[1])
   );
 
   ldg_sram_256x32 u_hist2 (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (hist_en[2]),
     .we        (hist_mwe[2]),
     .addr      (hist_maddr[2]),
@@ -721,14 +672,14 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({32{bist_data}}),
-    .bist_bm   (ones[31:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_hist[2])
   );
 
   ldg_sram_256x32 u_hist3 (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (hist_en[3]),
     .we        (hist_mwe[3]),
     .addr      (hist_maddr[3]),
@@ -740,8 +691,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({32{bist_data}}),
-    .bist_bm   (ones[31:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_hist[3])
   );
 
@@ -754,6 +704,8 @@ module ldg_core
   logic [31:0] coef_wmask;
 
   ldg_mem_arb #(.USERS(2), .AW(8), .DW(32)) u_arb_coef (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[8], coef_req}),
     .we        ({ring_we, 1'b0}),
     .addr      ({ring_addr, coef_addr}),
@@ -774,6 +726,7 @@ module ldg_core
   ldg_sram_256x32 u_coef (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (coef_en),
     .we        (coef_we),
     .addr      (coef_maddr),
@@ -785,8 +738,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({32{bist_data}}),
-    .bist_bm   (ones[31:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_coef)
   );
 
@@ -801,6 +753,8 @@ module ldg_core
   logic [47:0] acc_wmask;
 
   ldg_mem_arb #(.USERS(5), .AW(8), .DW(48)) u_arb_corr_acc (
+    .clk       (clk_run),
+    .rst_n     (rst_dp_n),
     .req       ({ring_req[9] & ring_normal, clear_acc_req, lms_acc_req, ring_req[9] & ring_raised, corr_acc_req}),
     .we        ({ring_we, 1'b1, lms_acc_we, ring_we, corr_acc_we}),
     .addr      ({ring_addr, clear_addr, lms_acc_addr, ring_addr, corr_acc_addr}),
@@ -823,6 +777,7 @@ module ldg_core
   ldg_sram_256x48 u_corr_acc (
     .clk       (clk_run),
     .rst_n     (rst_dp_n),
+    .test_mode (test_mode),
     .en        (acc_en),
     .we        (acc_we),
     .addr      (acc_maddr),
@@ -834,8 +789,7 @@ module ldg_core
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({48{bist_data}}),
-    .bist_bm   (ones[47:0]),
+    .bist_data (bist_data),
     .bist_dout (dout_corr_acc)
   );
 
@@ -848,9 +802,10 @@ module ldg_core
   ldg_tone u_tone (
     .clk         (clk_run),
     .rst_n       (rst_dp_n),
-    .run         (run_copy[EN_TONE]),
-    .clear       (clear_copy[EN_TONE]),
-    .cyc         (cyc_tone),
+    .test_mode   (test_mode),
+    .run_early   (run_early),
+    .clear_early (clear_early),
+    .cyc_early   (cyc_early),
     .param_req   (tone_param_req),
     .param_addr  (tone_param_addr),
     .param_gnt   (tone_param_gnt),
@@ -893,8 +848,9 @@ module ldg_core
   ldg_hb_seq u_hb_seq (
     .clk           (clk_run),
     .rst_n         (rst_dp_n),
-    .run           (run_copy[EN_SEQ]),
-    .clear         (clear_copy[EN_SEQ]),
+    .test_mode     (test_mode),
+    .run_early     (run_early),
+    .clear_early   (clear_early),
     .tone_valid    (tone_valid),
     .coef_req      (coef_req),
     .coef_addr     (coef_addr),
@@ -919,8 +875,9 @@ module ldg_core
     ldg_hb_lane u_lane (
       .clk             (clk_run),
       .rst_n           (rst_dp_n),
-      .run             (run_copy[EN_LANE + c]),
-      .clear           (clear_copy[EN_LANE + c]),
+      .test_mode       (test_mode),
+      .run_early       (run_early),
+      .clear_early     (clear_early),
       .tone_valid      (tone_valid),
       .tone_sample     (tone_sample[24*c +: 24]),
       .ctl_hist_req    (ctl_hist_req),
@@ -961,14 +918,15 @@ module ldg_core
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     ldg_cic u_cic (
-      .clk        (clk_run),
-      .rst_n      (rst_dp_n),
-      .run        (run_copy[EN_CIC + c]),
-      .clear      (clear_copy[EN_CIC + c]),
-      .cyc        (cyc),
-      .hb_valid   (hb_valid[c]),
-      .hb_sample  (hb_sample[c]),
-      .out_sample (cic_sample[c])
+      .clk         (clk_run),
+      .rst_n       (rst_dp_n),
+      .test_mode   (test_mode),
+      .run_early   (run_early),
+      .clear_early (clear_early),
+      .cyc_early   (cyc_early),
+      .hb_valid    (hb_valid[c]),
+      .hb_sample   (hb_sample[c]),
+      .out_sample  (cic_sample[c])
     );
 
     assign shaper_in[c] = cic_sample[c];
@@ -978,9 +936,10 @@ module ldg_core
   ldg_shaper u_shaper (
     .clk           (clk_run),
     .rst_n         (rst_dp_n),
-    .run           (run_copy[EN_SHAPER]),
-    .clear         (clear_copy[EN_SHAPER]),
-    .cyc           (cyc),
+    .test_mode     (test_mode),
+    .run_early     (run_early),
+    .clear_early   (clear_early),
+    .cyc_early     (cyc_early),
     .in_sample     (shaper_in),
     .overload_test (overload_test),
     .code          (shaper_code),
@@ -1034,7 +993,8 @@ module ldg_core
     .tdm_sd     (tdm_sd),
     .clk        (clk_aon),
     .rst_n      (rst_tdm_aon_n),
-    .run        (run_copy[EN_TDM]),
+    .test_mode  (test_mode),
+    .run_early  (run_early),
     .slot_valid (slot_valid),
     .slot_chan  (slot_chan),
     .slot_data  (slot_data),
@@ -1044,9 +1004,10 @@ module ldg_core
   ldg_corr u_corr (
     .clk         (clk_run),
     .rst_n       (rst_dp_n),
-    .run         (run_copy[EN_CORR]),
-    .clear       (clear_copy[EN_CORR]),
-    .cyc         (cyc_corr),
+    .test_mode   (test_mode),
+    .run_early   (run_early),
+    .clear_early (clear_early),
+    .cyc_early   (cyc_early),
     .slot_valid  (slot_valid),
     .slot_chan   (slot_chan),
     .slot_data   (slot_data),
@@ -1077,37 +1038,38 @@ module ldg_core
   );
 
   ldg_lms u_lms (
-    .clk           (clk_run),
-    .rst_n         (rst_dp_n),
-    .run           (run_copy[EN_LMS]),
-    .adapt_en      (adapt_en),
-    .lms_shift     (lms_shift),
-    .end_valid     (end_valid),
-    .end_chan      (end_chan),
-    .end_bank      (end_bank),
-    .end_age       (end_age),
-    .acc_req       (lms_acc_req),
-    .acc_we        (lms_acc_we),
-    .acc_addr      (lms_acc_addr),
-    .acc_wdata     (lms_acc_wdata),
-    .acc_wmask     (lms_acc_wmask),
-    .acc_gnt       (lms_acc_gnt),
-    .acc_rdata     (rdata_corr_acc),
-    .param_req     (lms_param_req),
-    .param_we      (lms_param_we),
-    .param_addr    (lms_param_addr),
-    .param_wdata   (lms_param_wdata),
-    .param_wmask   (lms_param_wmask),
-    .param_gnt     (lms_param_gnt),
-    .state_req     (lms_state_req),
-    .state_we      (lms_state_we),
-    .state_addr    (lms_state_addr),
-    .state_wdata   (lms_state_wdata),
-    .state_wmask   (lms_state_wmask),
-    .state_gnt     (lms_state_gnt),
-    .adapt_latency (adapt_latency),
-    .latency_valid (adapt_latency_valid),
-    .adapt_late    (adapt_late),
+    .clk            (clk_run),
+    .rst_n          (rst_dp_n),
+    .test_mode      (test_mode),
+    .run_early      (run_early),
+    .adapt_en       (adapt_en),
+    .lms_shift      (lms_shift),
+    .end_valid      (end_valid),
+    .end_chan       (end_chan),
+    .end_bank       (end_bank),
+    .end_age        (end_age),
+    .acc_req        (lms_acc_req),
+    .acc_we         (lms_acc_we),
+    .acc_addr       (lms_acc_addr),
+    .acc_wdata      (lms_acc_wdata),
+    .acc_wmask      (lms_acc_wmask),
+    .acc_gnt        (lms_acc_gnt),
+    .acc_rdata      (rdata_corr_acc),
+    .param_req      (lms_param_req),
+    .param_we       (lms_param_we),
+    .param_addr     (lms_param_addr),
+    .param_wdata    (lms_param_wdata),
+    .param_wmask    (lms_param_wmask),
+    .param_gnt      (lms_param_gnt),
+    .state_req      (lms_state_req),
+    .state_we       (lms_state_we),
+    .state_addr     (lms_state_addr),
+    .state_wdata    (lms_state_wdata),
+    .state_wmask    (lms_state_wmask),
+    .state_gnt      (lms_state_gnt),
+    .adapt_latency  (adapt_latency),
+    .latency_valid  (adapt_latency_valid),
+    .adapt_late     (adapt_late),
     .host_term_busy (host_term_busy),
     .lms_term_busy  (lms_term_busy)
   );

@@ -6,9 +6,10 @@
 module ldg_corr (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
-  input  logic        clear,
-  input  logic [9:0]  cyc,
+  input  logic        test_mode,
+  input  logic        run_early,
+  input  logic        clear_early,
+  input  logic [9:0]  cyc_early,
 
   input  logic        slot_valid,
   input  logic [1:0]  slot_chan,
@@ -43,6 +44,43 @@ module ldg_corr (
   output logic        end_bank,
   output logic [15:0] end_age
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+  (* keep *)
+  logic [9:0] cyc;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+      cyc   <= 10'd0;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+      cyc   <= cyc_early;
+    end
+  end
 
   localparam logic [9:0]  LAST_CYCLE    = 10'd639;
   localparam logic [31:0] SLOT_SPACING  = 32'd160 << 16;
@@ -103,8 +141,8 @@ module ldg_corr (
   // --------------------------------------------------------------------------
   logic [15:0] now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       now <= '0;
     end else if (clear) begin
       now <= '0;
@@ -130,8 +168,8 @@ module ldg_corr (
 
   assign job_start = run & slot_valid & ~job_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       job_busy  <= 1'b0;
       job_age   <= '0;
       job_wraps <= '0;
@@ -158,23 +196,24 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       job_chan      <= '0;
       job_magnitude <= '0;
       job_negative  <= 1'b0;
       job_cyc       <= '0;
       job_now       <= '0;
-      job_base      <= '0;
     end else if (job_start) begin
       job_chan      <= slot_chan;
       job_magnitude <= slot_data[23] ? 24'(-slot_data) : slot_data;
       job_negative  <= slot_data[23];
       job_cyc       <= cyc;
       job_now       <= now;
-      job_base      <= {1'b0, slot_chan, 3'b000} + {4'b0000, slot_chan};
     end
   end
+
+  // Nine tones per channel, and 9 x chan needs no adder for chan below 4
+  assign job_base = {1'b0, job_chan, 1'b0, job_chan};
 
   // --------------------------------------------------------------------------
   // Preparation: frame tracker and elapsed fraction on one adder
@@ -273,8 +312,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       alu_a     <= '0;
       alu_b     <= '0;
       alu_carry <= 1'b0;
@@ -299,8 +338,8 @@ module ldg_corr (
   assign alu_high_one  = alu_a[31:16] + alu_b[31:16] + 16'd1;
   assign alu_sum       = {alu_low[16] ? alu_high_one : alu_high_zero, alu_low[15:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       prep_step          <= '0;
       step               <= '0;
       track_locked       <= 1'b0;
@@ -423,8 +462,8 @@ module ldg_corr (
   logic [3:0] state_k1;
   logic [3:0] state_k2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       fetch_active  <= 1'b0;
       fetch_offset  <= 1'b0;
       fetch_k       <= '0;
@@ -522,8 +561,8 @@ module ldg_corr (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       gather_increment <= '0;
       gather_phase     <= '0;
       gather_count     <= '0;
@@ -563,8 +602,8 @@ module ldg_corr (
   reference_t  c4;
   logic [47:0] product;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       reference_pulse <= '0;
     end else if (clear) begin
       reference_pulse <= '0;
@@ -573,8 +612,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       c1_low             <= '0;
       c1_borrow          <= 1'b0;
       c1_phase_high      <= '0;
@@ -618,17 +657,26 @@ module ldg_corr (
     end
   end
 
-  // reference file, upper 26 bits of each tone's reference phase
-  logic [25:0] reference [9];
+  // reference file, upper 26 bits of each tone's reference phase. The
+  // fundamental register already holds the low ten bits of reference 0, so
+  // reference_low starts at tone 1.
+  logic [15:0] reference_high [9];
+  logic [9:0]  reference_low  [8];
+  logic [3:0]  low_write;
+
+  assign low_write = c4.k - 4'd1;
   logic [8:0]  reference_valid;
   logic [31:0] fundamental;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       reference_valid <= '0;
       fundamental     <= '0;
       for (int k = 0; k < 9; k++) begin
-        reference[k] <= '0;
+        reference_high[k] <= '0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        reference_low[k] <= '0;
       end
     end else if (clear) begin
       reference_valid <= '0;
@@ -636,10 +684,12 @@ module ldg_corr (
       if (fetch_start) begin
         reference_valid <= '0;
       end else if (reference_pulse[5]) begin
-        reference[c4.k]       <= {c4.start[31:16] + c4.offset, c4.start[15:6]};
+        reference_high[c4.k]  <= c4.start[31:16] + c4.offset;
         reference_valid[c4.k] <= 1'b1;
         if (c4.k == 4'd0) begin
           fundamental <= c4.start;
+        end else begin
+          reference_low[low_write[2:0]] <= c4.start[15:6];
         end
       end
     end
@@ -662,6 +712,7 @@ module ldg_corr (
   localparam logic [1:0] CH_ARMED  = 2'd1;
   localparam logic [1:0] CH_ACTIVE = 2'd2;
 
+  (* fsm_encoding = "none" *)
   seq_state_t  seq;
   logic [1:0]  chan_mode [4];
   logic [15:0] chan_previous [4];
@@ -705,8 +756,8 @@ module ldg_corr (
                      & ((chan_mode[job_chan] == CH_ARMED) ? wrap : (chan_mode[job_chan] != CH_IDLE));
   assign count_value = ((chan_mode[job_chan] == CH_ARMED) | window_last) ? 8'd0 : count_next[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       job_count <= '0;
     end else if (clear) begin
       job_count <= '0;
@@ -718,7 +769,7 @@ module ldg_corr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_local_n) begin
       assert (job_count == chan_count[job_chan]);
     end
   end
@@ -728,16 +779,21 @@ module ldg_corr (
   logic        issue_hann;
   logic        issue_cosine;
   logic [25:0] issue_phase;
+  logic [25:0] issue_reference;
+  logic [3:0]  low_read;
   logic [3:0]  issue_k;
 
   assign issue_k      = issue_count[4:1];
   assign issue_hann   = (seq == SEQ_HANN);
   assign issue_valid  = issue_hann | ((seq == SEQ_SUMS) & (issue_wait == 3'd0));
   assign issue_cosine = issue_hann | issue_count[0];
-  assign issue_phase  = issue_hann ? hann_angle : reference[issue_k];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign low_read        = issue_k - 4'd1;
+  assign issue_reference = {reference_high[issue_k], (issue_k == 4'd0) ? fundamental[15:6] : reference_low[low_read[2:0]]};
+  assign issue_phase     = issue_hann ? hann_angle : issue_reference;
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       seq         <= SEQ_IDLE;
       bank_of     <= '0;
       first_of    <= '1;
@@ -844,8 +900,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       window_wrap <= 1'b0;
       hann_angle  <= '0;
     end else if (run) begin
@@ -881,8 +937,8 @@ module ldg_corr (
   assign l0_quadrant = issue_phase[25:24] + {1'b0, issue_cosine};
   assign l0_offset   = l0_quadrant[0] ? ~issue_phase[23:0] : issue_phase[23:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       for (int s = 0; s < PIPE; s++) begin
         lookup_pipe[s] <= '0;
       end
@@ -901,8 +957,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       lookup_index <= '0;
       lookup_frac  <= '0;
     end else if (run & issue_valid) begin
@@ -934,6 +990,7 @@ module ldg_corr (
   // of the shared pipeline bit.
   localparam int AT_COPIES = 6;
 
+  (* keep *)
   logic [AT_COPIES-1:0] at_copy;
   logic [AT_COPIES-1:0] at_copy_next;
 
@@ -941,8 +998,8 @@ module ldg_corr (
 
   for (genvar i = 0; i < AT_COPIES; i++) begin : g_at_copy
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         at_copy[i] <= 1'b0;
       end else if (clear) begin
         at_copy[i] <= 1'b0;
@@ -953,7 +1010,7 @@ module ldg_corr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_local_n) begin
       assert (at_copy == {{2{at4}}, {2{at3}}, {2{at1}}});
     end
   end
@@ -1002,8 +1059,8 @@ module ldg_corr (
   assign partial_rows = csa(48'(value_b), 48'(slope_term), 48'd16);
   assign interpolated = partial - {15'd0, curvature_term};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       square_sum      <= '0;
       square_carry    <= '0;
       slope_sum       <= '0;
@@ -1020,8 +1077,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       frac_b         <= '0;
       frac_square    <= '0;
       value_b        <= '0;
@@ -1090,8 +1147,8 @@ module ldg_corr (
   logic select_weight_q;
   logic select_second_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       select_advance_q <= 1'b0;
       select_weight_q  <= 1'b0;
       select_second_q  <= 1'b0;
@@ -1157,8 +1214,8 @@ module ldg_corr (
   assign negate_low_next = {1'b0, negate_rows[17:0]} + {1'b0, negate_rows[65:48]}
                          + {18'd0, product_negative & (multiply_low == 12'd0)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       multiply_sum   <= '0;
       multiply_carry <= '0;
     end else begin
@@ -1167,8 +1224,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       multiply_pulse <= '0;
     end else if (clear) begin
       multiply_pulse <= '0;
@@ -1177,8 +1234,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       multiply_low      <= '0;
       product_negative  <= 1'b0;
       negate_low        <= '0;
@@ -1207,8 +1264,8 @@ module ldg_corr (
   end
 
   // Hann weight w = (2^23 - cos) / 2^8, then the weighted sample
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       weight             <= '0;
       weighted_magnitude <= '0;
       weighted_negative  <= 1'b0;
@@ -1254,8 +1311,8 @@ module ldg_corr (
   assign acc_wdata = {acc_high, acc_low[23:0]};
   assign acc_wmask = '1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       read_index  <= '0;
       write_index <= '0;
     end else if (clear) begin
@@ -1276,8 +1333,8 @@ module ldg_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       old_sum  <= '0;
       acc_low  <= '0;
       acc_high <= '0;
@@ -1297,8 +1354,8 @@ module ldg_corr (
   // --------------------------------------------------------------------------
   // Window end event
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       end_valid <= 1'b0;
       end_chan  <= '0;
       end_bank  <= 1'b0;
@@ -1322,7 +1379,7 @@ module ldg_corr (
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n & run) begin
+    if (rst_local_n & run) begin
       assert (!(slot_valid & job_busy));
       assert (!acc_req | acc_gnt);
       assert (!sine_req | sine_gnt);

@@ -21,8 +21,20 @@ module ldg_dac_out
   // would move a code or clock edge into the DAC's hold window, so a muted
   // channel loads the mute code at a launch edge instead, and every flop is
   // defined after the first launch edge.
+
+  // Each pad side has its own forwarded-clock flop, which the keep stops
+  // synthesis from merging with the other side's.
+  (* keep *)
+  logic dac_clk_q;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    dac_clk <= dac_clk_next;
+    dac_clk_q <= dac_clk_next;
+  end
+
+  assign dac_clk = dac_clk_q;
+
+  always_ff @(posedge clk) begin
     if (dac_launch) begin
       if (mute[0]) begin
         d_a <= MUTE_CODE;

@@ -6,8 +6,9 @@
 module ldg_hb_lane (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
-  input  logic        clear,
+  input  logic        test_mode,
+  input  logic        run_early,
+  input  logic        clear_early,
 
   // tone engine
   input  logic        tone_valid,
@@ -43,6 +44,39 @@ module ldg_hb_lane (
   output logic        hb_valid,
   output logic [23:0] hb_sample
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+    end
+  end
 
   localparam int ACC_BITS   = 48;
   localparam int COEF_BITS  = 22;
@@ -97,8 +131,8 @@ module ldg_hb_lane (
   logic signed [23:0] odd_hold;
   logic signed [23:0] result;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       tone_hold <= '0;
     end else if (clear) begin
       tone_hold <= '0;
@@ -125,7 +159,7 @@ module ldg_hb_lane (
 
   // The schedule has no slack for a refused access.
   always_ff @(posedge clk) begin
-    if (rst_n && hist_req) begin
+    if (rst_local_n && hist_req) begin
       assert (hist_gnt)
       else $error("ldg_hb_lane: history access refused");
     end
@@ -202,8 +236,8 @@ module ldg_hb_lane (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       acc_sum   <= '0;
       acc_carry <= '0;
     end else if (clear) begin
@@ -229,8 +263,8 @@ module ldg_hb_lane (
   assign saturate_high = ~total[ACC_BITS-1] & (|total[ACC_BITS-2:SHIFT+23]);
   assign saturate_low = total[ACC_BITS-1] & ~(&total[ACC_BITS-2:SHIFT+23]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       low_sum <= '0;
       result  <= '0;
     end else if (clear) begin
@@ -258,8 +292,8 @@ module ldg_hb_lane (
   logic signed [23:0] first_hold;
   logic signed [23:0] third_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       odd_hold   <= '0;
       first_hold <= '0;
       third_hold <= '0;

@@ -6,8 +6,9 @@
 module ldg_hb_seq (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       run,
-  input  logic       clear,
+  input  logic       test_mode,
+  input  logic       run_early,
+  input  logic       clear_early,
   input  logic       tone_valid,
 
   // coefficient memory
@@ -33,6 +34,39 @@ module ldg_hb_seq (
 );
 
   // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+    end
+  end
+
+  // ==========================================================================
   // Schedule counter
   // ==========================================================================
   // r counts cycles from the one after tone_valid; the control flops below
@@ -54,8 +88,8 @@ module ldg_hb_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       r      <= '0;
       active <= 1'b0;
       period <= '0;
@@ -155,8 +189,8 @@ module ldg_hb_seq (
   logic hist_pending;
   logic coef_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       hist_pending  <= 1'b0;
       hist_we       <= 1'b0;
       hist_addr     <= '0;
@@ -217,7 +251,7 @@ module ldg_hb_seq (
 
   // The schedule has no slack for a refused read.
   always_ff @(posedge clk) begin
-    if (rst_n && coef_req) begin
+    if (rst_local_n && coef_req) begin
       assert (coef_gnt)
       else $error("ldg_hb_seq: coefficient read refused");
     end

@@ -6,7 +6,8 @@
 module ldg_lms (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
+  input  logic        test_mode,
+  input  logic        run_early,
   input  logic        adapt_en,
   input  logic [4:0]  lms_shift,
 
@@ -45,6 +46,35 @@ module ldg_lms (
   output logic        adapt_late
 );
 
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= run_early;
+    end
+  end
+
   localparam logic [15:0] LATENCY_BOUND = 16'd640;
 
   // --------------------------------------------------------------------------
@@ -66,6 +96,7 @@ module ldg_lms (
     LMS_WRITE
   } lms_state_t;
 
+  (* fsm_encoding = "none" *)
   lms_state_t  state;
   logic [1:0]  chan;
   logic        bank;
@@ -91,8 +122,8 @@ module ldg_lms (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       pending      <= '0;
       pending_bank <= '0;
       for (int c = 0; c < 4; c++) begin
@@ -218,8 +249,8 @@ module ldg_lms (
   assign state_wdata = {new_quadrature[47:32], 48'd0};
   assign state_wmask = {16'hFFFF, 48'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       state                 <= LMS_IDLE;
       chan                  <= '0;
       bank                  <= 1'b0;
@@ -379,8 +410,8 @@ module ldg_lms (
   // Raised one cycle before the claim is checked and dropped after the last
   // term write of each harmonic, so it is low for at least one cycle between
   // harmonics. A claim that meets host_term_busy is withdrawn.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       lms_term_busy <= 1'b0;
     end else if (!run) begin
       lms_term_busy <= 1'b0;
@@ -394,8 +425,8 @@ module ldg_lms (
   // --------------------------------------------------------------------------
   // Latency of the last term write
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       adapt_latency <= '0;
       latency_valid <= 1'b0;
       adapt_late    <= 1'b0;
@@ -409,13 +440,13 @@ module ldg_lms (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n & latency_valid) begin
+    if (rst_local_n & latency_valid) begin
       assert (adapt_latency <= LATENCY_BOUND);
     end
-    if (rst_n & run & end_valid & adapt_en) begin
+    if (rst_local_n & run & end_valid & adapt_en) begin
       assert (!pending[end_chan]);
     end
-    if (rst_n & run & host_term_busy) begin
+    if (rst_local_n & run & host_term_busy) begin
       assert ((state == LMS_IDLE) | (state == LMS_CLAIM));
     end
   end

@@ -6,6 +6,7 @@
 module ldg_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        request,
   output logic        done,
@@ -33,6 +34,18 @@ module ldg_mbist (
   output logic [9:0]  fail
 );
 
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
   // March C- elements:
   //   0 up (w0), 1 up (r0 w1), 2 up (r1 w0), 3 down (r0 w1), 4 down (r1 w0), 5 up (r0)
   typedef enum logic [2:0] {
@@ -46,6 +59,7 @@ module ldg_mbist (
     PH_DONE  = 3'd7
   } phase_t;
 
+  (* fsm_encoding = "none" *)
   phase_t      phase_q;
   logic [2:0]  wait_q;
   logic [2:0]  element_q;
@@ -67,6 +81,9 @@ module ldg_mbist (
   logic        bist_en_q;
   logic        hold_q;
 
+  logic        port_q;
+  logic        port_64_q;
+  logic        port_expect_q;
   logic        compare_q;
   logic        compare_64_q;
   logic        expect_q;
@@ -115,8 +132,8 @@ module ldg_mbist (
   // each change of the BIST enable, and the BIST enables are low in the
   // cycle after it rises and the cycle before it falls, as the macro
   // datasheet requires.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       phase_q   <= PH_IDLE;
       wait_q    <= 3'd0;
       element_q <= 3'd0;
@@ -202,8 +219,8 @@ module ldg_mbist (
   // ==========================================================================
   // Macro port registers
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       issue_q      <= 1'b0;
       issue_64_q   <= 1'b0;
       issue_wen_q  <= 1'b0;
@@ -238,13 +255,16 @@ module ldg_mbist (
   // ==========================================================================
   // Comparators
   // ==========================================================================
-  // A read issued in cycle n has its data on the macro output in cycle n+1
-  // and in the wrapper's read register in cycle n+2. Mismatches are reduced
-  // to groups of four bits in that cycle, far from the macros, and ORed into
-  // the fail bits a cycle later. The last read lands well inside the
-  // LEAVE phase.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A read issued in cycle n reaches the macro from the wrapper's BIST port
+  // register in cycle n+1, has its data on the macro output in cycle n+2 and
+  // in the wrapper's read register in cycle n+3. Mismatches are reduced to
+  // groups of four bits in that cycle, far from the macros, and ORed into
+  // the fail bits a cycle later. The last read lands inside the EXIT phase.
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      port_q          <= 1'b0;
+      port_64_q       <= 1'b0;
+      port_expect_q   <= 1'b0;
       compare_q       <= 1'b0;
       compare_64_q    <= 1'b0;
       expect_q        <= 1'b0;
@@ -254,9 +274,12 @@ module ldg_mbist (
       check_q         <= 1'b0;
       check_64_q      <= 1'b0;
     end else begin
-      compare_q       <= issue_ren_q;
-      compare_64_q    <= issue_ren_q & issue_64_q;
-      expect_q        <= issue_data_q;
+      port_q          <= issue_ren_q;
+      port_64_q       <= issue_ren_q & issue_64_q;
+      port_expect_q   <= issue_data_q;
+      compare_q       <= port_q;
+      compare_64_q    <= port_64_q;
+      expect_q        <= port_expect_q;
       sample_q        <= compare_q;
       sample_64_q     <= compare_64_q;
       sample_expect_q <= expect_q;
@@ -265,8 +288,8 @@ module ldg_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       group_tone_sine_q  <= '0;
       group_corr_sine_q  <= '0;
       group_tone_param_q <= '0;
@@ -297,8 +320,8 @@ module ldg_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       fail_q <= 10'd0;
     end else if (phase_q == PH_HOLD) begin
       fail_q <= 10'd0;

@@ -8,6 +8,9 @@ module ldg_mem_arb #(
   parameter int AW    = 8,
   parameter int DW    = 64
 ) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
   input  logic [USERS-1:0]         req,
   input  logic [USERS-1:0]         we,
   input  logic [USERS-1:0][AW-1:0] addr,
@@ -24,11 +27,28 @@ module ldg_mem_arb #(
 );
 
   // ==========================================================================
+  // BIST hold
+  // ==========================================================================
+  // The hold comes from the BIST controller across the die, so each arbiter
+  // registers it. The keep stops synthesis from merging the ten copies.
+  (* keep *)
+  logic hold_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= hold;
+    end
+  end
+
+  // ==========================================================================
   // Priority, user 0 highest
   // ==========================================================================
   always_comb begin
     logic taken;
-    taken = hold;
+    taken = hold_q;
     for (int u = 0; u < USERS; u++) begin
       gnt[u] = req[u] & ~taken;
       taken  = taken | req[u];

@@ -14,6 +14,7 @@ module ldg_ring
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run_clock_live,
 
   input  logic        running,
@@ -63,6 +64,18 @@ module ldg_ring
   input  logic [31:0] rdata_coef,
   input  logic [47:0] rdata_corr_acc
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
 
   // ==========================================================================
   // Ring clock side
@@ -148,6 +161,7 @@ module ldg_ring
     CS_ACK     = 3'd7
   } cstate_t;
 
+  (* fsm_encoding = "none" *)
   cstate_t     cstate_q;
   logic        req_sync;
   logic        req_seen_q;
@@ -157,14 +171,14 @@ module ldg_ring
 
   ldg_sync u_sync_req (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_local_n),
     .d     (req_toggle_q),
     .q     (req_sync)
   );
 
   ldg_sync u_sync_overrun (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_local_n),
     .d     (overrun_toggle_q),
     .q     (overrun_sync)
   );
@@ -222,8 +236,8 @@ module ldg_ring
   assign bist_failed   = |bist_result_q;
 
   // Control
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       tables_valid_q <= 1'b0;
       adapt_en_q     <= 1'b0;
       mute_q         <= 4'd0;
@@ -252,8 +266,8 @@ module ldg_ring
 
   // Command pulses; dp_reset overrides start, stop and bist_start, stop
   // overrides start and bist_start, and bist_start overrides start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       start_q <= 1'b0;
       stop_q  <= 1'b0;
       bist_q  <= 1'b0;
@@ -265,8 +279,8 @@ module ldg_ring
   end
 
   // Soft reset pulses of 16 cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       dp_count_q  <= 5'd0;
       tdm_count_q <= 5'd0;
     end else begin
@@ -291,8 +305,8 @@ module ldg_ring
 
   assign overload_rise = overload & ~overload_prev_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       overload_prev_q <= 4'd0;
       overload_q      <= 4'd0;
       start_refused_q <= 1'b0;
@@ -310,8 +324,8 @@ module ldg_ring
   end
 
   // BIST results survive soft resets and clear at the next BIST start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       bist_done_q   <= 1'b0;
       bist_result_q <= 10'd0;
     end else if (bist_busy) begin
@@ -324,8 +338,8 @@ module ldg_ring
   end
 
   // Adaptation latency
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       latency_last_q <= 16'd0;
       latency_max_q  <= 16'd0;
     end else if (adapt_latency_valid) begin
@@ -489,8 +503,8 @@ module ldg_ring
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       cstate_q     <= CS_IDLE;
       req_seen_q   <= 1'b0;
       cmd_q        <= '0;
@@ -615,8 +629,8 @@ module ldg_ring
 
   assign term_hold = term_wait_q & ~host_term_busy_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       host_term_busy_q <= 1'b0;
     end else if (term_hold & ~lms_term_busy) begin
       host_term_busy_q <= 1'b1;

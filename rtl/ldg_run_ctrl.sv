@@ -8,9 +8,10 @@ module ldg_run_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        run_clock_live,
-  input  logic        dac_launch,
+  input  logic        dac_launch_next,
   input  logic        trig_sync,
 
   input  logic        cmd_start,
@@ -26,10 +27,9 @@ module ldg_run_ctrl
   output logic        clearing,
   output logic        bist_busy,
   output logic        clear,
-  output logic        run_next,
-  output logic        clear_next,
-  output logic [9:0]  cyc,
-  output logic [9:0]  cyc_next,
+  output logic        run_early,
+  output logic        clear_early,
+  output logic [9:0]  cyc_early,
   output logic [31:0] sample_count,
   output logic [2:0]  run_window_log2,
   output logic        bist_request,
@@ -53,6 +53,7 @@ module ldg_run_ctrl
     ST_BIST  = 3'd4
   } state_t;
 
+  (* fsm_encoding = "none" *)
   state_t      state_q;
   state_t      state_d;
   logic        clear_full_q;
@@ -70,11 +71,23 @@ module ldg_run_ctrl
   logic        refused_q;
   logic        bist_end_q;
 
+  logic        rst_local_n;
   logic        start_request;
   logic        clear_step;
   logic        clear_last;
   logic        acc_in_range;
   logic        cyc_wrap;
+  logic        start_clear;
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
 
   // ==========================================================================
   // Requests
@@ -105,8 +118,8 @@ module ldg_run_ctrl
                     & (&clear_hist_gnt)
                     & (clear_addr_q == 8'd255);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       clear_addr_q <= 8'd0;
     end else if (state_q != ST_CLEAR) begin
       clear_addr_q <= 8'd0;
@@ -120,8 +133,6 @@ module ldg_run_ctrl
   // ==========================================================================
   // After reset the state is CLEAR with the integrators included, so the
   // datapath reset counts as clearing and the ring refuses memory commands.
-  // The next state is also an output, so that the run and clear enables can
-  // be registered next to each unit in step with state_q.
   always_comb begin
     state_d       = state_q;
     clear_full_d  = clear_full_q;
@@ -149,6 +160,8 @@ module ldg_run_ctrl
       ST_CLEAR: begin
         if (cmd_stop & clear_start_q) begin
           state_d = ST_IDLE;
+        end else if (clear_last & clear_start_q & dac_launch_next) begin
+          state_d = ST_RUN;
         end else if (clear_last & clear_start_q) begin
           state_d = ST_ALIGN;
         end else if (clear_last) begin
@@ -159,7 +172,7 @@ module ldg_run_ctrl
       ST_ALIGN: begin
         if (cmd_stop) begin
           state_d = ST_IDLE;
-        end else if (dac_launch) begin
+        end else if (dac_launch_next) begin
           state_d = ST_RUN;
         end
       end
@@ -188,8 +201,8 @@ module ldg_run_ctrl
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       state_q       <= ST_CLEAR;
       clear_full_q  <= 1'b1;
       clear_start_q <= 1'b0;
@@ -203,58 +216,50 @@ module ldg_run_ctrl
   end
 
   // ==========================================================================
-  // Enable next states
+  // Datapath enables
   // ==========================================================================
-  // run_next and clear_next travel to copies next to every unit, so they are
-  // formed in two gate levels from one-hot copies of the state instead of
-  // from state_d.
-  logic [4:0] state_hot;
+  // The units register run, clear and the cycle count once more on arrival,
+  // so the datapath follows these flops one cycle later. RUN is entered one
+  // cycle before a launch edge to keep cycle 0 of the datapath at DAC phase 0.
+  (* keep *)
+  logic run_early_q;
+  (* keep *)
+  logic clear_early_q;
 
-  for (genvar i = 0; i < 5; i++) begin : g_state_hot
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        state_hot[i] <= (i == int'(ST_CLEAR));
-      end else begin
-        state_hot[i] <= (state_d == state_t'(i));
-      end
-    end
-  end
-
-  assign run_next   = (state_hot[ST_ALIGN] & ~cmd_stop & dac_launch)
-                    | (state_hot[ST_RUN] & ~cmd_stop & ~cmd_bist);
-  assign clear_next = (state_hot[ST_IDLE] & ~cmd_bist & start_request & tables_valid)
-                    | (state_hot[ST_CLEAR] & ~(cmd_stop & clear_start_q) & ~(clear_last & ~clear_start_q))
-                    | (state_hot[ST_ALIGN] & ~cmd_stop & ~dac_launch)
-                    | (state_hot[ST_BIST] & bist_done);
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (run_next == (state_d == ST_RUN));
-      assert (clear_next == ((state_d == ST_CLEAR) | (state_d == ST_ALIGN)));
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run_early_q   <= 1'b0;
+      clear_early_q <= 1'b1;
+    end else begin
+      run_early_q   <= (state_d == ST_RUN);
+      clear_early_q <= (state_d == ST_CLEAR) | (state_d == ST_ALIGN);
     end
   end
 
   // ==========================================================================
   // Sample period and sample counters
   // ==========================================================================
-  // RUN begins at a launch edge, so cycle 0 of every period has DAC phase 0
   assign cyc_wrap = (cyc_q == 10'(SAMPLE_CYCLES - 1));
 
-  assign cyc_next = ((state_q != ST_RUN) | cyc_wrap) ? 10'd0 : (cyc_q + 10'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      cyc_q <= 10'd0;
+    end else if ((state_q != ST_RUN) | cyc_wrap) begin
       cyc_q <= 10'd0;
     end else begin
-      cyc_q <= cyc_next;
+      cyc_q <= cyc_q + 10'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A start may pass from CLEAR straight to RUN, so the counters are zeroed
+  // during the whole clear sequence of a start.
+  assign start_clear = ((state_q == ST_CLEAR) & clear_start_q) | (state_q == ST_ALIGN);
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       sample_count_q <= 32'd0;
-    end else if (state_q == ST_ALIGN) begin
+    end else if (start_clear) begin
       sample_count_q <= 32'd0;
     end else if ((state_q == ST_RUN) & cyc_wrap) begin
       sample_count_q <= sample_count_q + 32'd1;
@@ -264,26 +269,26 @@ module ldg_run_ctrl
   // ==========================================================================
   // Mute and events
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       overload_mute_q <= 4'd0;
-    end else if (state_q == ST_ALIGN) begin
+    end else if (start_clear) begin
       overload_mute_q <= 4'd0;
     end else if (state_q == ST_RUN) begin
       overload_mute_q <= overload_mute_q | overload;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       mute_q <= 4'hF;
     end else begin
       mute_q <= {4{state_q != ST_RUN}} | control_mute | overload_mute_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       trig_q     <= 1'b1;
       refused_q  <= 1'b0;
       bist_end_q <= 1'b0;
@@ -301,7 +306,9 @@ module ldg_run_ctrl
   assign clearing        = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
   assign bist_busy       = (state_q == ST_BIST);
   assign clear           = (state_q == ST_CLEAR) | (state_q == ST_ALIGN);
-  assign cyc             = cyc_q;
+  assign run_early       = run_early_q;
+  assign clear_early     = clear_early_q;
+  assign cyc_early       = cyc_q;
   assign sample_count    = sample_count_q;
   assign run_window_log2 = window_q;
   assign bist_request    = (state_q == ST_BIST);

@@ -11,14 +11,52 @@ module ldg_shaper
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
-  input  logic                                    run,
-  input  logic                                    clear,
-  input  logic [9:0]                              cyc,
+  input  logic                                    test_mode,
+  input  logic                                    run_early,
+  input  logic                                    clear_early,
+  input  logic [9:0]                              cyc_early,
   input  logic [CHANNELS-1:0][SHAPER_IN_BITS-1:0] in_sample,
   input  logic [CHANNELS-1:0]                     overload_test,
   output logic [CHANNELS-1:0][5:0]                code,
   output logic [CHANNELS-1:0]                     overload
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+  (* keep *)
+  logic [9:0] cyc;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+      cyc   <= 10'd0;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+      cyc   <= cyc_early;
+    end
+  end
 
   // ==========================================================================
   // Order tables
@@ -143,13 +181,14 @@ module ldg_shaper
   // A one-hot phase register keeps the step enables off the cycle counter.
   // It starts at phase 0 with the first cycle of the run and follows cyc
   // modulo 5 from there, which the assertion checks.
+  (* keep *)
   logic [4:0] phase_hot;
   logic [5:0] residue_sum;
   logic [2:0] cyc_phase;
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       phase_hot <= 5'b00001;
     end else if (clear) begin
       phase_hot <= 5'b00001;
@@ -163,7 +202,7 @@ module ldg_shaper
   assign cyc_phase = 3'(residue_sum % 6'd5);
 
   always_ff @(posedge clk) begin
-    if (rst_n && run) begin
+    if (rst_local_n && run) begin
       assert (phase_hot[cyc_phase])
       else $error("DAC phase out of step with cyc");
     end
@@ -201,6 +240,7 @@ module ldg_shaper
   localparam int QUEUE_DEPTH = 4;
 
   logic signed [SUM_BITS-1:0]    sum_state    [NS_ORDER];
+  logic signed [SUM_BITS-1:0]    first_held;
   logic signed [UPDATE_BITS-1:0] update_state [NS_ORDER];
   logic signed [UPDATE_BITS-1:0] update       [NS_ORDER];
   logic signed [UPDATE_BITS-1:0] clamped      [NS_ORDER];
@@ -214,8 +254,8 @@ module ldg_shaper
     logic                   above;
     logic                   below;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         for (int p = 0; p < QUEUE_DEPTH; p++) begin
           queue[p] <= '0;
         end
@@ -236,6 +276,11 @@ module ldg_shaper
     end
 
     assign sum_state[i] = SUM_BITS'(queue[0]);
+
+    // queue[1] holds the first state of the previous cycle, which stage 2 adds
+    if (i == 0) begin : g_first_held
+      assign first_held = SUM_BITS'(queue[1]);
+    end
     assign update_state[i] = UPDATE_BITS'(queue[QUEUE_DEPTH-1]);
 
     // clamp to [-2^(BITS-1), 2^(BITS-1) - 1]
@@ -268,11 +313,12 @@ module ldg_shaper
   // The read select is a copy of the phase register. Both carry the keep
   // attribute, so synthesis leaves the copy apart and the channel mux needs
   // no decode and no fanout from phase_hot.
+  (* keep *)
   logic [CHANNELS-1:0] read_hot;
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       read_hot <= '0;
     end else if (clear) begin
       read_hot <= '0;
@@ -349,8 +395,8 @@ module ldg_shaper
   assign u_next = in_test ? (u_scaled <<< 1) : u_scaled;
 
   // read slot: carry-save rows and low half; scale slot: high half
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       in_low        <= '0;
       in_high_sum   <= '0;
       in_high_carry <= '0;
@@ -426,33 +472,29 @@ module ldg_shaper
   logic [SUM_BITS-1:0]             sum_row;
   logic [SUM_BITS-1:0]             carry_row;
   logic [FRACTION:0]               first_low;
-  logic [UPDATE_BITS-FRACTION-1:0] first_high_a;
-  logic [UPDATE_BITS-FRACTION-1:0] first_high_b;
-  logic signed [UPDATE_BITS-1:0]   first_ext;
-  logic signed [UPDATE_BITS-1:0]   u_ext;
+  logic signed [U_BITS-FRACTION-1:0] first_high_b;
+  logic signed [UPDATE_BITS-1:0]     first_ext;
+  logic signed [UPDATE_BITS-1:0]     u_ext;
 
   assign first_ext = UPDATE_BITS'(sum_state[0]);
   assign u_ext = UPDATE_BITS'(u);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       sum_row      <= '0;
       carry_row    <= '0;
       first_low    <= '0;
-      first_high_a <= '0;
       first_high_b <= '0;
     end else if (clear) begin
       sum_row      <= '0;
       carry_row    <= '0;
       first_low    <= '0;
-      first_high_a <= '0;
       first_high_b <= '0;
     end else if (run) begin
       sum_row      <= tree[LEVELS][0];
       carry_row    <= tree[LEVELS][1];
       first_low    <= (FRACTION + 1)'(first_ext[FRACTION-1:0]) + (FRACTION + 1)'(u_ext[FRACTION-1:0]);
-      first_high_a <= first_ext[UPDATE_BITS-1:FRACTION];
-      first_high_b <= u_ext[UPDATE_BITS-1:FRACTION];
+      first_high_b <= u[U_BITS-1:FRACTION];
     end
   end
 
@@ -464,14 +506,21 @@ module ldg_shaper
   logic [HIGH_BITS-1:0]        high_carried;
   logic signed [HIGH_BITS-1:0] level_wide;
   logic [UPDATE_BITS-1:0]      first_sum;
+  logic signed [UPDATE_BITS-1:0] first_held_ext;
+  logic signed [UPDATE_BITS-1:0] first_high_b_ext;
+
+  // The high half of the first state is taken from the state queue and the
+  // input's sign is extended here, so that no register repeats another.
+  assign first_held_ext   = UPDATE_BITS'(first_held);
+  assign first_high_b_ext = UPDATE_BITS'(first_high_b);
 
   // low half resolves only the carry; both high sums are ready for it
   assign low_sum = (FRACTION + 1)'(sum_row[FRACTION-1:0]) + (FRACTION + 1)'(carry_row[FRACTION-1:0]);
   assign high_plain = sum_row[SUM_BITS-1:FRACTION] + carry_row[SUM_BITS-1:FRACTION];
   assign high_carried = sum_row[SUM_BITS-1:FRACTION] + carry_row[SUM_BITS-1:FRACTION] + HIGH_BITS'(1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       level_wide <= '0;
       first_sum  <= '0;
     end else if (clear) begin
@@ -484,7 +533,9 @@ module ldg_shaper
         level_wide <= high_plain;
       end
       first_sum[FRACTION-1:0]           <= first_low[FRACTION-1:0];
-      first_sum[UPDATE_BITS-1:FRACTION] <= first_high_a + first_high_b + (UPDATE_BITS - FRACTION)'(first_low[FRACTION]);
+      first_sum[UPDATE_BITS-1:FRACTION] <= first_held_ext[UPDATE_BITS-1:FRACTION]
+                                         + first_high_b_ext[UPDATE_BITS-FRACTION-1:0]
+                                         + (UPDATE_BITS - FRACTION)'(first_low[FRACTION]);
     end
   end
 
@@ -512,8 +563,8 @@ module ldg_shaper
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       level      <= '0;
       saturated  <= 1'b0;
       first_hold <= '0;
@@ -530,8 +581,8 @@ module ldg_shaper
 
   // Channel c loads its code in cycle 5j + c, so every code is held through
   // the common launch edge at the end of cycle 5j + 4.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       code <= {CHANNELS{MUTE_CODE}};
     end else if (clear) begin
       code <= {CHANNELS{MUTE_CODE}};
@@ -554,8 +605,8 @@ module ldg_shaper
   logic [UPDATE_BITS-1:0] sums [NS_ORDER];
   logic                   saturated_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       saturated_hold <= 1'b0;
       for (int i = 0; i < NS_ORDER; i++) begin
         sums[i] <= '0;
@@ -600,8 +651,8 @@ module ldg_shaper
   assign event_now = saturated_hold | any_hit;
   assign trip = event_now & (run_length == COUNT_BITS'(OVERLOAD_COUNT - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       overload_state <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         overload_run[c] <= '0;
@@ -630,8 +681,8 @@ module ldg_shaper
   // The overload outputs change only at the end of phase 0, where channel 3
   // writes, so every channel reports a trip in the same cycle of its code
   // period as a shaper that writes all its states in phase 0.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       overload <= '0;
     end else if (clear) begin
       overload <= '0;

@@ -11,13 +11,43 @@ module ldg_tdm_rx (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
+  input  logic        test_mode,
+  input  logic        run_early,
 
   output logic        slot_valid,
   output logic [1:0]  slot_chan,
   output logic [23:0] slot_data,
   output logic        frame_seen
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= run_early;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bit clock side: frame position and shift register
@@ -72,7 +102,7 @@ module ldg_tdm_rx (
 
   ldg_sync u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_local_n),
     .d     (hold_toggle),
     .q     (toggle_sync)
   );
@@ -88,8 +118,8 @@ module ldg_tdm_rx (
 
   assign accept = run & hold_valid & ((hold_chan == 2'd0) | (frame_ok & (hold_chan == expected)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       toggle_seen <= 1'b0;
       frame_ok    <= 1'b0;
       expected    <= '0;

@@ -6,9 +6,10 @@
 module ldg_tone (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,
-  input  logic        clear,
-  input  logic [9:0]  cyc,
+  input  logic        test_mode,
+  input  logic        run_early,
+  input  logic        clear_early,
+  input  logic [9:0]  cyc_early,
 
   output logic        param_req,
   output logic [5:0]  param_addr,
@@ -31,6 +32,43 @@ module ldg_tone (
   output logic        tone_valid,
   output logic [95:0] tone_sample
 );
+
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  logic rst_local_n;
+
+  ldg_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_local_n)
+  );
+
+  // ==========================================================================
+  // Run enables
+  // ==========================================================================
+  // The run controller's flops cross the die, so they are registered again
+  // here, next to the logic that uses them.
+  (* keep *)
+  logic       run;
+  (* keep *)
+  logic       clear;
+  (* keep *)
+  logic [9:0] cyc;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      run   <= 1'b0;
+      clear <= 1'b1;
+      cyc   <= 10'd0;
+    end else begin
+      run   <= run_early;
+      clear <= clear_early;
+      cyc   <= cyc_early;
+    end
+  end
 
   localparam logic [9:0] LAST_ISSUE_END = 10'd144;
   localparam logic [9:0] LOOKUP_FIRST   = 10'd3;
@@ -111,6 +149,7 @@ module ldg_tone (
   localparam int ODD_CONTROL         = 8;
 
   logic [9:0]            cyc_following;
+  (* keep *)
   logic [ODD_COPIES-1:0] odd_copy;
   logic                  odd;
   logic [3:0]            quarter_q;
@@ -122,8 +161,8 @@ module ldg_tone (
 
   for (genvar i = 0; i < ODD_COPIES; i++) begin : g_odd_copy
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
         odd_copy[i] <= 1'b0;
       end else begin
         odd_copy[i] <= cyc_following[0];
@@ -131,8 +170,8 @@ module ldg_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       quarter_q      <= 4'b0001;
       issue_window_q <= 1'b1;
       write_window_q <= 1'b0;
@@ -175,10 +214,12 @@ module ldg_tone (
   logic signed [15:0] quadrature;
   logic [15:0]        in_phase_magnitude;
   logic [15:0]        quadrature_magnitude;
+  logic [15:1]        in_phase_upper;
+  logic [15:1]        quadrature_upper;
   logic               tone_fund;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       sum_low              <= '0;
       phase_high           <= '0;
       phase_bits           <= '0;
@@ -186,8 +227,8 @@ module ldg_tone (
       high_carry           <= 1'b0;
       in_phase             <= '0;
       quadrature           <= '0;
-      in_phase_magnitude   <= '0;
-      quadrature_magnitude <= '0;
+      in_phase_upper       <= '0;
+      quadrature_upper     <= '0;
       tone_fund            <= 1'b0;
     end else if (capture) begin
       sum_low              <= {1'b0, state_rdata[23:0]} + {1'b0, param_rdata[23:0]};
@@ -196,8 +237,8 @@ module ldg_tone (
       increment_high       <= param_rdata[47:24];
       in_phase             <= param_rdata[63:48];
       quadrature           <= state_rdata[63:48];
-      in_phase_magnitude   <= param_rdata[63] ? 16'(-param_rdata[63:48]) : param_rdata[63:48];
-      quadrature_magnitude <= state_rdata[63] ? 16'(-state_rdata[63:48]) : state_rdata[63:48];
+      in_phase_upper       <= param_rdata[63] ? 15'(-param_rdata[63:49] - 15'(param_rdata[48])) : param_rdata[63:49];
+      quadrature_upper     <= state_rdata[63] ? 15'(-state_rdata[63:49] - 15'(state_rdata[48])) : state_rdata[63:49];
       tone_fund            <= (issue_tone == 6'd0) | (issue_tone == 6'd9) | (issue_tone == 6'd18) | (issue_tone == 6'd27);
     end else if (run & quarter_q[3]) begin
       {high_carry, increment_high[11:0]} <= {1'b0, phase_high[11:0]} + {1'b0, increment_high[11:0]} + {12'd0, sum_low[24]};
@@ -232,6 +273,12 @@ module ldg_tone (
   assign quadrant            = phase_high[23:22] + {1'b0, cosine};
   assign offset              = quadrant[0] ? ~{phase_high[21:0], phase_bits} : {phase_high[21:0], phase_bits};
   assign silent              = cosine & tone_fund;
+
+  // The magnitude's LSB is always the value's own, so only the upper bits
+  // are registered
+  assign in_phase_magnitude   = {in_phase_upper, in_phase[0]};
+  assign quadrature_magnitude = {quadrature_upper, quadrature[0]};
+
   assign amplitude           = cosine ? quadrature : in_phase;
   assign amplitude_magnitude = cosine ? quadrature_magnitude : in_phase_magnitude;
 
@@ -247,8 +294,8 @@ module ldg_tone (
   logic [15:0] lookup_frac;
   amp_t        amp [6];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       lookup_valid <= 1'b0;
     end else if (clear) begin
       lookup_valid <= 1'b0;
@@ -257,8 +304,8 @@ module ldg_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       lookup_index <= '0;
       lookup_frac  <= '0;
       amp[0]       <= '0;
@@ -271,8 +318,8 @@ module ldg_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       for (int s = 1; s < 6; s++) begin
         amp[s] <= '0;
       end
@@ -300,8 +347,8 @@ module ldg_tone (
                                      odd_copy[ODD_SQUARE] ? 48'(square_carry[23:8]) : 48'd0,
                                      odd_copy[ODD_SQUARE] & low_carry(square_sum[7:0], square_carry[7:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       square_sum   <= '0;
       square_carry <= '0;
     end else begin
@@ -310,8 +357,8 @@ module ldg_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       frac_b      <= '0;
       frac_square <= '0;
     end else if (run) begin
@@ -350,8 +397,8 @@ module ldg_tone (
                                            odd_copy[ODD_CURVATURE] ? 48'd0 : 48'(curvature_carry[21:8]),
                                            ~odd_copy[ODD_CURVATURE] & low_carry(curvature_sum[7:0], curvature_carry[7:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       slope_sum       <= '0;
       slope_carry     <= '0;
       curvature_sum   <= '0;
@@ -377,8 +424,8 @@ module ldg_tone (
   assign partial_rows = csa(48'(value_b), 48'(slope_term), 48'd16);
   assign interpolated = partial - {15'd0, curvature_term};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       value_b        <= '0;
       curvature_b    <= '0;
       slope_term     <= '0;
@@ -411,8 +458,8 @@ module ldg_tone (
                                       odd_copy[ODD_PRODUCT] ? 48'(product_carry[31:8]) : 48'd0,
                                       odd_copy[ODD_PRODUCT] & low_carry(product_sum[7:0], product_carry[7:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       product_sum   <= '0;
       product_carry <= '0;
       product_low   <= '0;
@@ -450,8 +497,8 @@ module ldg_tone (
   assign round_high     = round_high_sum + round_high_carry + {15'd0, round_carry};
   assign rounded        = {round_high, round_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       round_low        <= '0;
       round_carry      <= 1'b0;
       round_high_sum   <= '0;
@@ -492,16 +539,16 @@ module ldg_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       channel_sum <= '0;
     end else if (run & ~odd & (cyc < PIPE_END)) begin
       channel_sum <= channel_first ? 26'($signed(term)) : channel_sum + 26'($signed(term));
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       for (int c = 0; c < 4; c++) begin
         result[c] <= '0;
       end
@@ -519,8 +566,8 @@ module ldg_tone (
   // --------------------------------------------------------------------------
   // The lanes load tone_sample in the tone_valid cycle. Channel 0 changes
   // again from cycle 52 of the next period.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       tone_valid <= 1'b0;
     end else if (clear) begin
       tone_valid <= 1'b0;
@@ -535,7 +582,7 @@ module ldg_tone (
   // Highest-priority user: every request is granted
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n & run) begin
+    if (rst_local_n & run) begin
       assert (!param_req | param_gnt);
       assert (!state_req | state_gnt);
       assert (!sine_req | sine_gnt);

@@ -83,6 +83,8 @@ module ctrl_mbist_tb;
 
   for (genvar m = 0; m < 10; m++) begin : g_arb
     ldg_mem_arb #(.USERS(1), .AW(8), .DW(64)) u_arb (
+      .clk       (clk),
+      .rst_n     (rst_n),
       .req       (traffic_req[m]),
       .we        (traffic_we[m]),
       .addr      (traffic_addr),
@@ -102,39 +104,39 @@ module ctrl_mbist_tb;
   // Macros
   // ==========================================================================
   ldg_sram_256x64 u_tone_sine (
-    .clk (clk), .rst_n (rst_n), .en (en[0]), .we (we[0]), .addr (addr[0]), .wdata (wdata[0]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[0]), .we (we[0]), .addr (addr[0]), .wdata (wdata[0]),
     .wmask (wmask[0]), .rdata (rdata[0]), .bist_en (bist_en), .bist_men (bist_men_256),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_din ({64{bist_data}}),
-    .bist_bm ({64{1'b1}}), .bist_dout (dout[0])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_data (bist_data),
+    .bist_dout (dout[0])
   );
 
   ldg_sram_256x64 u_corr_sine (
-    .clk (clk), .rst_n (rst_n), .en (en[1]), .we (we[1]), .addr (addr[1]), .wdata (wdata[1]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[1]), .we (we[1]), .addr (addr[1]), .wdata (wdata[1]),
     .wmask (wmask[1]), .rdata (rdata[1]), .bist_en (bist_en), .bist_men (bist_men_256),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_din ({64{bist_data}}),
-    .bist_bm ({64{1'b1}}), .bist_dout (dout[1])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_data (bist_data),
+    .bist_dout (dout[1])
   );
 
   ldg_sram_64x64 u_tone_param (
-    .clk (clk), .rst_n (rst_n), .en (en[2]), .we (we[2]), .addr (addr[2][5:0]), .wdata (wdata[2]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[2]), .we (we[2]), .addr (addr[2][5:0]), .wdata (wdata[2]),
     .wmask (wmask[2]), .rdata (rdata[2]), .bist_en (bist_en), .bist_men (bist_men_64),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr[5:0]), .bist_din ({64{bist_data}}),
-    .bist_bm ({64{1'b1}}), .bist_dout (dout[2])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr[5:0]), .bist_data (bist_data),
+    .bist_dout (dout[2])
   );
 
   ldg_sram_64x64 u_tone_state (
-    .clk (clk), .rst_n (rst_n), .en (en[3]), .we (we[3]), .addr (addr[3][5:0]), .wdata (wdata[3]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[3]), .we (we[3]), .addr (addr[3][5:0]), .wdata (wdata[3]),
     .wmask (wmask[3]), .rdata (rdata[3]), .bist_en (bist_en), .bist_men (bist_men_64),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr[5:0]), .bist_din ({64{bist_data}}),
-    .bist_bm ({64{1'b1}}), .bist_dout (dout[3])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr[5:0]), .bist_data (bist_data),
+    .bist_dout (dout[3])
   );
 
   for (genvar h = 0; h < 4; h++) begin : g_hist
     ldg_sram_256x32 u_hist (
-      .clk (clk), .rst_n (rst_n), .en (en[4 + h]), .we (we[4 + h]), .addr (addr[4 + h]),
+      .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[4 + h]), .we (we[4 + h]), .addr (addr[4 + h]),
       .wdata (wdata[4 + h][31:0]), .wmask (wmask[4 + h][31:0]), .rdata (rdata[4 + h][31:0]),
       .bist_en (bist_en), .bist_men (bist_men_256), .bist_wen (bist_wen), .bist_ren (bist_ren),
-      .bist_addr (bist_addr), .bist_din ({32{bist_data}}), .bist_bm ({32{1'b1}}),
+      .bist_addr (bist_addr), .bist_data (bist_data),
       .bist_dout (dout[4 + h][31:0])
     );
     assign dout[4 + h][63:32]  = 32'd0;
@@ -142,19 +144,19 @@ module ctrl_mbist_tb;
   end
 
   ldg_sram_256x32 u_coef (
-    .clk (clk), .rst_n (rst_n), .en (en[8]), .we (we[8]), .addr (addr[8]), .wdata (wdata[8][31:0]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[8]), .we (we[8]), .addr (addr[8]), .wdata (wdata[8][31:0]),
     .wmask (wmask[8][31:0]), .rdata (rdata[8][31:0]), .bist_en (bist_en), .bist_men (bist_men_256),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_din ({32{bist_data}}),
-    .bist_bm ({32{1'b1}}), .bist_dout (dout[8][31:0])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_data (bist_data),
+    .bist_dout (dout[8][31:0])
   );
   assign dout[8][63:32]  = 32'd0;
   assign rdata[8][63:32] = 32'd0;
 
   ldg_sram_256x48 u_corr_acc (
-    .clk (clk), .rst_n (rst_n), .en (en[9]), .we (we[9]), .addr (addr[9]), .wdata (wdata[9][47:0]),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .en (en[9]), .we (we[9]), .addr (addr[9]), .wdata (wdata[9][47:0]),
     .wmask (wmask[9][47:0]), .rdata (rdata[9][47:0]), .bist_en (bist_en), .bist_men (bist_men_256),
-    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_din ({48{bist_data}}),
-    .bist_bm ({48{1'b1}}), .bist_dout (dout[9][47:0])
+    .bist_wen (bist_wen), .bist_ren (bist_ren), .bist_addr (bist_addr), .bist_data (bist_data),
+    .bist_dout (dout[9][47:0])
   );
   assign dout[9][63:48]  = 16'd0;
   assign rdata[9][63:48] = 16'd0;
@@ -163,18 +165,21 @@ module ctrl_mbist_tb;
   // Enable exclusion monitor
   // ==========================================================================
   // Every functional and BIST enable must be low in the cycle before and the
-  // cycle after each change of the BIST enable
+  // cycle after each change of the BIST enable, as the macro pins see them
+  // behind the wrappers' BIST port registers
   int   errors = 0;
   int   bist_cycles = 0;
   logic bist_en_q = 1'b0;
   logic any_men_q = 1'b0;
   logic changed_q = 1'b0;
   logic any_men;
+  logic macro_bist_en;
 
-  assign any_men = (|en) | bist_men_256 | bist_men_64;
+  assign macro_bist_en = u_coef.bist_en_q;
+  assign any_men       = (|en) | u_coef.bist_men_q | u_tone_param.bist_men_q;
 
   always @(posedge clk) begin
-    if ((bist_en != bist_en_q) & (any_men | any_men_q)) begin
+    if ((macro_bist_en != bist_en_q) & (any_men | any_men_q)) begin
       $display("ERROR: a macro enable is high next to a BIST enable change");
       errors++;
     end
@@ -186,10 +191,10 @@ module ctrl_mbist_tb;
       $display("ERROR: 64-word macro enabled at address %0d", bist_addr);
       errors++;
     end
-    changed_q   <= (bist_en != bist_en_q);
-    bist_en_q   <= bist_en;
+    changed_q   <= (macro_bist_en != bist_en_q);
+    bist_en_q   <= macro_bist_en;
     any_men_q   <= any_men;
-    bist_cycles += int'(bist_en);
+    bist_cycles += int'(macro_bist_en);
   end
 
   // ==========================================================================

@@ -40,6 +40,7 @@ module ctrl_run_tb;
 
   assign dac_phase = u_clkrst.dac_phase_q;
   logic        dac_launch;
+  logic        dac_launch_next;
   logic        dac_clk_next;
 
   logic        cmd_start = 1'b0;
@@ -56,6 +57,8 @@ module ctrl_run_tb;
   logic        clearing;
   logic        bist_busy;
   logic        clear;
+  logic        run_early;
+  logic        clear_early;
   logic [9:0]  cyc;
   logic [31:0] sample_count;
   logic [2:0]  run_window_log2;
@@ -93,14 +96,16 @@ module ctrl_run_tb;
     .run_clock_live    (run_clock_live),
     .trig_sync         (trig_sync),
     .dac_launch        (dac_launch),
+    .dac_launch_next   (dac_launch_next),
     .dac_clk_next      (dac_clk_next)
   );
 
   ldg_run_ctrl dut (
     .clk             (clk_aon),
     .rst_n           (rst_dp_n),
+    .test_mode       (1'b0),
     .run_clock_live  (run_clock_live),
-    .dac_launch      (dac_launch),
+    .dac_launch_next (dac_launch_next),
     .trig_sync       (trig_sync),
     .cmd_start       (cmd_start),
     .cmd_stop        (cmd_stop),
@@ -114,7 +119,9 @@ module ctrl_run_tb;
     .clearing        (clearing),
     .bist_busy       (bist_busy),
     .clear           (clear),
-    .cyc             (cyc),
+    .run_early       (run_early),
+    .clear_early     (clear_early),
+    .cyc_early       (cyc),
     .sample_count    (sample_count),
     .run_window_log2 (run_window_log2),
     .bist_request    (bist_request),
@@ -168,10 +175,24 @@ module ctrl_run_tb;
     bist_ends += int'(bist_end);
   end
 
-  // Cycle 0 of every sample period has DAC phase 0
+  // A unit registers run and cyc once more, so its cycle 0 of every sample
+  // period has DAC phase 0, and the flops that leave run control follow the
+  // state exactly
+  logic       run_unit = 1'b0;
+  logic [9:0] cyc_unit = '0;
+
   always @(posedge clk_aon) begin
-    if (running & (cyc == 10'd0) & (dac_phase != 3'd0)) begin
-      $display("ERROR: cycle 0 at DAC phase %0d", dac_phase);
+    run_unit <= run_early;
+    cyc_unit <= cyc;
+  end
+
+  always @(posedge clk_aon) begin
+    if (run_unit & (cyc_unit == 10'd0) & (dac_phase != 3'd0)) begin
+      $display("ERROR: unit cycle 0 at DAC phase %0d", dac_phase);
+      errors++;
+    end
+    if (rst_dp_n & ((run_early != running) | (clear_early != clearing))) begin
+      $display("ERROR: run or clear flop out of step with the state");
       errors++;
     end
     if (running & ~clk_run_seen_q) begin
@@ -255,7 +276,7 @@ module ctrl_run_tb;
       guard++;
     end
     check("state reaches RUN", running);
-    check("first RUN cycle is cycle 0 at DAC phase 0", (cyc == 10'd0) & (dac_phase == 3'd0));
+    check("first RUN cycle is cycle 0 at DAC phase 4", (cyc == 10'd0) & (dac_phase == 3'd4));
   endtask
 
   // ==========================================================================

@@ -16,9 +16,9 @@ module ldg_chain_tb;
 
   logic       clk;
   logic       rst_n;
-  logic       run;
-  logic       clear;
-  logic [9:0] cyc;
+  logic       run_early;
+  logic       clear_early;
+  logic [9:0] cyc_early;
   logic       tone_valid;
   logic [95:0] tone_sample;
 
@@ -49,8 +49,9 @@ module ldg_chain_tb;
   ldg_hb_seq u_seq (
     .clk           (clk),
     .rst_n         (rst_n),
-    .run           (run),
-    .clear         (clear),
+    .test_mode     (1'b0),
+    .run_early     (run_early),
+    .clear_early   (clear_early),
     .tone_valid    (tone_valid),
     .coef_req      (coef_req),
     .coef_addr     (coef_addr),
@@ -108,8 +109,9 @@ module ldg_chain_tb;
     ldg_hb_lane u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
-      .run             (run),
-      .clear           (clear),
+      .test_mode       (1'b0),
+      .run_early       (run_early),
+      .clear_early     (clear_early),
       .tone_valid      (tone_valid),
       .tone_sample     (tone_sample[24*c +: 24]),
       .ctl_hist_req    (hist_req_common),
@@ -152,14 +154,15 @@ module ldg_chain_tb;
     end
 
     ldg_cic u_cic (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .run        (run),
-      .clear      (clear),
-      .cyc        (cyc),
-      .hb_valid   (hb_valid[c]),
-      .hb_sample  (hb_sample[c]),
-      .out_sample (cic_sample[c])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_mode   (1'b0),
+      .run_early   (run_early),
+      .clear_early (clear_early),
+      .cyc_early   (cyc_early),
+      .hb_valid    (hb_valid[c]),
+      .hb_sample   (hb_sample[c]),
+      .out_sample  (cic_sample[c])
     );
 
     assign shaper_in[c] = cic_sample[c];
@@ -173,9 +176,10 @@ module ldg_chain_tb;
   ldg_shaper u_shaper (
     .clk           (clk),
     .rst_n         (rst_n),
-    .run           (run),
-    .clear         (clear),
-    .cyc           (cyc),
+    .test_mode     (1'b0),
+    .run_early     (run_early),
+    .clear_early   (clear_early),
+    .cyc_early     (cyc_early),
     .in_sample     (shaper_in),
     .overload_test (4'b0000),
     .code          (shaper_code),
@@ -239,19 +243,23 @@ module ldg_chain_tb;
       g_channel[3].hist_mem[w] = (w < 160) ? '0 : $urandom();
     end
 
-    run = 1'b0;
+    // The units register run, clear and cyc on arrival, so each is driven one
+    // cycle ahead of the cycle it belongs to.
+    run_early = 1'b0;
+    clear_early = 1'b1;
     @(posedge clk);
     #1;
-    clear = 1'b1;
-    @(posedge clk);
-    #1;
-    clear = 1'b0;
+    clear_early = 1'b0;
     repeat (7) @(posedge clk);
+    #1;
+    run_early = 1'b1;
+    cyc_early = 10'd0;
+    @(posedge clk);
     #1;
 
     for (t = 0; t < 640 * periods; t++) begin
-      run = 1'b1;
-      cyc = 10'(t % 640);
+      run_early = (t + 1 < 640 * periods);
+      cyc_early = 10'((t + 1) % 640);
       tone_valid = (t % 640 == TONE_CYC);
       tone_sample = tone_valid ? samples[t / 640] : 96'(0);
       dac_launch = (t % 5 == 4);
@@ -315,7 +323,7 @@ module ldg_chain_tb;
       @(posedge clk);
       #1;
     end
-    run = 1'b0;
+    run_early = 1'b0;
     tone_valid = 1'b0;
   endtask
 
@@ -323,9 +331,9 @@ module ldg_chain_tb;
     string path;
 
     rst_n = 1'b0;
-    run = 1'b0;
-    clear = 1'b0;
-    cyc = '0;
+    run_early = 1'b0;
+    clear_early = 1'b0;
+    cyc_early = '0;
     tone_valid = 1'b0;
     tone_sample = '0;
     dac_launch = 1'b0;

@@ -13,8 +13,23 @@ module ldg_corr_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        run = 1'b0;
+  logic        run_early = 1'b0;
   logic        clear = 1'b0;
+  logic        clear_early = 1'b0;
   logic [9:0]  cyc = '0;
+  logic [9:0]  cyc_early = '0;
+
+  // The unit registers run, clear and cyc on arrival, so the bench drives the
+  // early copies and keeps its own time base one cycle later, as the unit sees it.
+  always_ff @(posedge clk) begin
+    run   <= run_early;
+    clear <= clear_early;
+    cyc   <= cyc_early;
+    if (run_early) begin
+      cyc_early <= (cyc_early == 10'd639) ? 10'd0 : cyc_early + 10'd1;
+    end
+  end
+
   logic        slot_valid = 1'b0;
   logic [1:0]  slot_chan = '0;
   logic [23:0] slot_data = '0;
@@ -47,9 +62,10 @@ module ldg_corr_tb;
   ldg_corr dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .run         (run),
-    .clear       (clear),
-    .cyc         (cyc),
+    .test_mode   (1'b0),
+    .run_early   (run_early),
+    .clear_early (clear_early),
+    .cyc_early   (cyc_early),
     .slot_valid  (slot_valid),
     .slot_chan   (slot_chan),
     .slot_data   (slot_data),
@@ -151,7 +167,6 @@ module ldg_corr_tb;
   always_ff @(posedge clk) begin
     if (run) begin
       cycle <= cycle + 1;
-      cyc   <= (cyc == 10'd639) ? 10'd0 : cyc + 10'd1;
     end
   end
 
@@ -198,13 +213,13 @@ module ldg_corr_tb;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
-    clear <= 1'b1;
+    clear_early <= 1'b1;
     @(posedge clk);
-    clear <= 1'b0;
-    run <= 1'b1;
+    clear_early <= 1'b0;
+    run_early <= 1'b1;
     wait (slot_next == int'(counts[0]));
     repeat (400) @(posedge clk);
-    run <= 1'b0;
+    run_early <= 1'b0;
     @(posedge clk);
 
     for (int w = 0; w < 256; w++) begin

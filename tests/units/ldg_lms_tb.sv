@@ -12,6 +12,7 @@ module ldg_lms_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        run = 1'b0;
+  logic        run_early = 1'b0;
   logic        adapt_en = 1'b0;
   logic [4:0]  lms_shift = '0;
   logic        end_valid = 1'b0;
@@ -46,10 +47,17 @@ module ldg_lms_tb;
 
   always #4.069 clk = ~clk;
 
+  // The unit registers run on arrival, so the bench drives the early copy and
+  // keeps its own run one cycle later, as the unit sees it.
+  always_ff @(posedge clk) begin
+    run <= run_early;
+  end
+
   ldg_lms dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .run           (run),
+    .test_mode     (1'b0),
+    .run_early     (run_early),
     .adapt_en      (adapt_en),
     .lms_shift     (lms_shift),
     .end_valid     (end_valid),
@@ -206,10 +214,10 @@ module ldg_lms_tb;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
-    run <= 1'b1;
+    run_early <= 1'b1;
     wait (next_event == int'(counts[0]));
     repeat (1500) @(posedge clk);
-    run <= 1'b0;
+    run_early <= 1'b0;
     @(posedge clk);
 
     for (int w = 0; w < 256; w++) begin

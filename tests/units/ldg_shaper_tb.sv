@@ -14,9 +14,9 @@ module ldg_shaper_tb;
 
   logic                  clk;
   logic                  rst_n;
-  logic                  run;
-  logic                  clear;
-  logic [9:0]            cyc;
+  logic                  run_early;
+  logic                  clear_early;
+  logic [9:0]            cyc_early;
   logic [3:0][25:0]      in_sample;
   logic [3:0]            overload_test;
   logic [3:0][5:0]       code;
@@ -25,9 +25,10 @@ module ldg_shaper_tb;
   ldg_shaper dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .run           (run),
-    .clear         (clear),
-    .cyc           (cyc),
+    .test_mode     (1'b0),
+    .run_early     (run_early),
+    .clear_early   (clear_early),
+    .cyc_early     (cyc_early),
     .in_sample     (in_sample),
     .overload_test (overload_test),
     .code          (code),
@@ -81,6 +82,9 @@ module ldg_shaper_tb;
     int t;
     int j;
     int s;
+    int last;
+    bit stall;
+    bit stall_next;
 
     longest = 0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -93,29 +97,37 @@ module ldg_shaper_tb;
       longest = limit - 2;
     end
 
-    // clear pulse between runs
-    run = 1'b0;
+    // clear pulse between runs. The shaper registers run, clear and cyc on
+    // arrival, so each is driven one cycle ahead of the cycle it belongs to.
+    run_early = 1'b0;
     in_sample = '0;
     overload_test = '0;
+    clear_early = 1'b1;
     @(posedge clk);
     #1;
-    clear = 1'b1;
-    @(posedge clk);
-    #1;
-    clear = 1'b0;
+    clear_early = 1'b0;
     repeat (3) @(posedge clk);
     #1;
 
     t = 0;
-    while (t < 5 * (longest + 2)) begin
-      if ($urandom_range(0, 99) < stall_rate) begin
-        run = 1'b0;
+    last = 5 * (longest + 2);
+    stall_next = ($urandom_range(0, 99) < stall_rate);
+    run_early = ~stall_next;
+    cyc_early = 10'd0;
+    @(posedge clk);
+    #1;
+    while (t < last) begin
+      stall = stall_next;
+      stall_next = ($urandom_range(0, 99) < stall_rate);
+      if (stall) begin
+        run_early = ~stall_next;
+        cyc_early = 10'(t % 640);
         @(posedge clk);
         #1;
         continue;
       end
-      run = 1'b1;
-      cyc = 10'(t % 640);
+      run_early = ~stall_next & (t + 1 < last);
+      cyc_early = 10'((t + 1) % 640);
 
       // code j of every channel in the launch cycle 5j + 4
       if (t % 5 == 4) begin
@@ -154,7 +166,7 @@ module ldg_shaper_tb;
       end
       t++;
     end
-    run = 1'b0;
+    run_early = 1'b0;
   endtask
 
   // ==========================================================================
@@ -164,9 +176,9 @@ module ldg_shaper_tb;
     int detector;
 
     rst_n = 1'b0;
-    run = 1'b0;
-    clear = 1'b0;
-    cyc = '0;
+    run_early = 1'b0;
+    clear_early = 1'b0;
+    cyc_early = '0;
     in_sample = '0;
     overload_test = '0;
     errors = 0;

@@ -13,8 +13,23 @@ module ldg_tone_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        run = 1'b0;
+  logic        run_early = 1'b0;
   logic        clear = 1'b0;
+  logic        clear_early = 1'b0;
   logic [9:0]  cyc = '0;
+  logic [9:0]  cyc_early = '0;
+
+  // The unit registers run, clear and cyc on arrival, so the bench drives the
+  // early copies and keeps its own time base one cycle later, as the unit sees it.
+  always_ff @(posedge clk) begin
+    run   <= run_early;
+    clear <= clear_early;
+    cyc   <= cyc_early;
+    if (run_early) begin
+      cyc_early <= (cyc_early == 10'd639) ? 10'd0 : cyc_early + 10'd1;
+    end
+  end
+
 
   logic        param_req;
   logic [5:0]  param_addr;
@@ -36,9 +51,10 @@ module ldg_tone_tb;
   ldg_tone dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .run         (run),
-    .clear       (clear),
-    .cyc         (cyc),
+    .test_mode   (1'b0),
+    .run_early   (run_early),
+    .clear_early (clear_early),
+    .cyc_early   (cyc_early),
     .param_req   (param_req),
     .param_addr  (param_addr),
     .param_gnt   (param_req),
@@ -105,7 +121,6 @@ module ldg_tone_tb;
 
   always_ff @(posedge clk) begin
     if (run) begin
-      cyc <= (cyc == 10'd639) ? 10'd0 : cyc + 10'd1;
       if (cyc == 10'd639) begin
         period <= period + 1;
       end
@@ -151,12 +166,12 @@ module ldg_tone_tb;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
-    clear <= 1'b1;
+    clear_early <= 1'b1;
     @(posedge clk);
-    clear <= 1'b0;
-    run <= 1'b1;
+    clear_early <= 1'b0;
+    run_early <= 1'b1;
     wait (period == PERIODS);
-    run <= 1'b0;
+    run_early <= 1'b0;
     repeat (4) @(posedge clk);
 
     for (int w = 0; w < 64; w++) begin

@@ -26,10 +26,10 @@ if [ ! -f "$SYNC" ]; then
 fi
 
 declare -A SOURCES
-SOURCES[ldg_tone]="rtl/ldg_tone.sv"
-SOURCES[ldg_tdm_rx]="$SYNC rtl/ldg_tdm_rx.sv"
-SOURCES[ldg_corr]="rtl/ldg_corr.sv"
-SOURCES[ldg_lms]="rtl/ldg_lms.sv"
+SOURCES[ldg_tone]="rtl/ldg_reset_stage.sv rtl/ldg_tone.sv"
+SOURCES[ldg_tdm_rx]="$SYNC rtl/ldg_reset_stage.sv rtl/ldg_tdm_rx.sv"
+SOURCES[ldg_corr]="rtl/ldg_reset_stage.sv rtl/ldg_corr.sv"
+SOURCES[ldg_lms]="rtl/ldg_reset_stage.sv rtl/ldg_lms.sv"
 
 failed=0
 for unit in "${UNITS[@]}"; do

@@ -34,9 +34,9 @@ CELLS="$REF/sg13g2_stdcell/verilog/sg13g2_stdcell.v $REF/sg13g2_stdcell/verilog/
 WRAPPERS="rtl/ldg_sram_256x64.sv rtl/ldg_sram_64x64.sv rtl/ldg_sram_256x32.sv rtl/ldg_sram_256x48.sv"
 
 declare -A SOURCES
-SOURCES[ctrl_ring]="rtl/ldg_pkg.sv rtl/ldg_sync.sv rtl/ldg_ring.sv"
-SOURCES[ctrl_run]="rtl/ldg_pkg.sv rtl/ldg_sync.sv rtl/ldg_clkmux.sv rtl/ldg_icg.sv rtl/ldg_clkrst.sv rtl/ldg_run_ctrl.sv $CELLS"
-SOURCES[ctrl_mbist]="rtl/ldg_pkg.sv rtl/ldg_mem_arb.sv rtl/ldg_mbist.sv $WRAPPERS $SRAM"
+SOURCES[ctrl_ring]="rtl/ldg_pkg.sv rtl/ldg_sync.sv rtl/ldg_reset_stage.sv rtl/ldg_ring.sv"
+SOURCES[ctrl_run]="rtl/ldg_pkg.sv rtl/ldg_sync.sv rtl/ldg_reset_stage.sv rtl/ldg_clkmux.sv rtl/ldg_icg.sv rtl/ldg_clkrst.sv rtl/ldg_run_ctrl.sv $CELLS"
+SOURCES[ctrl_mbist]="rtl/ldg_pkg.sv rtl/ldg_reset_stage.sv rtl/ldg_mem_arb.sv rtl/ldg_mbist.sv $WRAPPERS $SRAM"
 CORE="rtl/ldg_pkg.sv rtl/ldg_coef_pkg.sv"
 for file in rtl/*.sv; do
   case $file in

@@ -51,8 +51,8 @@ run_unit () {
 }
 
 for order in $ORDERS; do
-  run_unit ldg_shaper "$order" rtl/ldg_shaper.sv
-  run_unit ldg_chain "$order" rtl/ldg_hb_seq.sv rtl/ldg_hb_lane.sv rtl/ldg_cic.sv rtl/ldg_shaper.sv rtl/ldg_dac_out.sv
+  run_unit ldg_shaper "$order" rtl/ldg_reset_stage.sv rtl/ldg_shaper.sv
+  run_unit ldg_chain "$order" rtl/ldg_reset_stage.sv rtl/ldg_hb_seq.sv rtl/ldg_hb_lane.sv rtl/ldg_cic.sv rtl/ldg_shaper.sv rtl/ldg_dac_out.sv
 done
 
 if [ "$failures" -ne 0 ]; then
