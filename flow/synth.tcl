@@ -11,11 +11,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse synthesis
 # ----------------------------------------------------------------------------
 # Units keep their own module so that cells can be counted per unit and found
-# by name later. Single-cell wrappers and the arbiters join their parent.
+# by name later. Single-cell wrappers, reset stages and the arbiters join
+# their parent.
 synth -run :fine
 foreach module [split [string trim [tee -q -s result.string select -list-mod *ldg_*]] "\n"] {
   if {$module eq $::env(DESIGN_NAME)} continue
-  if {[regexp {^ldg_(sync|icg|clkmux|mem_arb)(\$|$)} $module]} continue
+  if {[regexp {^ldg_(sync|reset_stage|icg|clkmux|mem_arb)(\$|$)} $module]} continue
   select -module $module
   setattr -mod -set keep_hierarchy 1
   select -clear
