@@ -438,9 +438,11 @@ COMMAND.start. A start is accepted in IDLE with tables_valid set, and a
 latched fault does not block it. The accepted start enters CLEAR, which also
 clears the CIC combs and integrators, the shaper states, the half-band and
 correlator pipelines and every rate counter. After the clear the state
-becomes RUN at the next launch edge (section 6). The cycle after that edge is
-cycle 0 of the first sample period, so cycle 0 of every sample period has DAC
-phase 0. The table below gives the effect of each request in each state.
+becomes RUN one cycle before the next launch edge (section 6), and the
+datapath, which follows the state by one cycle, starts at that edge. The
+cycle after it is cycle 0 of the first sample period, so cycle 0 of every
+sample period has DAC phase 0. The table below gives the effect of each
+request in each state.
 
 ==============  ================  ===================  ================  ================
 Request         IDLE              CLEAR                RUN               BIST
@@ -458,9 +460,10 @@ Here valid and invalid give the state of CONTROL.tables_valid, and flag means
 that STATUS.start_refused is set. A start request received at the same time
 from ``trig`` and COMMAND.start counts once.
 
-A stop leaves RUN at once. The outputs carry the mute code from the next
-launch edge, and slots from the ADC are discarded from then on. A stop in the
-middle of a window abandons that window.
+A stop leaves RUN at once, and the datapath halts one cycle later. The
+outputs carry the mute code from the next launch edge, and slots from the ADC
+are discarded from the cycle in which the datapath halts. A stop in the middle
+of a window abandons that window.
 
 A BIST start in RUN first stops the run. The outputs are muted at the next
 launch edge and every sequencer halts before the macros change to their BIST
@@ -510,7 +513,7 @@ The output registers load the mute code synchronously at a launch edge and
 are never cleared asynchronously.
 
 Code j of a run (j = 0, 1, 2 and so on) is launched at the (j+1)-th launch
-edge after the one at which the state became RUN, so code 0 is launched at
+edge after the one at which the datapath started, so code 0 is launched at
 the end of cycle 4. The pipeline latency from the tone engine to the code
 is given with the sample-path arithmetic (Bintulu-LDG Specification, section
 2.2), so that the reference model's code
@@ -552,10 +555,10 @@ rising edge is a start request. It must stay high, and then low, for at least
 two ``clk`` periods (16.3 ns) so that a ``clk`` edge samples each level
 clear of the flip-flop's setup and hold time.
 
-``stat_run`` is high in RUN. It rises one ``clk`` cycle after the launch
-edge at which the state becomes RUN and falls one cycle after the state
-leaves RUN. ``stat_fault`` is the OR of the overload bits
-and bist_fail. Both come from flip-flops on the always-on branch and change
+``stat_run`` is high in RUN. It rises one ``clk`` cycle after the state
+becomes RUN, at the launch edge at which the datapath starts, and falls one
+cycle after the state leaves RUN. ``stat_fault`` is the OR of the overload
+bits and bist_fail. Both come from flip-flops on the always-on branch and change
 only at ``clk`` edges, but they are read asynchronously, with no timing
 relation to any clock.
 
@@ -607,8 +610,9 @@ and the other registers keep their values through a soft reset.
 ``rst_n`` is asserted asynchronously in every domain and released
 synchronously in each domain by its own two-flip-flop synchronizer. Each
 domain leaves reset on the second or third rising edge of its own clock after
-``rst_n`` rises. A domain whose clock is stopped stays in reset until its
-clock runs. With ``test_mode`` high, every domain's reset follows ``rst_n``
+``rst_n`` rises, and each unit of the ``clk`` domain one edge later, through
+a release stage of its own. A domain whose clock is stopped stays in reset
+until its clock runs. With ``test_mode`` high, every domain's reset follows ``rst_n``
 directly.
 
 ``rst_n`` must stay low for at least 200 ns with all three clocks running.

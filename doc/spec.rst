@@ -90,7 +90,8 @@ Wrappers hold every macro and special cell. ``ldg_sram_256x64``,
 ``RM_IHPSG13_1P_<words>x<bits>_c2_bm_bist`` macro with ``A_DLY`` tied to 1,
 bring its BIST port out and register its read data. ``ldg_icg`` wraps
 ``sg13g2_slgcp_1``, ``ldg_sync`` a two-flip-flop synchronizer and
-``ldg_clkmux`` the test clock multiplexer. The package ``ldg_pkg`` holds
+``ldg_clkmux`` the test clock multiplexer. ``ldg_reset_stage`` is the local
+reset release of each unit and wrapper. The package ``ldg_pkg`` holds
 ``NS_ORDER``, and the generated package ``ldg_coef_pkg`` holds the shaper
 coefficients for each order.
 
@@ -173,9 +174,9 @@ Sample-period schedule and memory budgets
 Schedule
 ::::::::
 
-Cycle 0 of every sample period has DAC phase 0, because a run begins at a
-launch edge and 640 = 128 x 5. The tone engine issues tone t at cycle 4t, so
-the 36 tones take cycles 0 to 143. It writes back the advanced phase of tone
+Cycle 0 of every sample period has DAC phase 0, because the datapath begins a
+run at a launch edge and 640 = 128 x 5. The tone engine issues tone t at
+cycle 4t, so the 36 tones take cycles 0 to 143. It writes back the advanced phase of tone
 t at the fixed cycle 4t + ``TONE_WB``, given with the tone-engine arithmetic.
 Each lane spends 128 MAC cycles on HB1 and 2 x 32 on HB2 for every input
 sample, 192 cycles in all, reading one coefficient a cycle that all four
@@ -183,6 +184,44 @@ lanes share. The five CIC integrators update once per 5 cycles, one a cycle,
 and the shaper is a loop of five single-cycle stages that closes in one code
 period. The TDM slots arrive every 160 cycles at a position that drifts
 through the period, because the ADC clock is asynchronous.
+
+Run enables at the units
+::::::::::::::::::::::::
+
+The run controller sits with the clock and reset block at the west edge, and
+the units it enables are spread over a core 1.7 mm wide. Its run, clear and
+cycle-count outputs therefore come straight from its own flip-flops, and every
+receiver registers them again on arrival, so no enable crosses the die within
+one cycle. The BIST controller's port and hold registers are treated the same
+way at the ten SRAM wrappers and the ten arbiters. The table below lists the
+receiving registers.
+
+=====================  ==================  ==========================================
+Signal                 Source register     Registered again in
+=====================  ==================  ==========================================
+run                    ``run_early_q``     tone engine, filter sequencer, four lanes,
+                                           four CICs, shaper, correlator, LMS, TDM
+                                           receiver
+clear                  ``clear_early_q``   the same units but LMS and TDM receiver
+cycle count            ``cyc_q``           tone engine, four CICs, shaper, correlator
+BIST enable, enables,  ``ldg_mbist`` port  each of the ten SRAM wrappers
+address, data          registers
+BIST hold              ``hold_q``          each of the ten arbiters
+=====================  ==================  ==========================================
+
+Every receiving register carries the keep attribute on its declaration and on
+its always block, because the SystemVerilog front end of synthesis attaches
+it to the flip-flop only from the block. Synthesis then keeps one copy per
+receiver. The datapath follows the run
+controller's state by exactly one cycle. The run controller therefore enters
+RUN one cycle before a launch edge, directly from CLEAR when the clear
+sequence ends in that cycle and from ALIGN otherwise, and the datapath starts
+at the launch edge as before. A stop or a BIST start reaches the datapath one
+cycle after the state leaves RUN, so the datapath runs one cycle more than
+the state. The mute still comes from the run controller, so the outputs are
+muted from the same launch edge as before. BIST accesses reach the macros one
+cycle later, and the hold of the functional ports moves with them, so the
+exclusion around every change of ``A_BIST_EN`` is unchanged.
 
 Memory budgets
 ::::::::::::::
@@ -326,18 +365,24 @@ The chip has one reset pin, ``rst_n``, and two soft resets written through
 COMMAND, dp_reset for the ``clk`` datapath and tdm_reset for the TDM receiver.
 ``rst_n`` is asserted asynchronously and released synchronously in each
 domain, and each domain leaves reset two or three edges of its own clock after
-``rst_n`` rises. The ``clk_aon`` domain is released within 3 x 8.138 =
-24.4 ns, before the ring domain (up to 150 ns), so the ``clk`` side is ready
-before the first frame can end. The clear sequence then takes 256 cycles
-(2.08 us) before memory commands are accepted. The Bintulu-LDG Interface,
-section 9, gives what each reset clears.
+``rst_n`` rises. Inside the ``clk`` domain every unit and every SRAM wrapper
+then releases its own registers through a local stage (``ldg_reset_stage``),
+one flip-flop on the unit's clock that is cleared with the incoming reset and
+set at the next edge. The release net then stays inside the unit, and no
+buffer tree carries a deassertion across the die. The units of the
+``clk_aon`` branch are released within 4 x 8.138 = 32.6 ns, before the ring
+domain (up to 150 ns), so the ``clk`` side is ready before the first frame
+can end. The clear sequence then takes 256 cycles (2.08 us) before memory
+commands are accepted. The Bintulu-LDG Interface, section 9, gives what each
+reset clears.
 
 No reset disturbs the DAC pins. The DAC divider and the forwarded-clock
 flip-flops have no reset, and the output
 registers load the mute code synchronously at a launch edge while the
 datapath is in reset. No port accepts a transfer while the logic behind it is
 in reset. With ``test_mode`` high, every domain's reset comes straight from
-``rst_n``, so a scan shift through a reset synchronizer cannot reset a domain.
+``rst_n``, past the synchronizers and the local stages alike, so a scan shift
+through either cannot reset a domain or a unit.
 
 The minimum lengths follow from the clocks and handshakes that each reset
 must clear. The table below gives them.
@@ -457,9 +502,17 @@ flip-flops, is summarized in the table below, together with the outline that
 52% starting utilization sets. The flow settings fix this outline
 (``LDG_CORE_SIDE``), so later netlists no longer resize the core. A later
 change of the RTL needs a reason from a timing or sign-off report, a review
-finding or a failing test. One such change followed, for a sign-off timing
-report: the BIST compares the wrappers' read registers instead of the macro
-outputs, as the Test section describes. The outline stays as frozen.
+finding or a failing test. Two such changes followed, each for a sign-off
+timing report. In the first, the BIST compares the wrappers' read registers
+instead of the macro outputs, as the Test section describes. The second
+answers run sign2, whose worst setup path at the slow corner (-5.37 ns, 734
+failing endpoints) ran from the run controller's state copies through the
+clear-enable logic to the clear copies in ``ldg_core``, which fed units
+across the whole core in one cycle, and whose worst recovery path (-0.70 ns)
+ran from the ``clk_aon`` reset synchronizer through a chain of buffers to 240
+reset pins. Run, clear, cycle count, BIST port and BIST hold are now
+registered at every receiver (section 4.2), and every unit releases its
+reset through a local stage (section 6). The outline stays as frozen.
 
 ========================================  ===========================
 Item                                      Value
@@ -682,9 +735,10 @@ pattern through every chain of the final netlist.
 
 Memory BIST runs March C- on all ten macros at 122.88 MHz through their BIST
 ports. March C- takes ten operations for each word, so a 256-word macro takes
-2,560 cycles. The comparator takes each read from the wrapper's read
-register, two cycles after the read, so that no logic follows a macro output
-in BIST either. A BIST start first stops the run, mutes the outputs and halts the
+2,560 cycles. Each wrapper registers the BIST port before the macro, and the
+comparator takes each read from the wrapper's read register, three cycles
+after the controller issues it, so that no logic follows a macro output in
+BIST either. A BIST start first stops the run, mutes the outputs and halts the
 sequencers, and the macro enables stay low for one cycle on each side of
 every change of ``A_BIST_EN``, as the macro datasheet requires. The pass or
 fail of each macro is read from BIST_RESULT, and a failure sets
