@@ -4,9 +4,10 @@ Bintulu-LDG Design Review
 
 The architecture was worked through concrete cases before design began, and
 each fault that could be shown is kept below with its fix and the test or run
-that covers it. Rows R15 to R20 came from a second pass over the plan. Every
-fix is part of the Bintulu-LDG Specification. A covering test marked open
-does not exist yet, and a run that misses is marked with its figure.
+that covers it. Rows R15 to R20 came from a second pass over the plan, and
+R21 and R22 from the first synthesis and from run sign2. Every fix is part of
+the Bintulu-LDG Specification. A covering test marked open does not exist yet,
+and a run that misses is marked with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,21 @@ does not exist yet, and a run that misses is marked with its figure.
        south-east corner between the two DAC bands.
      - tests/units/run_units.sh (every code of every order against the model);
        placed timing at the slow corner
+   * - R22
+     - major
+     - In run sign2 the run controller's clear and run copies were loaded
+       from next-state logic and drove units across the 1.7 mm core in one
+       cycle (worst setup -5.37 ns, 734 endpoints). The ``clk_aon`` reset
+       synchronizer released 240 reset pins through a buffer chain (recovery
+       -0.70 ns), and the BIST controller drove the ten macros' BIST ports
+       directly (address slew 3.59 ns).
+     - Run control drives run, clear and the cycle count from plain
+       flip-flops, and every unit registers them again. The wrappers register
+       the BIST port and the arbiters the BIST hold. Every unit and wrapper
+       releases its reset through a local stage. The datapath follows the
+       state by one cycle, and RUN begins one cycle ahead of the launch edge,
+       so codes and rates are unchanged.
+     - ``+test=workload`` and every other bench run; tests/units (ctrl_run
+       checks the run and clear flops against the state and the unit's cycle
+       0 at DAC phase 0, ctrl_mbist the exclusion at the macro pins); timing
+       of the next sign-off run
