@@ -15,13 +15,13 @@ CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
 SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
 
 .PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
-        check-four-state check-scan check-scripts-fail
+        check-four-state check-scan check-top-layer check-scripts-fail
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan check-clock-tree check-trunk check-em check-tm2 \
-	              check-idle-power check-four-state check-scan; do \
+	              check-idle-power check-four-state check-scan check-top-layer; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -58,6 +58,9 @@ check-four-state:
 check-scan:
 	cd $(PROJECT) && signoff/scan_shift.sh $(FINAL_V) $(SCAN_LENGTHS) $(CHECKS)/scan_shift
 
+check-top-layer:
+	cd $(PROJECT) && ODB=$(FINAL_ODB) $(CHECK_TCL) signoff/check_top_layer.tcl
+
 # Each script must fail on its own bad input, and for the figure it judges.
 check-scripts-fail:
 	mkdir -p $(CHECKS)/cases
@@ -82,4 +85,8 @@ check-scripts-fail:
 	  | tee $(CHECKS)/cases/four_state.log | grep -q '^FAIL  four-state reset: unknown after reset: stat_run'
 	cd $(PROJECT) && signoff/scan_shift.sh tests/cases/mini_chip_faults.v 3 3 3 3 $(CHECKS)/cases/scan_shift \
 	  | tee $(CHECKS)/cases/scan_shift.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
+	cd $(PROJECT) && CASE_DEF=tests/cases/top_layer_high.def CASE_ODB=$(CHECKS)/cases/top_layer_high.odb \
+	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/top_layer_high.log
+	cd $(PROJECT) && ODB=$(CHECKS)/cases/top_layer_high.odb $(CHECK_TCL) signoff/check_top_layer.tcl \
+	  | tee $(CHECKS)/cases/top_layer.log | grep -q '^FAIL  top layer: 3 of'
 	@echo "every script failed on its bad input"
