@@ -93,9 +93,11 @@ $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
 # The flow's merged GDS is read and never changed, so that the step can
 # repeat, and the finished GDS replaces 6_final.gds, which sign-off and the
 # views read. The kit's seal ring spans the die 25 um inside its edge, in the
-# margin that the pad ring leaves.
+# margin that the pad ring leaves. Metal fill is the kit's own filler, run
+# from the kit by finish_gds.py, with gap fill among the core's routes.
 KIT_SCRIPTS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SEAL_GDS     = $(BUILD)/objects/ihp-sg13g2/ldg_chip/$(VARIANT)/sealring.gds
+FILL_WORK    = $(BUILD)/objects/ihp-sg13g2/ldg_chip/$(VARIANT)/fill
 
 .PHONY: finish-gds
 finish-gds:
@@ -107,7 +109,7 @@ finish-gds:
 	  klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	    -rd width=$$width -rd height=$$height -rd output=$(SEAL_GDS)
 	cd $(PROJECT) && $$PYTHON_EXE flow/finish_gds.py --input $(RESULTS)/6_1_merged.gds --seal $(SEAL_GDS) \
-	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json --output $(RESULTS)/6_final.gds
+	  --work $(FILL_WORK) --output $(RESULTS)/6_final.gds
 
 views: final
 	set -e; for corner in typ slow fast; do \

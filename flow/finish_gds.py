@@ -3,10 +3,11 @@
 # Seal ring and fill in the streamed chip GDS
 # ============================================================================
 """Usage: finish_gds.py --input 6_1_merged.gds --seal sealring.gds
-                        --rules fill.json --output 6_final.gds [--top ldg_chip]"""
+                        --work DIR --output 6_final.gds [--top ldg_chip]"""
 
 import argparse
-import json
+import os
+import subprocess
 import sys
 import time
 
@@ -28,13 +29,22 @@ GATPOLY_BOX = (0.0, 0.4, 5.0, 4.4)
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 
-# Metal1 to Metal5 fill squares stand 0.5 um apart, closer than the flow's
-# 1.2 um and just above the kit's 0.42 um (MFil.b), because the global Metal2
-# minimum of 35% was missed with 0.8 um (27.6%, run sign1).
-METAL_FILL_SPACE_UM = {"Metal1": 0.5, "Metal2": 0.5, "Metal3": 0.5, "Metal4": 0.5, "Metal5": 0.5}
-
 # Layers that stand in the way of device fill, whatever their datatype
 DEVICE_LAYERS = {1, 5, 6, 7, 14, 26, 28, 31, 32, 46}
+
+# Metal layers of the kit's filler, with its fill and no-fill datatypes
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+                "TopMetal1": 126, "TopMetal2": 134}
+DRAWING = 0
+FILL = 22
+NO_FILL = 23
+
+# Macros and pad cells are the only cells with a side over 50 um.
+HARD_CELL_SIDE_UM = 50.0
+SRAM_MARKER = (25, 0)
+
+KIT_FILLER = "libs.tech/klayout/tech/scripts/filler.py"
+FILLER_TIMEOUT_S = 3600
 
 
 START = time.time()
@@ -109,7 +119,7 @@ def instance_boxes(top):
 
 
 # ============================================================================
-# Fill
+# Device fill
 # ============================================================================
 def grid(area, pitch, shapes):
     """Tiles of a fixed grid that lie wholly inside the area, one region per shape."""
@@ -138,6 +148,9 @@ def grid(area, pitch, shapes):
     return placed
 
 
+# Device fill stays a grid of the flow's own, and the kit's filler runs with
+# no_activ, because its Activ and GatPoly step is far slower than its metal
+# steps on a die of this size.
 def device_fill(layout, top, allowed, instances):
     blocked = instances.sized(um(DEVICE_MARGIN_UM))
     for index in layout.layer_indexes():
@@ -151,78 +164,143 @@ def device_fill(layout, top, allowed, instances):
     log(f"Activ and GatPoly fill {activ.count()} tiles ({time.time() - START:.0f} s)")
 
 
-def metal_fill(layout, top, allowed, instances, rules, filled_box):
-    """Metal fill where the flow's own fill did not go.
+# ============================================================================
+# Metal fill
+# ============================================================================
+def memory_keepout(layout, top):
+    """No-fill marks over the memories, on the metals that each draws.
 
-    Squares of the longer side of the flow's fill boxes, which is the kit's
-    maximum fill width, give the density windows at the die's edge more metal
-    than the flow's bars would.
+    The kit's rules allow fill in a macro's own gaps, but fill inside the
+    array would load lines that the macro's timing models leave out, so
+    Metal1 to Metal4 of every memory stay as delivered. The kit's pad cells
+    take the kit's fill, because the global Metal2 minimum is not met
+    without it.
     """
-    outside = allowed - db.Region(filled_box) if filled_box is not None else allowed
-    for name, rule in rules["layers"].items():
-        opc = rule["non-opc"]
-        number, fill_type = rule["layer"], opc["datatype"]
-        side = max(opc["width"][0], opc["height"][0])
-        space_fill = METAL_FILL_SPACE_UM.get(name, opc["space_to_fill"])
-        space_other = opc["space_to_non_fill"]
-        blocked = instances.sized(um(space_other))
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            if info.layer != number:
-                continue
-            near = db.RecursiveShapeIterator(layout, top, index, outside.sized(um(space_other)), True)
-            near.max_depth = 0
-            margin = space_fill if info.datatype == fill_type else space_other
-            blocked += db.Region(near).sized(um(margin))
-        area = outside - blocked
-        pitch = (side + space_fill, side + space_fill)
-        (region,) = grid(area, pitch, [(0.0, 0.0, side, side)])
-        top.shapes(layer(layout, number, fill_type)).insert(region)
-        log(f"{name} fill {region.count()} boxes outside the flow's fill ({time.time() - START:.0f} s)")
+    marker = layout.find_layer(*SRAM_MARKER)
+    if marker is None:
+        raise CannotRun(f"no cell draws the memory layer {SRAM_MARKER}")
+    drawn = {}
+    marks = {name: db.Region() for name in METAL_LAYERS}
+    memories = 0
+    for inst in top.each_inst():
+        cell = inst.cell
+        if cell.cell_index() not in drawn:
+            if cell.begin_shapes_rec(marker).at_end():
+                drawn[cell.cell_index()] = []
+            else:
+                drawn[cell.cell_index()] = [
+                    name for name, number in METAL_LAYERS.items()
+                    if (index := layout.find_layer(number, DRAWING)) is not None
+                    and not cell.begin_shapes_rec(index).at_end()]
+        if drawn[cell.cell_index()]:
+            memories += 1
+        for name in drawn[cell.cell_index()]:
+            marks[name].insert(inst.bbox())
+    if memories == 0:
+        raise CannotRun(f"no instance draws the memory layer {SRAM_MARKER}")
+    for name, region in marks.items():
+        top.shapes(layer(layout, METAL_LAYERS[name], NO_FILL)).insert(region.merged())
+    log(f"no-fill marks over {memories} memories")
 
 
-# Metal2 to Metal5 fill among the routes of the core, at the kit's own
-# spacing to metal (MFil.c, 0.42 um, kept at 0.5) rather than the flow's 1 um,
-# because the global Metal2 minimum of 35% was missed by 7 points with the
-# flow's fill alone. Macros keep it off by their outline.
-CORE_FILL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-CORE_FILL_SIDE_UM = 1.0
-CORE_FILL_SPACE_UM = 0.5
-MACRO_AREA_UM2 = 5000.0
+def no_fill_shapes(layout, top):
+    """Every top-level no-fill shape, by metal layer."""
+    found = {}
+    for name, number in METAL_LAYERS.items():
+        index = layout.find_layer(number, NO_FILL)
+        found[name] = db.Region(top.shapes(index)) if index is not None else db.Region()
+    return found
 
 
-def core_metal_fill(layout, top, filled_box, fill_type):
-    """Fill squares in the gaps that the flow's fill left inside the core."""
-    macros = db.Region()
+def kit_metal_fill(work, prefill, filled):
+    """Metal1 to TopMetal2 fill by the kit's own filler, inside the seal ring."""
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        raise CannotRun("PDK_ROOT is not set")
+    script = os.path.join(pdk_root, "ihp-sg13g2", KIT_FILLER)
+    if not os.path.isfile(script):
+        raise CannotRun(f"cannot read the kit's filler {script}")
+    environment = dict(os.environ, PDK="ihp-sg13g2",
+                       KLAYOUT_PATH=os.path.join(pdk_root, "ihp-sg13g2", "libs.tech", "klayout"))
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", script,
+               "-rd", f"output_file={filled}", "-rd", "no_activ", prefill]
+    log_path = os.path.join(work, "filler.log")
+    if os.path.exists(filled):
+        os.remove(filled)
+    with open(log_path, "w") as stream:
+        result = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
+                                timeout=FILLER_TIMEOUT_S, check=False)
+    with open(log_path) as stream:
+        text = stream.read()
+    if result.returncode != 0 or not os.path.isfile(filled):
+        raise CannotRun(f"the kit's filler returned {result.returncode} without {filled} (see {log_path})")
+    for step in ("Start filling Metal", "Start filling TopMetal"):
+        if step not in text:
+            raise CannotRun(f"the kit's filler log {log_path} lacks '{step}'")
+    log(f"kit filler done ({time.time() - START:.0f} s)")
+
+
+def count_fill(layout, top):
+    counts = {}
+    for name, number in METAL_LAYERS.items():
+        index = layout.find_layer(number, FILL)
+        counts[name] = 0 if index is None else sum(1 for _ in top.begin_shapes_rec(index).each())
+    return counts
+
+
+# ============================================================================
+# Gap fill
+# ============================================================================
+# Metal2 to Metal5 fill in the gaps that the kit's filler leaves among the
+# core's routes. Its small squares stand 1.5 um apart on one grid for the whole
+# chip, which left the core windows of Metal2 under 25% (M2Fil.h), so these
+# keep 0.45 um to metal and fill (MFil.c asks 0.42) and are aligned to each
+# gap on its own. Bars along the routing direction go first, then squares.
+GAP_FILL_LAYERS = {"Metal2": "vertical", "Metal3": "horizontal", "Metal4": "vertical", "Metal5": "horizontal"}
+GAP_FILL_WIDTH_UM = 1.0
+GAP_FILL_LENGTH_UM = 4.0
+GAP_FILL_SPACE_UM = 0.45
+
+
+def place_fill(layout, top, area, name, number, width, height, remaining=None):
+    cell = layout.create_cell(name)
+    cell.shapes(layer(layout, number, FILL)).insert(db.Box(0, 0, width, height))
+    space = um(GAP_FILL_SPACE_UM)
+    before = top.child_instances()
+    top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height),
+                    db.Vector(width + space, 0), db.Vector(0, height + space), None,
+                    remaining, db.Vector(space, space), None)
+    return top.child_instances() - before
+
+
+def gap_fill(layout, top, allowed):
+    keepout = db.Region()
     for inst in top.each_inst():
         box = inst.bbox()
-        if box.area() * layout.dbu * layout.dbu > MACRO_AREA_UM2:
-            macros.insert(box)
-    allowed = db.Region(filled_box) - macros.sized(um(CORE_FILL_SPACE_UM))
-    side = um(CORE_FILL_SIDE_UM)
-    pitch = um(CORE_FILL_SIDE_UM + CORE_FILL_SPACE_UM)
-    for name, number in CORE_FILL_LAYERS.items():
+        if max(box.width(), box.height()) > um(HARD_CELL_SIDE_UM):
+            keepout.insert(box)
+    area_allowed = allowed - keepout.merged().sized(um(GAP_FILL_SPACE_UM))
+    width, length = um(GAP_FILL_WIDTH_UM), um(GAP_FILL_LENGTH_UM)
+    for name, direction in GAP_FILL_LAYERS.items():
+        number = METAL_LAYERS[name]
         existing = db.Region()
-        for index in layout.layer_indexes():
-            if layout.get_info(index).layer == number:
-                shapes = top.begin_shapes_rec_overlapping(index, filled_box)
-                shapes.unselect_cells("RM_IHPSG13*")
-                existing += db.Region(shapes)
-        area = allowed - existing.sized(um(CORE_FILL_SPACE_UM))
-        log(f"{name} free area {area.area() * layout.dbu * layout.dbu / 1e6:.3f} mm2 ({time.time() - START:.0f} s)")
-        square = layout.create_cell(f"ldg_fill_{name}")
-        square.shapes(layer(layout, number, fill_type)).insert(db.Box(0, 0, side, side))
-        before = top.child_instances()
-        top.fill_region(area, square.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0))
-        placed = top.child_instances() - before
-        log(f"{name} fill {placed} squares among the core's routes ({time.time() - START:.0f} s)")
+        for datatype in (DRAWING, FILL):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                existing += db.Region(top.begin_shapes_rec(index))
+        area = area_allowed - existing.sized(um(GAP_FILL_SPACE_UM))
+        bar = (width, length) if direction == "vertical" else (length, width)
+        remaining = db.Region()
+        bars = place_fill(layout, top, area, f"ldg_gap_bar_{name}", number, *bar, remaining)
+        squares = place_fill(layout, top, remaining, f"ldg_gap_square_{name}", number, width, width)
+        log(f"{name} gap fill {bars} bar and {squares} square arrays ({time.time() - START:.0f} s)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Seal ring and fill in the chip GDS")
     parser.add_argument("--input", required=True)
     parser.add_argument("--seal", required=True)
-    parser.add_argument("--rules", required=True)
+    parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", default="ldg_chip")
     arguments = parser.parse_args()
@@ -233,21 +311,17 @@ def main():
     if len(tops) != 1 or tops[0].name != arguments.top:
         raise CannotRun(f"{arguments.input} has top cells {[cell.name for cell in tops]}, not {arguments.top} alone")
     top = tops[0]
-    with open(arguments.rules) as stream:
-        rules = json.load(stream)
     log(f"read {arguments.input} in {time.time() - START:.0f} s")
 
     # Flow fill
     # The flow streams its metal fill as a cell of its own. It is flattened,
-    # so that every shape that the database lacks stands in the top cell.
+    # so that the kit's filler and the gap fill keep their distance to it.
     flow_fill = fill_cell_of(layout, top)
-    filled_box = None
     if flow_fill is not None:
         fill_index = flow_fill.cell_index
-        filled_box = flow_fill.bbox()
         flow_fill.flatten()
         layout.delete_cell(fill_index)
-        log(f"flow fill flattened, it covers {filled_box.to_dtype(layout.dbu)}")
+        log("flow fill flattened")
     else:
         log("the GDS holds no fill of the flow")
 
@@ -266,11 +340,35 @@ def main():
         raise CannotRun(f"cells reach within {SEAL_MARGIN_UM} um of the seal ring at {outside.bbox().to_dtype(layout.dbu)}")
     log(f"seal ring placed, {instances.count()} cell outlines kept out")
 
-    # Fill
+    # Device fill
     device_fill(layout, top, allowed, instances)
-    metal_fill(layout, top, allowed, instances, rules, filled_box)
-    if filled_box is not None:
-        core_metal_fill(layout, top, filled_box, rules["layers"]["Metal2"]["non-opc"]["datatype"])
+
+    # Metal fill
+    os.makedirs(arguments.work, exist_ok=True)
+    prefill = os.path.join(arguments.work, "prefill.gds")
+    filled = os.path.join(arguments.work, "filled.gds")
+    own_marks = no_fill_shapes(layout, top)
+    memory_keepout(layout, top)
+    layout.write(prefill)
+    kit_metal_fill(arguments.work, prefill, filled)
+
+    layout = db.Layout()
+    layout.read(filled)
+    top = layout.cell(arguments.top)
+    if top is None or len(layout.top_cells()) != 1:
+        raise CannotRun(f"{filled} lacks the single top cell {arguments.top}")
+    # Temporary marks out, the input's own back
+    for name, number in METAL_LAYERS.items():
+        index = layout.find_layer(number, NO_FILL)
+        if index is not None:
+            top.shapes(index).clear()
+            top.shapes(index).insert(own_marks[name])
+    gap_fill(layout, top, allowed)
+    counts = count_fill(layout, top)
+    log("fill shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    empty = [name for name, count in counts.items() if count == 0]
+    if empty:
+        raise CannotRun(f"the kit's filler placed no fill on {', '.join(empty)}")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
@@ -281,6 +379,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (CannotRun, OSError, RuntimeError, KeyError, ValueError) as error:
+    except (CannotRun, OSError, RuntimeError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"FAIL  finish GDS: {error}")
         sys.exit(1)
