@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing repair round on the routed database
+# Hold and design-rule repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -9,10 +9,18 @@ set start   $::env(ECO_START)
 set finish  $::env(ECO_FINISH)
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
+set started [clock seconds]
+
+proc ldg_step {label} {
+  puts [format "LDG: %-40s %5.1f min" $label [expr {([clock seconds] - $::started) / 60.0}]]
+}
 
 # ----------------------------------------------------------------------------
-# Libraries and constraints
+# Libraries, modes and corners
 # ----------------------------------------------------------------------------
+# The functional constraints form the default mode, whose scenes are the two
+# corners. Shift and capture get a scene at each corner of their own, so that
+# every repair below sees all six.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -22,6 +30,15 @@ foreach corner {slow fast} {
 read_db $start
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+set scenes {slow slow fast fast}
+foreach mode {shift capture} {
+  read_sdc -mode $mode $::env(PROJECT_DIR)/constraints/$mode.sdc
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    lappend scenes ${mode}_$corner $corner
+  }
+}
+set_mode default
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
@@ -39,41 +56,63 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   set handle [open $reports/eco_$corner.spef w]
   puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
   close $handle
-  read_spef -corner $corner $reports/eco_$corner.spef
 }
 unset nominal
 file delete $reports/eco_nominal.spef
+foreach {scene corner} $scenes {
+  read_spef -corner $scene $reports/eco_$corner.spef
+}
+file delete $reports/eco_slow.spef $reports/eco_fast.spef
 
-# Nets that the repair adds or changes are estimated from their placement.
+# The wire RC must be set after the last scene is defined, or estimation
+# indexes past its tables and aborts. Nets that the repair adds or changes are
+# estimated from their placement.
 source $::env(PLATFORM_DIR)/setRC.tcl
+ldg_step "parasitics read"
 
 proc ldg_timing_summary {label} {
-  puts "LDG: $label"
+  puts "LDG: $label (worst of all modes and corners)"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  report_tns -digits 3
+  report_tns -max -digits 3
+  report_tns -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout
 }
-ldg_timing_summary "before the ECO, func"
+ldg_timing_summary "before the ECO"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
   > $reports/eco_before_hold.rpt
 
 # ----------------------------------------------------------------------------
 # State before the edits
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-set before {}
+set before_insts {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before_insts [$inst getName] \
+    [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc ldg_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] [ldg_net_pins $net]
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Fillers go so that new and resized cells find room. The pads drive the
-# board, so their nets stay as they are.
+# The pads drive the board, so the repair leaves their nets alone.
 remove_fillers
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
@@ -131,105 +170,24 @@ foreach net [$block getNets] {
   puts "LDG: clock net [$net getName] of [llength $loads] loads shared among $parts buffers"
 }
 
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+ldg_timing_summary "after the clock fanout split"
 
-# Useful skew
-# A register still short of setup, typically one that compares a macro's read
-# data in the cycle of the read, gets its clock later through a delay cell at
-# its clock pin, where its own paths and its hold slack leave room for it.
-# Delays are the slow corner's, and slacks are read in ns.
-set skew_cells {
-  sg13g2_buf_2         0.16
-  sg13g2_dlygate4sd1_1 0.31
-  sg13g2_dlygate4sd2_1 0.38
-  sg13g2_dlygate4sd3_1 0.69
-}
-set skew_margin 0.10
-proc ldg_clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || $path eq ""} { return "" }
-  return [expr {[$path arrival] * 1e9}]
-}
-set short {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-  lappend short [$path pin] [get_property $path slack]
-}
-# A later clock must stay inside the tree's present spread, so that the skew
-# limit holds.
-set latest 0.0
-foreach pin [sta::find_register_clk_pins [get_clocks clk] "rise_fall" 1 1] {
-  set arrival [ldg_clock_arrival $pin]
-  if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
-}
-puts [format "LDG: latest clk arrival %.3f ns" $latest]
-set skewed 0
-foreach {endpoint slack} $short {
-  set cell [get_cells -of_objects $endpoint]
-  if {![string match "sg13g2_*df*" [get_property $cell ref_name]]} continue
-  set clock_pin [get_pins -of_objects $cell -filter "direction==input && is_clock==1"]
-  if {[llength $clock_pin] != 1} continue
-  set need [expr {$::env(ECO_SETUP_MARGIN) - $slack}]
-  # Each search frees the paths of the one before, so slacks are read at once.
-  set out [find_timing_paths -path_delay max -from $clock_pin]
-  set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
-  set hold [find_timing_paths -path_delay min -to $cell]
-  set hold_slack [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
-  set room [expr {$latest - [ldg_clock_arrival $clock_pin]}]
-  set master ""
-  foreach {name delay} $skew_cells {
-    if {$delay + $skew_margin > $out_slack || $delay + $::env(HOLD_SLACK_MARGIN) > $hold_slack} break
-    if {$delay > $room} break
-    set master $name
-    if {$delay >= $need} break
-  }
-  if {$master eq ""} {
-    puts [format "LDG: no clock delay for %s (needs %.3f ns, own paths %.3f, hold %.3f, room %.3f)" \
-            [get_full_name $cell] $need $out_slack $hold_slack $room]
-    continue
-  }
-  set load [sta::sta_to_db_pin $clock_pin]
-  set flop [$load getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ldg_skew_$skewed]
-  set net [odb::dbNet_create $block ldg_skew_${skewed}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$load getNet]
-  $load disconnect
-  $load connect $net
-  [$buffer findITerm X] connect $net
-  lassign [$flop getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "LDG: %s clocked later through %s for %.3f ns of setup" [get_full_name $cell] $master $need]
-  incr skewed
-}
-if {$skewed > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# The flow's constraints hold test_mode low, where the crossings into the ring
-# and TDM registers carry no hold check, so hold is repaired again with
-# test_mode high.
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-
-# Capture mode
-# The at-speed paths from the tester's inputs in capture mode are repaired
-# last, with the capture constraints read over the functional ones. Buffers
-# stay, since they hold the functional hold repair.
-read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
-ldg_timing_summary "capture mode, before its repair"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+# Hold
+# Setup is not repaired here. Sizing for setup touched over a thousand nets in
+# run sign2's trial, and hold buffers are kept off any path whose setup slack
+# would fall below the setup margin, in any mode or corner. repair_design is
+# left out: on run sign2's database its 246 buffers took 41 ps from the worst
+# setup slack, and one of them was legalized 517 um from where it was placed.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+ldg_step "hold repaired"
 
 # Unchanged cells are locked, so that only new and resized cells move in
 # legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 2] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -238,45 +196,87 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-ldg_timing_summary "after repair, capture constraints over func, changed nets estimated"
+ldg_timing_summary "after repair, changed nets estimated"
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $reports/eco_after_hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $reports/eco_after_setup.rpt
 
 # ----------------------------------------------------------------------------
-# Wires
+# Wires of changed nets
 # ----------------------------------------------------------------------------
-# The router reads many of its own wires back as non-orthogonal (DRT-1010),
-# so it cannot start from the routed database. Every signal wire goes, and
-# detailed routing runs afresh on the updated guides.
-set changed 0
+# A net keeps its wires unless it is new, gained or lost a pin, or has a pin
+# on a cell that was added, moved, flipped or resized.
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && \
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  incr changed
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq $now} continue
+  dict set changed_insts $name 1
 }
 set cleared 0
+set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  set reroute [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [ldg_net_pins $net]}]
+  if {!$reroute} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set reroute 1
+        break
+      }
+    }
+  }
+  if {!$reroute} continue
+  incr touched
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   odb::dbWire_destroy $wire
   incr cleared
 }
-puts "LDG: $changed cells added, moved or resized; wires of $cleared nets cleared"
+puts "LDG: [dict size $changed_insts] cells added, moved or resized; $touched nets to route, wires of $cleared cleared"
 
-# Overflow left here is for the detailed router to clear. In run sign2 the
-# incremental route stopped on it (GRT-0232) with no wire yet drawn.
+# Pad nets
+# The detailed router reads the wires of the nets on the pads' core pins back
+# as non-orthogonal (DRT-1010 on net6906 at scan_out_3) and stops. They are
+# routed again from their guides, and are special during the antenna rounds,
+# so that their new wires are not read back either.
+set pad_nets {}
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend pad_nets $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts "LDG: [llength $pad_nets] pad nets routed again"
+
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+ldg_step "incremental global route"
 
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+ldg_step "detailed route"
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  foreach net $pad_nets { $net setSpecial }
   detailed_route {*}$route_args
+  foreach net $pad_nets { $net clearSpecial }
+  ldg_step "antenna round [expr {$round + 1}]"
 }
 check_antennas -report_file $reports/eco_antennas.log
 
+foreach bterm [$block getBTerms] {
+  [$bterm getNet] setDoNotTouch 0
+}
+
 global_connect
 write_db $finish
+ldg_step "written"
