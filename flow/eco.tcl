@@ -237,23 +237,50 @@ foreach net [$block getNets] {
 }
 puts "LDG: [dict size $changed_insts] cells added, moved or resized; $touched nets to route, wires of $cleared cleared"
 
-# Pad nets
-# The detailed router reads the wires of the nets on the pads' core pins back
-# as non-orthogonal (DRT-1010 on net6906 at scan_out_3) and stops. They are
-# routed again from their guides, and are special during the antenna rounds,
-# so that their new wires are not read back either.
-set pad_nets {}
-foreach inst [$block getInsts] {
-  if {![string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    lappend pad_nets $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Wires with extended ends
+# Read back from the database, a path point that carries an end extension
+# (off-grid macro and pad pins) is joined to the next segment as one
+# non-orthogonal wire (DRT-1010 on net6906 at scan_out_3, then on 33 memory
+# nets), and the router stops. Such nets are found in the DEF and routed again
+# from their guides. The round is still not usable: on run sign2's database
+# the router's first pass then read 797,685 markers, mostly shorts and minimum
+# area on Metal2 to Metal5 among wires that the round had not touched.
+write_def $reports/eco_wires.def
+set handle [open $reports/eco_wires.def r]
+set in_nets 0
+set extended {}
+set name ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} continue
+  if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} {
+    dict set extended $name 1
   }
 }
-puts "LDG: [llength $pad_nets] pad nets routed again"
+close $handle
+file delete $reports/eco_wires.def
+if {!$in_nets} {
+  error "LDG: no NETS section in the DEF written for the wire check"
+}
+set rerouted 0
+foreach name [dict keys $extended] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "LDG: net $name of the DEF is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rerouted
+}
+puts "LDG: [dict size $extended] nets with extended path points, wires of $rerouted cleared"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 ldg_step "incremental global route"
@@ -266,9 +293,7 @@ detailed_route {*}$route_args
 ldg_step "detailed route"
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  foreach net $pad_nets { $net setSpecial }
   detailed_route {*}$route_args
-  foreach net $pad_nets { $net clearSpecial }
   ldg_step "antenna round [expr {$round + 1}]"
 }
 check_antennas -report_file $reports/eco_antennas.log
