@@ -109,11 +109,84 @@ finish-gds:
 	cd $(PROJECT) && $$PYTHON_EXE flow/finish_gds.py --input $(RESULTS)/6_1_merged.gds --seal $(SEAL_GDS) \
 	  --rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json --output $(RESULTS)/6_final.gds
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS        ?= $(BUILD)/views
+VIEW_CORNERS := typ slow fast
+VIEW_MODES   := func shift capture bist
+VIEW_FILES   := ldg_chip.gds ldg_chip.lef ldg_chip.v ldg_chip_pg.v \
+                $(foreach corner,$(VIEW_CORNERS),ldg_chip_$(corner).lib ldg_chip_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),ldg_chip_$(mode).sdc)
+
+.PHONY: views-write views-read views-fails views-compare
+
 views: final
-	set -e; for corner in typ slow fast; do \
-	  cd $(PROJECT) && $(ORFS_ENV) VIEW_CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(BUILD)/views \
-	    $(OPENROAD) flow/views.tcl; \
+	$(MAKE) --no-print-directory views-write
+	$(MAKE) --no-print-directory views-read
+
+# The typical session also writes the netlists, abstract, GDS and SDC files.
+views-write:
+	mkdir -p $(VIEWS)
+	set -e; for corner in $(VIEW_CORNERS); do \
+	  cd $(PROJECT) && $(ORFS_ENV) VIEW_CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl > $(VIEWS)/write_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/write_$$corner.log; echo "FAIL  views: the $$corner session failed"; exit 1; }; \
 	done
+
+# Each view is read by its consumer: KLayout the GDS, OpenROAD the abstract,
+# and OpenSTA the netlist, parasitics, constraints and timing models, once for
+# every mode and corner. readback.txt keeps the slacks for views-compare.
+views-read:
+	@missing=0; for file in $(VIEW_FILES); do \
+	  test -s $(VIEWS)/$$file || { echo "FAIL  views: $(VIEWS)/$$file is missing or empty"; missing=1; }; \
+	done; test $$missing -eq 0
+	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(RESULTS)/6_final.def); \
+	  test -n "$$height" || { echo "FAIL  views: no DIEAREA in $(RESULTS)/6_final.def"; exit 1; }; \
+	  cd $(PROJECT) && $$PYTHON_EXE flow/views_gds.py $(VIEWS)/ldg_chip.gds $$width $$height || exit 1; \
+	  VIEWS=$(VIEWS) VIEW_DIE="$$width $$height" VIEW_TECH_LEF=$(call orfs_var,TECH_LEF) \
+	    $(OPENROAD) flow/views_lef.tcl > $(VIEWS)/read_lef.log 2>&1; \
+	  grep '^PASS\|^FAIL' $(VIEWS)/read_lef.log || tail -5 $(VIEWS)/read_lef.log; \
+	  grep -q '^PASS' $(VIEWS)/read_lef.log
+	rm -f $(VIEWS)/readback.txt
+	cd $(PROJECT) && export $(ORFS_ENV) && for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  log=$(VIEWS)/read_$${mode}_$$corner.log; \
+	  VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit -threads 1 flow/views_sta.tcl > $$log 2>&1; \
+	  grep '^PASS  views: ' $$log >> $(VIEWS)/readback.txt || { grep '^FAIL' $$log || tail -5 $$log; exit 1; }; \
+	done; done
+	cat $(VIEWS)/readback.txt
+
+# Worst slacks of the views against the sign-off run's own reports
+VIEW_TOLERANCE_NS ?= 0.002
+views-compare:
+	cd $(PROJECT) && $(PYTHON) flow/views_compare.py $(VIEWS)/readback.txt \
+	  $(SIGNOFF_OUT)/timing $(VIEW_TOLERANCE_NS)
+
+# A missing view, a SPEF of the wrong corner and an abstract without one of
+# its pins must each stop the read-back, and a first slack with a digit put
+# before its decimal point must fail the comparison. Run it after
+# views-compare has passed.
+VIEW_CASES  ?= $(PROJECT)/build/checks/cases/views
+views-fails:
+	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/missing $(VIEW_CASES)/corner $(VIEW_CASES)/pin
+	for case in missing corner pin; do \
+	  for file in $(VIEW_FILES); do ln -s $(VIEWS)/$$file $(VIEW_CASES)/$$case/$$file; done; \
+	done
+	rm $(VIEW_CASES)/missing/ldg_chip_fast.spef
+	ln -sf $(VIEWS)/ldg_chip_typ.spef $(VIEW_CASES)/corner/ldg_chip_slow.spef
+	rm $(VIEW_CASES)/pin/ldg_chip.lef
+	sed '/^  PIN trig$$/,/^  END trig$$/d' $(VIEWS)/ldg_chip.lef > $(VIEW_CASES)/pin/ldg_chip.lef
+	! $(MAKE) --no-print-directory views-read VIEWS=$(VIEW_CASES)/missing > $(VIEW_CASES)/missing.log 2>&1
+	grep -q '^FAIL  views: .*/ldg_chip_fast.spef is missing' $(VIEW_CASES)/missing.log
+	! $(MAKE) --no-print-directory views-read VIEWS=$(VIEW_CASES)/corner VIEW_CORNERS=slow VIEW_MODES=func \
+	  > $(VIEW_CASES)/corner.log 2>&1
+	grep -q "^FAIL  views: func slow: .* scales capacitance by '1.0', not 1.12" $(VIEW_CASES)/corner.log
+	! $(MAKE) --no-print-directory views-read VIEWS=$(VIEW_CASES)/pin > $(VIEW_CASES)/pin.log 2>&1
+	grep -q '^FAIL  views: abstract: no pin trig' $(VIEW_CASES)/pin.log
+	sed '1s/setup \(-*[0-9]*\)\./setup \11./' $(VIEWS)/readback.txt > $(VIEW_CASES)/readback.txt
+	! $(MAKE) --no-print-directory views-compare VIEWS=$(VIEW_CASES) > $(VIEW_CASES)/compare.log 2>&1
+	grep -q '^FAIL  views compare: [0-9]* modes and corners, largest difference' $(VIEW_CASES)/compare.log
+	@echo "the view read-back and comparison failed on every bad input"
 
 # Timing summary of a stage: make report STAGE=4_cts CORNER=fast MODE=shift
 STAGE  ?= 3_place
