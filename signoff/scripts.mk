@@ -15,7 +15,7 @@ CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
 SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
 
 .PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
-        check-four-state check-scan check-scripts-fail
+        check-four-state check-scan check-scripts-fail reports
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
@@ -83,3 +83,32 @@ check-scripts-fail:
 	cd $(PROJECT) && signoff/scan_shift.sh tests/cases/mini_chip_faults.v 3 3 3 3 $(CHECKS)/cases/scan_shift \
 	  | tee $(CHECKS)/cases/scan_shift.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
 	@echo "every script failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Delivery reports
+# ----------------------------------------------------------------------------
+# make reports RUN=NAME COMMIT=SHA writes NAME_ir_drop.rst (with its PNG),
+# NAME_supply_em.rst and NAME_idle_power.rst into REPORTS_OUT from the sign-off
+# run in SIGNOFF_OUT. The idle power report needs the activity and reports
+# that check-idle-power left in $(CHECKS)/power. Every report is written, and
+# the target fails if any of them could not be.
+REPORTS_OUT ?= $(PROJECT)/runs
+POWER_OUT    = $(CHECKS)/power
+
+reports:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "FAIL  reports: give RUN=NAME and COMMIT=SHA"; exit 1; }
+	status=0; cd $(PROJECT); \
+	$(PYTHON) signoff/report_ir.py --run $(RUN) --commit $(COMMIT) --signoff $(SIGNOFF_OUT) \
+	  --out $(REPORTS_OUT)/$(RUN)_ir_drop.rst || status=1; \
+	$(PYTHON) signoff/report_em.py --run $(RUN) --commit $(COMMIT) --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
+	  --out $(REPORTS_OUT)/$(RUN)_supply_em.rst || status=1; \
+	for state in idle workload; do \
+	  test -s $(POWER_OUT)/$$state.saif || { echo "FAIL  reports: no $(POWER_OUT)/$$state.saif, run check-idle-power first"; status=1; continue; }; \
+	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ACTIVITY=$(POWER_OUT)/$$state.saif \
+	    SCOPE=bench_activity/bench/dut REPORT=$(POWER_OUT)/$$state.split.rpt SPLIT=$(POWER_OUT)/$$state.split.tsv \
+	    $(CHECK_TCL) signoff/idle_power_split.tcl > $(POWER_OUT)/$$state.split.log 2>&1 \
+	    || { grep '^FAIL' $(POWER_OUT)/$$state.split.log || tail -5 $(POWER_OUT)/$$state.split.log; status=1; }; \
+	done; \
+	$(PYTHON) signoff/report_idle_power.py --run $(RUN) --commit $(COMMIT) --power $(POWER_OUT) \
+	  --signoff $(SIGNOFF_OUT) --out $(REPORTS_OUT)/$(RUN)_idle_power.rst || status=1; \
+	exit $$status
