@@ -156,7 +156,9 @@ views-read:
 	done; done
 	cat $(VIEWS)/readback.txt
 
-# Worst slacks of the views against the sign-off run's own reports
+# Worst slacks of the views against the sign-off run's own reports. The views
+# hold the same layout, extraction and constraints as the run, so the
+# tolerance covers rounding alone.
 VIEW_TOLERANCE_NS ?= 0.002
 views-compare:
 	cd $(PROJECT) && $(PYTHON) flow/views_compare.py $(VIEWS)/readback.txt \
