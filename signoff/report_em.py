@@ -19,7 +19,7 @@ from collections import defaultdict
 
 import check_em
 from check_em import COLUMNS, LIMIT_SHARE, POWER_SCALE, VIA_REACH_UM, CannotRun, Index, cut_between
-from report_rst import bullets, table, title, write
+from report_rst import bullets, shown, table, title, write
 
 # The kit's process specification (SG13G2 Process Specification, Rev. 1.2,
 # section 2.15) gives the LEF's current densities for 11 years at 105 C. Its
@@ -240,7 +240,7 @@ def main():
     text.append(title("3. Not covered", "-"))
     text.append("Only the core supplies that sign-off analysed are judged. Currents inside pads and macros, "
                 "signal nets, AC (RMS and peak) limits and Joule heating were not analysed.\n")
-    text.append(f"This report was written by signoff/report_em.py from {args.ir} and {args.odb}.\n")
+    text.append(f"This report was written by signoff/report_em.py from {shown(args.ir)} and {shown(args.odb)}.\n")
     write(args.out, "\n".join(text))
     print(f"DONE  EM report: worst {100 * worst_share:.1f}% of the DC limit at {POWER_SCALE} x power "
           f"(bar {100 * LIMIT_SHARE:.0f}%), in {args.out}")

@@ -16,7 +16,7 @@ import re
 import sys
 
 import check_idle_power
-from report_rst import CannotRun, bullets, figure, read_json, table, title, write
+from report_rst import CannotRun, bullets, figure, read_json, shown, table, title, write
 
 STATES = ("idle", "workload")
 TOLERANCE = 1e-3
@@ -161,8 +161,8 @@ def main():
     text.append("The bench runs have no cell delays, so glitch power is left out. Only the functional mode "
                 "at the slow corner was analysed. Cell pins without an entry in the activity file take the "
                 "activity that the timer propagates to them.\n")
-    text.append(f"This report was written by signoff/report_idle_power.py from {args.power} and "
-                f"{args.signoff}.\n")
+    text.append(f"This report was written by signoff/report_idle_power.py from {shown(args.power)} and "
+                f"{shown(args.signoff)}.\n")
     write(args.out, "\n".join(text))
     print(f"DONE  idle power report: idle {100 * share:.1f}% of full load (limit {100 * limit:.0f}%), "
           f"in {args.out}")

@@ -15,7 +15,8 @@ import os
 import re
 import sys
 
-from report_rst import CannotRun, bullets, check, figure, heat, read_json, read_toml, table, title, write, write_png
+from report_rst import (CannotRun, bullets, check, figure, heat, read_json, read_toml, shown, table, title,
+                        write, write_png)
 
 POWER_SCALE = 1.25
 RAILS = ("VDD", "VSS")
@@ -187,7 +188,7 @@ def main():
     text.append("The analysis is static. Dynamic drop, the package and bond wires, and the pads' own supplies "
                 "were not analysed. The ir check notes the following.\n")
     text.append(bullets(ir.get("notes", [])))
-    text.append(f"This report was written by signoff/report_ir.py from {args.signoff}.\n")
+    text.append(f"This report was written by signoff/report_ir.py from {shown(args.signoff)}.\n")
     write(args.out, "\n".join(text))
 
     worst = max(float(row[4]) for row in rows)

@@ -79,6 +79,12 @@ def table(header, rows):
     return "\n".join([rule, line(cells[0]), rule] + [line(row) for row in cells[1:]] + [rule]) + "\n"
 
 
+def shown(path):
+    """A path relative to the project's root where it lies inside it."""
+    relative = os.path.relpath(os.path.realpath(path), os.path.realpath(os.getcwd()))
+    return path if relative.startswith("..") else relative
+
+
 def bullets(lines):
     return "".join(f"- {line}\n" for line in lines)
 
