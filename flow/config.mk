@@ -17,6 +17,8 @@ export VERILOG_FILES     ?= $(LDG_RTL_FILES)
 export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
 export SDC_PROJECT        = $(SDC_FILE)
 export LDG_SCAN_FREE      = 1
+# Wire and via RC of every stage, fitted to the routed chip's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 export NUM_CORES          = 8
 
@@ -83,6 +85,9 @@ export SCAN_CHAINS        = 4
 # 0.62 packed the correlator into the channels between the memories, where
 # detailed routing then met most of its markers (runs/global_route.rst).
 export PLACE_DENSITY      = 0.58
+# Timing-driven placement aborts in the resizer's slack estimate (an
+# out-of-range index in OpenSTA's required-time search, run t1), so placement
+# is driven by wire length and routability, and timing is repaired after it.
 export GPL_TIMING_DRIVEN  = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -114,6 +119,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing and finish
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

@@ -19,7 +19,7 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 
 # The tree exists from the clock-tree stage on, so clocks then propagate.
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]

@@ -22,8 +22,8 @@ set_global_routing_layer_adjustment Metal5 0.10
 # More rounds for the last overflow between the memories
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 5 -verbose"
 
-# Timing repair on global-route parasitics is skipped. In run full1 the
-# incremental reroute after it was still fighting congestion beside the
-# memories after 50 minutes, while the repair had moved cells by up to 225 um.
-# Setup and hold are repaired after the clock tree and in the routed ECO.
+# The flow's own repair at this stage reroutes incrementally, which in run
+# full1 was still fighting congestion beside the memories after 50 minutes.
+# flow/grt_repair.tcl repairs on global-route parasitics instead, with bounded
+# cell moves, and routes the repaired placement afresh.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
