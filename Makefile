@@ -255,12 +255,17 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The project's own scripts run whatever the verdict, straight after it,
-# because they read the sign-off run's folder.
-# The whole run records its figures in runs/signoff.csv, which is committed.
+# The project's own scripts, the view comparison and the delivery reports run
+# whatever the verdict, straight after it, because they read the sign-off
+# run's folder. The whole run records its figures in runs/signoff.csv, which
+# is committed. RUN names the run in the reports.
+RUN    ?= signoff
+COMMIT ?= $(shell git -C $(PROJECT) rev-parse --short HEAD)
 signoff: views power-sources
 	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml --record; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory views-compare || status=1; \
+	  $(MAKE) --no-print-directory reports RUN=$(RUN) COMMIT=$(COMMIT) || status=1; exit $$status
 
 include signoff/scripts.mk
 

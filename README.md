@@ -67,7 +67,10 @@ cells, so the planned size was corrected to the measured one (about 63,000)
 with a ceiling of twice that, 126,000 cells.
 
 Every signal port of the padded chip is a bond pad on TopMetal2, so the
-routing limit no longer names a top layer.
+routing limit no longer names a top layer. `signoff/check_top_layer.tcl`
+measures instead that no signal or clock wire runs above Metal5 on the final
+database; `make signoff` runs it, and `make check-scripts-fail` shows it
+failing on a net routed through TopMetal1 (`tests/cases/top_layer_high.def`).
 
 ## RTL freeze
 
@@ -78,12 +81,17 @@ at 52% starting utilization sets a core of 1,686.72 x 1,689.66 um and a die of
 later RTL change needs a reason from a report, a review finding or a failing
 test.
 
-One change followed the freeze. The first routed database (run sign1) read
--4.23 ns at the memory BIST's compare registers, whose logic took the raw
-macro outputs across up to 900 um of wire in the cycle after each read. The
-wrappers now load their read registers on BIST reads too, and the BIST
-compares those registers a cycle later. No other unit changed, and the BIST
-run length is the same.
+Two changes followed the freeze, each for a sign-off timing report. The
+first routed database (run sign1) read -4.23 ns at the memory BIST's compare
+registers, whose logic took the raw macro outputs across up to 900 um of wire
+in the cycle after each read. The wrappers now load their read registers on
+BIST reads too, and the BIST compares those registers. Run sign2 then read
+-5.37 ns from the run controller's state through the clear-enable logic to
+the clear copies, which fed units across the whole core in one cycle, and
+-0.70 ns of recovery from the reset synchronizer to 240 reset pins. Run,
+clear, cycle count, the BIST port and the BIST hold are now registered at
+every receiver, and each unit releases its reset through a local stage. The
+specification's RTL freeze section gives the cycle relations that changed.
 
 ## Tools
 
