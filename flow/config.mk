@@ -112,7 +112,9 @@ export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL        = $(FLOW_DIR)/clock_leaves.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN  = 0.05
+# Run sign2 met hold with 0.05 ns of margin after the tree and missed it by
+# 0.127 ns routed at the memories' data inputs, so the tree stage keeps more.
+export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # ----------------------------------------------------------------------------

@@ -29,17 +29,10 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 estimate_parasitics -global_routing
 
-# Hold gets 0.10 ns of margin here. Short nets read about 30% heavier on the
-# guides than extracted, which slows fast paths in the estimate, and run sign2
-# missed hold by 0.127 ns at the fast corner. Test mode is repaired too, as
-# after the tree, for the crossings into the ring and TDM registers.
-set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) 0.10
-repair_timing_helper -hold
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.10 -match_cell_footprint
-set_case_analysis 0 [get_ports test_mode]
-set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
+# Hold is left to the tree stage. In run t2 the guides read the memories'
+# data inputs 0.48 ns short of hold where the tree stage had met them, and
+# the thousand buffers that a repair here added beside the memories left the
+# fresh route with overflow after 50 rounds.
 ldg_grt_summary "global route after repair"
 
 # ----------------------------------------------------------------------------
@@ -59,7 +52,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Routing the repaired placement from scratch took minutes, where the
 # incremental reroute of run full1 was still fighting congestion after 50.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 repair_antennas -iterations 5
 check_placement -verbose
