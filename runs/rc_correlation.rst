@@ -84,3 +84,52 @@ tree's own balancing now works on nearly the figure that sign-off measures.
 Over all nets longer than 20 um the fitted estimates read high (median 1.28
 at placement, 1.31 at global route), because short nets run shorter than
 their estimate; for setup the error is on the safe side.
+
+Trial runs t1 and t2
+--------------------
+
+Run t1 took the RTL of run sign2 through placement, the tree and global
+route with the fitted values, at 6 threads. Timing-driven placement, tried
+first, aborted in its first non-virtual round (overflow 0.634) inside the
+resizer's slack estimate::
+
+  Assertion '__n < this->size()' failed.
+  6# sta::RequiredCmp::requiredsSave(sta::Vertex*, sta::StaState const*)
+  10# rsz::Rebuffer::fullyRebuffer(sta::Pin*)
+  12# gpl::TimingBase::executeTimingDriven(bool)
+
+The same abort is an open report against OpenSTA for an SG13G2 block with
+SRAMs, so placement stays driven by wire length and routability. With the
+fitted values the tree's balancing ended at a clock span of 0.445 ns (sign2:
+0.874 ns), and the tree's setup repair ended at -0.684 ns, where the platform
+values had let it end at +0.001 ns. The repair on global-route parasitics
+then stopped with ``EST-0104 inconsistent parasitics state``, because the
+antenna diodes added just before it had left nets that the estimator
+refuses; a placement estimate ahead of the global-route estimate clears them.
+
+Run t2 took the RTL with registers at every receiver of the cross-die
+controls through global route (8 threads). The table below gives its
+figures.
+
+==================================  ================  ================
+Figure (slow corner)                Run t2            Run sign2
+==================================  ================  ================
+Setup endpoints short after tree    1,232             n/a
+Setup after the tree's repair       +0.002 ns         +0.001 ns
+Setup on the guides, before repair  -3.533 ns         -3.283 ns (a)
+Setup TNS on the guides             -179.8 ns         n/a
+Design-rule repair on the guides    394 buffers       not run
+Setup after repair on the guides    +0.001 ns         not run
+Global-route overflow, first route  0                 0
+==================================  ================  ================
+
+(a) the platform's values on run sign2's global-route database.
+
+The hold repair on the guides then met 982 endpoints short of its 0.10 ns
+margin, worst -0.478 ns at the tone state memory's data inputs, which the
+tree stage had met with 0.05 ns to spare. It added about a thousand buffers
+beside the memories, the bounded legalization failed (DPL-0036) and the
+unbounded one moved a cell by 348 um, and the fresh route still had overflow
+after 76 rounds, when the run was stopped. Hold is therefore repaired after
+the tree only, with 0.15 ns of margin, which covers the 0.177 ns by which run
+sign2's routed hold fell below its tree-stage figure.

@@ -29,3 +29,8 @@ sign1,58888 cells,sign-off (extracted),58888,1686.72,51.91,-4.23,-374.3,-0.31,,d
 eco3,58888 cells,5_2_route after routed ECO,58888,1686.72,51.91,-5.14,-315.8,-0.17,,0,,signoff_run.rst
 sign2,63324 cells,4_cts,63324,1686.72,51.91,0.001,0.0,,,,,signoff_run.rst
 sign2,63324 cells,sign-off (extracted),63324,1686.72,51.91,-5.37,-678,-0.127,,density 29.7% Metal2,1262780,signoff_run.rst
+t1,63324 cells,3_3_place_gp timing-driven,63324,1686.72,51.91,,,,,,,rc_correlation.rst
+t1,63324 cells,4_cts fitted RC,63324,1686.72,51.91,-0.684,-5.7,0.050,,,,rc_correlation.rst
+t2,66976 cells,4_cts fitted RC,66976,1686.72,,0.002,0.0,0.050,,,,rc_correlation.rst
+t2,66976 cells,5_1_grt before repair,66976,1686.72,,-3.533,-179.8,-0.478,0,,,rc_correlation.rst
+t2,66976 cells,5_1_grt after repair,66976,1686.72,,0.001,0.0,0.091,,,,rc_correlation.rst
