@@ -36,7 +36,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "ldg_tb",
-    "files": ["tb/ldg_tb.sv"],
+    "files": ["tb/ldg_fault_pkg.sv", "tb/ldg_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -50,21 +50,26 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Memories
 # ----------------------------------------------------------------------------
 # The kit characterizes its SRAMs fast at -55 C only, which stands in for the
-# -40 C fast corner.
+# -40 C fast corner. Every simulation takes the bench's SRAM models, which
+# behave as the kit's functional models and let a test plant a stuck bit.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/ldg_fault_pkg.sv", "tb/ldg_sram_fault.sv"]
 lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/ldg_fault_pkg.sv", "tb/ldg_sram_fault.sv"]
 lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ldg_fault_pkg.sv", "tb/ldg_sram_fault.sv"]
 lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/ldg_fault_pkg.sv", "tb/ldg_sram_fault.sv"]
 lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ----------------------------------------------------------------------------
