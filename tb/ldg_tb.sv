@@ -251,6 +251,7 @@ module ldg_tb;
       "adapt_ppm":   run_adapt(1'b1);
       "restart":     run_restart();
       "capture":     run_capture();
+      "mbist":       run_mbist();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

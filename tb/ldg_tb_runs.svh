@@ -1048,6 +1048,142 @@
     wait_codes(expect_count);
     note($sformatf("%0d run codes matched the model after BIST", codes_compared));
     stop_run();
+
+    check_planted_faults();
+  endtask
+
+  // ==========================================================================
+  // bist, continued: stuck bits planted in the memory models
+  // ==========================================================================
+  // The SRAM models hold one bit of one word at a fixed level while the bench
+  // has it planted (ldg_fault_pkg). Memories are numbered as the bits of
+  // BIST_RESULT, which are also their ring targets.
+  localparam int MEMORIES = 10;
+
+  function automatic int memory_bits(input int memory);
+    case (memory)
+      0, 1, 2, 3: return 64;
+      9:          return 48;
+      default:    return 32;
+    endcase
+  endfunction
+
+  function automatic string memory_name(input int memory);
+    string names [MEMORIES];
+    names = '{"u_tone_sine", "u_corr_sine", "u_tone_param", "u_tone_state", "u_hist0",
+              "u_hist1", "u_hist2", "u_hist3", "u_coef", "u_corr_acc"};
+    return names[memory];
+  endfunction
+
+  task automatic bist_expect(input logic [9:0] failed, input string label);
+    command(DO_BIST);
+    wait_status(ST_BIST_DONE, 1'b1, 2.0e6, label);
+    reg_check(REG_BIST_RESULT, 64'(failed), {64{1'b1}});
+    reg_check(REG_STATUS, (failed != 10'd0) ? 64'h1018 : 64'h0008, 64'h101F);
+    ring_nop();
+    if (stat_fault !== (failed != 10'd0))
+      fail($sformatf("stat_fault %b after BIST with %s", stat_fault, label));
+  endtask
+
+  // The host writes a background to the word and to every word one address
+  // bit away, and only the planted bit may read back otherwise. The
+  // correlator's sine table takes its writes through target 0.
+  task automatic check_stuck_word(input int memory, input int word, input int position, input bit level);
+    logic [3:0]  target;
+    logic [3:0]  write_target;
+    logic [63:0] background;
+    logic [63:0] expected;
+    int          address_bits;
+
+    target = 4'(memory);
+    write_target = (memory == 1) ? MEM_SINE : target;
+    background = level ? 64'd0 : {64{1'b1}};
+    address_bits = (mem_words(target) == 64) ? 6 : 8;
+    mem_write(write_target, 8'(word), background);
+    for (int k = 0; k < address_bits; k++)
+      mem_write(write_target, 8'(word ^ (1 << k)), background);
+    expected = background;
+    expected[position] = level;
+    mem_check(target, 8'(word), expected, {64{1'b1}});
+    for (int k = 0; k < address_bits; k++)
+      mem_check(target, 8'(word ^ (1 << k)), background, {64{1'b1}});
+    ring_nop();
+  endtask
+
+  // A stuck bit in one memory: BIST_RESULT must name that memory alone, and
+  // the host finds the word and bit by reading back.
+  task automatic check_single_fault(input int memory, input bit level);
+    int word;
+    int position;
+    int errors_before;
+    errors_before = errors;
+    word = $urandom % mem_words(4'(memory));
+    position = $urandom % memory_bits(memory);
+    ldg_fault_pkg::clear_all();
+    ldg_fault_pkg::plant(memory, word, position, level);
+    note($sformatf("%s word %0d bit %0d stuck at %0b", memory_name(memory), word, position, level));
+    bist_expect(10'(1 << memory), $sformatf("%s stuck", memory_name(memory)));
+    check_stuck_word(memory, word, position, level);
+    ldg_fault_pkg::clear_all();
+    if (errors == errors_before)
+      note($sformatf("BIST_RESULT named %s, and word %0d alone read back bit %0d as %0b", memory_name(memory),
+                     word, position, level));
+  endtask
+
+  // A comparator bit that never flags hides only faults in its own bit, so
+  // every bit position of every memory gets a BIST of its own.
+  task automatic check_fault_sweep();
+    for (int position = 0; position < 64; position++) begin
+      ldg_fault_pkg::clear_all();
+      for (int memory = 0; memory < MEMORIES; memory++)
+        ldg_fault_pkg::plant(memory, $urandom % mem_words(4'(memory)), position % memory_bits(memory),
+                             1'($urandom));
+      bist_expect(10'h3FF, $sformatf("bit %0d stuck in every memory", position));
+    end
+    ldg_fault_pkg::clear_all();
+  endtask
+
+  task automatic check_planted_faults();
+    note("stuck bit in one memory: BIST_RESULT, stat_fault and readback");
+    check_single_fault(0, 1'b0);
+    check_single_fault(1 + $urandom % (MEMORIES - 1), 1'b1);
+    note("stuck bit in every memory, each bit position in turn");
+    check_fault_sweep();
+    note("clean BIST after the planted faults");
+    bist_expect(10'd0, "no fault");
+  endtask
+
+  // ==========================================================================
+  // mbist: March C- and a stuck bit in each memory in turn
+  // ==========================================================================
+  // Kept short for runs on the final netlist. +stuck=MEMORY,WORD,BIT,LEVEL
+  // plants a fault that the run does not expect, which must fail it.
+  task automatic run_mbist();
+    string stuck;
+    int    memory;
+    int    word;
+    int    position;
+    int    level;
+
+    watchdog_ns = 4.0e6;
+    read_case("base");
+    ldg_fault_pkg::clear_all();
+    power_up();
+
+    if ($value$plusargs("stuck=%s", stuck)) begin
+      if ($sscanf(stuck, "%d,%d,%d,%d", memory, word, position, level) != 4)
+        fail($sformatf("+stuck=%s is not MEMORY,WORD,BIT,LEVEL", stuck));
+      note($sformatf("unexpected fault: memory %0d word %0d bit %0d stuck at %0d", memory, word, position, level));
+      ldg_fault_pkg::plant(memory, word, position, 1'(level));
+    end
+    note("March C- on all ten memories");
+    bist_expect(10'd0, "no fault planted");
+
+    for (memory = 0; memory < MEMORIES; memory++)
+      check_single_fault(memory, 1'($urandom));
+
+    note("March C- again with no fault");
+    bist_expect(10'd0, "faults removed");
   endtask
 
   // ==========================================================================
