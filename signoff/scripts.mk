@@ -15,13 +15,13 @@ CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
 SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
 
 .PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
-        check-four-state check-scan check-scripts-fail
+        check-four-state check-scan check-mbist check-scripts-fail
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan check-clock-tree check-trunk check-em check-tm2 \
-	              check-idle-power check-four-state check-scan; do \
+	              check-idle-power check-four-state check-scan check-mbist; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -58,6 +58,9 @@ check-four-state:
 check-scan:
 	cd $(PROJECT) && signoff/scan_shift.sh $(FINAL_V) $(SCAN_LENGTHS) $(CHECKS)/scan_shift
 
+check-mbist:
+	cd $(PROJECT) && signoff/mbist_netlist.sh $(FINAL_V) $(CHECKS)/mbist
+
 # Each script must fail on its own bad input, and for the figure it judges.
 check-scripts-fail:
 	mkdir -p $(CHECKS)/cases
@@ -82,4 +85,9 @@ check-scripts-fail:
 	  | tee $(CHECKS)/cases/four_state.log | grep -q '^FAIL  four-state reset: unknown after reset: stat_run'
 	cd $(PROJECT) && signoff/scan_shift.sh tests/cases/mini_chip_faults.v 3 3 3 3 $(CHECKS)/cases/scan_shift \
 	  | tee $(CHECKS)/cases/scan_shift.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
+	cd $(PROJECT) && $(PYTHON) signoff/scan_break.py $(FINAL_V) $(CHECKS)/cases/scan_broken.v u_core/u_run_ctrl/
+	cd $(PROJECT) && signoff/scan_shift.sh $(CHECKS)/cases/scan_broken.v $(SCAN_LENGTHS) $(CHECKS)/cases/scan_broken \
+	  | tee $(CHECKS)/cases/scan_broken.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
+	cd $(PROJECT) && signoff/mbist_netlist.sh $(FINAL_V) $(CHECKS)/mbist +stuck=6,33,5,1 \
+	  | tee $(CHECKS)/cases/mbist_stuck.log | grep -q '^FAIL  memory BIST: the mbist run failed'
 	@echo "every script failed on its bad input"
