@@ -15,13 +15,15 @@ CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
 SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
 
 .PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
-        check-four-state check-scan check-top-layer check-scripts-fail reports
+        check-four-state check-scan check-mbist check-top-layer check-scripts-fail \
+        check-netlist-fails reports
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan check-clock-tree check-trunk check-em check-tm2 \
-	              check-idle-power check-four-state check-scan check-top-layer; do \
+	              check-idle-power check-four-state check-scan check-mbist check-top-layer \
+	              check-netlist-fails; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -61,6 +63,9 @@ check-scan:
 check-top-layer:
 	cd $(PROJECT) && ODB=$(FINAL_ODB) $(CHECK_TCL) signoff/check_top_layer.tcl
 
+check-mbist:
+	cd $(PROJECT) && signoff/mbist_netlist.sh $(FINAL_V) $(CHECKS)/mbist
+
 # Each script must fail on its own bad input, and for the figure it judges.
 check-scripts-fail:
 	mkdir -p $(CHECKS)/cases
@@ -90,6 +95,18 @@ check-scripts-fail:
 	cd $(PROJECT) && ODB=$(CHECKS)/cases/top_layer_high.odb $(CHECK_TCL) signoff/check_top_layer.tcl \
 	  | tee $(CHECKS)/cases/top_layer.log | grep -q '^FAIL  top layer: 3 of'
 	@echo "every script failed on its bad input"
+
+# The netlist scripts' bad inputs are made from the final netlist, so they
+# run with the sign-off scripts and not in CI. The BIST reuses the build of
+# check-mbist.
+check-netlist-fails:
+	mkdir -p $(CHECKS)/cases
+	cd $(PROJECT) && $(PYTHON) signoff/scan_break.py $(FINAL_V) $(CHECKS)/cases/scan_broken.v u_core/u_run_ctrl/
+	cd $(PROJECT) && signoff/scan_shift.sh $(CHECKS)/cases/scan_broken.v $(SCAN_LENGTHS) $(CHECKS)/cases/scan_broken \
+	  | tee $(CHECKS)/cases/scan_broken.log | grep -q '^FAIL  scan shift: 1 of 4 chains'
+	cd $(PROJECT) && signoff/mbist_netlist.sh $(FINAL_V) $(CHECKS)/mbist +stuck=6,33,5,1 \
+	  | tee $(CHECKS)/cases/mbist_stuck.log | grep -q '^FAIL  memory BIST: the mbist run failed'
+	@echo "every netlist script failed on its bad input"
 
 # ----------------------------------------------------------------------------
 # Delivery reports
