@@ -114,15 +114,27 @@ and each of the project's own sign-off scripts on its bad input
 ## Layout
 
 `make place` synthesizes the RTL and places it, `make cts` builds the clock
-tree, and `make route` and `make final` continue to the GDS. With `ECO=1`,
-`flow/eco.tcl` runs one repair round on the extracted database after
-detailed routing (clock fanout, design rules, setup, hold in every mode,
-capture-mode setup) and routes the chip again before the fillers. The round
-is off by default, because its reroute gave back most of what it repaired
-and then stopped on congested guides (runs/signoff_run.rst). `make final` adds
-the kit's seal ring and the Activ, GatPoly and metal fill
-(`flow/finish_gds.py`). `make views` writes the hand-off views, and
-`make signoff` rebuilds every level from a clean checkout, runs
-`signoff run signoff/ldg_chip.toml --record` (which writes runs/signoff.csv) and then the project's own scripts under
-`signoff/` (`make signoff-scripts`). `FLOW_THREADS` sets the thread count of
-every stage (8 unless given); results repeat only at the same count.
+tree, and `make route` and `make final` continue to the GDS. Every stage
+estimates wires with the RC that `flow/wire_rc.tcl` fits to the routed
+chip's extraction (runs/rc_correlation.rst). Hold is repaired after the tree
+with 0.15 ns of margin, and design rules and setup are repaired again on the
+global-route parasitics (`flow/grt_repair.tcl`), after which the repaired
+placement is routed afresh. Timing-driven placement stays off, because it
+aborts in OpenSTA (run t1).
+
+With `ECO=1`, `flow/eco.tcl` repairs hold in every mode at both corners on
+the extracted routed database and routes the changed nets only. The round is
+off by default: the detailed router does not take the routed database back
+(DRT-1010 on pad and memory pin nets, and then some 800,000 markers among
+untouched wires), so it has not yet produced a database. `make final` adds
+the kit's seal ring, the flow's fill, the kit's metal filler over the whole
+die and gap fill among the core's routes (`flow/finish_gds.py`,
+runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
+abstract, Liberty and SPEF per corner, netlists with and without supply
+pins, an SDC per mode) and reads each back with its consumer. `make signoff`
+rebuilds every level from a clean checkout, runs
+`signoff run signoff/ldg_chip.toml --record` (which writes runs/signoff.csv),
+then the project's own scripts under `signoff/` (`make signoff-scripts`), the
+comparison of the views' slacks with the run's (`make views-compare`) and the
+delivery reports (`make reports RUN=NAME`). `FLOW_THREADS` sets the thread
+count of every stage (8 unless given); results repeat only at the same count.
