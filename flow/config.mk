@@ -121,7 +121,12 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing and finish
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# LDG_GRT_REPAIR=0 leaves out the repair on global-route parasitics, whose
+# fresh route took 29 minutes and its antenna reroute longer in run sign3.
+LDG_GRT_REPAIR ?= 1
+ifeq ($(LDG_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+endif
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
