@@ -34,3 +34,7 @@ t1,63324 cells,4_cts fitted RC,63324,1686.72,51.91,-0.684,-5.7,0.050,,,,rc_corre
 t2,66976 cells,4_cts fitted RC,66976,1686.72,,0.002,0.0,0.050,,,,rc_correlation.rst
 t2,66976 cells,5_1_grt before repair,66976,1686.72,,-3.533,-179.8,-0.478,0,,,rc_correlation.rst
 t2,66976 cells,5_1_grt after repair,66976,1686.72,,0.001,0.0,0.091,,,,rc_correlation.rst
+sign3,66976 cells,4_cts,66976,1686.72,,0.002,0.0,0.150,,,,signoff_run.rst
+sign3,66976 cells,5_1_grt before repair,66976,1686.72,,-5.125,-245.0,-0.463,0,,,signoff_run.rst
+sign3,66976 cells,5_1_grt after repair and fresh route,66976,1686.72,,0.001,0.0,-0.463,78,,,signoff_run.rst
+sign3b,66976 cells,6_final (own extraction),66976,1686.72,,-3.70,-119.8,-0.549,0,0,,signoff_run.rst

@@ -229,3 +229,77 @@ renamed.
 Nothing of the routed ECO reached this run. Closing timing needs the
 placement and tree stages to see the routed wire load (a calibrated wire
 RC, or repair of long nets at global route) before another ECO round.
+
+Runs sign3 and sign3b
+---------------------
+
+Run sign3 is ``make signoff FLOW_THREADS=10 RUN=sign3`` in a clean clone of
+3ea1e97: the RTL with registers at every receiver of the cross-die controls
+and a local reset release in each unit, the wire RC fitted to run sign2's
+extraction, hold repaired after the tree with 0.15 ns of margin, and design
+rules and setup repaired on the global-route parasitics. The table below
+gives its figures up to global route, all at the slow corner on estimated
+parasitics.
+
+==========================================  ================
+Figure                                      Run sign3
+==========================================  ================
+Setup endpoints short after the tree        1,223
+Setup after the tree's repair               +0.002 ns
+Hold after the tree's repair (func)         +0.150 ns
+Clock insertion and skew at the tree        3.220 / 0.564 ns
+Setup on the guides, before repair          -5.125 ns
+Setup TNS on the guides, before repair      -245.0 ns
+Setup after repair on the guides            +0.001 ns
+Hold on the guides                          -0.463 ns
+Overflow, first route / fresh route         0 / 78
+Fresh route after repair                    28 min 48 s
+==========================================  ================
+
+The bounded legalization after the repair failed again (DPL-0036), and the
+unbounded one moved a cell by 323 um. The fresh route then needed two rounds
+of 50 congestion iterations, took the non-default rule off a ring clock net
+and ended with 78 overflows and 6% more wire than the first route. The
+antenna repair that follows reroutes incrementally, and after 45 minutes on
+3,333 nets it had not ended, so run sign3 was stopped in global route.
+
+Run sign3b continues from run sign3's tree with the repair on the guides
+left out (``LDG_GRT_REPAIR=0``, a clean clone of c54ddff, whose layout
+inputs equal 3ea1e97's and whose bench carries the stuck-bit memory models).
+Its global route had no overflow and
+took 2 min 11 s, and detailed routing ended with 0 violations after 29,016
+in the first pass; the antenna rounds after it found 43, 5, 2, 3 and 1
+violations.
+
+Run sign3b reached its final database, seal ring and fill at 18:40; its
+sign-off run could not end before this record was written. Its figures below
+come from the project's own extraction of that database with the flow's RCX
+rules and sign-off's capacitance scale (1.12 slow, 0.88 fast), timed in
+OpenSTA with the project's constraints, and from the project's scripts;
+they are not sign-off's.
+
+==========================================  ==================  ==================
+Figure                                      Run sign3b          Run sign2
+==========================================  ==================  ==================
+Slow func setup WNS / TNS                   -3.70 / -120 ns     -5.37 / -678 ns
+Slow func recovery                          -0.15 ns            -0.70 ns
+Hold, fast / slow (func)                    -0.549 / -0.337 ns  -0.127 / -0.050 ns
+Slow capture setup                          -5.60 ns            -5.37 ns
+Clock insertion / skew, slow                3.617 / 1.136 ns    3.215 / 1.110 ns
+Clock insertion / skew, fast                1.824 / 0.784 ns    1.496 / 0.527 ns
+Trunk segments below twice minimum width    10 of 96            5 of 45
+Signal wire above Metal5                    0 of 1,127,820      (not measured)
+==========================================  ==================  ==================
+
+The worst func path now starts in the ring (cmd_q[72] to cstate_q[0]) and
+loses 7.1 ns on two nets of 226 and 245 fF driven by an o21ai_1 and a
+nand3b_1, which the placement estimate did not see in full and which only
+the repair on global-route parasitics would have buffered; the run-control
+clear paths of sign2 are gone. Capture mode fails on the reset: in test mode
+rst_n reaches every unit's reset pins through the reset stages' bypass, and
+its max-delay bound misses by 5.60 ns over an unrepaired buffer chain. Hold
+misses at the sine and state memories' data inputs, which run sign3's guides
+had predicted (-0.463 ns), and the routed tree is 0.4 to 0.6 ns later than
+its estimate on the memory wrappers' branches (latest u_tone_sine's
+bist_dout registers at 3.617 ns slow), so the tree's balance must be judged
+on global-route parasitics too.
