@@ -23,37 +23,41 @@ The specification is `doc/spec.rst`, the pins and registers are in
 
 The chip is not signed off. Two whole `make signoff` runs in clean clones have
 reached their verdicts (runs/signoff_run.rst). Run sign1 (19ac2fc, the frozen
-RTL) ended SIGNOFF FAIL. Run sign2 (f0655e3, with the later fill, sign-off
-configuration and pending list, and the routed ECO left off) ended
-SIGNOFF OPEN: 22 checks passed, and mutants, rtl, routing, drc, slack, clocks
-and electrical are open in `signoff/pending`. The table gives each target of
-the specification against the latest measured figure, with the commit and run
-behind it. Figures marked "tree" rest on placement parasitics, all others on
-sign-off's extraction of the routed chip.
+RTL) ended SIGNOFF FAIL. Run sign2 (f0655e3) ended SIGNOFF OPEN: 22 checks
+passed, and mutants, rtl, routing, drc, slack, clocks and electrical were
+open. Run sign3b (c54ddff: registers at every receiver of the cross-die
+controls, the fitted wire RC, the kit's metal fill) reached its final
+database, but its sign-off run had not ended when this table was written, so
+its figures come from the project's own extraction with the flow's RCX rules
+and sign-off's capacitance scale ("own"). The table gives each target of the
+specification against the latest measured figure, with the commit and run
+behind it. Figures marked "tree" or "guides" rest on placement or
+global-route parasitics, all others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func setup -5.37 ns at the clear copies, TNS -678 ns (734 endpoints); recovery -0.70 ns | f0655e3, run sign2 | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.001 ns after the tree and its repair (tree) | f0655e3, run sign2 | met at the tree |
-| Hold, every mode | met at the fast corner | -0.127 ns fast, -0.050 ns slow (24 and 6 endpoints) | f0655e3, run sign2 | open |
-| Capture mode at speed | met | setup -5.37 ns (clear copies, as in func) | f0655e3, run sign2 | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.215 ns slow, 1.496 ns fast | f0655e3, run sign2 | met |
-| Clock skew, main domain | 0.6 ns or less | 1.110 ns slow (always-on run copy at 2.105 ns), 0.527 ns fast; 0.536 ns slow at the tree | f0655e3, run sign2; 7b6ab47, run leaf3 | open |
-| Clock-pin slew | 150 ps at the typical corner | 27 of 8,517 pins over, worst 347 ps (sign1: 1,137 pins with six flops to each leaf gate) | f0655e3, run sign2 | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func setup -3.70 ns (ring cmd_q to cstate_q over two unbuffered nets), TNS -120 ns, recovery -0.15 ns (own); sign-off of sign2: -5.37 ns, TNS -678 ns | c54ddff, run sign3b; f0655e3, run sign2 | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.002 ns after the tree's repair (tree); +0.001 ns after repair on the guides (guides, run sign3) | 3ea1e97, runs sign3 | met before routing |
+| Hold, every mode | met at the fast corner | -0.549 ns fast, -0.337 ns slow at the memories' data inputs (own); sign-off of sign2: -0.127 ns | c54ddff, run sign3b | open |
+| Capture mode at speed | met | setup -5.60 ns on rst_n through the reset stages' test-mode bypass (own) | c54ddff, run sign3b | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.617 ns slow, 1.824 ns fast (own); 3.220 ns at the tree | c54ddff, run sign3b | open |
+| Clock skew, main domain | 0.6 ns or less | 1.136 ns slow, 0.784 ns fast (own); 0.564 ns slow at the tree | c54ddff, run sign3b | open |
+| Clock-pin slew | 150 ps at the typical corner | 27 of 8,517 pins over, worst 347 ps | f0655e3, run sign2 | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 63,324 in sign-off's count of the synthesized netlist, NS_ORDER 5 | f0655e3, run sign2 | met |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,976 in the synthesis statistics (63,324 in sign-off's count of sign2's netlist), NS_ORDER 5 | 3ea1e97, run sign3 | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
-| Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | f0655e3, run sign2 | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30 (83.3%), five survivors that no pin can show (signoff/pending); control draw passed | e0fa99d, --only mutants | open |
+| Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 58bbd9e, CI dry run | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | mutants check passed (2 of 2 items); 26 of 30 and 18 of 20 at ff12abb | 58bbd9e, CI dry run | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.46% VDD, 0.42% VSS | f0655e3, run sign2 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, Metal1 rail); sign1 read 57.5% at 12% less power | f0655e3, run sign2 | open |
-| Clock trunks | twice minimum width or more | 5 of 45 trunk segments at minimum width, at pin access near the root gate | f0655e3, run sign2 | open |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, a cell's Metal1 pin finger at the rail near the south-west supply pad) | f0655e3, run sign2 | open |
+| Clock trunks | twice minimum width or more | 10 of 96 trunk segments at minimum width, at pin access | c54ddff, run sign3b | open |
+| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (1,127,820 shapes) | c54ddff, run sign3b | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer | 19ac2fc, run sign1 | met |
-| Idle power | 15% of full load or less | 13.8% (5.19 mW idle, 37.5 mW at full load) | 19ac2fc, run sign1 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | pass (gatesim 24 of 24 in sign2) | 19ac2fc, run sign1; f0655e3, run sign2 | met |
+| Idle power | 15% of full load or less | 13.7% (5.88 mW idle, 42.96 mW at full load) | f0655e3, run sign2 | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | scan shift and memory BIST with planted faults pass on sign2's final netlist (runs/netlist_tests.rst); gatesim 24 of 24 in sign2 | f0655e3, run sign2 | met |
 | LVS | clean | 28 of 28 items passed | f0655e3, run sign2 | met |
-| DRC | clean | global Metal2 density 29.7% (35% asked), 8 density windows under 25% | f0655e3, run sign2 | open |
+| DRC | clean | sign-off: global Metal2 density 29.7% (35% asked), 8 windows under 25%; with the kit's filler the kit's density deck reads Metal2 38.65% and no window outside its limits on sign2's layout | f0655e3, run sign2 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f0655e3, run sign2 | open |
 
 Open items with their figures stand in `signoff/pending`.
