@@ -48,7 +48,7 @@ global-route parasitics, all others on extraction of the routed chip.
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
 | Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 58bbd9e, CI dry run | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | mutants check passed (2 of 2 items); 26 of 30 and 18 of 20 at ff12abb | 58bbd9e, CI dry run | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) over all modules, 18 of 20 (90%) in control logic | 58bbd9e, CI dry run | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.46% VDD, 0.42% VSS | f0655e3, run sign2 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, a cell's Metal1 pin finger at the rail near the south-west supply pad) | f0655e3, run sign2 | open |
 | Clock trunks | twice minimum width or more | 10 of 96 trunk segments at minimum width, at pin access | c54ddff, run sign3b | open |
@@ -61,6 +61,16 @@ global-route parasitics, all others on extraction of the routed chip.
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f0655e3, run sign2 | open |
 
 Open items with their figures stand in `signoff/pending`.
+
+The mutants check of the CI dry run at 58bbd9e passed with four survivors in
+the draw over all modules and two in control logic, each still wanting a
+better test: the tone engine's clear as a loop condition (ldg_tone.sv:556),
+bit 34 of the correlator's negated carry row (ldg_corr.sv:101, which the
+bounded operands keep at 0), the trigger register of the run control held at
+0 (ldg_run_ctrl.sv:290, which no bench run that checks the trigger's effect
+reaches), the root gate's test enable held at 1 (ldg_icg.sv:13), the
+correlator's job_start inverted for job_negative (ldg_corr.sv:206) and the
+TDM receiver's hold_valid without reset (ldg_tdm_rx.sv:82).
 
 The requirements estimated about 31,000 placed cells. The first synthesis
 counted about 95,000 logic cells at shaper order 7, and 59,351 at order 5
