@@ -12,11 +12,11 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign1 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign3b (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
-`doc/interface.rst`, and the review findings with their covering tests are in
+`doc/interface.rst`, the board-level notes in `doc/integration.rst`, and the review findings with their covering tests are in
 `doc/design_review.rst`.
 
 ## Targets and measured results
