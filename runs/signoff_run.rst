@@ -303,3 +303,28 @@ had predicted (-0.463 ns), and the routed tree is 0.4 to 0.6 ns later than
 its estimate on the memory wrappers' branches (latest u_tone_sine's
 bist_dout registers at 3.617 ns slow), so the tree's balance must be judged
 on global-route parasitics too.
+
+``signoff run signoff/ldg_chip.toml --only slack,clocks,electrical,routing``
+on run sign3b's final database, with its own output folder, confirmed those
+figures at 18:50::
+
+  OPEN  slack        56 of 78 items passed
+    setup/func/slow: -3.7021 ns, cmd_q[72] to cstate_q[0]; 121 of 21813 endpoints miss, by 119.6 ns in all
+    recovery/func/slow: -0.14799 ns, u_tone reset stage to phase_high[8]; 1 of 8636
+    hold/func/fast: -0.54854 ns, ring cmd_q[56] to u_tone_sine A_DIN[56]; 360 of 21695
+    recovery/capture/slow: -5.5993 ns, rst_n to u_corr partial[18]; 7801 of 8636
+  OPEN  clocks       26 of 32 items passed
+    slew/func/typ: 343.57 ps at u_ring resp_q[27]; 29 of 8667 pins over
+    port_skew/capture/slow: 0.678 ns at u_ring shift_q[3]; 14 of 99 port registers
+  OPEN  electrical   1 of 37 items passed
+    slow: 407 pins over slew (worst ring gates' inputs, 4.50 ns), 112 over capacitance
+    (BIST output registers of the wrappers, 562 fF), 42 over fanout (11)
+
+The worst hold path is the ring's table-load data into the sine memory, not
+a wrapper register. In shift and capture the 7,801 reset pins fail recovery
+from rst_n, which reaches every unit's reset pins through the reset stages'
+test-mode bypass over long unbuffered nets. Both, and the two heavy nets of
+the worst setup path, are what the repair on global-route parasitics of run
+sign3 had taken in hand before its fresh route congested. Closing needs that
+repair with a route that converges: the bounded legalization after it fails
+(DPL-0036), and the cause of that is the next thing to find.

@@ -27,22 +27,23 @@ RTL) ended SIGNOFF FAIL. Run sign2 (f0655e3) ended SIGNOFF OPEN: 22 checks
 passed, and mutants, rtl, routing, drc, slack, clocks and electrical were
 open. Run sign3b (c54ddff: registers at every receiver of the cross-die
 controls, the fitted wire RC, the kit's metal fill) reached its final
-database, but its sign-off run had not ended when this table was written, so
-its figures come from the project's own extraction with the flow's RCX rules
-and sign-off's capacitance scale ("own"). The table gives each target of the
+database; its whole sign-off run had not ended when this table was written,
+and `signoff run --only slack,clocks,electrical,routing` gave its timing
+figures ("only"). Other figures of sign3b come from the project's own
+extraction with the flow's RCX rules and sign-off's capacitance scale ("own"). The table gives each target of the
 specification against the latest measured figure, with the commit and run
 behind it. Figures marked "tree" or "guides" rest on placement or
 global-route parasitics, all others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func setup -3.70 ns (ring cmd_q to cstate_q over two unbuffered nets), TNS -120 ns, recovery -0.15 ns (own); sign-off of sign2: -5.37 ns, TNS -678 ns | c54ddff, run sign3b; f0655e3, run sign2 | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func setup -3.70 ns (ring cmd_q to cstate_q over two unbuffered nets), 121 endpoints, TNS -120 ns, recovery -0.15 ns (only); sign-off of sign2: -5.37 ns, TNS -678 ns | c54ddff, run sign3b; f0655e3, run sign2 | open |
 | Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.002 ns after the tree's repair (tree); +0.001 ns after repair on the guides (guides, run sign3) | 3ea1e97, runs sign3 | met before routing |
-| Hold, every mode | met at the fast corner | -0.549 ns fast, -0.337 ns slow at the memories' data inputs (own); sign-off of sign2: -0.127 ns | c54ddff, run sign3b | open |
-| Capture mode at speed | met | setup -5.60 ns on rst_n through the reset stages' test-mode bypass (own) | c54ddff, run sign3b | open |
+| Hold, every mode | met at the fast corner | -0.549 ns fast (360 endpoints), -0.337 ns slow, at the memories' data inputs (only); sign-off of sign2: -0.127 ns | c54ddff, run sign3b | open |
+| Capture mode at speed | met | recovery -5.60 ns from rst_n through the reset stages' test-mode bypass, 7,801 reset pins (only) | c54ddff, run sign3b | open |
 | Clock insertion from the pad | 3.5 ns or less | 3.617 ns slow, 1.824 ns fast (own); 3.220 ns at the tree | c54ddff, run sign3b | open |
 | Clock skew, main domain | 0.6 ns or less | 1.136 ns slow, 0.784 ns fast (own); 0.564 ns slow at the tree | c54ddff, run sign3b | open |
-| Clock-pin slew | 150 ps at the typical corner | 27 of 8,517 pins over, worst 347 ps | f0655e3, run sign2 | open |
+| Clock-pin slew | 150 ps at the typical corner | 29 of 8,667 pins over, worst 344 ps (only) | c54ddff, run sign3b | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,976 in the synthesis statistics (63,324 in sign-off's count of sign2's netlist), NS_ORDER 5 | 3ea1e97, run sign3 | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
