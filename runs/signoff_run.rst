@@ -319,6 +319,7 @@ figures at 18:50::
   OPEN  electrical   1 of 37 items passed
     slow: 407 pins over slew (worst ring gates' inputs, 4.50 ns), 112 over capacitance
     (BIST output registers of the wrappers, 562 fF), 42 over fanout (11)
+  PASS  routing      5 of 5 items passed, 631 s
 
 The worst hold path is the ring's table-load data into the sine memory, not
 a wrapper register. In shift and capture the 7,801 reset pins fail recovery

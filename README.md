@@ -53,7 +53,7 @@ global-route parasitics, all others on extraction of the routed chip.
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.46% VDD, 0.42% VSS | f0655e3, run sign2 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, a cell's Metal1 pin finger at the rail near the south-west supply pad) | f0655e3, run sign2 | open |
 | Clock trunks | twice minimum width or more | 10 of 96 trunk segments at minimum width, at pin access | c54ddff, run sign3b | open |
-| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (1,127,820 shapes) | c54ddff, run sign3b | met |
+| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (1,127,820 shapes); sign-off's routing check 5 of 5 (only) | c54ddff, run sign3b | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer | 19ac2fc, run sign1 | met |
 | Idle power | 15% of full load or less | 13.7% (5.88 mW idle, 42.96 mW at full load) | f0655e3, run sign2 | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | scan shift and memory BIST with planted faults pass on sign2's final netlist (runs/netlist_tests.rst); gatesim 24 of 24 in sign2 | f0655e3, run sign2 | met |
