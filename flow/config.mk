@@ -74,6 +74,9 @@ export MAX_ROUTING_LAYER  = Metal5
 # ----------------------------------------------------------------------------
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO   = 40 40
+# No cells in the 20 um of rows between the halos of a pin-to-pin pair
+# (flow/macros.tcl)
+export LDG_CHANNEL_BLOCK  ?= 1
 export POST_TAPCELL_TCL   = $(FLOW_DIR)/clock_root.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export PRE_PDN_TCL        = $(FLOW_DIR)/scan_replace.tcl
@@ -121,12 +124,14 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing and finish
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-# LDG_GRT_REPAIR=0 leaves out the repair on global-route parasitics, whose
-# fresh route took 29 minutes and its antenna reroute longer in run sign3.
+# LDG_GRT_REPAIR=0 leaves out the repair on global-route parasitics (run
+# sign3b). LDG_GRT_HOLD=1 repairs hold there too, to LDG_GRT_HOLD_MARGIN ns.
 LDG_GRT_REPAIR ?= 1
 ifeq ($(LDG_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 endif
+export LDG_GRT_HOLD        ?= 1
+export LDG_GRT_HOLD_MARGIN ?= 0.10
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

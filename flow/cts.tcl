@@ -278,6 +278,18 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+# Nothing after the placement stage repaired slew, capacitance or fanout. In
+# run sign3b the reset nets of u_tone and u_corr held 290 to 350 fF on fanout
+# buffers of drive 1 (0.3 pF already in the placement estimate of the tree
+# stage's database) and set the worst setup and recovery paths (-3.70 and
+# -5.60 ns routed). Slew, capacitance and fanout are repaired
+# here once more, before the timing repair (test_mode is still held high).
+estimate_parasitics -placement
+repair_design_helper
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # The flow's constraints hold test_mode low, where the crossings into the ring

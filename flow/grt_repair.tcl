@@ -1,6 +1,7 @@
 # ============================================================================
 # grt_repair.tcl
-# Repair on global-route parasitics, then a fresh global route
+# Repair on global-route parasitics, legalization of the new cells only and
+# an incremental global route
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -16,11 +17,17 @@ proc ldg_grt_summary {label} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The guides give long nets their detours round the memories, which the
-# placement estimate misses by up to three times (runs/rc_correlation.rst).
-# After the antenna repair ahead of this hook the resizer refuses to start
-# (EST-0104, run t1) until a placement estimate has cleared the nets that the
-# diodes changed.
+# The guides give long nets, clock nets included, their detours round the
+# memories, which the placement estimate misses by up to three times
+# (runs/rc_correlation.rst). After the antenna repair ahead of this hook the
+# resizer refuses to start (EST-0104, run t1) until a placement estimate has
+# cleared the nets that the diodes changed.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 ldg_grt_summary "global route before repair"
@@ -29,32 +36,73 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 estimate_parasitics -global_routing
 
-# Hold is left to the tree stage. In run t2 the guides read the memories'
-# data inputs 0.48 ns short of hold where the tree stage had met them, and
-# the thousand buffers that a repair here added beside the memories left the
-# fresh route with overflow after 50 rounds.
+# Hold. In run sign3b the routed clock reached the memory wrappers 0.4 to
+# 0.6 ns later than the tree stage's placement estimate (their clock nets
+# detour round the memory column), and the memories' data inputs missed hold
+# by up to 0.549 ns at the fast corner. The guides carry those detours, so
+# hold is repaired here too, in the functional constraints and, as at the
+# tree, with test_mode high. Hold buffers keep the setup margin.
+if {$::env(LDG_GRT_HOLD)} {
+  repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
+  set_case_analysis 0 [get_ports test_mode]
+  estimate_parasitics -global_routing
+}
 ldg_grt_summary "global route after repair"
 
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# New and resized cells may move at most 60 um across and 20 um up or down, so
-# that nets keep the route they were repaired for. In run full1 the unbounded
-# legalizer moved cells by up to 225 um beside the memories.
+# Only new and resized cells move: the rest are locked around the legalizer.
+# In run sign3 the legalizer moved 229 unchanged cells by up to 242 um along
+# a channel between two memories that the repair had overfilled.
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { incr added; continue }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "LDG: [llength $locked] cells locked, $added added by the repair"
+
+global_route -start_incremental
+set moved {}
+foreach inst [$block getInsts] {
+  dict set moved [$inst getName] [$inst getLocation]
+}
 if {[catch {detailed_placement -max_displacement {60 20}} message]} {
   puts "LDG: bounded legalization failed ($message), legalizing without a bound"
   detailed_placement
 }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set far 0
+set farthest 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $moved $name]} continue
+  lassign [dict get $moved $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+  if {$distance > 60} { incr far }
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "LDG: legalization moved %d cells over 60 um, farthest %.1f um" $far $farthest]
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Fresh global route
+# Incremental global route
 # ----------------------------------------------------------------------------
-# Routing the repaired placement from scratch took minutes, where the
-# incremental reroute of run full1 was still fighting congestion after 50.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+# Only the nets that the legalizer changed are routed again.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 repair_antennas -iterations 5
 check_placement -verbose
+estimate_parasitics -placement
 estimate_parasitics -global_routing
-ldg_grt_summary "global route after the fresh route"
+ldg_grt_summary "global route after the incremental route"
