@@ -56,46 +56,15 @@ foreach name $::ldg(macros) {
 # run sign3b the placer filled them, the clock tree reached into them round
 # the column (a 740 um leaf-level net routed over 3,160 um, 0.73 ns at the fast
 # corner), and in run sign3 the repair on the guides overfilled them, so that
-# legalization moved 229 cells by up to 242 um along them. With LDG_CHANNEL_
-# BLOCK = 1 no cell stands there: the rows are cut and a hard blockage covers
-# the channel. The memories' nets run along it on the routing layers.
+# legalization moved 229 cells by up to 242 um along them. With
+# LDG_CHANNEL_BLOCK = 1 a hard blockage keeps the global placer out of them;
+# flow/place.tcl takes it away again, so that the tree's buffers for the
+# memories' clock pins and the repair's buffers find room there.
 if {[info exists ::env(LDG_CHANNEL_BLOCK)] && $::env(LDG_CHANNEL_BLOCK)} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  foreach {lower upper} {u_tone_sine u_corr_sine u_tone_state u_tone_param \
-                         u_hist1 u_hist0 u_hist3 u_hist2} {
-    set lbox [[ldg_find_macro $lower] getBBox]
-    set ubox [[ldg_find_macro $upper] getBBox]
-    set x0 [expr {max([$core xMin], min([$lbox xMin], [$ubox xMin]) - $halo)}]
-    set x1 [expr {min([$core xMax], max([$lbox xMax], [$ubox xMax]) + $halo)}]
-    set y0 [$lbox yMax]
-    set y1 [$ubox yMin]
-    if {$y1 <= $y0} { error "LDG: $upper does not stand above $lower" }
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-    set cut 0
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
-      if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-      set site  [$row getSite]
-      set width [$site getWidth]
-      set name  [$row getName]
-      lassign [$row getOrigin] ox oy
-      set orient [$row getOrient]
-      set count  [$row getSiteCount]
-      odb::dbRow_destroy $row
-      set left [expr {($x0 - $ox) / $width}]
-      if {$left > 0} {
-        odb::dbRow_create $block ${name}_w $site $ox $oy $orient HORIZONTAL $left $width
-      }
-      set start [expr {($x1 + $width - 1 - $ox) / $width}]
-      if {$start < $count} {
-        odb::dbRow_create $block ${name}_e $site [expr {$ox + $start * $width}] $oy $orient \
-          HORIZONTAL [expr {$count - $start}] $width
-      }
-      incr cut
-    }
-    puts [format "LDG: channel %s-%s blocked, (%.2f %.2f) to (%.2f %.2f), %d rows cut" \
-            $lower $upper [ldg_um $x0] [ldg_um $y0] [ldg_um $x1] [ldg_um $y1] $cut]
+  foreach channel [ldg_pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+    puts [format "LDG: channel %s-%s blocked for global placement, (%.2f %.2f) to (%.2f %.2f)" \
+            $lower $upper [ldg_um $x0] [ldg_um $y0] [ldg_um $x1] [ldg_um $y1]]
   }
 }

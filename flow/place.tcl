@@ -128,3 +128,20 @@ ldg_aon_root
 
 global_connect
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Pin-to-pin channels
+# ----------------------------------------------------------------------------
+# The blockages of flow/macros.tcl served global placement only.
+set removed 0
+foreach channel [ldg_pair_channels] {
+  lassign $channel lower upper x0 y0 x1 y1
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $x0 && [$box yMin] == $y0 && [$box xMax] == $x1 && [$box yMax] == $y1} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+}
+puts "LDG: $removed channel blockages taken away"

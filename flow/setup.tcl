@@ -154,6 +154,26 @@ proc ldg_macro_plan {side} {
   return $plan
 }
 
+# Space between the memories of each pin-to-pin pair, in database units:
+# lower and upper memory, then the box from the lower's top edge to the
+# upper's bottom edge, one halo wider than the pair on either side.
+proc ldg_pair_channels {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set halo  [ldg_dbu $::ldg(halo)]
+  set channels {}
+  foreach {lower upper} {u_tone_sine u_corr_sine u_tone_state u_tone_param \
+                         u_hist1 u_hist0 u_hist3 u_hist2} {
+    set lbox [[ldg_find_macro $lower] getBBox]
+    set ubox [[ldg_find_macro $upper] getBBox]
+    if {[$ubox yMin] <= [$lbox yMax]} { error "LDG: $upper does not stand above $lower" }
+    lappend channels [list $lower $upper \
+      [expr {max([$core xMin], min([$lbox xMin], [$ubox xMin]) - $halo)}] [$lbox yMax] \
+      [expr {min([$core xMax], max([$lbox xMax], [$ubox xMax]) + $halo)}] [$ubox yMin]]
+  }
+  return $channels
+}
+
 # ----------------------------------------------------------------------------
 # Pad plan
 # ----------------------------------------------------------------------------
