@@ -56,7 +56,9 @@ ldg_grt_summary "global route after repair"
 # ----------------------------------------------------------------------------
 # Only new and resized cells move: the rest are locked around the legalizer.
 # In run sign3 the legalizer moved 229 unchanged cells by up to 242 um along
-# a channel between two memories that the repair had overfilled.
+# a channel between two memories that the repair had overfilled. Where the
+# new cells find no room within reach (run sign4b, 23 of 938 beside the
+# memory column with the channels filled), every cell may move.
 set locked {}
 set added 0
 foreach inst [$block getInsts] {
@@ -76,7 +78,14 @@ foreach inst [$block getInsts] {
 }
 if {[catch {detailed_placement -max_displacement {60 20}} message]} {
   puts "LDG: bounded legalization failed ($message), legalizing without a bound"
-  detailed_placement
+  if {[catch {detailed_placement} message]} {
+    puts "LDG: legalization of the new cells alone failed ($message), legalizing every cell"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
