@@ -1,7 +1,6 @@
 # ============================================================================
 # grt_repair.tcl
-# Repair on global-route parasitics, legalization of the new cells only and
-# an incremental global route
+# Repair rounds on global-route parasitics with incremental reroutes
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -22,96 +21,108 @@ proc ldg_grt_summary {label} {
 # (runs/rc_correlation.rst). After the antenna repair ahead of this hook the
 # resizer refuses to start (EST-0104, run t1) until a placement estimate has
 # cleared the nets that the diodes changed.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-ldg_grt_summary "global route before repair"
-repair_design_helper
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-estimate_parasitics -global_routing
-
-# Hold. In run sign3b the routed clock reached the memory wrappers 0.4 to
-# 0.6 ns later than the tree stage's placement estimate (their clock nets
-# detour round the memory column), and the memories' data inputs missed hold
-# by up to 0.549 ns at the fast corner. The guides carry those detours, so
-# hold is repaired here too, in the functional constraints and, as at the
-# tree, with test_mode high. Hold buffers keep the setup margin.
-if {$::env(LDG_GRT_HOLD)} {
-  repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-  set_case_analysis 1 [get_ports test_mode]
-  repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-  set_case_analysis 0 [get_ports test_mode]
-  estimate_parasitics -global_routing
-}
-ldg_grt_summary "global route after repair"
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-# Only new and resized cells move: the rest are locked around the legalizer.
-# In run sign3 the legalizer moved 229 unchanged cells by up to 242 um along
-# a channel between two memories that the repair had overfilled. Where the
-# new cells find no room within reach (run sign4b, 23 of 938 beside the
-# memory column with the channels filled), every cell may move.
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} { incr added; continue }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "LDG: [llength $locked] cells locked, $added added by the repair"
-
-global_route -start_incremental
-set moved {}
-foreach inst [$block getInsts] {
-  dict set moved [$inst getName] [$inst getLocation]
-}
-if {[catch {detailed_placement -max_displacement {60 20}} message]} {
-  puts "LDG: bounded legalization failed ($message), legalizing without a bound"
-  if {[catch {detailed_placement} message]} {
-    puts "LDG: legalization of the new cells alone failed ($message), legalizing every cell"
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set locked {}
-    detailed_placement
+# Each round repairs on the guides, legalizes the new and resized cells and
+# routes the changed nets again. The reroute can give other nets new detours
+# round the memories (run sign4a: a 350 um ring net routed over 2 mm, -2.93 ns
+# after one round), so rounds go on while setup is missed, three at most.
+proc ldg_grt_round {round} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set far 0
-set farthest 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $moved $name]} continue
-  lassign [dict get $moved $name] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-  if {$distance > 60} { incr far }
-  set farthest [expr {max($farthest, $distance)}]
-}
-puts [format "LDG: legalization moved %d cells over 60 um, farthest %.1f um" $far $farthest]
-check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Incremental global route
-# ----------------------------------------------------------------------------
-# Only the nets that the legalizer changed are routed again.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  ldg_grt_summary "round $round, global route before repair"
+  repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  estimate_parasitics -global_routing
+
+  # Hold. In run sign3b the routed clock reached the memory wrappers 0.4 to
+  # 0.6 ns later than the tree stage's placement estimate (their clock nets
+  # detour round the memory column), and the memories' data inputs missed
+  # hold by up to 0.549 ns at the fast corner. The guides carry those
+  # detours, so hold is repaired here too, in the functional constraints and,
+  # as at the tree, with test_mode high. Hold buffers keep the setup margin.
+  if {$::env(LDG_GRT_HOLD)} {
+    repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
+    set_case_analysis 0 [get_ports test_mode]
+    estimate_parasitics -global_routing
+  }
+  ldg_grt_summary "round $round, global route after repair"
+
+  # Only new and resized cells move: the rest are locked around the
+  # legalizer. In run sign3 the legalizer moved 229 unchanged cells by up to
+  # 242 um along a channel between two memories that the repair had
+  # overfilled. Where the new cells find no room within reach (run sign4b, 23
+  # of 938 beside the memory column with the channels filled), every cell may
+  # move.
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { incr added; continue }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "LDG: round $round, [llength $locked] cells locked, $added added by the repair"
+
+  global_route -start_incremental
+  set moved {}
+  foreach inst [$block getInsts] {
+    dict set moved [$inst getName] [$inst getLocation]
+  }
+  if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+    puts "LDG: bounded legalization failed ($message), legalizing without a bound"
+    if {[catch {detailed_placement} message]} {
+      puts "LDG: legalization of the new cells alone failed ($message), legalizing every cell"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      detailed_placement
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set far 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $moved $name]} continue
+    lassign [dict get $moved $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    if {$distance > 60} { incr far }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "LDG: round %d, legalization moved %d cells over 60 um, farthest %.1f um" \
+          $round $far $farthest]
+  check_placement -verbose
+
+  # Only the nets that the legalizer changed are routed again.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  ldg_grt_summary "round $round, global route after the incremental route"
+  return [sta::worst_slack_cmd max]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set slack [ldg_grt_round $round]
+  if {$slack >= 0.0} break
+}
+
 repair_antennas -iterations 5
 check_placement -verbose
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-ldg_grt_summary "global route after the incremental route"
+ldg_grt_summary "global route after the antenna repair"
