@@ -619,7 +619,11 @@ Instance          Macro     Lower-left (um)       Orient  Pins face    Position
 ================  ========  ====================  ======  ===========  ==================================
 
 Every macro keeps a 40 um halo, in which rows are cut and the placer is
-blocked. Its pins lie on its bottom edge on Metal2, so R0 faces them south
+blocked. Between the halos of a pin-to-pin pair 20 um of rows remain, open
+only at the ends of the 417 or 785 um edge. The global placer is kept out of
+them by a blockage that is taken away once it has finished, so that the
+clock tree's buffers for the memories' clock pins and the repair's buffers
+find room there (run sign4a). Its pins lie on its bottom edge on Metal2, so R0 faces them south
 and MX north. No macro stands in front of the west pads, so the clock pad
 reaches the core directly. Macro, pin and pad placement are scripts that find
 objects by name query. The floorplan check in CI holds the placed design to

@@ -38,3 +38,8 @@ sign3,66976 cells,4_cts,66976,1686.72,,0.002,0.0,0.150,,,,signoff_run.rst
 sign3,66976 cells,5_1_grt before repair,66976,1686.72,,-5.125,-245.0,-0.463,0,,,signoff_run.rst
 sign3,66976 cells,5_1_grt after repair and fresh route,66976,1686.72,,0.001,0.0,-0.463,78,,,signoff_run.rst
 sign3b,66976 cells,6_final (own extraction),66976,1686.72,,-3.70,-119.8,-0.549,0,0,,signoff_run.rst
+sign4b,66976 cells,5_1_grt before repair,66976,1686.72,,-4.323,-279.2,-0.481,0,,,signoff_run.rst
+sign4b,66976 cells,5_1_grt after repair (legalization failed),66976,1686.72,,0.001,0.0,0.100,,,,signoff_run.rst
+sign4a,66976 cells,5_1_grt before repair,66976,1686.72,,-7.938,-454.7,-0.416,0,,,signoff_run.rst
+sign4a,66976 cells,5_1_grt after one round,66976,1686.72,,-2.928,-70.9,-0.017,0,,,signoff_run.rst
+sign4c,66976 cells,5_1_grt after three rounds and antennas,66976,1686.72,,-0.395,-0.4,0.094,0,,,signoff_run.rst

@@ -329,3 +329,64 @@ the worst setup path, are what the repair on global-route parasitics of run
 sign3 had taken in hand before its fresh route congested. Closing needs that
 repair with a route that converges: the bounded legalization after it fails
 (DPL-0036), and the cause of that is the next thing to find.
+
+Runs sign4a, sign4b and sign4c
+------------------------------
+
+These runs bring the design-rule repair to the tree stage and the repair on
+global-route parasitics back into the flow, with hold repaired on the guides
+too and only new and resized cells legalized. Each is ``make signoff`` in a
+clean clone of main with ``FLOW_THREADS`` of 7 or 8.
+
+The tree stage now repairs slew, capacitance and fanout before its timing
+repair (73e2879). In run sign4b it found 86 slew, 76 fanout and 26
+capacitance violations and inserted 165 buffers, among them the chains of
+drive-1 fanout buffers on the reset nets that set run sign3b's worst paths.
+
+Run sign4b (73e2879 with ``LDG_CHANNEL_BLOCK=0``) kept the placement of run
+sign3. Its guides read -4.323 ns setup (TNS -279 ns) and -0.481 ns hold
+before the repair, +0.001 and +0.100 ns after it, with 782 new cells. With
+every other cell locked, 387 of the 938 new and resized cells found no site
+within 60 um across and 20 um up or down, and 23 none within the legalizer's
+full reach, all beside the memory column, where the channels between the
+pin-to-pin pairs were full (DPL-0036). It was stopped there.
+
+Run sign4a first cut the rows of those channels (73e2879). The tree's leaf
+buffers for three memory clock pins then found no site within reach of the
+channel (DPL-0036 at the tree stage), so the channels are now kept free for
+global placement only (f6b0077) and opened again before the repairs. The
+tree's estimate then spread the clock arrivals over 2.531 to 2.980 ns,
+against 2.632 to 3.177 ns in run sign3. One round of repair on the guides
+(with the fallback of c6c612b) went as follows.
+
+==============================================  ==================
+Step of run sign4a on the guides                Setup WNS / TNS
+==============================================  ==================
+Before repair                                   -7.938 / -455 ns
+After design-rule and setup repair              +0.005 / 0 ns
+After hold repair (hold +0.101 ns)              -3.548 / -104 ns
+After legalization and incremental reroute      -2.928 / -71 ns
+==============================================  ==================
+
+The worst path after the reroute runs through a ring net (``_0898_``) from
+an a221oi_1 to a nand4_1 348 um below it. Its guides run from x = 1,099 um
+west to the core's west edge at x = 360 um, round the coefficient memory,
+and back, and load the gate with 0.419 pF. Legalizing and rerouting after a
+repair gives other nets such detours, so the repair on the guides now runs
+in rounds while setup is missed, three at most (3bcabfd). Run sign4a was
+stopped in detailed routing.
+
+Run sign4c is 3bcabfd from run sign4a's tree. The table below gives its
+rounds on the guides. No incremental reroute left an overflow, and the
+stage took 38.5 minutes.
+
+=====  ==================  ==================  ===========  ============  ==============
+Round  Before repair       After repair        New cells    Moved >60 um  After reroute
+=====  ==================  ==================  ===========  ============  ==============
+1      -7.938 / -455 ns    -3.548 / -104 ns    990          41 (169 um)   -2.928 / -71 ns
+2      -2.928 / -71 ns     -0.057 / -0.06 ns   84           19 (179 um)   -0.275 / -1.1 ns
+3      -0.275 / -1.1 ns    +0.006 / 0 ns       5            2 (83 um)     -0.196 / -0.2 ns
+=====  ==================  ==================  ===========  ============  ==============
+
+After the antenna repair the guides read -0.395 ns setup (TNS -0.44 ns) and
++0.094 ns hold.
