@@ -340,8 +340,7 @@ clean clone of main with ``FLOW_THREADS`` of 7 or 8.
 
 The tree stage now repairs slew, capacitance and fanout before its timing
 repair (73e2879). In run sign4b it found 86 slew, 76 fanout and 26
-capacitance violations and inserted 165 buffers, among them the chains of
-drive-1 fanout buffers on the reset nets that set run sign3b's worst paths.
+capacitance violations and inserted 165 buffers.
 
 Run sign4b (73e2879 with ``LDG_CHANNEL_BLOCK=0``) kept the placement of run
 sign3. Its guides read -4.323 ns setup (TNS -279 ns) and -0.481 ns hold
