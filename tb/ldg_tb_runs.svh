@@ -124,9 +124,13 @@
     ring_after_reset();
   endtask
 
-  task automatic pulse_trig();
+  task automatic raise_trig();
     #(1.0 + ($urandom % 4000) / 1000.0);
     trig = 1'b1;
+  endtask
+
+  task automatic pulse_trig();
+    raise_trig();
     #(3.0 * clk_ns);
     trig = 1'b0;
     #(3.0 * clk_ns);
@@ -426,6 +430,21 @@
       fail("stop in the clear after a start did not return to IDLE");
     reg_check(REG_STATUS, 64'd0, 64'h207);
     check_stop_sweep();
+    check_held_trig();
+  endtask
+
+  // A trig that stays high after its start must not start the run again
+  // once it is stopped.
+  task automatic check_held_trig();
+    note("trig held high over a stop");
+    raise_trig();
+    wait_stat_run(1'b1, 5000.0, "start by a held trig");
+    stop_run();
+    wait_clk(2 * CLEAR_CYCLES);
+    if (stat_run !== 1'b0)
+      fail("a trig held high since its start started the run again after a stop");
+    reg_check(REG_STATUS, 64'd0, 64'h207);
+    trig = 1'b0;
   endtask
 
   // The stop lands one cycle later on each attempt, from inside the clear,
@@ -472,6 +491,14 @@
     reg_check(REG_STATUS, 64'h2200, {64{1'b1}});
     command(DO_CLEAR_STATUS | DO_STOP);
     reg_check(REG_STATUS, 64'h2000, {64{1'b1}});
+
+    // A trig held high is one request, refused once
+    note("trig held high without tables");
+    raise_trig();
+    reg_check(REG_STATUS, 64'h2200, {64{1'b1}});
+    command(DO_CLEAR_STATUS);
+    reg_check(REG_STATUS, 64'h2000, {64{1'b1}});
+    trig = 1'b0;
 
     note("continuous register reads");
     for (int round = 0; round < 40; round++) begin
