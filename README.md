@@ -63,15 +63,42 @@ global-route parasitics, all others on extraction of the routed chip.
 
 Open items with their figures stand in `signoff/pending`.
 
-The mutants check of the CI dry run at 58bbd9e passed with four survivors in
-the draw over all modules and two in control logic, each still wanting a
-better test: the tone engine's clear as a loop condition (ldg_tone.sv:556),
-bit 34 of the correlator's negated carry row (ldg_corr.sv:101, which the
-bounded operands keep at 0), the trigger register of the run control held at
-0 (ldg_run_ctrl.sv:290, which no bench run that checks the trigger's effect
-reaches), the root gate's test enable held at 1 (ldg_icg.sv:13), the
-correlator's job_start inverted for job_negative (ldg_corr.sv:206) and the
-TDM receiver's hold_valid without reset (ldg_tdm_rx.sv:82).
+The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
+at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
+of 20 in control logic (90%). The idle and memrw runs hold `trig` high through
+a refused start and through a stop, which catches the run control's trigger
+register held at 0 (ldg_run_ctrl.sv:290). The five survivors change no output
+under any input that the specification allows, so no bench test can catch
+them:
+
+- ldg_tone.sv:556, the tone results kept through the clear. A run always
+  starts at cycle 0, and each channel's result is written at cycle 51, 87,
+  123 or 159 of every period, before tone_valid hands all four to the lanes,
+  so a result left from an earlier run is never read.
+- ldg_corr.sv:101, bit 34 of the inverted carry row forced to 1 in one term
+  of the negation's carry-save adder. Every product of the correlator's
+  multiplier is below 2^46, the largest being a 23-bit reference magnitude
+  times a weighted sample below 2^23, so its high part (product / 4096) is
+  below 2^34. Neither carry-save row can then have bit 34 set, both inverted
+  rows carry the product's sign there, and forcing one of them to 1 leaves
+  their AND unchanged.
+- ldg_corr.sv:206, job_negative loaded in every cycle but the one that starts
+  the job. It is correct from the job's second cycle until the next slot,
+  and the job reads it only for the Hann weight product, after its fetch and
+  before its sums. The next slot arrives at least 24 bit clocks (120 cycles)
+  after the last, even when an early `tdm_fs` restarts the frame, and a job
+  ends before then.
+- ldg_tdm_rx.sv:82, hold_valid without reset. Every reset acts on both sides
+  of the receiver at once, and the slot toggle changes only at the end of a
+  slot, which also sets hold_valid, so the clk side never sees a toggle while
+  hold_valid is low.
+- ldg_icg.sv:13, the root gate's test enable held high. The gated units
+  advance only in CLEAR, RUN and BIST, and the one change at the pins is that
+  a BIST started from IDLE ends one cycle earlier, because the controller
+  sees the request before the gate opens. The specification does not fix the
+  BIST length to the cycle. Sign-off sets such a mutant aside when
+  `[[inserted]]` holds `scan_en` at 0, but that analysis does not finish on
+  this design.
 
 The requirements estimated about 31,000 placed cells. The first synthesis
 counted about 95,000 logic cells at shaper order 7, and 59,351 at order 5
