@@ -49,7 +49,7 @@ global-route parasitics, all others on extraction of the routed chip.
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
 | Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 58bbd9e, CI dry run | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) over all modules, 18 of 20 (90%) in control logic | 58bbd9e, CI dry run | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 18 of 20 (90%) in control logic | 12d03f3, `signoff run --only bench,mutants` | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.46% VDD, 0.42% VSS | f0655e3, run sign2 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, a cell's Metal1 pin finger at the rail near the south-west supply pad) | f0655e3, run sign2 | open |
 | Clock trunks | twice minimum width or more | 10 of 96 trunk segments at minimum width, at pin access | c54ddff, run sign3b | open |
