@@ -79,14 +79,19 @@ final: route
 # stays beside it. The log is written last, so that a new detailed route
 # brings the round back. The round repairs hold and design rules in func,
 # shift and capture at both corners, and routes only the nets that it changed.
+# The routed database is extracted in a session of its own, because extraction
+# rewrites the wires in a form that the detailed router misreads.
 ECO_SETUP_MARGIN ?= 0.03
 ECO_THREADS      ?= $(FLOW_THREADS)
+ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
+  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)
 $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
 	cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
-	set -o pipefail; cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
-	  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS) \
+	set -o pipefail; $(ECO_RUN) ECO_STEP=parasitics \
 	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $@.tmp
+	set -o pipefail; $(ECO_RUN) ECO_STEP=repair \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

@@ -8,11 +8,57 @@ source $::env(FLOW_DIR)/setup.tcl
 set start   $::env(ECO_START)
 set finish  $::env(ECO_FINISH)
 set reports $::env(ECO_REPORTS)
+set step    $::env(ECO_STEP)
 file mkdir $reports
 set started [clock seconds]
 
 proc ldg_step {label} {
   puts [format "LDG: %-40s %5.1f min" $label [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extraction rewrites the wires of every net as ordered paths, each running
+# from the driver through several vias. The detailed router reads such a path
+# back with the wrong layer after its second via, and joins a turn onto an
+# extended end into one diagonal wire (DRT-1010). On run sign3b's database
+# that put 147,066 segments of 50,978 nets on the wrong layer. The routed
+# database is therefore extracted in a step of its own, which writes the SPEF
+# files and discards its copy of the database.
+proc ldg_ordered_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net isWireOrdered]} { incr count }
+  }
+  return $count
+}
+
+# One extraction with the flow's rules, scaled in capacitance to the max and
+# min RC corners (12% either side of nominal), as sign-off reads them.
+proc ldg_extract {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef ${prefix}_nominal.spef
+  set handle [open ${prefix}_nominal.spef r]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $handle
+  }
+  file delete ${prefix}_nominal.spef
+}
+
+if {$step eq "parasitics"} {
+  read_db $start
+  ldg_extract $reports/eco
+  ldg_step "parasitics written"
+  exit
+}
+if {$step ne "repair"} {
+  error "LDG: unknown ECO step $step"
 }
 
 # ----------------------------------------------------------------------------
@@ -28,6 +74,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $start
+if {[ldg_ordered_nets] > 0} {
+  error "LDG: [ldg_ordered_nets] nets of $start have ordered wires, which the detailed router misreads"
+}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set scenes {slow slow fast fast}
@@ -42,23 +91,8 @@ set_mode default
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics of the routed database
 # ----------------------------------------------------------------------------
-# One extraction with the flow's rules, scaled in capacitance to the max and
-# min RC corners (12% either side of nominal), as sign-off reads them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/eco_nominal.spef
-set handle [open $reports/eco_nominal.spef r]
-set nominal [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set handle [open $reports/eco_$corner.spef w]
-  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $handle
-}
-unset nominal
-file delete $reports/eco_nominal.spef
 foreach {scene corner} $scenes {
   read_spef -corner $scene $reports/eco_$corner.spef
 }
@@ -237,57 +271,17 @@ foreach net [$block getNets] {
 }
 puts "LDG: [dict size $changed_insts] cells added, moved or resized; $touched nets to route, wires of $cleared cleared"
 
-# Wires with extended ends
-# Read back from the database, a path point that carries an end extension
-# (off-grid macro and pad pins) is joined to the next segment as one
-# non-orthogonal wire (DRT-1010 on net6906 at scan_out_3, then on 33 memory
-# nets), and the router stops. Such nets are found in the DEF and routed again
-# from their guides. The round is still not usable: on run sign2's database
-# the router's first pass then read 797,685 markers, mostly shorts and minimum
-# area on Metal2 to Metal5 among wires that the round had not touched.
-write_def $reports/eco_wires.def
-set handle [open $reports/eco_wires.def r]
-set in_nets 0
-set extended {}
-set name ""
-while {[gets $handle line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match "NETS *" $line]
-    continue
-  }
-  if {[string match "END NETS*" $line]} break
-  if {[regexp {^\s*- (\S+)} $line -> name]} continue
-  if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} {
-    dict set extended $name 1
-  }
-}
-close $handle
-file delete $reports/eco_wires.def
-if {!$in_nets} {
-  error "LDG: no NETS section in the DEF written for the wire check"
-}
-set rerouted 0
-foreach name [dict keys $extended] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "LDG: net $name of the DEF is not in the database"
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr rerouted
-}
-puts "LDG: [dict size $extended] nets with extended path points, wires of $rerouted cleared"
-
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 ldg_step "incremental global route"
 
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
+# The router reads the database afresh here, and later rounds in this
+# session work from its own copy.
+if {[ldg_ordered_nets] > 0} {
+  error "LDG: [ldg_ordered_nets] nets have ordered wires ahead of detailed routing"
+}
 set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 ldg_step "detailed route"
@@ -305,3 +299,20 @@ foreach bterm [$block getBTerms] {
 global_connect
 write_db $finish
 ldg_step "written"
+
+# ----------------------------------------------------------------------------
+# Timing of the written database
+# ----------------------------------------------------------------------------
+# Extraction orders the wires in this session only, after the database is
+# written.
+ldg_extract $reports/eco_final
+foreach {scene corner} $scenes {
+  read_spef -corner $scene $reports/eco_final_$corner.spef
+}
+file delete $reports/eco_final_slow.spef $reports/eco_final_fast.spef
+ldg_timing_summary "after the ECO, extracted"
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $reports/eco_final_hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $reports/eco_final_setup.rpt
+ldg_step "extracted again"
