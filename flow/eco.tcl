@@ -212,7 +212,16 @@ ldg_timing_summary "after the clock fanout split"
 # would fall below the setup margin, in any mode or corner. repair_design is
 # left out: on run sign2's database its 246 buffers took 41 ps from the worst
 # setup slack, and one of them was legalized 517 um from where it was placed.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+#
+# A buffer limit in ECO_HOLD_ARGS ends the repair with RSZ-0060, and the round
+# then goes on with the buffers placed so far. Every other error stops it.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+              -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_HOLD_ARGS)} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "LDG: hold repair stopped at its buffer limit"
+}
 ldg_step "hold repaired"
 
 # Unchanged cells are locked, so that only new and resized cells move in
