@@ -58,8 +58,8 @@ cts: place
 	$(ORFS) cts
 
 # Detailed routing, then with ECO=1 one repair round on the routed database
-# before the fillers. The round is off by default, because the detailed
-# router does not yet take the routed database back (see the README).
+# before the fillers. The round is off by default, because its legalization
+# still moves hold buffers far from their loads (see the README).
 ECO ?= 0
 route: cts
 	$(ORFS) 5_2_route

@@ -159,16 +159,20 @@ and each of the project's own sign-off scripts on its bad input
 tree, and `make route` and `make final` continue to the GDS. Every stage
 estimates wires with the RC that `flow/wire_rc.tcl` fits to the routed
 chip's extraction (runs/rc_correlation.rst). Hold is repaired after the tree
-with 0.15 ns of margin, and design rules and setup are repaired again on the
-global-route parasitics (`flow/grt_repair.tcl`), after which the repaired
-placement is routed afresh. Timing-driven placement stays off, because it
-aborts in OpenSTA (run t1).
+with 0.15 ns of margin, after design rules have been repaired once more.
+Design rules, setup and hold are then repaired on the global-route
+parasitics in up to three rounds (`flow/grt_repair.tcl`), each legalizing
+only the new and resized cells and rerouting only the changed nets.
+Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 With `ECO=1`, `flow/eco.tcl` repairs hold in every mode at both corners on
-the extracted routed database and routes the changed nets only. The round is
-off by default: the detailed router does not take the routed database back
-(DRT-1010 on pad and memory pin nets, and then some 800,000 markers among
-untouched wires), so it has not yet produced a database. `make final` adds
+the extracted routed database and routes the changed nets only. It extracts
+in a session of its own, because extraction rewrites the wires as ordered
+paths that the detailed router then reads back on the wrong layers (30,301
+markers on run sign3b's routed database, against 4 without extraction). A
+trial round on run sign3b, capped at about 100 hold buffers, routed clean in
+86 minutes, but legalization moved its buffers up to 326 um and setup fell
+from -5.60 to -6.34 ns, so the round stays off by default. `make final` adds
 the kit's seal ring, the flow's fill, the kit's metal filler over the whole
 die and gap fill among the core's routes (`flow/finish_gds.py`,
 runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
