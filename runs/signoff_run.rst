@@ -389,3 +389,56 @@ Round  Before repair       After repair        New cells    Moved >60 um  After 
 
 After the antenna repair the guides read -0.395 ns setup (TNS -0.44 ns) and
 +0.094 ns hold.
+
+Run sign4c continued to its final database without a marker: detailed
+routing took 49 minutes on a loaded machine, its antenna rounds left no
+violation, and the final database, seal ring and fill were written at 22:51.
+Its sign-off run (``make signoff RUN=sign4c FLOW_THREADS=8``) gave the
+figures below. ``signoff run --only slack,clocks,electrical,routing`` on the
+same database, with its own output folder, had shown the timing figures an
+hour earlier.
+
+==========================================  ==================  ==================
+Figure (sign-off)                           Run sign4c          Run sign3b
+==========================================  ==================  ==================
+Slow func setup WNS / endpoints             -0.367 ns / 1       -3.70 ns / 121
+Hold, worst of every mode and corner        +0.011 ns (fast)    -0.549 ns (fast)
+Recovery in shift and capture, slow         -3.567 ns / 3,150   -5.60 ns / 7,801
+Capture setup, slow                         -3.623 ns / 137     (rst_n only)
+clk pins over 150 ps slew (typical)         12, worst 1,015 ps  29, worst 344 ps
+Port skew in capture                        passes              0.678 ns
+Slow pins over slew / cap / fanout          103 / 9 / 3         407 / 112 / 42
+Registers not proved against the RTL        232 of 8,708        931 of 8,479 (sign2)
+==========================================  ==================  ==================
+
+Lock, design, size, placement, structure, antenna, equiv, grid, crossings,
+parasitics, corners, coverage, routing, bench, constrained, exceptions, sdc,
+power, lvs (28 of 28), ir and macros passed. The open checks read::
+
+  OPEN  slack        72 of 78 items passed
+    setup/func/slow: -0.36705 ns, ring cmd_q[73] to resp_data_q[26]; 1 of 21803 endpoints
+    recovery/shift/slow: -3.5668 ns, rst_n to u_tone magnitude[13] RESET_B; 3150 of 8636
+    setup/capture/slow: -3.6226 ns, ring_sel to u_ring/_2758__leaf26/GATE; 137 of 21824
+  OPEN  clocks       28 of 32 items passed
+    slew/func/typ: 1014.7 ps at u_tone_param bist_addr_q[2] CLK; 12 of 8667 pins over
+  OPEN  electrical   5 of 37 items passed
+    slew/func/slow: 103 pins over; worst u_pad_test_mode/p2c 3.286 ns (1.2), u_hist0 A_BM[15] 2.288 ns
+    capacitance/func/slow: 9 pins over; worst ring cmd_q[10] Q 365.9 fF (300)
+    fanout: clkbuf_4_15_0 12, clkbuf_4_14_0 10 (8)
+  OPEN  drc          3 of 9 items passed
+    M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76 (0.42 um), TM1Fil.b 1502 (3.00 um), M2Fil.h 1 window
+  OPEN  rtl          5 of 6 items passed
+    registers: 232 of 8708 next states differ; 27 RTL registers (u_shaper sum_row, sums) without a partner
+
+The repair on the guides closed hold and all but one functional setup
+endpoint, whose route the last reroute changed. What remains of slack lies
+in test mode: rst_n reaches every unit's reset pins through the reset
+stages' bypass over chains of drive-1 fanout buffers (11.4 ns against the
+one-period bound), and ring_sel reaches the ring's leaf clock gates late.
+The flow times the functional constraints only, with test_mode held low, so
+neither path is ever repaired; a repair in the capture constraints on the
+guides is the next step. The slew misses at the test_mode pad and at the
+memories' tied bit-mask inputs sit on nets that the flow's constraints hold
+constant, and the repair left them unbuffered. The fill now meets the
+Metal2 density rule, but the gap fill and the kit's filler leave shapes
+closer than the fill spacing rules allow.
