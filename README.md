@@ -12,54 +12,55 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign3b (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign4c (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
-`doc/interface.rst`, the board-level notes in `doc/integration.rst`, and the review findings with their covering tests are in
-`doc/design_review.rst`.
+`doc/interface.rst`, the board-level notes in `doc/integration.rst`, and the
+review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. Two whole `make signoff` runs in clean clones have
-reached their verdicts (runs/signoff_run.rst). Run sign1 (19ac2fc, the frozen
-RTL) ended SIGNOFF FAIL. Run sign2 (f0655e3) ended SIGNOFF OPEN: 22 checks
-passed, and mutants, rtl, routing, drc, slack, clocks and electrical were
-open. Run sign3b (c54ddff: registers at every receiver of the cross-die
-controls, the fitted wire RC, the kit's metal fill) reached its final
-database; its whole sign-off run had not ended when this table was written,
-and `signoff run --only slack,clocks,electrical,routing` gave its timing
-figures ("only"). Other figures of sign3b come from the project's own
-extraction with the flow's RCX rules and sign-off's capacitance scale ("own"). The table gives each target of the
+The chip is not signed off. The latest whole run, sign4c (`make signoff` in
+a clean clone of 3bcabfd), ended SIGNOFF OPEN with 24 checks passed. Hold in
+every mode and corner, LVS, static drop, routing, the clock port skew, the
+bench, coverage, mutants and gate-level simulation pass. Open are one
+functional setup endpoint (-0.367 ns), the test-mode paths from rst_n and
+ring_sel, which the flow never repairs because it times the functional
+constraints only, 12 clock pins over the slew limit, 103 slow-corner slew
+pins, the fill spacing rules, 232 registers not proved against the RTL, and
+from the project's own scripts the clock skew, the trunk width at pin
+access and supply electromigration (runs/signoff_run.rst). The table gives each target of the
 specification against the latest measured figure, with the commit and run
-behind it. Figures marked "tree" or "guides" rest on placement or
-global-route parasitics, all others on extraction of the routed chip.
+behind it. Figures marked "guides" rest on global-route parasitics, all
+others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func setup -3.70 ns (ring cmd_q to cstate_q over two unbuffered nets), 121 endpoints, TNS -120 ns, recovery -0.15 ns (only); sign-off of sign2: -5.37 ns, TNS -678 ns | c54ddff, run sign3b; f0655e3, run sign2 | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.002 ns after the tree's repair (tree); +0.001 ns after repair on the guides (guides, run sign3) | 3ea1e97, runs sign3 | met before routing |
-| Hold, every mode | met at the fast corner | -0.549 ns fast (360 endpoints), -0.337 ns slow, at the memories' data inputs (only); sign-off of sign2: -0.127 ns | c54ddff, run sign3b | open |
-| Capture mode at speed | met | recovery -5.60 ns from rst_n through the reset stages' test-mode bypass, 7,801 reset pins (only) | c54ddff, run sign3b | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.617 ns slow, 1.824 ns fast (own); 3.220 ns at the tree | c54ddff, run sign3b | open |
-| Clock skew, main domain | 0.6 ns or less | 1.136 ns slow, 0.784 ns fast (own); 0.564 ns slow at the tree | c54ddff, run sign3b | open |
-| Clock-pin slew | 150 ps at the typical corner | 29 of 8,667 pins over, worst 344 ps (only) | c54ddff, run sign3b | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func setup -0.367 ns at one endpoint (ring cmd_q[73] to resp_data_q[26]); run sign3b read -3.70 ns over 121 | 3bcabfd, run sign4c | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.001 ns after the tree's repair; -0.395 ns on the guides after three repair rounds and the antenna repair | 3bcabfd, run sign4c | met before routing |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.011 ns fast | 3bcabfd, run sign4c | met |
+| Capture mode at speed | met | recovery -3.567 ns from rst_n through the reset stages' test-mode bypass (3,150 of 8,636 reset pins, shift and capture); setup -3.623 ns from ring_sel to ring leaf clock gates (137 endpoints) | 3bcabfd, run sign4c | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.460 ns slow (latest u_tone_param's A_BIST_CLK), 1.721 ns fast (own script on sign-off's extraction) | 3bcabfd, run sign4c | met |
+| Clock skew, main domain | 0.6 ns or less | 1.063 ns slow (earliest u_mbist's bist_addr[3] at 2.397 ns), 0.715 ns fast (own script); 0.449 ns spread at the tree | 3bcabfd, run sign4c | open |
+| Clock-pin slew | 150 ps at the typical corner | 12 of 8,667 pins over, worst 1,015 ps at u_tone_param's bist_addr_q[2] | 3bcabfd, run sign4c | open |
+| Design rules on nets | Liberty limits | slow corner: 103 pins over slew, 9 over capacitance, 3 clock buffers over fanout 8; run sign3b had 407, 112 and 42 | 3bcabfd, run sign4c | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,976 in the synthesis statistics (63,324 in sign-off's count of sign2's netlist), NS_ORDER 5 | 3ea1e97, run sign3 | met |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,946 after synthesis and 81,730 placed with the tree, repair buffers and diodes (sign-off's size figures), NS_ORDER 5 | 3bcabfd, run sign4c | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
-| Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 58bbd9e, CI dry run | met |
+| Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 3bcabfd, run sign4c | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 18 of 20 (90%) in control logic | 12d03f3, `signoff run --only bench,mutants` | met |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.46% VDD, 0.42% VSS | f0655e3, run sign2 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | 67.1% (VSS, a cell's Metal1 pin finger at the rail near the south-west supply pad) | f0655e3, run sign2 | open |
-| Clock trunks | twice minimum width or more | 10 of 96 trunk segments at minimum width, at pin access | c54ddff, run sign3b | open |
-| Signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (1,127,820 shapes); sign-off's routing check 5 of 5 (only) | c54ddff, run sign3b | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer | 19ac2fc, run sign1 | met |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.54% (5.88 mV) at 91.5 mW, sign-off's ir check 2 of 2 | 3bcabfd, run sign4c | met |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VSS 75.0% at a cell's Metal1 pin finger near the south-west supply pad, where the analysis gathers 156 uA at one node; VDD 57.6% (own script) | 3bcabfd, run sign4c | open |
+| Clock trunks | twice minimum width or more | 9 of 107 trunk segments at minimum width, at pin access (own script) | 3bcabfd, run sign4c | open |
 | Idle power | 15% of full load or less | 13.7% (5.88 mW idle, 42.96 mW at full load) | f0655e3, run sign2 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | scan shift and memory BIST with planted faults pass on sign2's final netlist (runs/netlist_tests.rst); gatesim 24 of 24 in sign2 | f0655e3, run sign2 | met |
-| LVS | clean | 28 of 28 items passed | f0655e3, run sign2 | met |
-| DRC | clean | sign-off: global Metal2 density 29.7% (35% asked), 8 windows under 25%; with the kit's filler the kit's density deck reads Metal2 38.65% and no window outside its limits on sign2's layout | f0655e3, run sign2 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f0655e3, run sign2 | open |
+| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); scan shift and memory BIST with planted faults pass on sign2's final netlist (runs/netlist_tests.rst) | 3bcabfd, run sign4c; f0655e3, run sign2 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5 | 3bcabfd, run sign4c | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 3bcabfd, run sign4c | met |
+| LVS | clean | 28 of 28 items passed | 3bcabfd, run sign4c | met |
+| DRC | clean | Metal2 density met (M2.j); fill spacing M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76, TM1Fil.b 1,502; one 800 um window under 25% Metal2 (M2Fil.h) | 3bcabfd, run sign4c | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, drc, slack, clocks and electrical open | 3bcabfd, run sign4c | open |
 
 Open items with their figures stand in `signoff/pending`.
 
