@@ -580,9 +580,9 @@ Starting utilization                      51.91%
 Die                                       2,454 x 2,454 um
 ========================================  ===========================
 
-In the routed chip of run sign2 the standard cells, with the clock tree, hold
-buffers and timing repair, number 75,522 and cover 1.260 mm2. With the macros
-and 528 antenna diodes they fill 65.6% of the core.
+In the routed chip of run sign4c the standard cells, with the clock tree,
+hold buffers, timing repair and antenna diodes, number 81,730 and cover
+1.329 mm2. With the macros they fill 67.9% of the core.
 
 Macros
 ::::::
