@@ -442,3 +442,14 @@ memories' tied bit-mask inputs sit on nets that the flow's constraints hold
 constant, and the repair left them unbuffered. The fill now meets the
 Metal2 density rule, but the gap fill and the kit's filler leave shapes
 closer than the fill spacing rules allow.
+
+The project's scripts after the sign-off run gave slow clock insertion
+3.460 ns (limit 3.5) with 1.063 ns of skew, fast 1.721 and 0.715 ns, 9 of
+107 trunk segments at minimum width, supply current density of 75.0% (VSS)
+and 57.6% (VDD) of the LEF limit, and no TopMetal2 lines too close. The
+worst VSS segment carries 156 uA into a dead-end node of a cell's Metal1 pin
+finger whose own cell draws 6 nA, while the segment beyond it carries 2 uA,
+so the static analysis gathers the current of many cells at that node. The
+idle-power, four-state, scan and memory BIST runs on the final netlist were
+still running when this record was written.
+

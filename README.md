@@ -62,7 +62,11 @@ others on extraction of the routed chip.
 | DRC | clean | Metal2 density met (M2.j); fill spacing M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76, TM1Fil.b 1,502; one 800 um window under 25% Metal2 (M2Fil.h) | 3bcabfd, run sign4c | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, drc, slack, clocks and electrical open | 3bcabfd, run sign4c | open |
 
-Open items with their figures stand in `signoff/pending`.
+Open items with their figures stand in `signoff/pending`. Of run sign4c's
+own scripts, the clock tree, trunk, supply EM and TopMetal2 checks had run
+when this table was written; the idle-power, four-state, scan and memory BIST
+runs on its final netlist and its delivery reports had not ended, so those
+rows still cite run sign2.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
