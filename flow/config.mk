@@ -119,6 +119,11 @@ export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
 # 0.127 ns routed at the memories' data inputs, so the tree stage keeps more.
 export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+# Routed wires load the drivers more than the estimates do (run sign4c: 9
+# pins up to 22% over their capacitance limit), so the design-rule repairs
+# keep a fifth of each limit in hand.
+export CAP_MARGIN         = 20
+export SLEW_MARGIN        = 20
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -131,6 +136,8 @@ ifeq ($(LDG_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 endif
 export LDG_GRT_HOLD        ?= 1
+# LDG_CAPTURE_SCENE=1 times capture mode beside the functional one there.
+export LDG_CAPTURE_SCENE   ?= 1
 export LDG_GRT_HOLD_MARGIN ?= 0.10
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1

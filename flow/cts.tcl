@@ -223,6 +223,12 @@ proc ldg_balance {arrivals drivers window latest tag} {
 # gains no wire.
 proc ldg_copy_driver {driver limit} {
   set block [ord::get_db_block]
+  # The copy is one more load on the net above, which must keep within the
+  # fanout limit of 8 (run sign4c: 12).
+  set above [[lindex [ldg_input_iterms $driver] 0] getNet]
+  if {[llength [$above getITerms]] > 8} {
+    return 0
+  }
   set pins {}
   foreach iterm [[ldg_output_net $driver] getITerms] {
     if {![$iterm isInputSignal] || ![dict exists $::ldg_load_arrival $iterm]} continue
@@ -287,7 +293,9 @@ for {set round 0} {$round < 12} {incr round} {
 # -5.60 ns routed). Slew, capacitance and fanout are repaired
 # here once more, before the timing repair (test_mode is still held high).
 estimate_parasitics -placement
-repair_design_helper
+ldg_buffer_memory_inputs
+estimate_parasitics -placement
+ldg_repair_design 1
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -295,8 +303,7 @@ repair_design_helper
 # The flow's constraints hold test_mode low, where the crossings into the ring
 # and TDM registers carry no hold check. They are repaired for hold here with
 # test_mode high, and scan_en still free for the shift paths.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-set_case_analysis 0 [get_ports test_mode]
+ldg_test_mode_hold $::env(HOLD_SLACK_MARGIN)
 
 repair_timing_helper
 detailed_placement

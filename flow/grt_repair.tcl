@@ -35,7 +35,11 @@ proc ldg_grt_round {round} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   ldg_grt_summary "round $round, global route before repair"
-  repair_design_helper
+  if {[ldg_buffer_memory_inputs] > 0} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
+  ldg_repair_design 0
   estimate_parasitics -global_routing
   repair_timing_helper -setup
   estimate_parasitics -global_routing
@@ -48,9 +52,7 @@ proc ldg_grt_round {round} {
   # as at the tree, with test_mode high. Hold buffers keep the setup margin.
   if {$::env(LDG_GRT_HOLD)} {
     repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-    set_case_analysis 1 [get_ports test_mode]
-    repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-    set_case_analysis 0 [get_ports test_mode]
+    ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN)
     estimate_parasitics -global_routing
   }
   ldg_grt_summary "round $round, global route after repair"
@@ -116,6 +118,9 @@ proc ldg_grt_round {round} {
   return [sta::worst_slack_cmd max]
 }
 
+if {$::env(LDG_CAPTURE_SCENE)} {
+  ldg_capture_scene
+}
 for {set round 1} {$round <= 3} {incr round} {
   set slack [ldg_grt_round $round]
   if {$slack >= 0.0} break

@@ -218,3 +218,94 @@ proc ldg_pad_order {side} {
   }
   error "LDG: unknown pad side $side"
 }
+
+# ----------------------------------------------------------------------------
+# Test-mode timing and design rules
+# ----------------------------------------------------------------------------
+# The flow's constraints are the functional ones, so the test-mode paths were
+# never repaired for setup: in run sign4c rst_n reached 3,150 reset pins
+# through the reset stages' bypass in 11.4 ns (one period allowed) in capture
+# and shift mode. A capture scene at the slow corner puts them before the
+# repair on the guides, and shift's bound on rst_n is the same. Reading a mode
+# in the tree stage, after its own edits, stops OpenROAD (signal 11 in
+# Sdc::makeClock), so the scene is made in a fresh session only.
+proc ldg_capture_scene {} {
+  if {[sta::find_scene capture_slow] ne "NULL"} return
+  read_sdc -mode capture $::env(PROJECT_DIR)/constraints/capture.sdc
+  define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+  set_mode default
+  source $::env(FLOW_DIR)/wire_rc.tcl
+  puts "LDG: capture scene at the slow corner added"
+}
+
+# Hold with test_mode high. The functional constraints time the ring and TDM
+# inputs against their own clocks, which test mode replaces by clk, so their
+# hold there is no real check (the tester changes them 40% of a period after
+# clk) and is left out. In run sign4c the repair put 2.3 ns of delay cells
+# behind ring_sel, which then missed capture setup at the ring's leaf gates by
+# 3.6 ns.
+proc ldg_test_mode_hold {margin} {
+  set inputs [get_ports {ring_sel ring_din tdm_fs tdm_sd}]
+  set_case_analysis 1 [get_ports test_mode]
+  set_false_path -hold -from $inputs
+  repair_timing -hold -hold_margin $margin -match_cell_footprint
+  unset_path_exceptions -hold -from $inputs
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# The resizer leaves nets that the case analysis holds constant, so test_mode
+# crossed the die from its pad to 35 bypass selects unbuffered (3.29 ns of
+# slew in run sign4c). Design rules are repaired with it free.
+proc ldg_repair_design {test_mode} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design_helper
+  set_case_analysis $test_mode [get_ports test_mode]
+}
+
+# Memory inputs whose slew is over 80% of the memory's 0.595 ns limit get a
+# buffer beside the pin. The resizer repairs slew at drivers only: in run
+# sign4c the write masks came 400 um from their arbiter at 2.29 ns.
+set ::ldg_memory_buf 0
+proc ldg_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+proc ldg_buffer_memory_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bottom [[$inst getBBox] yMin]
+    set top    [[$inst getBBox] yMax]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew < 0.476} continue
+      set driver [ldg_net_driver $net]
+      if {$driver ne "NULL" && [string match ldg_memory_buf_* [$driver getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {abs($y - $bottom) < abs($y - $top) ? $bottom - 4000 : $top + 200}]
+      while {[$block findInst ldg_memory_buf_$::ldg_memory_buf] ne "NULL"} {
+        incr ::ldg_memory_buf
+      }
+      set name ldg_memory_buf_$::ldg_memory_buf
+      set buffer [odb::dbInst_create $block $master $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $driven
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      $buffer setLocation [expr {$x - 1000}] $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "LDG: $count memory inputs buffered at the pin"
+  return $count
+}

@@ -28,9 +28,10 @@ set ldg_clock_cap  1.936e-04
 set ldg_wire_res   4.39e-04
 set ldg_detour     1.18
 
-# A session with one corner takes the slow values.
+# A session with one corner takes the slow values, and the flow's capture
+# scene those of its corner.
 set ldg_rc_corners {}
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 fast 0.88 capture_slow 1.12} {
   if {[sta::find_scene $corner] ne "NULL"} {
     lappend ldg_rc_corners [list -corner $corner] $scale
   }
