@@ -136,8 +136,6 @@ ifeq ($(LDG_GRT_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 endif
 export LDG_GRT_HOLD        ?= 1
-# LDG_CAPTURE_SCENE=1 times capture mode beside the functional one there.
-export LDG_CAPTURE_SCENE   ?= 1
 export LDG_GRT_HOLD_MARGIN ?= 0.10
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1

@@ -43,6 +43,8 @@ proc ldg_grt_round {round} {
   estimate_parasitics -global_routing
   repair_timing_helper -setup
   estimate_parasitics -global_routing
+  ldg_test_mode_setup
+  estimate_parasitics -global_routing
 
   # Hold. In run sign3b the routed clock reached the memory wrappers 0.4 to
   # 0.6 ns later than the tree stage's placement estimate (their clock nets
@@ -118,9 +120,6 @@ proc ldg_grt_round {round} {
   return [sta::worst_slack_cmd max]
 }
 
-if {$::env(LDG_CAPTURE_SCENE)} {
-  ldg_capture_scene
-}
 for {set round 1} {$round <= 3} {incr round} {
   set slack [ldg_grt_round $round]
   if {$slack >= 0.0} break

@@ -225,17 +225,20 @@ proc ldg_pad_order {side} {
 # The flow's constraints are the functional ones, so the test-mode paths were
 # never repaired for setup: in run sign4c rst_n reached 3,150 reset pins
 # through the reset stages' bypass in 11.4 ns (one period allowed) in capture
-# and shift mode. A capture scene at the slow corner puts them before the
-# repair on the guides, and shift's bound on rst_n is the same. Reading a mode
-# in the tree stage, after its own edits, stops OpenROAD (signal 11 in
-# Sdc::makeClock), so the scene is made in a fresh session only.
-proc ldg_capture_scene {} {
-  if {[sta::find_scene capture_slow] ne "NULL"} return
-  read_sdc -mode capture $::env(PROJECT_DIR)/constraints/capture.sdc
-  define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
-  set_mode default
-  source $::env(FLOW_DIR)/wire_rc.tcl
-  puts "LDG: capture scene at the slow corner added"
+# and shift mode. They are repaired with test_mode held high in the
+# functional constraints, whose bound on rst_n is the capture mode's. The
+# ring and TDM clocks reach no register there, so paths from and to them
+# (their ports' budgets) are left out. A capture mode of its own, read in the
+# stage's session, stops OpenROAD (signal 11 in Sdc::makeClock, run sign5).
+proc ldg_test_mode_setup {} {
+  set others [get_clocks {ring_clk tdm_bclk}]
+  set_case_analysis 1 [get_ports test_mode]
+  set_false_path -from $others
+  set_false_path -to $others
+  repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+  unset_path_exceptions -from $others
+  unset_path_exceptions -to $others
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Hold with test_mode high. The functional constraints time the ring and TDM

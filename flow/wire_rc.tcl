@@ -28,10 +28,9 @@ set ldg_clock_cap  1.936e-04
 set ldg_wire_res   4.39e-04
 set ldg_detour     1.18
 
-# A session with one corner takes the slow values, and the flow's capture
-# scene those of its corner.
+# A session with one corner takes the slow values.
 set ldg_rc_corners {}
-foreach {corner scale} {slow 1.12 fast 0.88 capture_slow 1.12} {
+foreach {corner scale} {slow 1.12 fast 0.88} {
   if {[sta::find_scene $corner] ne "NULL"} {
     lappend ldg_rc_corners [list -corner $corner] $scale
   }
