@@ -35,10 +35,6 @@ proc ldg_grt_round {round} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   ldg_grt_summary "round $round, global route before repair"
-  if {[ldg_buffer_memory_inputs] > 0} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-  }
   ldg_repair_design 0
   estimate_parasitics -global_routing
   repair_timing_helper -setup

@@ -267,7 +267,9 @@ proc ldg_repair_design {test_mode} {
 
 # Memory inputs whose slew is over 80% of the memory's 0.595 ns limit get a
 # buffer beside the pin. The resizer repairs slew at drivers only: in run
-# sign4c the write masks came 400 um from their arbiter at 2.29 ns.
+# sign4c the write masks came 400 um from their arbiter at 2.29 ns. The
+# buffers are made in the tree stage only: on the guides, nets made this way
+# stop the router's incremental update (signal 11, run sign5).
 set ::ldg_memory_buf 0
 proc ldg_net_driver {net} {
   foreach iterm [$net getITerms] {
