@@ -120,11 +120,11 @@ module ldg_tone (
     return t8;
   endfunction
 
-  // carry out of the low byte of a sum and carry pair
-  function automatic logic low_carry(input logic [7:0] sum, input logic [7:0] carry);
-    logic [8:0] total;
+  // carry into bit 8 of a sum and carry pair, from their bits 7 to 2
+  function automatic logic low_carry(input logic [7:2] sum, input logic [7:2] carry);
+    logic [6:0] total;
     total = {1'b0, sum} + {1'b0, carry};
-    return total[8];
+    return total[6];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -336,8 +336,10 @@ module ldg_tone (
   // --------------------------------------------------------------------------
   // Fraction square, E and E+1
   // --------------------------------------------------------------------------
-  logic [23:0] square_sum;
-  logic [23:0] square_carry;
+  // The two low bits of a digit product's carry vector are always zero, so
+  // the two low sum bits can never carry into bit 8. Neither pair is stored.
+  logic [23:2] square_sum;
+  logic [23:2] square_carry;
   logic [95:0] square_next;
   logic [15:0] frac_b;
   logic [15:0] frac_square;
@@ -345,15 +347,15 @@ module ldg_tone (
   assign square_next = digit_product(28'(lookup_frac), odd_copy[ODD_SQUARE_DIGIT] ? lookup_frac[15:8] : lookup_frac[7:0],
                                      odd_copy[ODD_SQUARE] ? 48'(square_sum[23:8]) : 48'd0,
                                      odd_copy[ODD_SQUARE] ? 48'(square_carry[23:8]) : 48'd0,
-                                     odd_copy[ODD_SQUARE] & low_carry(square_sum[7:0], square_carry[7:0]));
+                                     odd_copy[ODD_SQUARE] & low_carry(square_sum[7:2], square_carry[7:2]));
 
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
       square_sum   <= '0;
       square_carry <= '0;
     end else begin
-      square_sum   <= square_next[23:0];
-      square_carry <= square_next[71:48];
+      square_sum   <= square_next[23:2];
+      square_carry <= square_next[71:50];
     end
   end
 
@@ -365,7 +367,7 @@ module ldg_tone (
       if (odd) begin
         frac_b <= lookup_frac;
       end else begin
-        frac_square <= 16'((square_sum + square_carry) >> 8);
+        frac_square <= 16'((square_sum + square_carry) >> 6);
       end
     end
   end
@@ -375,11 +377,11 @@ module ldg_tone (
   // --------------------------------------------------------------------------
   // The sine wrapper holds its read data until the next read, so the word
   // read in E is used in both E+2 and E+3.
-  logic [29:0] slope_sum;
-  logic [29:0] slope_carry;
+  logic [29:2] slope_sum;
+  logic [29:2] slope_carry;
   logic [95:0] slope_next;
-  logic [21:0] curvature_sum;
-  logic [21:0] curvature_carry;
+  logic [21:2] curvature_sum;
+  logic [21:2] curvature_carry;
   logic [95:0] curvature_next;
   logic [13:0] curvature_b;
   logic [13:0] curvature_operand;
@@ -388,14 +390,14 @@ module ldg_tone (
   assign slope_next = digit_product(28'(sine_rdata[35:14]), odd_copy[ODD_SLOPE_DIGIT] ? frac_b[15:8] : frac_b[7:0],
                                     odd_copy[ODD_SLOPE] ? 48'(slope_sum[29:8]) : 48'd0,
                                     odd_copy[ODD_SLOPE] ? 48'(slope_carry[29:8]) : 48'd0,
-                                    odd_copy[ODD_SLOPE] & low_carry(slope_sum[7:0], slope_carry[7:0]));
+                                    odd_copy[ODD_SLOPE] & low_carry(slope_sum[7:2], slope_carry[7:2]));
 
   assign curvature_operand = odd_copy[ODD_CURVATURE_DIGIT] ? sine_rdata[13:0] : curvature_b;
   assign curvature_next    = digit_product(28'(curvature_operand),
                                            odd_copy[ODD_CURVATURE_DIGIT] ? frac_square[7:0] : frac_square[15:8],
                                            odd_copy[ODD_CURVATURE] ? 48'd0 : 48'(curvature_sum[21:8]),
                                            odd_copy[ODD_CURVATURE] ? 48'd0 : 48'(curvature_carry[21:8]),
-                                           ~odd_copy[ODD_CURVATURE] & low_carry(curvature_sum[7:0], curvature_carry[7:0]));
+                                           ~odd_copy[ODD_CURVATURE] & low_carry(curvature_sum[7:2], curvature_carry[7:2]));
 
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
@@ -404,10 +406,10 @@ module ldg_tone (
       curvature_sum   <= '0;
       curvature_carry <= '0;
     end else begin
-      slope_sum       <= slope_next[29:0];
-      slope_carry     <= slope_next[77:48];
-      curvature_sum   <= curvature_next[21:0];
-      curvature_carry <= curvature_next[69:48];
+      slope_sum       <= slope_next[29:2];
+      slope_carry     <= slope_next[77:50];
+      curvature_sum   <= curvature_next[21:2];
+      curvature_carry <= curvature_next[69:50];
     end
   end
 
@@ -436,11 +438,11 @@ module ldg_tone (
       if (odd) begin
         value_b        <= sine_rdata[63:36];
         curvature_b    <= sine_rdata[13:0];
-        curvature_term <= 14'((curvature_sum + curvature_carry) >> 8);
+        curvature_term <= 14'((curvature_sum + curvature_carry) >> 6);
         partial        <= partial_rows[28:0] + partial_rows[76:48];
         magnitude      <= interpolated[27:5];
       end else begin
-        slope_term <= 22'((slope_sum + slope_carry) >> 8);
+        slope_term <= 22'((slope_sum + slope_carry) >> 6);
       end
     end
   end
@@ -456,7 +458,7 @@ module ldg_tone (
   assign product_next = digit_product(28'(magnitude), odd_copy[ODD_PRODUCT_DIGIT] ? amp[4].magnitude[15:8] : amp[4].magnitude[7:0],
                                       odd_copy[ODD_PRODUCT] ? 48'(product_sum[31:8]) : 48'd0,
                                       odd_copy[ODD_PRODUCT] ? 48'(product_carry[31:8]) : 48'd0,
-                                      odd_copy[ODD_PRODUCT] & low_carry(product_sum[7:0], product_carry[7:0]));
+                                      odd_copy[ODD_PRODUCT] & low_carry(product_sum[7:2], product_carry[7:2]));
 
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
