@@ -1016,22 +1016,24 @@ module ldg_corr (
   end
 
   // fraction square
-  logic [23:0] square_sum;
-  logic [23:0] square_carry;
+  // The two low bits of a digit product's carry vector are always zero, so
+  // the two low sum bits can never carry into bit 8. Neither pair is stored.
+  logic [23:2] square_sum;
+  logic [23:2] square_carry;
   logic [95:0] square_next;
   logic [15:0] frac_b;
   logic [15:0] frac_square;
 
   assign square_next = digit_product(28'(lookup_frac), at_copy[0] ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
                                      at_copy[1] ? 48'(square_sum[23:8]) : 48'd0, at_copy[1] ? 48'(square_carry[23:8]) : 48'd0,
-                                     at_copy[1] & low_carry({4'd0, square_sum[7:0]}, {4'd0, square_carry[7:0]}));
+                                     at_copy[1] & low_carry({4'd0, square_sum[7:2], 2'd0}, {4'd0, square_carry[7:2], 2'd0}));
 
   // slope and curvature products
-  logic [29:0] slope_sum;
-  logic [29:0] slope_carry;
+  logic [29:2] slope_sum;
+  logic [29:2] slope_carry;
   logic [95:0] slope_next;
-  logic [21:0] curvature_sum;
-  logic [21:0] curvature_carry;
+  logic [21:2] curvature_sum;
+  logic [21:2] curvature_carry;
   logic [95:0] curvature_next;
   logic [13:0] curvature_b;
   logic [13:0] curvature_operand;
@@ -1039,14 +1041,14 @@ module ldg_corr (
 
   assign slope_next = digit_product(28'(sine_rdata[35:14]), at_copy[2] ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
                                     at_copy[3] ? 48'(slope_sum[29:8]) : 48'd0, at_copy[3] ? 48'(slope_carry[29:8]) : 48'd0,
-                                    at_copy[3] & low_carry({4'd0, slope_sum[7:0]}, {4'd0, slope_carry[7:0]}));
+                                    at_copy[3] & low_carry({4'd0, slope_sum[7:2], 2'd0}, {4'd0, slope_carry[7:2], 2'd0}));
 
   assign curvature_operand = at_copy[4] ? curvature_b : sine_rdata[13:0];
   assign curvature_next    = digit_product(28'(curvature_operand),
                                            at_copy[4] ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
                                            at_copy[5] ? 48'(curvature_sum[21:8]) : 48'd0,
                                            at_copy[5] ? 48'(curvature_carry[21:8]) : 48'd0,
-                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:0]}, {4'd0, curvature_carry[7:0]}));
+                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:2], 2'd0}, {4'd0, curvature_carry[7:2], 2'd0}));
 
   // interpolation sum
   logic [21:0] slope_term;
@@ -1068,12 +1070,12 @@ module ldg_corr (
       curvature_sum   <= '0;
       curvature_carry <= '0;
     end else begin
-      square_sum      <= square_next[23:0];
-      square_carry    <= square_next[71:48];
-      slope_sum       <= slope_next[29:0];
-      slope_carry     <= slope_next[77:48];
-      curvature_sum   <= curvature_next[21:0];
-      curvature_carry <= curvature_next[69:48];
+      square_sum      <= square_next[23:2];
+      square_carry    <= square_next[71:50];
+      slope_sum       <= slope_next[29:2];
+      slope_carry     <= slope_next[77:50];
+      curvature_sum   <= curvature_next[21:2];
+      curvature_carry <= curvature_next[69:50];
     end
   end
 
@@ -1092,17 +1094,17 @@ module ldg_corr (
         frac_b <= lookup_frac;
       end
       if (at2) begin
-        frac_square <= 16'((square_sum + square_carry) >> 8);
+        frac_square <= 16'((square_sum + square_carry) >> 6);
       end
       if (at3) begin
         value_b     <= sine_rdata[63:36];
         curvature_b <= sine_rdata[13:0];
       end
       if (at4) begin
-        slope_term <= 22'((slope_sum + slope_carry) >> 8);
+        slope_term <= 22'((slope_sum + slope_carry) >> 6);
       end
       if (at5) begin
-        curvature_term <= 14'((curvature_sum + curvature_carry) >> 8);
+        curvature_term <= 14'((curvature_sum + curvature_carry) >> 6);
         partial        <= partial_rows[28:0] + partial_rows[76:48];
       end
       if (at6) begin
