@@ -921,7 +921,6 @@ module ldg_corr (
   // the table read, and every register holds for the two cycles its users
   // need. The wrapper holds the read data until the next read.
   typedef struct packed {
-    logic valid;
     logic hann;
     logic fund;
     logic negative;
@@ -937,6 +936,23 @@ module ldg_corr (
   assign l0_quadrant = issue_phase[25:24] + {1'b0, issue_cosine};
   assign l0_offset   = l0_quadrant[0] ? ~issue_phase[23:0] : issue_phase[23:0];
 
+  // The valid flags stand apart and carry the keep attribute, because stages
+  // 1, 3 and 4 load exactly as their copies in at_copy do and synthesis would
+  // otherwise merge them into the copies.
+  (* keep *)
+  logic [PIPE-1:0] lookup_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      lookup_valid <= '0;
+    end else if (clear) begin
+      lookup_valid <= '0;
+    end else if (run) begin
+      lookup_valid <= {lookup_valid[PIPE-2:0], issue_valid};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
       for (int s = 0; s < PIPE; s++) begin
@@ -947,7 +963,6 @@ module ldg_corr (
         lookup_pipe[s] <= '0;
       end
     end else if (run) begin
-      lookup_pipe[0].valid    <= issue_valid;
       lookup_pipe[0].hann     <= issue_hann;
       lookup_pipe[0].fund     <= ~issue_hann & (issue_k == 4'd0);
       lookup_pipe[0].negative <= l0_quadrant[1];
@@ -967,10 +982,10 @@ module ldg_corr (
     end
   end
 
-  assign sine_req  = run & lookup_pipe[0].valid;
+  assign sine_req  = run & lookup_valid[0];
   assign sine_addr = lookup_index;
 
-  // stage flags: lookup_pipe[n] describes the lookup read n cycles ago
+  // stage flags: lookup_valid[n] marks the lookup read n cycles ago
   logic at1;
   logic at2;
   logic at3;
@@ -978,12 +993,12 @@ module ldg_corr (
   logic at5;
   logic at6;
 
-  assign at1 = lookup_pipe[1].valid;
-  assign at2 = lookup_pipe[2].valid;
-  assign at3 = lookup_pipe[3].valid;
-  assign at4 = lookup_pipe[4].valid;
-  assign at5 = lookup_pipe[5].valid;
-  assign at6 = lookup_pipe[6].valid;
+  assign at1 = lookup_valid[1];
+  assign at2 = lookup_valid[2];
+  assign at3 = lookup_valid[3];
+  assign at4 = lookup_valid[4];
+  assign at5 = lookup_valid[5];
+  assign at6 = lookup_valid[6];
 
   // Each multiplier takes two copies of its stage flag, one for the digit mux
   // and one for the partial sum masks, so neither select waits on the fanout
@@ -994,7 +1009,7 @@ module ldg_corr (
   logic [AT_COPIES-1:0] at_copy;
   logic [AT_COPIES-1:0] at_copy_next;
 
-  assign at_copy_next = {{2{lookup_pipe[3].valid}}, {2{lookup_pipe[2].valid}}, {2{lookup_pipe[0].valid}}};
+  assign at_copy_next = {{2{lookup_valid[3]}}, {2{lookup_valid[2]}}, {2{lookup_valid[0]}}};
 
   for (genvar i = 0; i < AT_COPIES; i++) begin : g_at_copy
     (* keep *)
@@ -1136,10 +1151,10 @@ module ldg_corr (
 
   assign advance_first   = reference_pulse[0];
   assign advance_second  = reference_pulse[1];
-  assign weight_first    = lookup_pipe[8].valid & lookup_pipe[8].hann;
-  assign weight_second   = lookup_pipe[9].valid & lookup_pipe[9].hann;
-  assign sum_first       = lookup_pipe[7].valid & ~lookup_pipe[7].hann;
-  assign sum_second      = lookup_pipe[8].valid & ~lookup_pipe[8].hann;
+  assign weight_first    = lookup_valid[8] & lookup_pipe[8].hann;
+  assign weight_second   = lookup_valid[9] & lookup_pipe[9].hann;
+  assign sum_first       = lookup_valid[7] & ~lookup_pipe[7].hann;
+  assign sum_second      = lookup_valid[8] & ~lookup_pipe[8].hann;
   assign multiply_first  = advance_first | weight_first | sum_first;
   assign multiply_second = advance_second | weight_second | sum_second;
 
@@ -1160,9 +1175,9 @@ module ldg_corr (
       select_second_q  <= 1'b0;
     end else if (run) begin
       select_advance_q <= fetch_done | reference_pulse[0];
-      select_weight_q  <= (lookup_pipe[7].valid & lookup_pipe[7].hann) | (lookup_pipe[8].valid & lookup_pipe[8].hann);
-      select_second_q  <= reference_pulse[0] | (lookup_pipe[8].valid & lookup_pipe[8].hann)
-                        | (lookup_pipe[7].valid & ~lookup_pipe[7].hann);
+      select_weight_q  <= (lookup_valid[7] & lookup_pipe[7].hann) | (lookup_valid[8] & lookup_pipe[8].hann);
+      select_second_q  <= reference_pulse[0] | (lookup_valid[8] & lookup_pipe[8].hann)
+                        | (lookup_valid[7] & ~lookup_pipe[7].hann);
     end
   end
 
@@ -1208,7 +1223,7 @@ module ldg_corr (
 
   // a sum's product is stored already shifted into its term
   assign product_next  = {negate_high_sum + negate_high_carry + {17'd0, negate_carry}, negate_low, product_bottom};
-  assign product_shift = lookup_pipe[10].valid & ~lookup_pipe[10].hann;
+  assign product_shift = lookup_valid[10] & ~lookup_pipe[10].hann;
   assign product_fund  = lookup_pipe[10].fund;
 
   assign negate_rows     = csa(48'(multiply_sum ^ {36{product_negative}}), 48'(multiply_carry ^ {36{product_negative}}),
@@ -1272,10 +1287,10 @@ module ldg_corr (
       weighted_magnitude <= '0;
       weighted_negative  <= 1'b0;
     end else begin
-      if (lookup_pipe[7].valid & lookup_pipe[7].hann) begin
+      if (lookup_valid[7] & lookup_pipe[7].hann) begin
         weight <= 16'((lookup_pipe[7].negative ? (24'h800000 + {1'b0, magnitude}) : (24'h800000 - {1'b0, magnitude})) >> 8);
       end
-      if (lookup_pipe[12].valid & lookup_pipe[12].hann) begin
+      if (lookup_valid[12] & lookup_pipe[12].hann) begin
         weighted_magnitude <= product[39] ? 24'(-product[39:16]) : product[39:16];
         weighted_negative  <= product[39];
       end
@@ -1299,10 +1314,10 @@ module ldg_corr (
   logic [24:0] acc_low;
   logic [23:0] acc_high;
 
-  assign read_now     = run & lookup_pipe[8].valid & ~lookup_pipe[8].hann & ~job_first;
-  assign add_low_now  = lookup_pipe[11].valid & ~lookup_pipe[11].hann;
-  assign add_high_now = lookup_pipe[12].valid & ~lookup_pipe[12].hann;
-  assign write_now    = run & lookup_pipe[13].valid & ~lookup_pipe[13].hann;
+  assign read_now     = run & lookup_valid[8] & ~lookup_pipe[8].hann & ~job_first;
+  assign add_low_now  = lookup_valid[11] & ~lookup_pipe[11].hann;
+  assign add_high_now = lookup_valid[12] & ~lookup_pipe[12].hann;
+  assign write_now    = run & lookup_valid[13] & ~lookup_pipe[13].hann;
   assign sum_base     = (job_bank ? 8'd72 : 8'd0) + {2'd0, job_chan, 4'd0} + {5'd0, job_chan, 1'b0};
   assign term         = product;
   assign sums_done    = write_now & (write_index == 5'd17);
@@ -1325,7 +1340,7 @@ module ldg_corr (
         read_index  <= '0;
         write_index <= '0;
       end else begin
-        if (lookup_pipe[8].valid & ~lookup_pipe[8].hann) begin
+        if (lookup_valid[8] & ~lookup_pipe[8].hann) begin
           read_index <= read_index + 5'd1;
         end
         if (write_now) begin
@@ -1341,7 +1356,7 @@ module ldg_corr (
       acc_low  <= '0;
       acc_high <= '0;
     end else begin
-      if (lookup_pipe[10].valid & ~lookup_pipe[10].hann) begin
+      if (lookup_valid[10] & ~lookup_pipe[10].hann) begin
         old_sum <= job_first ? 48'd0 : acc_rdata;
       end
       if (add_low_now) begin
