@@ -132,6 +132,16 @@ module ldg_shaper
     return SHAPER_STAGE_SHIFT[ORDER_INDEX][state];
   endfunction
 
+  // bits of integrator sum i > 0, state i plus state i - 1 shifted
+  function automatic int sum_width(input int state);
+    int wider;
+    wider = clamp_bits(state);
+    if (clamp_bits(state - 1) - stage_shift(state) > wider) begin
+      wider = clamp_bits(state - 1) - stage_shift(state);
+    end
+    return wider + 2;
+  endfunction
+
   function automatic int digit_sign(input int state, input int digit);
     return SHAPER_DIGIT_SIGN[ORDER_INDEX][state][digit];
   endfunction
@@ -305,8 +315,8 @@ module ldg_shaper
   logic signed [SHAPER_IN_BITS-1:0] sample_in;
   logic [U_BITS-1:0]                in_rows   [IN_LEVELS + 1][IN_ROWS] /* verilator split_var */;
   logic [U_LOW_BITS:0]              in_low;
-  logic [U_BITS-U_LOW_BITS-1:0]     in_high_sum;
-  logic [U_BITS-U_LOW_BITS-1:0]     in_high_carry;
+  logic [U_BITS-2:U_LOW_BITS]       in_high_sum;
+  logic [U_BITS-2:U_LOW_BITS]       in_high_carry;
   logic                             in_test;
   logic signed [U_BITS-1:0]         u;
 
@@ -387,7 +397,17 @@ module ldg_shaper
   assign in_sum = in_rows[IN_LEVELS][0];
   assign in_carry = in_rows[IN_LEVELS][1];
 
-  assign u_scaled[U_BITS-1:U_LOW_BITS] = in_high_sum + in_high_carry + (U_BITS - U_LOW_BITS)'(in_low[U_LOW_BITS]);
+  // The input rows leave the top bit of the sum row equal to the one below
+  // it and the top bit of the carry row at zero, so neither is registered.
+  always_ff @(posedge clk) begin
+    if (rst_local_n && run) begin
+      assert ((in_sum[U_BITS-1] == in_sum[U_BITS-2]) && !in_carry[U_BITS-1])
+      else $error("input carry-save rows wider than their registers");
+    end
+  end
+
+  assign u_scaled[U_BITS-1:U_LOW_BITS] = {in_high_sum[U_BITS-2], in_high_sum} + {1'b0, in_high_carry}
+                                       + (U_BITS - U_LOW_BITS)'(in_low[U_LOW_BITS]);
   assign u_scaled[U_LOW_BITS-1:0] = in_low[U_LOW_BITS-1:0];
 
   // The test input doubles the gain, so a full-scale input leaves the stable
@@ -410,8 +430,8 @@ module ldg_shaper
       u             <= '0;
     end else if (run) begin
       in_low        <= (U_LOW_BITS + 1)'(in_sum[U_LOW_BITS-1:0]) + (U_LOW_BITS + 1)'(in_carry[U_LOW_BITS-1:0]);
-      in_high_sum   <= in_sum[U_BITS-1:U_LOW_BITS];
-      in_high_carry <= in_carry[U_BITS-1:U_LOW_BITS];
+      in_high_sum   <= in_sum[U_BITS-2:U_LOW_BITS];
+      in_high_carry <= in_carry[U_BITS-2:U_LOW_BITS];
       in_test       <= |(overload_test & read_hot);
       u             <= u_next;
     end
@@ -469,12 +489,21 @@ module ldg_shaper
     end
   end
 
-  logic [SUM_BITS-1:0]             sum_row;
-  logic [SUM_BITS-1:0]             carry_row;
+  logic [SUM_BITS-1:2]             sum_row;
+  logic [SUM_BITS-1:2]             carry_row;
   logic [FRACTION:0]               first_low;
   logic signed [U_BITS-FRACTION-1:0] first_high_b;
   logic signed [UPDATE_BITS-1:0]     first_ext;
   logic signed [UPDATE_BITS-1:0]     u_ext;
+
+  // The carry row's two low bits are always zero, so the two low bits of the
+  // sum row can never carry into the high half. Neither pair is registered.
+  always_ff @(posedge clk) begin
+    if (rst_local_n && run) begin
+      assert (tree[LEVELS][1][1:0] == 2'b00)
+      else $error("carry row of the state sum has low bits set");
+    end
+  end
 
   assign first_ext = UPDATE_BITS'(sum_state[0]);
   assign u_ext = UPDATE_BITS'(u);
@@ -491,8 +520,8 @@ module ldg_shaper
       first_low    <= '0;
       first_high_b <= '0;
     end else if (run) begin
-      sum_row      <= tree[LEVELS][0];
-      carry_row    <= tree[LEVELS][1];
+      sum_row      <= tree[LEVELS][0][SUM_BITS-1:2];
+      carry_row    <= tree[LEVELS][1][SUM_BITS-1:2];
       first_low    <= (FRACTION + 1)'(first_ext[FRACTION-1:0]) + (FRACTION + 1)'(u_ext[FRACTION-1:0]);
       first_high_b <= u[U_BITS-1:FRACTION];
     end
@@ -501,7 +530,7 @@ module ldg_shaper
   // ==========================================================================
   // Stage 2: carry-propagate addition
   // ==========================================================================
-  logic [FRACTION:0]           low_sum;
+  logic [FRACTION:2]           low_sum;
   logic [HIGH_BITS-1:0]        high_plain;
   logic [HIGH_BITS-1:0]        high_carried;
   logic signed [HIGH_BITS-1:0] level_wide;
@@ -515,7 +544,7 @@ module ldg_shaper
   assign first_high_b_ext = UPDATE_BITS'(first_high_b);
 
   // low half resolves only the carry; both high sums are ready for it
-  assign low_sum = (FRACTION + 1)'(sum_row[FRACTION-1:0]) + (FRACTION + 1)'(carry_row[FRACTION-1:0]);
+  assign low_sum = (FRACTION - 1)'(sum_row[FRACTION-1:2]) + (FRACTION - 1)'(carry_row[FRACTION-1:2]);
   assign high_plain = sum_row[SUM_BITS-1:FRACTION] + carry_row[SUM_BITS-1:FRACTION];
   assign high_carried = sum_row[SUM_BITS-1:FRACTION] + carry_row[SUM_BITS-1:FRACTION] + HIGH_BITS'(1);
 
@@ -602,32 +631,43 @@ module ldg_shaper
   // ==========================================================================
   // Stage 4: integrator sums
   // ==========================================================================
-  logic [UPDATE_BITS-1:0] sums [NS_ORDER];
+  logic [UPDATE_BITS-1:0] first_update;
   logic                   saturated_hold;
 
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
       saturated_hold <= 1'b0;
-      for (int i = 0; i < NS_ORDER; i++) begin
-        sums[i] <= '0;
-      end
+      first_update   <= '0;
     end else if (clear) begin
       saturated_hold <= 1'b0;
-      for (int i = 0; i < NS_ORDER; i++) begin
-        sums[i] <= '0;
-      end
+      first_update   <= '0;
     end else if (run) begin
-      saturated_hold                  <= saturated;
-      sums[0][FRACTION-1:0]           <= first_hold[FRACTION-1:0];
-      sums[0][UPDATE_BITS-1:FRACTION] <= first_hold[UPDATE_BITS-1:FRACTION] - (UPDATE_BITS - FRACTION)'(level);
-      for (int i = 1; i < NS_ORDER; i++) begin
-        sums[i] <= update_state[i] + (update_state[i-1] >>> stage_shift(i));
-      end
+      saturated_hold                       <= saturated;
+      first_update[FRACTION-1:0]           <= first_hold[FRACTION-1:0];
+      first_update[UPDATE_BITS-1:FRACTION] <= first_hold[UPDATE_BITS-1:FRACTION] - (UPDATE_BITS - FRACTION)'(level);
     end
   end
 
-  for (genvar i = 0; i < NS_ORDER; i++) begin : g_update
-    assign update[i] = sums[i];
+  assign update[0] = first_update;
+
+  // Each later sum adds two clamped states, so it is held at its own width
+  // and sign-extended. Wider registers would only repeat the sign bit.
+  for (genvar i = 1; i < NS_ORDER; i++) begin : g_update
+    localparam int WIDTH = sum_width(i);
+
+    logic signed [WIDTH-1:0] sum;
+
+    always_ff @(posedge clk or negedge rst_local_n) begin
+      if (!rst_local_n) begin
+        sum <= '0;
+      end else if (clear) begin
+        sum <= '0;
+      end else if (run) begin
+        sum <= WIDTH'(update_state[i]) + WIDTH'(update_state[i-1] >>> stage_shift(i));
+      end
+    end
+
+    assign update[i] = UPDATE_BITS'(sum);
   end
 
   // ==========================================================================
