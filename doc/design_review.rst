@@ -4,8 +4,9 @@ Bintulu-LDG Design Review
 
 The architecture was worked through concrete cases before design began, and
 each fault that could be shown is kept below with its fix and the test or run
-that covers it. Rows R15 to R20 came from a second pass over the plan, and
-R21 and R22 from the first synthesis and from run sign2. Every fix is part of
+that covers it. Rows R15 to R20 came from a second pass over the plan,
+R21 and R22 from the first synthesis and from run sign2, and R23 from run
+sign4c. Every fix is part of
 the Bintulu-LDG Specification. A covering test marked open does not exist yet,
 and a run that misses is marked with its figure.
 
@@ -213,3 +214,19 @@ and a run that misses is marked with its figure.
        checks the run and clear flops against the state and the unit's cycle
        0 at DAC phase 0, ctrl_mbist the exclusion at the macro pins); timing
        of the next sign-off run
+   * - R23
+     - major
+     - In run sign4c the comparison of the final netlist with the RTL left
+       232 of 8,708 registers' next states unproved, all through 27 RTL
+       registers that synthesis had removed. The two low sum bits of the
+       carry-save products in the tone engine and correlator, and of the
+       shaper's state sum, can never carry. The shaper's input sum and its
+       integrator sums repeated their sign bits, and three correlator stage
+       flags loaded exactly as their kept copies and were merged into them.
+     - The RTL registers only the bits that carry information. Each
+       integrator sum has its own width, and the correlator's stage flags
+       carry the keep attribute as their copies do. Assertions in the shaper
+       check the zero and repeated bits that its registers leave out.
+     - sign-off rtl check of the next sign-off run; tests/units (every code
+       of every order against the model, the assertions included);
+       ``+test=workload`` and every other bench run
