@@ -921,7 +921,6 @@ module ldg_corr (
   // the table read, and every register holds for the two cycles its users
   // need. The wrapper holds the read data until the next read.
   typedef struct packed {
-    logic valid;
     logic hann;
     logic fund;
     logic negative;
@@ -937,6 +936,23 @@ module ldg_corr (
   assign l0_quadrant = issue_phase[25:24] + {1'b0, issue_cosine};
   assign l0_offset   = l0_quadrant[0] ? ~issue_phase[23:0] : issue_phase[23:0];
 
+  // The valid flags stand apart and carry the keep attribute, because stages
+  // 1, 3 and 4 load exactly as their copies in at_copy do and synthesis would
+  // otherwise merge them into the copies.
+  (* keep *)
+  logic [PIPE-1:0] lookup_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      lookup_valid <= '0;
+    end else if (clear) begin
+      lookup_valid <= '0;
+    end else if (run) begin
+      lookup_valid <= {lookup_valid[PIPE-2:0], issue_valid};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
       for (int s = 0; s < PIPE; s++) begin
@@ -947,7 +963,6 @@ module ldg_corr (
         lookup_pipe[s] <= '0;
       end
     end else if (run) begin
-      lookup_pipe[0].valid    <= issue_valid;
       lookup_pipe[0].hann     <= issue_hann;
       lookup_pipe[0].fund     <= ~issue_hann & (issue_k == 4'd0);
       lookup_pipe[0].negative <= l0_quadrant[1];
@@ -967,10 +982,10 @@ module ldg_corr (
     end
   end
 
-  assign sine_req  = run & lookup_pipe[0].valid;
+  assign sine_req  = run & lookup_valid[0];
   assign sine_addr = lookup_index;
 
-  // stage flags: lookup_pipe[n] describes the lookup read n cycles ago
+  // stage flags: lookup_valid[n] marks the lookup read n cycles ago
   logic at1;
   logic at2;
   logic at3;
@@ -978,12 +993,12 @@ module ldg_corr (
   logic at5;
   logic at6;
 
-  assign at1 = lookup_pipe[1].valid;
-  assign at2 = lookup_pipe[2].valid;
-  assign at3 = lookup_pipe[3].valid;
-  assign at4 = lookup_pipe[4].valid;
-  assign at5 = lookup_pipe[5].valid;
-  assign at6 = lookup_pipe[6].valid;
+  assign at1 = lookup_valid[1];
+  assign at2 = lookup_valid[2];
+  assign at3 = lookup_valid[3];
+  assign at4 = lookup_valid[4];
+  assign at5 = lookup_valid[5];
+  assign at6 = lookup_valid[6];
 
   // Each multiplier takes two copies of its stage flag, one for the digit mux
   // and one for the partial sum masks, so neither select waits on the fanout
@@ -994,7 +1009,7 @@ module ldg_corr (
   logic [AT_COPIES-1:0] at_copy;
   logic [AT_COPIES-1:0] at_copy_next;
 
-  assign at_copy_next = {{2{lookup_pipe[3].valid}}, {2{lookup_pipe[2].valid}}, {2{lookup_pipe[0].valid}}};
+  assign at_copy_next = {{2{lookup_valid[3]}}, {2{lookup_valid[2]}}, {2{lookup_valid[0]}}};
 
   for (genvar i = 0; i < AT_COPIES; i++) begin : g_at_copy
     (* keep *)
@@ -1016,22 +1031,24 @@ module ldg_corr (
   end
 
   // fraction square
-  logic [23:0] square_sum;
-  logic [23:0] square_carry;
+  // The two low bits of a digit product's carry vector are always zero, so
+  // the two low sum bits can never carry into bit 8. Neither pair is stored.
+  logic [23:2] square_sum;
+  logic [23:2] square_carry;
   logic [95:0] square_next;
   logic [15:0] frac_b;
   logic [15:0] frac_square;
 
   assign square_next = digit_product(28'(lookup_frac), at_copy[0] ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
                                      at_copy[1] ? 48'(square_sum[23:8]) : 48'd0, at_copy[1] ? 48'(square_carry[23:8]) : 48'd0,
-                                     at_copy[1] & low_carry({4'd0, square_sum[7:0]}, {4'd0, square_carry[7:0]}));
+                                     at_copy[1] & low_carry({4'd0, square_sum[7:2], 2'd0}, {4'd0, square_carry[7:2], 2'd0}));
 
   // slope and curvature products
-  logic [29:0] slope_sum;
-  logic [29:0] slope_carry;
+  logic [29:2] slope_sum;
+  logic [29:2] slope_carry;
   logic [95:0] slope_next;
-  logic [21:0] curvature_sum;
-  logic [21:0] curvature_carry;
+  logic [21:2] curvature_sum;
+  logic [21:2] curvature_carry;
   logic [95:0] curvature_next;
   logic [13:0] curvature_b;
   logic [13:0] curvature_operand;
@@ -1039,14 +1056,14 @@ module ldg_corr (
 
   assign slope_next = digit_product(28'(sine_rdata[35:14]), at_copy[2] ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
                                     at_copy[3] ? 48'(slope_sum[29:8]) : 48'd0, at_copy[3] ? 48'(slope_carry[29:8]) : 48'd0,
-                                    at_copy[3] & low_carry({4'd0, slope_sum[7:0]}, {4'd0, slope_carry[7:0]}));
+                                    at_copy[3] & low_carry({4'd0, slope_sum[7:2], 2'd0}, {4'd0, slope_carry[7:2], 2'd0}));
 
   assign curvature_operand = at_copy[4] ? curvature_b : sine_rdata[13:0];
   assign curvature_next    = digit_product(28'(curvature_operand),
                                            at_copy[4] ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
                                            at_copy[5] ? 48'(curvature_sum[21:8]) : 48'd0,
                                            at_copy[5] ? 48'(curvature_carry[21:8]) : 48'd0,
-                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:0]}, {4'd0, curvature_carry[7:0]}));
+                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:2], 2'd0}, {4'd0, curvature_carry[7:2], 2'd0}));
 
   // interpolation sum
   logic [21:0] slope_term;
@@ -1068,12 +1085,12 @@ module ldg_corr (
       curvature_sum   <= '0;
       curvature_carry <= '0;
     end else begin
-      square_sum      <= square_next[23:0];
-      square_carry    <= square_next[71:48];
-      slope_sum       <= slope_next[29:0];
-      slope_carry     <= slope_next[77:48];
-      curvature_sum   <= curvature_next[21:0];
-      curvature_carry <= curvature_next[69:48];
+      square_sum      <= square_next[23:2];
+      square_carry    <= square_next[71:50];
+      slope_sum       <= slope_next[29:2];
+      slope_carry     <= slope_next[77:50];
+      curvature_sum   <= curvature_next[21:2];
+      curvature_carry <= curvature_next[69:50];
     end
   end
 
@@ -1092,17 +1109,17 @@ module ldg_corr (
         frac_b <= lookup_frac;
       end
       if (at2) begin
-        frac_square <= 16'((square_sum + square_carry) >> 8);
+        frac_square <= 16'((square_sum + square_carry) >> 6);
       end
       if (at3) begin
         value_b     <= sine_rdata[63:36];
         curvature_b <= sine_rdata[13:0];
       end
       if (at4) begin
-        slope_term <= 22'((slope_sum + slope_carry) >> 8);
+        slope_term <= 22'((slope_sum + slope_carry) >> 6);
       end
       if (at5) begin
-        curvature_term <= 14'((curvature_sum + curvature_carry) >> 8);
+        curvature_term <= 14'((curvature_sum + curvature_carry) >> 6);
         partial        <= partial_rows[28:0] + partial_rows[76:48];
       end
       if (at6) begin
@@ -1134,10 +1151,10 @@ module ldg_corr (
 
   assign advance_first   = reference_pulse[0];
   assign advance_second  = reference_pulse[1];
-  assign weight_first    = lookup_pipe[8].valid & lookup_pipe[8].hann;
-  assign weight_second   = lookup_pipe[9].valid & lookup_pipe[9].hann;
-  assign sum_first       = lookup_pipe[7].valid & ~lookup_pipe[7].hann;
-  assign sum_second      = lookup_pipe[8].valid & ~lookup_pipe[8].hann;
+  assign weight_first    = lookup_valid[8] & lookup_pipe[8].hann;
+  assign weight_second   = lookup_valid[9] & lookup_pipe[9].hann;
+  assign sum_first       = lookup_valid[7] & ~lookup_pipe[7].hann;
+  assign sum_second      = lookup_valid[8] & ~lookup_pipe[8].hann;
   assign multiply_first  = advance_first | weight_first | sum_first;
   assign multiply_second = advance_second | weight_second | sum_second;
 
@@ -1158,9 +1175,9 @@ module ldg_corr (
       select_second_q  <= 1'b0;
     end else if (run) begin
       select_advance_q <= fetch_done | reference_pulse[0];
-      select_weight_q  <= (lookup_pipe[7].valid & lookup_pipe[7].hann) | (lookup_pipe[8].valid & lookup_pipe[8].hann);
-      select_second_q  <= reference_pulse[0] | (lookup_pipe[8].valid & lookup_pipe[8].hann)
-                        | (lookup_pipe[7].valid & ~lookup_pipe[7].hann);
+      select_weight_q  <= (lookup_valid[7] & lookup_pipe[7].hann) | (lookup_valid[8] & lookup_pipe[8].hann);
+      select_second_q  <= reference_pulse[0] | (lookup_valid[8] & lookup_pipe[8].hann)
+                        | (lookup_valid[7] & ~lookup_pipe[7].hann);
     end
   end
 
@@ -1206,7 +1223,7 @@ module ldg_corr (
 
   // a sum's product is stored already shifted into its term
   assign product_next  = {negate_high_sum + negate_high_carry + {17'd0, negate_carry}, negate_low, product_bottom};
-  assign product_shift = lookup_pipe[10].valid & ~lookup_pipe[10].hann;
+  assign product_shift = lookup_valid[10] & ~lookup_pipe[10].hann;
   assign product_fund  = lookup_pipe[10].fund;
 
   assign negate_rows     = csa(48'(multiply_sum ^ {36{product_negative}}), 48'(multiply_carry ^ {36{product_negative}}),
@@ -1270,10 +1287,10 @@ module ldg_corr (
       weighted_magnitude <= '0;
       weighted_negative  <= 1'b0;
     end else begin
-      if (lookup_pipe[7].valid & lookup_pipe[7].hann) begin
+      if (lookup_valid[7] & lookup_pipe[7].hann) begin
         weight <= 16'((lookup_pipe[7].negative ? (24'h800000 + {1'b0, magnitude}) : (24'h800000 - {1'b0, magnitude})) >> 8);
       end
-      if (lookup_pipe[12].valid & lookup_pipe[12].hann) begin
+      if (lookup_valid[12] & lookup_pipe[12].hann) begin
         weighted_magnitude <= product[39] ? 24'(-product[39:16]) : product[39:16];
         weighted_negative  <= product[39];
       end
@@ -1297,10 +1314,10 @@ module ldg_corr (
   logic [24:0] acc_low;
   logic [23:0] acc_high;
 
-  assign read_now     = run & lookup_pipe[8].valid & ~lookup_pipe[8].hann & ~job_first;
-  assign add_low_now  = lookup_pipe[11].valid & ~lookup_pipe[11].hann;
-  assign add_high_now = lookup_pipe[12].valid & ~lookup_pipe[12].hann;
-  assign write_now    = run & lookup_pipe[13].valid & ~lookup_pipe[13].hann;
+  assign read_now     = run & lookup_valid[8] & ~lookup_pipe[8].hann & ~job_first;
+  assign add_low_now  = lookup_valid[11] & ~lookup_pipe[11].hann;
+  assign add_high_now = lookup_valid[12] & ~lookup_pipe[12].hann;
+  assign write_now    = run & lookup_valid[13] & ~lookup_pipe[13].hann;
   assign sum_base     = (job_bank ? 8'd72 : 8'd0) + {2'd0, job_chan, 4'd0} + {5'd0, job_chan, 1'b0};
   assign term         = product;
   assign sums_done    = write_now & (write_index == 5'd17);
@@ -1323,7 +1340,7 @@ module ldg_corr (
         read_index  <= '0;
         write_index <= '0;
       end else begin
-        if (lookup_pipe[8].valid & ~lookup_pipe[8].hann) begin
+        if (lookup_valid[8] & ~lookup_pipe[8].hann) begin
           read_index <= read_index + 5'd1;
         end
         if (write_now) begin
@@ -1339,7 +1356,7 @@ module ldg_corr (
       acc_low  <= '0;
       acc_high <= '0;
     end else begin
-      if (lookup_pipe[10].valid & ~lookup_pipe[10].hann) begin
+      if (lookup_valid[10] & ~lookup_pipe[10].hann) begin
         old_sum <= job_first ? 48'd0 : acc_rdata;
       end
       if (add_low_now) begin
