@@ -203,6 +203,26 @@ def memory_keepout(layout, top):
     log(f"no-fill marks over {memories} memories")
 
 
+# The kit's TopMetal filler keeps no distance to fill that is already drawn,
+# so the flow's own TopMetal fill is marked no-fill 3.05 um wide around it
+# (TM1Fil.b asks 3.0, and the kit's filler steps by 3.05 for the same reason).
+TOP_METAL_FILL_SPACE_UM = 3.05
+
+
+def top_metal_keepout(layout, top):
+    """No-fill marks around the flow's own TopMetal1 and TopMetal2 fill."""
+    for name in ("TopMetal1", "TopMetal2"):
+        index = layout.find_layer(METAL_LAYERS[name], FILL)
+        if index is None:
+            continue
+        fill = db.Region(top.begin_shapes_rec(index))
+        if fill.is_empty():
+            continue
+        marks = fill.sized(um(TOP_METAL_FILL_SPACE_UM), 5).merged()
+        top.shapes(layer(layout, METAL_LAYERS[name], NO_FILL)).insert(marks)
+        log(f"no-fill marks around {fill.count()} {name} fill shapes of the flow")
+
+
 def no_fill_shapes(layout, top):
     """Every top-level no-fill shape, by metal layer."""
     found = {}
@@ -254,12 +274,14 @@ def count_fill(layout, top):
 # Metal2 to Metal5 fill in the gaps that the kit's filler leaves among the
 # core's routes. Its small squares stand 1.5 um apart on one grid for the whole
 # chip, which left the core windows of Metal2 under 25% (M2Fil.h), so these
-# keep 0.45 um to metal and fill (MFil.c asks 0.42) and are aligned to each
-# gap on its own. Bars along the routing direction go first, then squares.
+# keep 0.43 um to metal and fill (MFil.b and MFil.c ask 0.42) and are aligned
+# to each gap on its own. Bars along the routing direction go first, then
+# squares. At 0.45 um the Metal2 window from (1200, 400) to (2000, 1200) ended
+# just under 25%.
 GAP_FILL_LAYERS = {"Metal2": "vertical", "Metal3": "horizontal", "Metal4": "vertical", "Metal5": "horizontal"}
 GAP_FILL_WIDTH_UM = 1.0
 GAP_FILL_LENGTH_UM = 4.0
-GAP_FILL_SPACE_UM = 0.45
+GAP_FILL_SPACE_UM = 0.43
 
 
 def place_fill(layout, top, area, name, number, width, height, remaining=None):
@@ -270,7 +292,67 @@ def place_fill(layout, top, area, name, number, width, height, remaining=None):
     top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height),
                     db.Vector(width + space, 0), db.Vector(0, height + space), None,
                     remaining, db.Vector(space, space), None)
-    return top.child_instances() - before
+    return cell.cell_index(), top.child_instances() - before
+
+
+# Each gap polygon takes a grid of its own, so two neighbouring polygons can
+# leave their tiles closer than MFil.b. Such tiles are deleted afterwards,
+# the smaller first, and the check repeats until the layer is clean.
+FILL_SPACE_UM = 0.42
+SPACING_PASSES = 3
+
+
+def array_elements(layout, inst):
+    """Every element of an instance array, as index pair and box."""
+    array = inst.cell_inst
+    box = layout.cell(inst.cell_index).bbox().transformed(array.trans)
+    if not array.is_regular_array():
+        return [((0, 0), box)]
+    return [((i, j), box.moved(array.a * i + array.b * j))
+            for i in range(array.na) for j in range(array.nb)]
+
+
+def clear_fill_spacing(layout, top, number, cells):
+    index = layout.find_layer(number, FILL)
+    removed = 0
+    for _ in range(SPACING_PASSES):
+        pairs = db.Region(top.begin_shapes_rec(index)).space_check(um(FILL_SPACE_UM))
+        if pairs.is_empty():
+            return removed
+
+        # Tiles to delete, collected first because every edit rebuilds the
+        # instance tree that the search below needs
+        doomed = {}
+        deleted = []
+        for pair in pairs.each():
+            box = pair.bbox()
+            if any(done.touches(box) for done in deleted):
+                continue
+            tiles = [(element_box.area(), element_box, inst, element)
+                     for inst in top.each_touching_inst(box) if inst.cell_index in cells
+                     for element, element_box in array_elements(layout, inst) if element_box.touches(box)]
+            if not tiles:
+                continue
+            _, element_box, inst, element = min(tiles, key=lambda tile: tile[0])
+            deleted.append(element_box)
+            doomed.setdefault(inst.to_s(), (inst, set()))[1].add(element)
+
+        for inst, elements in doomed.values():
+            array = inst.cell_inst
+            kept = [(i, j) for i in range(max(array.na, 1)) for j in range(max(array.nb, 1))
+                    if (i, j) not in elements]
+            cell_index = inst.cell_index
+            top.erase(inst)
+            for i, j in kept:
+                shift = db.Trans(array.a * i + array.b * j) if array.is_regular_array() else db.Trans()
+                top.insert(db.CellInstArray(cell_index, shift * array.trans))
+            removed += len(elements)
+
+    pairs = db.Region(top.begin_shapes_rec(index)).space_check(um(FILL_SPACE_UM))
+    if not pairs.is_empty():
+        raise CannotRun(f"{pairs.count()} fill spaces under {FILL_SPACE_UM} um remain on layer {number}, "
+                        f"for example at {pairs.bbox().to_dtype(layout.dbu)}")
+    return removed
 
 
 def gap_fill(layout, top, allowed):
@@ -291,9 +373,11 @@ def gap_fill(layout, top, allowed):
         area = area_allowed - existing.sized(um(GAP_FILL_SPACE_UM))
         bar = (width, length) if direction == "vertical" else (length, width)
         remaining = db.Region()
-        bars = place_fill(layout, top, area, f"ldg_gap_bar_{name}", number, *bar, remaining)
-        squares = place_fill(layout, top, remaining, f"ldg_gap_square_{name}", number, width, width)
-        log(f"{name} gap fill {bars} bar and {squares} square arrays ({time.time() - START:.0f} s)")
+        bar_cell, bars = place_fill(layout, top, area, f"ldg_gap_bar_{name}", number, *bar, remaining)
+        square_cell, squares = place_fill(layout, top, remaining, f"ldg_gap_square_{name}", number, width, width)
+        removed = clear_fill_spacing(layout, top, number, {bar_cell, square_cell})
+        log(f"{name} gap fill {bars} bar and {squares} square arrays, {removed} tiles under "
+            f"{FILL_SPACE_UM} um from other fill deleted ({time.time() - START:.0f} s)")
 
 
 def main():
@@ -349,6 +433,7 @@ def main():
     filled = os.path.join(arguments.work, "filled.gds")
     own_marks = no_fill_shapes(layout, top)
     memory_keepout(layout, top)
+    top_metal_keepout(layout, top)
     layout.write(prefill)
     kit_metal_fill(arguments.work, prefill, filled)
 
