@@ -116,6 +116,16 @@ proc ldg_grt_round {round} {
   return [sta::worst_slack_cmd max]
 }
 
+# The flow leaves scan_en free, so the scan paths between clk and the ring
+# and TDM registers fall under the crossings' one-period bound in the
+# functional constraints, though they shift only in test mode, where every
+# register is on clk and the shift constraints time them at 40 ns. The hold
+# repair's delay on them read -4.43 ns there and kept every round repairing
+# them (run sign5), so their setup is left out here.
+set scan_data [get_pins -hierarchical */SCD]
+set_false_path -setup -from [get_clocks clk] -through $scan_data -to [get_clocks {ring_clk tdm_bclk}]
+set_false_path -setup -from [get_clocks {ring_clk tdm_bclk}] -through $scan_data -to [get_clocks clk]
+
 for {set round 1} {$round <= 3} {incr round} {
   set slack [ldg_grt_round $round]
   if {$slack >= 0.0} break
