@@ -116,15 +116,13 @@ proc ldg_grt_round {round} {
   return [sta::worst_slack_cmd max]
 }
 
-# The flow leaves scan_en free, so the scan paths between clk and the ring
-# and TDM registers fall under the crossings' one-period bound in the
-# functional constraints, though they shift only in test mode, where every
-# register is on clk and the shift constraints time them at 40 ns. The hold
-# repair's delay on them read -4.43 ns there and kept every round repairing
-# them (run sign5), so their setup is left out here.
-set scan_data [get_pins -hierarchical */SCD]
-set_false_path -setup -from [get_clocks clk] -through $scan_data -to [get_clocks {ring_clk tdm_bclk}]
-set_false_path -setup -from [get_clocks {ring_clk tdm_bclk}] -through $scan_data -to [get_clocks clk]
+# The flow leaves scan_en free, so that shift paths get their hold repair,
+# but their setup at the functional clocks is no check: they shift only in
+# test mode, where the shift constraints time them at 40 ns, and capture mode
+# holds scan_en low. The hold repair's delay on scan paths into the ring
+# registers read -4.43 ns in the functional constraints and kept every round
+# repairing them (run sign5), so setup through the scan inputs is left out.
+set_false_path -setup -through [get_pins -hierarchical */SCD]
 
 for {set round 1} {$round <= 3} {incr round} {
   set slack [ldg_grt_round $round]
