@@ -2,9 +2,10 @@ Test on the final netlist
 =========================
 
 The scan chains and the memory BIST were simulated on the final netlist of
-run sign2 (commit f0655e3) with the scripts of commit ff12abb. Both scripts
-run in ``make signoff`` (``check-scan``, ``check-mbist``), and their bad
-inputs in ``make check-netlist-fails``.
+run sign4c (commit 3bcabfd) with that commit's scripts. Both scripts run in
+``make signoff`` (``check-scan``, ``check-mbist``), and their bad inputs in
+``make check-netlist-fails``. Run sign2 (commit f0655e3) gave the same
+verdicts on its own netlist.
 
 Scan
 ----
@@ -13,22 +14,22 @@ Scan
 netlist in test mode and compares what leaves each chain with what entered.
 The chain lengths come from the placement log::
 
-  signoff/scan_shift.sh 6_final.v 2129 2129 2129 2128 build/checks/scan_shift
+  signoff/scan_shift.sh 6_final.v 2167 2167 2167 2164 build/checks/scan_shift
 
 The table below gives the result.
 
 =============  ==========  ===============  ==========
 Chain          Length      Bits compared    Mismatches
 =============  ==========  ===============  ==========
-0              2,129       97               0
-1              2,129       97               0
-2              2,129       97               0
-3              2,128       98               0
+0              2,167       97               0
+1              2,167       97               0
+2              2,167       97               0
+3              2,164       100              0
 =============  ==========  ===============  ==========
 
-The run took 2 min 24 s. ``signoff/scan_break.py`` ties the scan input of
+The run took 4 min 18 s. ``signoff/scan_break.py`` ties the scan input of
 one register of the run control (``bist_end``) to 0 in a copy of the
-netlist, and the same script on that copy reads 46 mismatches of 97 bits on
+netlist, and the same script on that copy reads 43 mismatches of 97 bits on
 chain 1 and fails (``FAIL  scan shift: 1 of 4 chains lost or altered the
 pattern``).
 
@@ -43,8 +44,8 @@ pass::
 
   signoff/mbist_netlist.sh 6_final.v build/checks/mbist
 
-The build took 29 min at two jobs and the run 61.5 s for 1.40 ms of
-simulated time. The table below lists the planted faults, each of which was
+Build and run took 35 min 50 s together for 1.40 ms of simulated time.
+The table below lists the planted faults, each of which was
 named and found.
 
 =================  ======  =====  ==========
@@ -64,7 +65,8 @@ u_corr_acc         118     17     1
 
 With ``+stuck=6,33,5,1`` a fault that the run does not expect is planted in
 ``u_hist2``; the first clean pass then reads BIST_RESULT 0x040 instead of 0
-and the script fails. The chip reports the failing memory, not the address:
+(ring response 80040000000000000040 against 80040000000000000000) and the
+script fails. The chip reports the failing memory, not the address:
 the address is found by reading the memory back over the ring in IDLE.
 
 Not run

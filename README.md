@@ -54,19 +54,19 @@ others on extraction of the routed chip.
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.54% (5.88 mV) at 91.5 mW, sign-off's ir check 2 of 2 | 3bcabfd, run sign4c | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | VSS 75.0% at a cell's Metal1 pin finger near the south-west supply pad, where the analysis gathers 156 uA at one node; VDD 57.6% (own script) | 3bcabfd, run sign4c | open |
 | Clock trunks | twice minimum width or more | 9 of 107 trunk segments at minimum width, at pin access (own script) | 3bcabfd, run sign4c | open |
-| Idle power | 15% of full load or less | 13.7% (5.88 mW idle, 42.96 mW at full load) | f0655e3, run sign2 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); scan shift and memory BIST with planted faults pass on sign2's final netlist (runs/netlist_tests.rst) | 3bcabfd, run sign4c; f0655e3, run sign2 | met |
+| Idle power | 15% of full load or less | 11.9% (4.986 mW idle, 41.815 mW at full load; runs/sign4c_idle_power.rst) | 3bcabfd, run sign4c | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains (2,167, 2,167, 2,167, 2,164) and memory BIST with a stuck bit planted in each memory pass on the final netlist, and each fails on its bad input (runs/netlist_tests.rst) | 3bcabfd, run sign4c | met |
 | Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5 | 3bcabfd, run sign4c | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 3bcabfd, run sign4c | met |
 | LVS | clean | 28 of 28 items passed | 3bcabfd, run sign4c | met |
 | DRC | clean | Metal2 density met (M2.j); fill spacing M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76, TM1Fil.b 1,502; one 800 um window under 25% Metal2 (M2Fil.h) | 3bcabfd, run sign4c | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, drc, slack, clocks and electrical open | 3bcabfd, run sign4c | open |
 
-Open items with their figures stand in `signoff/pending`. Of run sign4c's
-own scripts, the clock tree, trunk, supply EM and TopMetal2 checks had run
-when this table was written; the idle-power, four-state, scan and memory BIST
-runs on its final netlist and its delivery reports had not ended, so those
-rows still cite run sign2.
+Open items with their figures stand in `signoff/pending`. Every project
+script of run sign4c has run on its final database and netlist, and its
+delivery reports are runs/sign4c_ir_drop.rst (static drop with its map),
+runs/sign4c_supply_em.rst and runs/sign4c_idle_power.rst, written by
+`make reports RUN=sign4c COMMIT=3bcabfd`.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
