@@ -116,14 +116,6 @@ proc ldg_grt_round {round} {
   return [sta::worst_slack_cmd max]
 }
 
-# The flow leaves scan_en free, so that shift paths get their hold repair,
-# but their setup at the functional clocks is no check: they shift only in
-# test mode, where the shift constraints time them at 40 ns, and capture mode
-# holds scan_en low. The hold repair's delay on scan paths into the ring
-# registers read -4.43 ns in the functional constraints and kept every round
-# repairing them (run sign5), so setup through the scan inputs is left out.
-set_false_path -setup -through [get_pins -hierarchical */SCD]
-
 for {set round 1} {$round <= 3} {incr round} {
   set slack [ldg_grt_round $round]
   if {$slack >= 0.0} break

@@ -227,17 +227,20 @@ proc ldg_pad_order {side} {
 # through the reset stages' bypass in 11.4 ns (one period allowed) in capture
 # and shift mode. They are repaired with test_mode held high in the
 # functional constraints, whose bound on rst_n is the capture mode's. The
-# ring and TDM clocks reach no register there, so paths from and to them
-# (their ports' budgets) are left out. A capture mode of its own, read in the
-# stage's session, stops OpenROAD (signal 11 in Sdc::makeClock, run sign5).
+# ring and TDM clocks reach no register there, so the paths from and to their
+# ports are left out. The exceptions are set on the ports: unsetting them on
+# the clocks also drops the constraints' own clock-crossing bounds (run
+# sign5). A capture mode of its own, read in the stage's session, stops
+# OpenROAD (signal 11 in Sdc::makeClock).
 proc ldg_test_mode_setup {} {
-  set others [get_clocks {ring_clk tdm_bclk}]
+  set inputs  [get_ports {ring_sel ring_din tdm_fs tdm_sd}]
+  set outputs [get_ports ring_dout]
   set_case_analysis 1 [get_ports test_mode]
-  set_false_path -from $others
-  set_false_path -to $others
+  set_false_path -from $inputs
+  set_false_path -to $outputs
   repair_timing -setup -setup_margin 0.0 -match_cell_footprint
-  unset_path_exceptions -from $others
-  unset_path_exceptions -to $others
+  unset_path_exceptions -from $inputs
+  unset_path_exceptions -to $outputs
   set_case_analysis 0 [get_ports test_mode]
 }
 
