@@ -726,7 +726,10 @@ latest clock pin, first for the functional branches and then with
 ``test_mode`` high for the ring and TDM branches. The window is well inside
 the 0.6 ns limit, because the delay cells come in coarse steps and routing
 moves the arrivals again. Hold is repaired with ``test_mode`` high before the
-usual repair.
+usual repair, except from the ring and TDM inputs, which the tester changes
+0.4 of a period after clk. On the guides, setup is repaired a second time
+with ``test_mode`` high, so that the reset stages' bypass from ``rst_n``
+meets its one-period bound in shift and capture mode.
 
 Sign-off's hold report of run sign2 traces the earliest path of the gated
 branch at the slow corner, with the 0.95 early derate: 0.41 ns in the pad,

@@ -43,3 +43,7 @@ sign4b,66976 cells,5_1_grt after repair (legalization failed),66976,1686.72,,0.0
 sign4a,66976 cells,5_1_grt before repair,66976,1686.72,,-7.938,-454.7,-0.416,0,,,signoff_run.rst
 sign4a,66976 cells,5_1_grt after one round,66976,1686.72,,-2.928,-70.9,-0.017,0,,,signoff_run.rst
 sign4c,66976 cells,5_1_grt after three rounds and antennas,66976,1686.72,,-0.395,-0.4,0.094,0,,,signoff_run.rst
+sign5,66976 cells,5_1_grt before repair,66976,1686.72,,-6.771,-393.5,-0.474,0,,,signoff_run.rst
+sign5,66976 cells,5_1_grt after round 1 repair,66976,1686.72,,0.003,0.0,0.100,,,,signoff_run.rst
+sign5,66976 cells,5_1_grt after three rounds,66976,1686.72,,-0.437,-0.4,0.100,0,,,signoff_run.rst
+sign5,66976 cells,5_1_grt after antennas,66976,1686.72,,-1.888,-36.9,0.006,0,,,signoff_run.rst

@@ -453,3 +453,88 @@ so the static analysis gathers the current of many cells at that node. The
 idle-power, four-state, scan and memory BIST runs on the final netlist were
 still running when this record was written.
 
+
+Run sign5
+---------
+
+Run sign5 was made to close the test-mode timing and the electrical misses
+of run sign4c. Their causes were first read on run sign4c's own databases in
+OpenROAD sessions of their own.
+
+=====================================  ==========================================================
+Miss of run sign4c                     Cause found
+=====================================  ==========================================================
+Recovery -3.567 ns from rst_n          The reset bypass trees of the units were chains of drive-1
+                                       fanout buffers, never timed: the flow holds test_mode low.
+Capture setup -3.623 ns at the ring's  Two delay cells (sg13g2_dlygate4sd3_1, 2.3 ns) behind the
+leaf gates                             ring_sel pad, put there by the hold repair with test_mode
+                                       high, which timed ring_sel against ring_clk while the ring
+                                       registers ran on clk.
+Slew 3.29 ns at the test_mode pad      The net to 35 bypass selects stayed unbuffered, even after
+                                       a buf_8 was put at the pad: repair_design leaves a net that
+                                       the case analysis holds constant.
+Slew 2.29 ns at u_hist0's A_BM         Not tied, as the record of run sign4c said, but driven by
+                                       a nand2b_1 of the arbiter 370 um away; the resizer repairs
+                                       slew at drivers, whose own limit was met.
+Fanout 12 at clkbuf_4_15_0             Four copies of tree buffers, made by the tree stage's
+                                       balancing, on a net that already had eight loads.
+Clock-pin slew 1,015 ps                Three registers hang on upper tree nets up to 740 um from
+                                       their driver; nine more sit up to 0.27 ns behind leaf gates.
+=====================================  ==========================================================
+
+A session that read the capture constraints as a mode beside the
+functional ones repaired the tree stage's database from -5.57 to -1.31 ns,
+the rest being the ring_sel path above. In the flow's own sessions the same
+commands stopped OpenROAD (signal 11 in ``Sdc::makeClock``), in the tree
+stage and on the guides alike, so the flow repairs test-mode setup with
+test_mode held high in the functional constraints instead, leaving out the
+ring and TDM clocks' port budgets (commit 50937fa). The other changes
+(45fab83, 0750ae2): design rules are repaired with test_mode free, memory
+inputs whose slew is over 80% of their limit get a buffer at the pin in the
+tree stage (147 in this run; the same edit on the guides stopped the
+router's incremental update), the repairs keep 20% of the slew and
+capacitance limits in hand, the test-mode hold repair leaves out the ring
+and TDM inputs, and the balancing copies no buffer onto a full net.
+
+The first round on the guides took the test-mode setup from -4.151 ns
+(recovery at u_tone's magnitude[13]) to +0.002 ns with 25 resized cells and
+5 buffers, but the round then read -4.43 ns of functional setup, and each
+later round chased it (a scan input of u_ring's frame_q[5], then the ring's
+shift_q) for over 20 minutes while legalization moved cells up to 478 um. A
+session on the run's tree database found the cause in the flow's own
+procedure: the test-mode repair set false paths from and to ring_clk and
+tdm_bclk and unset them afterwards, and the unset also removed the
+functional constraints' clock-crossing bounds, so that clk and ring_clk
+paths were timed between unrelated edges 50 ps apart. The table below shows
+the worst functional setup of that database after each step.
+
+==============================================  ===================
+Step on the tree database (placement estimate)  Worst setup (ns)
+==============================================  ===================
+As read                                         -0.556
+False path set and unset on the input ports     -0.556
+False path set and unset on ring_clk            -3.242
+==============================================  ===================
+
+The procedure now sets its exceptions on the ports (37241ec), and the run
+was taken again from its tree database with that commit's flow scripts.
+
+The table below gives the repair rounds on the guides of the second GRT
+attempt, worst functional setup and total negative slack in ns, with the
+test-mode setup (test_mode held high) repaired in the first round from
+-4.151 ns to +0.002 ns.
+
+=====  ==================  ==================  ===========  ============  ==================
+Round  Before repair       After repair        New cells    Moved >60 um  After reroute
+=====  ==================  ==================  ===========  ============  ==================
+1      -6.771 / -393.5     +0.003 / 0          1,082        353 (208 um)  -3.463 / -28.6
+2      -3.463 / -28.6      +0.003 / 0          63           34 (263 um)   -3.254 / -3.4
+3      -3.254 / -3.4       +0.003 / 0          9            7 (229 um)    -0.437 / -0.4
+=====  ==================  ==================  ===========  ============  ==================
+
+Hold read +0.100 ns after each repair. The antenna repair then inserted 39
+diodes and 50 jumpers and rerouted their nets, after which the guides read
+-1.888 ns setup (TNS -36.9 ns) and +0.006 ns hold, against -0.395 ns in run
+sign4c. Every round's repair closed setup and hold on the guides, and each
+legalization undid part of it: the bounded legalization failed in every
+round, and the unbounded one moved up to 353 cells by more than 60 um.
