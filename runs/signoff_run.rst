@@ -538,3 +538,36 @@ diodes and 50 jumpers and rerouted their nets, after which the guides read
 sign4c. Every round's repair closed setup and hold on the guides, and each
 legalization undid part of it: the bounded legalization failed in every
 round, and the unbounded one moved up to 353 cells by more than 60 um.
+
+Run sign5 (clone commit c1532c3: the flow scripts of 37241ec and the fill of
+ff0ff53 on the RTL of 954e8e8, which predates the register-pairing change)
+was routed with no marker and no antenna violation left after three antenna
+rounds. Its full ``make signoff`` could not end within the session, so only
+``signoff run signoff/ldg_chip.toml --only slack,clocks,electrical,routing``
+and the trunk and top-layer scripts were run on its final database. The
+table below compares them with run sign4c.
+
+==========================================  ==================  ==================
+Figure (sign-off)                           Run sign5           Run sign4c
+==========================================  ==================  ==================
+Slow func setup WNS / endpoints             -1.646 ns / 39      -0.367 ns / 1
+Hold, every mode and corner                 met                 +0.011 ns (fast)
+Recovery in shift and capture, slow         met                 -3.567 ns / 3,150
+Capture setup, slow                         -2.993 ns / 134     -3.623 ns / 137
+Clock pins over 150 ps, typical             21 (1,095 ps)       12 (1,015 ps)
+Port skew in capture, slow                  0.587 ns (0.5)      passes
+Slow pins over slew / cap / fanout          23 / 5 / 0          103 / 9 / 3
+Trunk segments below twice minimum width    10 of 125           9 of 107
+Signal and clock shapes above Metal5        0 of 1,176,217      0
+==========================================  ==================  ==================
+
+The test-mode repair closed the recovery paths from rst_n, and the
+design-rule changes removed the unbuffered test_mode net, the memory input
+misses and the fanout misses. Functional setup is worse: the worst paths
+run from the ring's cmd_q to resp_data_q, which met on the guides after
+each round's repair and were lengthened again by the legalization and the
+antenna reroute. Capture setup from ring_sel stays open, since the flow's
+test-mode repair leaves the ring inputs out: the functional constraints time
+ring_sel against ring_clk, which test mode replaces by clk. Not run on
+sign5: DRC, LVS, the equivalence, rtl, IR, power and simulation checks, the
+clock tree, EM and netlist scripts, the views and the delivery reports.

@@ -21,30 +21,36 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run, sign4c (`make signoff` in
+The chip is not signed off. Run sign5 (flow of 37241ec on the RTL of
+954e8e8) was routed, and only sign-off's slack, clocks and electrical checks
+and the trunk and top-layer scripts ran on it within the session. It closed
+the test-mode recovery from rst_n, the fanout misses and most slew misses,
+and lost functional setup in the legalization of the repair's new cells
+(runs/signoff_run.rst). The latest whole run, sign4c (`make signoff` in
 a clean clone of 3bcabfd), ended SIGNOFF OPEN with 24 checks passed. Hold in
 every mode and corner, LVS, static drop, routing, the clock port skew, the
 bench, coverage, mutants and gate-level simulation pass. Open are one
 functional setup endpoint (-0.367 ns), the test-mode paths from rst_n and
-ring_sel, which the flow never repairs because it times the functional
-constraints only, 12 clock pins over the slew limit, 103 slow-corner slew
-pins, the fill spacing rules, 232 registers not proved against the RTL, and
-from the project's own scripts the clock skew, the trunk width at pin
-access and supply electromigration (runs/signoff_run.rst). The table gives each target of the
-specification against the latest measured figure, with the commit and run
-behind it. Figures marked "guides" rest on global-route parasitics, all
+ring_sel, which that run's flow never repaired, 12 clock pins over the slew
+limit, 103 slow-corner slew pins, the fill spacing rules, 232 registers not
+proved against the RTL, and from the project's own scripts the clock skew,
+the trunk width at pin access and supply electromigration. The fill and the
+register pairing have since been changed (ff0ff53, 468b80a) and checked on
+run sign4c's layout and on a placed netlist, not yet in a routed run. The
+table gives each target of the specification against the latest measured
+figure, with the commit and run behind it. Figures marked "guides" rest on global-route parasitics, all
 others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func setup -0.367 ns at one endpoint (ring cmd_q[73] to resp_data_q[26]); run sign3b read -3.70 ns over 121 | 3bcabfd, run sign4c | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.001 ns after the tree's repair; -0.395 ns on the guides after three repair rounds and the antenna repair | 3bcabfd, run sign4c | met before routing |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.011 ns fast | 3bcabfd, run sign4c | met |
-| Capture mode at speed | met | recovery -3.567 ns from rst_n through the reset stages' test-mode bypass (3,150 of 8,636 reset pins, shift and capture); setup -3.623 ns from ring_sel to ring leaf clock gates (137 endpoints) | 3bcabfd, run sign4c | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func setup -1.646 ns over 39 endpoints (ring cmd_q[75] to resp_data_q[10]); run sign4c read -0.367 ns at one endpoint | c1532c3, run sign5 (`--only slack`) | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.003 ns after each repair round on the guides; -0.437 ns after the third round's reroute and -1.888 ns after the antenna repair (run sign4c: -0.395 ns) | c1532c3, run sign5 | open |
+| Hold, every mode | met at the fast corner | met in every mode and corner (run sign4c: worst +0.011 ns fast) | c1532c3, run sign5 (`--only slack`) | met |
+| Capture mode at speed | met | recovery from rst_n through the reset stages' test-mode bypass met in shift and capture (run sign4c: -3.567 ns over 3,150 reset pins); setup -2.993 ns from ring_sel to ring leaf clock gates (134 endpoints) | c1532c3, run sign5 (`--only slack`) | open |
 | Clock insertion from the pad | 3.5 ns or less | 3.460 ns slow (latest u_tone_param's A_BIST_CLK), 1.721 ns fast (own script on sign-off's extraction) | 3bcabfd, run sign4c | met |
 | Clock skew, main domain | 0.6 ns or less | 1.063 ns slow (earliest u_mbist's bist_addr[3] at 2.397 ns), 0.715 ns fast (own script); 0.449 ns spread at the tree | 3bcabfd, run sign4c | open |
-| Clock-pin slew | 150 ps at the typical corner | 12 of 8,667 pins over, worst 1,015 ps at u_tone_param's bist_addr_q[2] | 3bcabfd, run sign4c | open |
-| Design rules on nets | Liberty limits | slow corner: 103 pins over slew, 9 over capacitance, 3 clock buffers over fanout 8; run sign3b had 407, 112 and 42 | 3bcabfd, run sign4c | open |
+| Clock-pin slew | 150 ps at the typical corner | 21 of 8,667 pins over, worst 1,095 ps at u_tone_param's bist_addr_q[2]; port skew in capture 0.587 ns against 0.5 (run sign4c: 12 pins, port skew met) | c1532c3, run sign5 (`--only clocks`) | open |
+| Design rules on nets | Liberty limits | slow corner: 23 pins over slew, 5 over capacitance, none over fanout; run sign4c had 103, 9 and 3 | c1532c3, run sign5 (`--only electrical`) | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,946 after synthesis and 81,730 placed with the tree, repair buffers and diodes (sign-off's size figures), NS_ORDER 5 | 3bcabfd, run sign4c | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
@@ -53,7 +59,7 @@ others on extraction of the routed chip.
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 18 of 20 (90%) in control logic | 12d03f3, `signoff run --only bench,mutants` | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.54% (5.88 mV) at 91.5 mW, sign-off's ir check 2 of 2 | 3bcabfd, run sign4c | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | VSS 75.0% at a cell's Metal1 pin finger near the south-west supply pad, where the analysis gathers 156 uA at one node; VDD 57.6% (own script) | 3bcabfd, run sign4c | open |
-| Clock trunks | twice minimum width or more | 9 of 107 trunk segments at minimum width, at pin access (own script) | 3bcabfd, run sign4c | open |
+| Clock trunks | twice minimum width or more | 10 of 125 trunk segments below twice minimum width, at pin access (own script) | c1532c3, run sign5 | open |
 | Idle power | 15% of full load or less | 11.9% (4.986 mW idle, 41.815 mW at full load; runs/sign4c_idle_power.rst) | 3bcabfd, run sign4c | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains (2,167, 2,167, 2,167, 2,164) and memory BIST with a stuck bit planted in each memory pass on the final netlist, and each fails on its bad input (runs/netlist_tests.rst) | 3bcabfd, run sign4c | met |
 | Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5 | 3bcabfd, run sign4c | met |
