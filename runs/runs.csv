@@ -47,3 +47,4 @@ sign5,66976 cells,5_1_grt before repair,66976,1686.72,,-6.771,-393.5,-0.474,0,,,
 sign5,66976 cells,5_1_grt after round 1 repair,66976,1686.72,,0.003,0.0,0.100,,,,signoff_run.rst
 sign5,66976 cells,5_1_grt after three rounds,66976,1686.72,,-0.437,-0.4,0.100,0,,,signoff_run.rst
 sign5,66976 cells,5_1_grt after antennas,66976,1686.72,,-1.888,-36.9,0.006,0,,,signoff_run.rst
+sign5,66976 cells,6_final sign-off --only slack (slow func),66976,1686.72,,-1.646,-28.1,,,0,,signoff_run.rst

@@ -12,7 +12,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign4c (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign5 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
