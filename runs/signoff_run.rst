@@ -544,7 +544,8 @@ ff0ff53 on the RTL of 954e8e8, which predates the register-pairing change)
 was routed with no marker and no antenna violation left after three antenna
 rounds. Its full ``make signoff`` could not end within the session, so only
 ``signoff run signoff/ldg_chip.toml --only slack,clocks,electrical,routing``
-and the trunk and top-layer scripts were run on its final database. The
+and the clock-tree, trunk and top-layer scripts were run on its final
+database. The
 table below compares them with run sign4c.
 
 ==========================================  ==================  ==================
@@ -557,6 +558,8 @@ Capture setup, slow                         -2.993 ns / 134     -3.623 ns / 137
 Clock pins over 150 ps, typical             21 (1,095 ps)       12 (1,015 ps)
 Port skew in capture, slow                  0.587 ns (0.5)      passes
 Slow pins over slew / cap / fanout          23 / 5 / 0          103 / 9 / 3
+Clock insertion / skew, slow (own script)   3.622 / 1.360 ns    3.460 / 1.063 ns
+Clock insertion / skew, fast (own script)   1.813 / 0.824 ns    1.721 / 0.715 ns
 Trunk segments below twice minimum width    10 of 125           9 of 107
 Signal and clock shapes above Metal5        0 of 1,176,217      0
 ==========================================  ==================  ==================
@@ -570,4 +573,6 @@ antenna reroute. Capture setup from ring_sel stays open, since the flow's
 test-mode repair leaves the ring inputs out: the functional constraints time
 ring_sel against ring_clk, which test mode replaces by clk. Not run on
 sign5: DRC, LVS, the equivalence, rtl, IR, power and simulation checks, the
-clock tree, EM and netlist scripts, the views and the delivery reports.
+EM and netlist scripts, the views and the delivery reports. The clock tree
+lost insertion and skew: its latest pin is again a memory clock pin
+(u_tone_param's A_CLK at 3.622 ns slow).

@@ -47,8 +47,8 @@ others on extraction of the routed chip.
 | Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.003 ns after each repair round on the guides; -0.437 ns after the third round's reroute and -1.888 ns after the antenna repair (run sign4c: -0.395 ns) | c1532c3, run sign5 | open |
 | Hold, every mode | met at the fast corner | met in every mode and corner (run sign4c: worst +0.011 ns fast) | c1532c3, run sign5 (`--only slack`) | met |
 | Capture mode at speed | met | recovery from rst_n through the reset stages' test-mode bypass met in shift and capture (run sign4c: -3.567 ns over 3,150 reset pins); setup -2.993 ns from ring_sel to ring leaf clock gates (134 endpoints) | c1532c3, run sign5 (`--only slack`) | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.460 ns slow (latest u_tone_param's A_BIST_CLK), 1.721 ns fast (own script on sign-off's extraction) | 3bcabfd, run sign4c | met |
-| Clock skew, main domain | 0.6 ns or less | 1.063 ns slow (earliest u_mbist's bist_addr[3] at 2.397 ns), 0.715 ns fast (own script); 0.449 ns spread at the tree | 3bcabfd, run sign4c | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.622 ns slow (latest u_tone_param's memory clock pin A_CLK), 1.813 ns fast (own script on sign-off's extraction); run sign4c read 3.460 ns | c1532c3, run sign5 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.360 ns slow (earliest u_mbist's group_tone_sine_q[4] at 2.262 ns), 0.824 ns fast (own script); run sign4c read 1.063 ns | c1532c3, run sign5 | open |
 | Clock-pin slew | 150 ps at the typical corner | 21 of 8,667 pins over, worst 1,095 ps at u_tone_param's bist_addr_q[2]; port skew in capture 0.587 ns against 0.5 (run sign4c: 12 pins, port skew met) | c1532c3, run sign5 (`--only clocks`) | open |
 | Design rules on nets | Liberty limits | slow corner: 23 pins over slew, 5 over capacitance, none over fanout; run sign4c had 103, 9 and 3 | c1532c3, run sign5 (`--only electrical`) | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
@@ -62,7 +62,7 @@ others on extraction of the routed chip.
 | Clock trunks | twice minimum width or more | 10 of 125 trunk segments below twice minimum width, at pin access (own script) | c1532c3, run sign5 | open |
 | Idle power | 15% of full load or less | 11.9% (4.986 mW idle, 41.815 mW at full load; runs/sign4c_idle_power.rst) | 3bcabfd, run sign4c | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains (2,167, 2,167, 2,167, 2,164) and memory BIST with a stuck bit planted in each memory pass on the final netlist, and each fails on its bad input (runs/netlist_tests.rst) | 3bcabfd, run sign4c | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5 | 3bcabfd, run sign4c | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5 (own script) | c1532c3, run sign5 | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 3bcabfd, run sign4c | met |
 | LVS | clean | 28 of 28 items passed | 3bcabfd, run sign4c | met |
 | DRC | clean | Metal2 density met (M2.j); fill spacing M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76, TM1Fil.b 1,502; one 800 um window under 25% Metal2 (M2Fil.h) | 3bcabfd, run sign4c | open |
