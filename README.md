@@ -23,9 +23,10 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 The chip is not signed off. Run sign5 (flow of 37241ec on the RTL of
 954e8e8) was routed, and only sign-off's slack, clocks and electrical checks
-and the trunk and top-layer scripts ran on it within the session. It closed
-the test-mode recovery from rst_n, the fanout misses and most slew misses,
-and lost functional setup in the legalization of the repair's new cells
+and the clock-tree, trunk and top-layer scripts ran on it within the
+session. It closed the test-mode recovery from rst_n, the fanout misses and
+most slew misses, lost functional setup in the legalization of the repair's
+new cells, and lost clock insertion at a memory clock pin
 (runs/signoff_run.rst). The latest whole run, sign4c (`make signoff` in
 a clean clone of 3bcabfd), ended SIGNOFF OPEN with 24 checks passed. Hold in
 every mode and corner, LVS, static drop, routing, the clock port skew, the
