@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold and design-rule repair on the routed database
+# Design-rule, setup and hold repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -206,12 +206,51 @@ foreach net [$block getNets] {
 
 ldg_timing_summary "after the clock fanout split"
 
+# Clock tree on the extraction (flow/eco_clock.tcl): far sinks get buffers of
+# their own, the balancing cells and tree buffers are resized, and sinks that
+# arrive more than 0.58 ns before the latest move behind delay cells. ECO_CLOCK=0
+# leaves the tree as it is.
+source $::env(FLOW_DIR)/eco_clock.tcl
+set ::ldg_eco_index 0
+if {$::env(ECO_CLOCK)} {
+  set split [ldg_split_far_sinks 300 150 0.3]
+  puts "LDG: $split clock nets split"
+  set sinks [ldg_clk_sinks]
+  ldg_rebalance $sinks 150 0.2
+  lassign [ldg_clk_spread $sinks] first last arrivals
+  set delayed [ldg_delay_early $arrivals [expr {$last - 0.58}] $last]
+  puts "LDG: $delayed delay cells ahead of early sinks"
+  set sinks [ldg_clk_sinks]
+  ldg_rebalance $sinks 150 0.2
+  ldg_step "clock tree edited"
+  ldg_timing_summary "after the clock-tree edits"
+}
+
+# Design rules and setup
+# The repair on the guides (flow/grt_repair.tcl) meets setup and the design
+# rules there, but its incremental reroutes and the antenna repair give some
+# nets detours round the memories after its last round. In run sign5 one ring
+# net (u_ring _1658_/Y, a drive-1 gate 400 um from seven of its eight loads)
+# reached 491 fF against 300 on extracted wires and cost 3.5 ns of a
+# functional path, and the capture-mode paths from ring_sel ran through chains
+# of drive-1 fanout buffers (0.7 to 0.9 ns a stage). Both are repaired here on
+# the extraction, in every mode and at both corners: design rules first (the
+# same margins as in the flow), then setup with the ECO's setup margin.
+# Unchanged cells stay where they are (they are locked in legalization below),
+# so the new buffers take the free sites beside them. ECO_SETUP=0 leaves this
+# out and repairs hold only.
+if {$::env(ECO_SETUP)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  ldg_step "design rules repaired"
+  ldg_timing_summary "after the design-rule repair"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  ldg_step "setup repaired"
+  ldg_timing_summary "after the setup repair"
+}
+
 # Hold
-# Setup is not repaired here. Sizing for setup touched over a thousand nets in
-# run sign2's trial, and hold buffers are kept off any path whose setup slack
-# would fall below the setup margin, in any mode or corner. repair_design is
-# left out: on run sign2's database its 246 buffers took 41 ps from the worst
-# setup slack, and one of them was legalized 517 um from where it was placed.
+# Hold buffers are kept off any path whose setup slack would fall below the
+# setup margin, in any mode or corner.
 #
 # A buffer limit in ECO_HOLD_ARGS ends the repair with RSZ-0060, and the round
 # then goes on with the buffers placed so far. Every other error stops it.
@@ -234,10 +273,24 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set placed_at {}
+foreach inst [$block getInsts] {
+  dict set placed_at [$inst getName] [$inst getLocation]
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set far 0
+set farthest 0
+foreach inst [$block getInsts] {
+  lassign [dict get $placed_at [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+  if {$distance > 20} { incr far }
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "LDG: legalization moved %d cells over 20 um, farthest %.1f um" $far $farthest]
 check_placement -verbose
 ldg_timing_summary "after repair, changed nets estimated"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
@@ -294,8 +347,11 @@ if {[ldg_ordered_nets] > 0} {
 set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 ldg_step "detailed route"
+# The changed nets were routed globally with -allow_congestion, so the
+# antenna repair's reroute allows it too; without it the detailed router stops
+# at DRT-0352 (run sign5's ECO trial).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   ldg_step "antenna round [expr {$round + 1}]"
 }
