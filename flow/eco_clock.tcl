@@ -306,28 +306,14 @@ proc ldg_rebalance {sinks trials slew} {
 # and that hang on a net with later sinks, move behind a delay cell of their
 # own, placed at their centre: registers and memory pins one by one, and the
 # registers behind a leaf gate as one through the gate's clock pin. The net
-# is rebuilt as in ldg_split_far_sinks. The delay cell is the slowest of the
+# keeps its extracted wires, so that its other sinks keep their arrivals; the
+# delay cell's input is taken to have none of its own until it is routed, and
+# its output net carries a lumped load (ldg_star_load). The delay cell is the slowest of the
 # list whose nominal delay keeps the group's latest sink before `last`; the
 # resizing of ldg_rebalance then trims it.
 set ::ldg_delay_cells {
   sg13g2_dlygate4sd1_1 0.31
   sg13g2_buf_2         0.16
-}
-
-proc ldg_rebuild_net {net} {
-  set block [ord::get_db_block]
-  set rebuilt [odb::dbNet_create $block "[$net getName]_eco"]
-  $rebuilt setSigType CLOCK
-  set iterms {}
-  foreach iterm [$net getITerms] {
-    lappend iterms [list [$iterm getInst] [[$iterm getMTerm] getName]]
-  }
-  odb::dbNet_destroy $net
-  foreach entry $iterms {
-    lassign $entry inst term
-    [$inst findITerm $term] connect $rebuilt
-  }
-  return $rebuilt
 }
 
 proc ldg_star_load {net} {
@@ -402,7 +388,6 @@ proc ldg_delay_early {arrivals first last} {
       }
     }
     if {$master eq ""} continue
-    set net [ldg_rebuild_net $net]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "ldg_clk_eco_$::ldg_eco_index"]
     set branch [odb::dbNet_create $block "ldg_clk_eco_$::ldg_eco_index"]
     incr ::ldg_eco_index
@@ -423,7 +408,6 @@ proc ldg_delay_early {arrivals first last} {
     [$cell findITerm X] connect $branch
     $cell setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
     $cell setPlacementStatus PLACED
-    ldg_star_load $net
     ldg_star_load $branch
     puts [format "LDG: %d early sinks (%.3f to %.3f ns) of %s behind %s" \
             [llength $members] $low $high [$net getName] $master]
