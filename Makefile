@@ -57,10 +57,10 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# Detailed routing, then with ECO=1 one repair round on the routed database
-# before the fillers. The round is off by default, because its legalization
-# still moves hold buffers far from their loads (see the README).
-ECO ?= 0
+# Detailed routing, then one repair round on the routed database before the
+# fillers (flow/eco.tcl: clock tree, design rules, setup and hold on the
+# extraction). ECO=0 leaves the round out.
+ECO ?= 1
 route: cts
 	$(ORFS) 5_2_route
 ifeq ($(ECO),1)

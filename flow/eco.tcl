@@ -288,6 +288,10 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x1 y1
   set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
   if {$distance > 20} { incr far }
+  if {$distance > 60} {
+    puts [format "LDG: %s (%s) moved %.1f um in legalization" \
+            [$inst getName] [[$inst getMaster] getName] $distance]
+  }
   set farthest [expr {max($farthest, $distance)}]
 }
 puts [format "LDG: legalization moved %d cells over 20 um, farthest %.1f um" $far $farthest]

@@ -177,14 +177,19 @@ parasitics in up to three rounds (`flow/grt_repair.tcl`), each legalizing
 only the new and resized cells and rerouting only the changed nets.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
-With `ECO=1`, `flow/eco.tcl` repairs hold in every mode at both corners on
-the extracted routed database and routes the changed nets only. It extracts
-in a session of its own, because extraction rewrites the wires as ordered
-paths that the detailed router then reads back on the wrong layers (30,301
-markers on run sign3b's routed database, against 4 without extraction). A
-trial round on run sign3b, capped at about 100 hold buffers, routed clean in
-86 minutes, but legalization moved its buffers up to 326 um and setup fell
-from -5.60 to -6.34 ns, so the round stays off by default. `make final` adds
+After detailed routing, `flow/eco.tcl` repairs the routed database on its
+extraction (`ECO=0` leaves this out): it edits the clock tree
+(`flow/eco_clock.tcl`: far sinks of a clock net get a buffer at their
+centre, balancing cells and tree buffers are resized while the spread of the
+clk arrivals narrows, early sinks move behind delay cells), then repairs
+design rules and setup and last hold, in every mode at both corners,
+legalizes only new and resized cells and routes only the changed nets. It
+extracts in a session of its own, because extraction rewrites the wires as
+ordered paths that the detailed router then reads back on the wrong layers
+(30,301 markers on run sign3b's routed database, against 4 without
+extraction). On run sign5's routed database the round met setup in every
+mode on its own estimate (from -2.993 ns) with 26 resized cells
+(runs/routed_eco.rst). `make final` adds
 the kit's seal ring, the flow's fill, the kit's metal filler over the whole
 die and gap fill among the core's routes (`flow/finish_gds.py`,
 runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
