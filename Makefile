@@ -85,12 +85,13 @@ final: route
 # (-max_buffer_percent, which allows 100 buffers at least) for a short trial
 # round.
 ECO_SETUP        ?= 1
-ECO_CLOCK        ?= 1
+ECO_CLOCK        ?= 0
+ECO_DRV          ?= 0
 ECO_SETUP_MARGIN ?= 0.03
 ECO_HOLD_ARGS    ?=
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
-  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_CLOCK=$(ECO_CLOCK) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   SLEW_MARGIN="$(call orfs_var,SLEW_MARGIN)" CAP_MARGIN="$(call orfs_var,CAP_MARGIN)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
   ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)

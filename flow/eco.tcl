@@ -208,8 +208,10 @@ ldg_timing_summary "after the clock fanout split"
 
 # Clock tree on the extraction (flow/eco_clock.tcl): far sinks get buffers of
 # their own, the balancing cells and tree buffers are resized, and sinks that
-# arrive more than 0.58 ns before the latest move behind delay cells. ECO_CLOCK=0
-# leaves the tree as it is.
+# arrive more than 0.58 ns before the latest move behind delay cells. It is
+# off by default (ECO_CLOCK=1 runs it): in run sign5's second trial the new
+# clock nets, estimated as lumped loads until routed, came out late enough in
+# the extraction to leave -0.918 ns of hold in the ring registers.
 source $::env(FLOW_DIR)/eco_clock.tcl
 set ::ldg_eco_index 0
 if {$::env(ECO_CLOCK)} {
@@ -234,16 +236,25 @@ if {$::env(ECO_CLOCK)} {
 # reached 491 fF against 300 on extracted wires and cost 3.5 ns of a
 # functional path, and the capture-mode paths from ring_sel ran through chains
 # of drive-1 fanout buffers (0.7 to 0.9 ns a stage). Both are repaired here on
-# the extraction, in every mode and at both corners: design rules first (the
-# same margins as in the flow), then setup with the ECO's setup margin.
-# Unchanged cells stay where they are (they are locked in legalization below),
-# so the new buffers take the free sites beside them. ECO_SETUP=0 leaves this
-# out and repairs hold only.
+# the extraction, in every mode and at both corners, setup with the ECO's
+# setup margin. Unchanged cells stay where they are (they are locked in
+# legalization below). ECO_SETUP=0 leaves this out and repairs hold only.
+#
+# Setup is repaired by sizing and pin swaps only. The nets of new cells are
+# estimated from placement until they are routed, and in run sign5's second
+# trial (ECO_DRV=1, ECO_CLOCK=1) that estimate met setup at +0.033 ns while
+# the extraction of the routed result read -2.752 ns: repair_design had put a
+# drive-1 fanout buffer (fanout14370) on 8 loads spread over 1.1 mm, 0.58 pF
+# and 2.76 ns once routed. The design-rule repair is therefore off by default
+# (ECO_DRV=1 runs it).
 if {$::env(ECO_SETUP)} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  ldg_step "design rules repaired"
-  ldg_timing_summary "after the design-rule repair"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  if {$::env(ECO_DRV)} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    ldg_step "design rules repaired"
+    ldg_timing_summary "after the design-rule repair"
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   ldg_step "setup repaired"
   ldg_timing_summary "after the setup repair"
 }

@@ -178,18 +178,16 @@ only the new and resized cells and rerouting only the changed nets.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
-extraction (`ECO=0` leaves this out): it edits the clock tree
-(`flow/eco_clock.tcl`: far sinks of a clock net get a buffer at their
-centre, balancing cells and tree buffers are resized while the spread of the
-clk arrivals narrows, early sinks move behind delay cells), then repairs
-design rules and setup and last hold, in every mode at both corners,
-legalizes only new and resized cells and routes only the changed nets. It
-extracts in a session of its own, because extraction rewrites the wires as
-ordered paths that the detailed router then reads back on the wrong layers
-(30,301 markers on run sign3b's routed database, against 4 without
-extraction). On run sign5's routed database the round met setup in every
-mode on its own estimate (from -2.993 ns) with 26 resized cells
-(runs/routed_eco.rst). `make final` adds
+extraction (`ECO=0` leaves this out): setup in every mode at both corners by
+sizing and pin swaps only, then hold, legalizing only new and resized cells
+and routing only the changed nets. Its clock-tree edits
+(`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
+(`ECO_DRV=1`) are off, because on run sign5 the nets that they add, estimated
+until routed, came out of the extraction far slower than estimated
+(runs/routed_eco.rst). It extracts in a session of its own, because
+extraction rewrites the wires as ordered paths that the detailed router then
+reads back on the wrong layers (30,301 markers on run sign3b's routed
+database, against 4 without extraction). `make final` adds
 the kit's seal ring, the flow's fill, the kit's metal filler over the whole
 die and gap fill among the core's routes (`flow/finish_gds.py`,
 runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
