@@ -274,16 +274,54 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 }
 ldg_step "hold repaired"
 
-# Unchanged cells are locked, so that only new and resized cells move in
-# legalization.
+# Unchanged cells are locked in legalization, except those within
+# ::ldg(eco_room) um along the row, or one row above or below, of a new or
+# resized cell. In run sign5's third trial, with every unchanged cell
+# locked, resized cells had to leave their place to find room: a buffer
+# sized up to sg13g2_buf_16 (u_core/wire3628) went 289.5 um, and clock
+# buffers added at the centre of their sinks up to 208 um. Neighbours that
+# move have their nets routed again like any changed cell's.
+set ::ldg(eco_room) 10.0
+set dbu [$block getDbUnitsPerMicron]
+set room [expr {round($::ldg(eco_room) * $dbu)}]
+set row_height [expr {round($::ldg(row_height) * $dbu)}]
+set windows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && \
+      [lindex [dict get $before_insts $name] 2] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+    dict lappend windows $r [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
+  }
+}
 set locked {}
+set freed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
   if {[lindex [dict get $before_insts $name] 2] ne [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set near 0
+  if {[dict exists $windows $row]} {
+    foreach window [dict get $windows $row] {
+      lassign $window x0 x1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    incr freed
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+puts "LDG: [llength $locked] cells locked, $freed unchanged cells free to make room"
 set placed_at {}
 foreach inst [$block getInsts] {
   dict set placed_at [$inst getName] [$inst getLocation]

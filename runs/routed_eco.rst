@@ -1,0 +1,139 @@
+Repair on the routed database
+=============================
+
+Run sign5 met setup at every repair round on the guides, and lost it again
+in the rounds' legalization and reroutes: its final database read -1.646 ns
+of functional setup and -2.993 ns of capture setup at sign-off, with 23 slew
+and 5 capacitance misses, and its own clock-tree script read 3.622 ns of
+insertion and 1.360 ns of skew (runs/signoff_run.rst, section "Run sign5").
+The repair round on the routed database (``flow/eco.tcl``) was extended to
+meet those on the extraction, and tried on run sign5's routed database
+(``5_2_route.odb``, before the fillers) in trial directories outside the
+repository, with the project's flow scripts of the commit named in each
+trial.
+
+How a trial runs
+----------------
+
+Each trial is the flow's own ECO stage: one OpenROAD session extracts the
+routed database with the kit's OpenRCX rules and writes SPEF for the slow
+and fast corners (capacitance scaled by 1.12 and 0.88, as sign-off does);
+a second session loads the functional constraints and the shift and capture
+modes at both corners (six scenes), reads the SPEF, repairs, legalizes only
+new and resized cells (all others locked), clears the wires of changed nets,
+routes them globally and in detail, repairs antennas, writes the database,
+and extracts it once more for the figures below. On run sign5's database the
+first session's extraction gave the same worst capture slack as sign-off
+(-2.993 ns) and the same clock arrivals at the latest and earliest clk pins
+(3.622 and 2.262 ns) as ``signoff/check_clock_tree.tcl`` on sign-off's own
+SPEF.
+
+Trials on run sign5
+-------------------
+
+=====================================  ====================  ====================
+Figure                                 Trial 1               Trial 2
+=====================================  ====================  ====================
+Flow scripts                           986894d without the   986894d with the
+                                       clock edits           clock edits
+Design-rule repair                     20 buffers, 4 sizes   17 buffers, 4 sizes
+Setup repair (sizes, pin swaps)        26, 5                 43, 6
+Hold buffers                           4                     21
+Worst setup / hold, ECO estimate       +0.053 / +0.051 ns    +0.033 / +0.050 ns
+Cells added, moved or resized          46                    185
+Nets routed again                      90                    353
+Legalization moves over 20 um          22 (171.7 um most)    74 (289.5 um most)
+Detailed route, then antennas          0 markers, then the   0 markers; antennas
+                                       antenna reroute       clean after two
+                                       stopped (DRT-0352)    rounds
+Worst setup / hold, extracted          not reached           -2.752 / -0.918 ns
+Clock insertion / skew, slow, own      not reached           4.611 / 1.980 ns
+script on the ECO's extraction
+=====================================  ====================  ====================
+
+Trial 1 stopped in the antenna round: after ``repair_antennas`` the detailed
+router refused the guides as congested (DRT-0352), because the changed nets
+had been routed globally with ``-allow_congestion``. The antenna repair now
+allows congestion as well, and trial 2 ran through.
+
+Trial 2 shows why the ECO's own estimate may not be trusted for new nets.
+Its worst extracted setup path (-2.752 ns, ``u_corr/run`` to
+``u_corr_sine/read_q``) runs through ``fanout14370``, a drive-1 buffer that
+the design-rule repair put on eight loads spread over 1.1 mm: 0.58 pF and
+2.76 ns once routed. Its latest clock pin (``u_ring/cmd_q[9]`` at 4.611 ns)
+sits behind two more drive-1 buffers (``fanout14381``, ``fanout14380``) that
+the design-rule repair put into the always-on clock branch below
+``clkbuf_4_4__f_ldg_clk_aon`` to answer its fanout; together 1.34 ns. The
+hold misses (-0.918 ns) are the ring registers behind that branch.
+
+The design-rule repair is therefore off by default (``ECO_DRV=1`` brings it
+back), and setup is repaired by sizing and pin swaps only (no buffering,
+cloning or buffer removal).
+
+Trial 3 (f9f56a0 with ``ECO_CLOCK=1``: clock edits, sizing-only setup, no
+design-rule repair) ran through on run sign5's database:
+
+=====================================  ==============================
+Figure                                 Trial 3
+=====================================  ==============================
+Clock edits, ECO estimate              2.237-3.586 to 2.472-3.095 ns
+Setup repair (sizes, pin swaps)        46, 6
+Hold buffers                           39
+Worst setup / hold, ECO estimate       +0.035 / +0.051 ns
+Cells added, moved or resized          184
+Nets routed again                      357
+Legalization moves over 20 um          80 (289.5 um most)
+Detailed route, then antennas          0 markers, antennas clean
+Worst setup / hold, extracted          -1.485 / -0.111 ns
+Clock insertion / skew, slow, own      3.732 / 1.181 ns
+script on the ECO's extraction
+=====================================  ==============================
+
+The clock edits narrowed the skew on the extraction from 1.360 to 1.181 ns,
+far less than their estimate (0.623 ns), and moved the latest pin later
+(3.732 ns at ``u_ring/cmd_q[22]``, 3.622 ns before). Legalization had taken
+added clock cells up to 208 um from the centres of their sinks
+(``ldg_clk_eco_8``, ``ldg_clk_eco_94``), and a tree buffer sized up to
+``sg13g2_buf_16`` (``u_core/wire3628``) 289.5 um, because every unchanged
+cell was locked and the rows beside a resized cell had no room. The worst
+setup path (-1.485 ns, at ``u_tone_sine``'s A_ADDR[5]) and the capture paths
+from ring_sel to the ring's leaf gates (-1.18 ns) were met on the estimate.
+The clock edits stay off by default: three trials of them on estimates did
+not hold once routed, and an edit of the tree needs the routed figures of
+its own new nets, that is, a second extraction inside the round.
+
+Since then, unchanged cells within 10 um along the row or one row above or
+below a new or resized cell are left free in legalization, so that a resized
+cell finds room beside its old place; their nets are routed again with the
+changed ones.
+
+Clock edits
+-----------
+
+``flow/eco_clock.tcl`` edits the tree on the extraction in three steps: a
+clock net whose sinks lie more than 300 um from the driver, one of them with
+more than 0.3 ns of slew, gets a buffer at the centre of each far group; the
+balancing cells (``ldg_clk_*``) and tree buffers are resized one at a time,
+each kept only if the spread of the clk arrivals narrows; and sinks more than
+0.58 ns before the latest move behind delay cells. In a session with only the
+functional constraints and the slow corner on run sign5's final database and
+sign-off's SPEF (no routing of the changes, new nets taken as lumped loads)
+the steps gave:
+
+=========================================  ================================
+Step                                       clk arrivals, slow (spread)
+=========================================  ================================
+Before                                     2.262 to 3.622 ns (1.360)
+10 nets split, 14 buffers                  2.262 to 3.272 ns (1.010)
+9 balancing cells and tree buffers sized   2.347 to 3.079 ns (0.732)
+30 delay cells ahead of 75 early sinks     2.496 to 3.079 ns (0.583)
+=========================================  ================================
+
+These are estimates; only the extraction after routing counts.
+
+Not done
+--------
+
+No trial has yet checked a routed ECO result with sign-off itself; the
+figures above are the ECO session's own extraction and the project's clock
+script on it.
