@@ -98,7 +98,7 @@ added clock cells up to 208 um from the centres of their sinks
 cell was locked and the rows beside a resized cell had no room. The worst
 setup path (-1.485 ns, at ``u_tone_sine``'s A_ADDR[5]) and the capture paths
 from ring_sel to the ring's leaf gates (-1.18 ns) were met on the estimate.
-The clock edits stay off by default: three trials of them on estimates did
+The clock edits stay off by default: both routed trials of them (2 and 3) did
 not hold once routed, and an edit of the tree needs the routed figures of
 its own new nets, that is, a second extraction inside the round.
 
