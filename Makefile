@@ -57,10 +57,12 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# Detailed routing, then one repair round on the routed database before the
-# fillers (flow/eco.tcl: clock tree, design rules, setup and hold on the
-# extraction). ECO=0 leaves the round out.
-ECO ?= 1
+# Detailed routing, then with ECO=1 one repair round on the routed database
+# before the fillers (flow/eco.tcl: setup by sizing and hold on the
+# extraction). The round is off by default: in its four trials so far the
+# extraction of the routed result read worse timing than the round's own
+# estimate (runs/routed_eco.rst).
+ECO ?= 0
 route: cts
 	$(ORFS) 5_2_route
 ifeq ($(ECO),1)
@@ -88,10 +90,11 @@ ECO_SETUP        ?= 1
 ECO_CLOCK        ?= 0
 ECO_DRV          ?= 0
 ECO_SETUP_MARGIN ?= 0.03
+ECO_HOLD_MARGIN  ?= 0.01
 ECO_HOLD_ARGS    ?=
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
-  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   SLEW_MARGIN="$(call orfs_var,SLEW_MARGIN)" CAP_MARGIN="$(call orfs_var,CAP_MARGIN)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
   ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)

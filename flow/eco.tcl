@@ -265,7 +265,11 @@ if {$::env(ECO_SETUP)} {
 #
 # A buffer limit in ECO_HOLD_ARGS ends the repair with RSZ-0060, and the round
 # then goes on with the buffers placed so far. Every other error stops it.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# The margin is the ECO's own (ECO_HOLD_MARGIN, 0.01 ns): with the flow's
+# 0.05 ns, run sign6's trial put about 750 hold buffers on 748 endpoints that
+# met hold by less than that (worst +0.006 ns), and freed 9,479 cells around
+# them in legalization.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
               -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_HOLD_ARGS)} message]} {
   if {![string match "*RSZ-0060*" $message]} {
     error $message
@@ -296,12 +300,28 @@ foreach inst [$block getInsts] {
     dict lappend windows $r [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
   }
 }
+# Cells on a clock net (tree cells, leaf gates, registers) stay locked: in
+# run sign6's ECO trial, which freed them too, their rerouted clock nets
+# brought clk to the ring registers up to 2.3 ns later (hold -1.808 ns,
+# setup -11.566 ns on the extraction).
+proc ldg_on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 set locked {}
 set freed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
   if {[lindex [dict get $before_insts $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[ldg_on_clock_net $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    continue
+  }
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_height}]
   set near 0

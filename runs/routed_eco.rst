@@ -131,6 +131,43 @@ Before                                     2.262 to 3.622 ns (1.360)
 
 These are estimates; only the extraction after routing counts.
 
+Trial on run sign6
+------------------
+
+Trial 4 ran inside a copy of run sign6 (``make final`` with ``ECO=1`` at
+f9f56a0 plus the freeing of neighbours, on sign6's routed database, whose
+own extraction read -1.335 ns of capture setup, the same as sign-off, and
++0.006 ns of hold):
+
+=====================================  ==============================
+Figure                                 Trial 4
+=====================================  ==============================
+Setup repair (sizes, pin swaps)        7, 1
+Hold repair                            748 endpoints under the 0.05 ns
+                                       margin; about 750 buffers (the
+                                       resizer reported 4, the area grew
+                                       by 0.6%)
+Worst setup / hold, ECO estimate       +0.051 / +0.150 ns
+Cells locked / freed for room          72,639 / 9,479
+Cells added, moved or resized          3,419
+Nets routed again                      6,842 (5,321 cleared)
+Legalization moves over 20 um          342 (89.9 um most)
+Detailed route, then antennas          26,288 markers in the first
+                                       pass, 0 after 56 min; antennas
+                                       clean after two rounds
+Worst setup / hold, extracted          -11.566 / -1.808 ns
+=====================================  ==============================
+
+The extraction put clk at the capture registers of the worst hold paths
+about 2.3 ns late (hold required at 4.83 ns at ``u_run_ctrl``'s
+run_window_log2[0]), so the clock nets themselves had changed: the freed
+neighbours included registers and tree cells, whose clock nets were cleared
+and routed again. The run was stopped before its sign-off. The round now
+keeps every cell on a clock net locked, and repairs hold with a margin of its
+own of 0.01 ns (``ECO_HOLD_MARGIN``), since the flow's 0.05 ns had the hold
+repair buffer 748 endpoints that already met hold. The round is off by
+default (``ECO=0``) until a trial's extraction keeps its estimate.
+
 Not done
 --------
 

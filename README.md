@@ -177,17 +177,18 @@ parasitics in up to three rounds (`flow/grt_repair.tcl`), each legalizing
 only the new and resized cells and rerouting only the changed nets.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
-After detailed routing, `flow/eco.tcl` repairs the routed database on its
-extraction (`ECO=0` leaves this out): setup in every mode at both corners by
-sizing and pin swaps only, then hold, legalizing only new and resized cells
-and routing only the changed nets. Its clock-tree edits
+With `ECO=1`, `flow/eco.tcl` repairs the routed database on its extraction
+after detailed routing: setup in every mode at both corners by sizing and
+pin swaps only, then hold with a margin of 0.01 ns, legalizing new and
+resized cells (cells within 10 um of them may move, cells on clock nets
+never) and routing only the changed nets. Its clock-tree edits
 (`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
-(`ECO_DRV=1`) are off, because on run sign5 the nets that they add, estimated
-until routed, came out of the extraction far slower than estimated
-(runs/routed_eco.rst). It extracts in a session of its own, because
-extraction rewrites the wires as ordered paths that the detailed router then
-reads back on the wrong layers (30,301 markers on run sign3b's routed
-database, against 4 without extraction). `make final` adds
+(`ECO_DRV=1`) are off. The round is off by default, because in each of its
+trials so far the extraction of the routed result read worse timing than the
+round's own estimate (runs/routed_eco.rst). It extracts in a session of its
+own, because extraction rewrites the wires as ordered paths that the detailed
+router then reads back on the wrong layers (30,301 markers on run sign3b's
+routed database, against 4 without extraction). `make final` adds
 the kit's seal ring, the flow's fill, the kit's metal filler over the whole
 die and gap fill among the core's routes (`flow/finish_gds.py`,
 runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
