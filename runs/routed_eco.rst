@@ -168,6 +168,32 @@ own of 0.01 ns (``ECO_HOLD_MARGIN``), since the flow's 0.05 ns had the hold
 repair buffer 748 endpoints that already met hold. The round is off by
 default (``ECO=0``) until a trial's extraction keeps its estimate.
 
+Trial 5 ran the round of 12062b6 (sizing-only setup, hold margin 0.01 ns,
+cells on clock nets locked, neighbours within 10 um free) on a copy of run
+sign6's routed database, in a trial directory with the same settings as the
+flow's ECO stage (6 threads):
+
+=====================================  ==============================
+Figure                                 Trial 5
+=====================================  ==============================
+Worst setup / hold before, extracted   -1.335 / +0.006 ns (TNS -35.3)
+Setup repair (sizes, pin swaps)        7, 1
+Hold buffers                           1
+Worst setup / hold, ECO estimate       +0.051 / +0.017 ns
+Cells locked / freed for room          82,014 / 104
+Cells added, moved or resized          22
+Nets routed again                      44 (28 cleared)
+Legalization moves over 20 um          2 (30.8 um most)
+Detailed route, then antennas          0 markers, no antenna
+                                       violation
+Worst setup / hold, extracted          -0.063 / +0.015 ns (TNS -0.233)
+Time                                   28 minutes
+=====================================  ==============================
+
+The extraction kept the estimate within 0.114 ns: the capture paths from
+ring_sel to the ring's leaf gates went from -1.335 to -0.063 ns, and hold
+held. This is the first trial whose extraction followed its estimate.
+
 Not done
 --------
 

@@ -48,3 +48,10 @@ sign5,66976 cells,5_1_grt after round 1 repair,66976,1686.72,,0.003,0.0,0.100,,,
 sign5,66976 cells,5_1_grt after three rounds,66976,1686.72,,-0.437,-0.4,0.100,0,,,signoff_run.rst
 sign5,66976 cells,5_1_grt after antennas,66976,1686.72,,-1.888,-36.9,0.006,0,,,signoff_run.rst
 sign5,66976 cells,6_final sign-off --only slack (slow func),66976,1686.72,,-1.646,-28.1,,,0,,signoff_run.rst
+sign6,66905 cells,5_1_grt before repair,66905,1686.72,,-5.954,-356.6,-0.413,0,,,signoff_run.rst
+sign6,66905 cells,5_1_grt after round 1 repair,66905,1686.72,,-0.141,-0.1,0.100,,,,signoff_run.rst
+sign6,66905 cells,5_1_grt after round 1 legalization and reroute,66905,1686.72,,-3.540,-80.6,0.091,,,,signoff_run.rst
+sign6,66905 cells,5_1_grt after three rounds and antennas,66905,1686.72,,-0.042,-0.1,0.100,0,,,signoff_run.rst
+sign6,66905 cells,6_final sign-off (slow func),66905,1686.72,,0.051,0.0,0.006,,0,,signoff_run.rst
+sign6,66905 cells,6_final sign-off (slow capture),66905,1686.72,,-1.335,-35.3,,,0,,signoff_run.rst
+sign6 ECO trial 5,66905 cells,routed ECO on 5_2_route (own extraction),66905,1686.72,,-0.063,-0.2,0.015,,0,,routed_eco.rst

@@ -576,3 +576,72 @@ sign5: DRC, LVS, the equivalence, rtl, IR, power and simulation checks, the
 EM and netlist scripts, the views and the delivery reports. The clock tree
 lost insertion and skew: its latest pin is again a memory clock pin
 (u_tone_param's A_CLK at 3.622 ns slow).
+
+Run sign6
+---------
+
+Run sign6 is ``make signoff RUN=sign6 FLOW_THREADS=8`` in a clean clone of
+d6de714: the register-pairing RTL of 468b80a, the flow of 37241ec and the
+fill of ff0ff53. The flow took about two hours to the final database, and
+sign-off's own run (``signoff run signoff/ldg_chip.toml --record``) about
+1.9 hours.
+
+The repair rounds on the guides:
+
+==================================  ===========  ==========  ==========  ============
+Step (global-route parasitics)      Setup WNS    Setup TNS   Hold WNS    Moves > 60um
+==================================  ===========  ==========  ==========  ============
+Before repair                       -5.954 ns    -356.6 ns   -0.413 ns
+Round 1, after repair               -0.141 ns    -0.141 ns   +0.100 ns
+Round 1, after legalization/route   -3.540 ns    -80.6 ns    +0.091 ns   253 (256 um)
+Round 2, after legalization/route   -0.076 ns    -0.203 ns   +0.100 ns   13 (220 um)
+Round 3, after legalization/route   -0.042 ns    -0.100 ns   +0.100 ns   2 (129 um)
+After the antenna repair            -0.042 ns    -0.100 ns   +0.100 ns
+==================================  ===========  ==========  ==========  ============
+
+Sign-off ended ``SIGNOFF FAIL ldg_chip (not signed off): 24 passed; failed:
+rtl, drc, electrical; open: slack, clocks``. The three failures are the
+pending rows alone: sign-off reported for each that nothing fails under it,
+and the rows have been removed.
+
+==========================================  ==================  ==================
+Figure                                      Run sign6           Run sign5
+==========================================  ==================  ==================
+Slow func / bist setup WNS                  +0.051 ns           -1.646 ns
+Slow shift setup WNS                        +0.511 ns           not read
+Capture setup, slow                         -1.335 ns / 55      -2.993 ns / 134
+Hold, worst (fast)                          +0.006 ns           met
+Slow pins over slew / cap / fanout          0 / 0 / 0           23 / 5 / 0
+RTL to netlist (rtl)                        every item passes   not run
+DRC (drc)                                   every item passes   did not end
+Clock pins over 150 ps, typical             22 (806 ps)         21 (1,095 ps)
+Port skew in capture, slow                  0.565 ns (0.5)      0.587 ns
+Clock insertion / skew, slow (own script)   3.539 / 1.226 ns    3.622 / 1.360 ns
+Clock insertion / skew, fast (own script)   1.721 / 0.723 ns    1.813 / 0.824 ns
+Trunk segments below twice minimum width    9 of 105            10 of 125
+Supply EM at 1.25 x power (own script)      VDD 64.5%, VSS      not run
+                                            50.4%
+Static drop VSS / VDD (ir)                  0.43% / 0.39%       not run
+Mutants, all / control                      27 of 30 / 19 of    not run
+                                            20
+Coverage, lines / branches                  98.99% / 98.03%     not run
+LVS, gatesim, power, equiv, routing         pass                routing passed
+==========================================  ==================  ==================
+
+The worst capture paths run from ring_sel through three hold delay cells,
+which the functional hold repair puts there against ring_clk, and chains of
+drive-1 fanout buffers to the ring's leaf clock gates. The flow's test-mode
+setup repair leaves the ring inputs out, because the functional constraints
+time them against ring_clk. A repair round on this run's routed database
+(runs/routed_eco.rst, trial 5) sized up 7 cells and brought them to -0.063
+ns on its own extraction. The latest clock pins are registers of the memory
+wrappers on upper tree nets far from their drivers (u_tone_param's
+bist_addr_q[3], u_tone_state's bist_addr_q[4]), which also set the clock-pin
+slew misses.
+
+The supply EM script was first run in a copy while sign-off was still
+writing its analysis: it found VSS alone and passed at 50.4%. With VDD
+written it reads 64.5% and fails. The script now takes the nets that must
+each have an analysis (``--nets VDD VSS`` in ``make check-em``) and cannot
+pass without them; ``make check-scripts-fail`` shows it failing on an
+analysis folder without VSS.

@@ -280,6 +280,8 @@ def main():
     parser.add_argument("--odb", required=True, help="the routed database that signoff analysed")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
+    parser.add_argument("--nets", nargs="*", default=[],
+                        help="supply nets that must each have an analysis in --ir")
     args = parser.parse_args()
 
     try:
@@ -289,6 +291,12 @@ def main():
         files = sorted(name for name in os.listdir(args.ir) if name.endswith(".current.csv"))
         if not files:
             raise CannotRun(f"{args.ir} holds no NET.current.csv")
+        # A net without its analysis is never judged as passing (run sign6:
+        # read while sign-off was still writing VDD, the script judged VSS
+        # alone).
+        for net in args.nets:
+            if f"{net}.current.csv" not in files:
+                raise CannotRun(f"{args.ir} holds no {net}.current.csv")
         order, kinds, limits = read_limits(args.lef)
         wires, pins, vias = read_shapes(args.odb)
         worst = 0.0

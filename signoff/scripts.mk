@@ -41,7 +41,7 @@ check-trunk:
 	cd $(PROJECT) && ODB=$(FINAL_ODB) $(CHECK_TCL) signoff/check_trunk_width.tcl
 
 check-em:
-	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB)
+	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --nets VDD VSS
 
 check-tm2:
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(FINAL_GDS)
@@ -80,6 +80,8 @@ check-scripts-fail:
 	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/em_hot_rail.log
 	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir tests/cases/em_hot_rail --odb $(CHECKS)/cases/em_hot_rail.odb \
 	  | tee $(CHECKS)/cases/em.log | grep -q '^FAIL  supply EM: worst current density'
+	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir tests/cases/em_hot_rail --odb $(CHECKS)/cases/em_hot_rail.odb \
+	  --nets VDD VSS | tee $(CHECKS)/cases/em_missing_net.log | grep -q '^FAIL  supply EM: cannot run: .* holds no VSS.current.csv'
 	cd $(PROJECT) && $$PYTHON_EXE tests/cases/tm2_close_straps.py $(CHECKS)/cases/tm2_close_straps.gds
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(CHECKS)/cases/tm2_close_straps.gds \
 	  | tee $(CHECKS)/cases/tm2_spacing.log | grep -q '^FAIL  TopMetal2 spacing: [1-9]'

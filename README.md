@@ -12,7 +12,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign5 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign6 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -21,59 +21,58 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. Run sign5 (flow of 37241ec on the RTL of
-954e8e8) was routed, and only sign-off's slack, clocks and electrical checks
-and the clock-tree, trunk and top-layer scripts ran on it within the
-session. It closed the test-mode recovery from rst_n, the fanout misses and
-most slew misses, lost functional setup in the legalization of the repair's
-new cells, and lost clock insertion at a memory clock pin
-(runs/signoff_run.rst). The latest whole run, sign4c (`make signoff` in
-a clean clone of 3bcabfd), ended SIGNOFF OPEN with 24 checks passed. Hold in
-every mode and corner, LVS, static drop, routing, the clock port skew, the
-bench, coverage, mutants and gate-level simulation pass. Open are one
-functional setup endpoint (-0.367 ns), the test-mode paths from rst_n and
-ring_sel, which that run's flow never repaired, 12 clock pins over the slew
-limit, 103 slow-corner slew pins, the fill spacing rules, 232 registers not
-proved against the RTL, and from the project's own scripts the clock skew,
-the trunk width at pin access and supply electromigration. The fill and the
-register pairing have since been changed (ff0ff53, 468b80a) and checked on
-run sign4c's layout and on a placed netlist, not yet in a routed run. The
-table gives each target of the specification against the latest measured
-figure, with the commit and run behind it. Figures marked "guides" rest on global-route parasitics, all
-others on extraction of the routed chip.
+The chip is not signed off. The latest whole run, sign6 (`make signoff` in
+a clean clone of d6de714, the register-pairing RTL of 468b80a, the flow of
+37241ec and the fill of ff0ff53), ended SIGNOFF FAIL with 24 checks passed:
+rtl, drc and electrical failed only because their pending rows named misses
+that no longer occur (nothing else failed under them; the rows are removed
+since), and slack and clocks are open. Functional setup and hold, the design
+rules on nets, DRC with the fill, the RTL-to-netlist proof, LVS, static drop,
+routing, the bench, coverage, mutants and gate-level simulation pass. Open are capture-mode setup from ring_sel to the
+ring's leaf clock gates (-1.335 ns), 22 clock pins over the clock-pin slew
+limit and the capture port skew (0.565 ns), and from the project's own
+scripts the clock skew and insertion, the trunk width at pin access and
+supply electromigration on VDD (runs/signoff_run.rst, section "Run sign6"). A repair round on the routed
+database brought the capture paths of run sign6 to -0.063 ns on its own
+extraction (runs/routed_eco.rst, trial 5); it is not yet part of a whole
+run. The table gives each target of the specification against the latest
+measured figure, with the commit and run behind it. Figures marked
+"guides" rest on global-route parasitics, all others on extraction of the
+routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func setup -1.646 ns over 39 endpoints (ring cmd_q[75] to resp_data_q[10]); run sign4c read -0.367 ns at one endpoint | c1532c3, run sign5 (`--only slack`) | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.003 ns after each repair round on the guides; -0.437 ns after the third round's reroute and -1.888 ns after the antenna repair (run sign4c: -0.395 ns) | c1532c3, run sign5 | open |
-| Hold, every mode | met at the fast corner | met in every mode and corner (run sign4c: worst +0.011 ns fast) | c1532c3, run sign5 (`--only slack`) | met |
-| Capture mode at speed | met | recovery from rst_n through the reset stages' test-mode bypass met in shift and capture (run sign4c: -3.567 ns over 3,150 reset pins); setup -2.993 ns from ring_sel to ring leaf clock gates (134 endpoints) | c1532c3, run sign5 (`--only slack`) | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.622 ns slow (latest u_tone_param's memory clock pin A_CLK), 1.813 ns fast (own script on sign-off's extraction); run sign4c read 3.460 ns | c1532c3, run sign5 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.360 ns slow (earliest u_mbist's group_tone_sine_q[4] at 2.262 ns), 0.824 ns fast (own script); run sign4c read 1.063 ns | c1532c3, run sign5 | open |
-| Clock-pin slew | 150 ps at the typical corner | 21 of 8,667 pins over, worst 1,095 ps at u_tone_param's bist_addr_q[2]; port skew in capture 0.587 ns against 0.5 (run sign4c: 12 pins, port skew met) | c1532c3, run sign5 (`--only clocks`) | open |
-| Design rules on nets | Liberty limits | slow corner: 23 pins over slew, 5 over capacitance, none over fanout; run sign4c had 103, 9 and 3 | c1532c3, run sign5 (`--only electrical`) | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func and bist setup +0.051 ns, shift +0.511 ns (sign-off's slack check); run sign5 read -1.646 ns | d6de714, run sign6 | met |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.042 ns on the guides after three repair rounds and the antenna repair (round 1: -0.141 ns after repair, -3.540 ns after its reroute); run sign5: -1.888 ns | d6de714, run sign6 | met |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.006 ns fast | d6de714, run sign6 | met |
+| Capture mode at speed | met | recovery from rst_n met; setup -1.335 ns from ring_sel to the ring's leaf clock gates (55 endpoints); -0.063 ns on the extraction of the routed ECO round's trial 5 on the same database (runs/routed_eco.rst) | d6de714, run sign6 | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.539 ns slow (latest u_tone_param's bist_addr_q[3]), 1.721 ns fast (own script on sign-off's extraction); run sign5 read 3.622 ns | d6de714, run sign6 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.226 ns slow (earliest u_corr's slope_carry[26] at 2.313 ns), 0.723 ns fast (own script); run sign5 read 1.360 ns | d6de714, run sign6 | open |
+| Clock-pin slew | 150 ps at the typical corner | 22 of 8,670 pins over, worst 806 ps at u_tone_state's bist_addr_q[4]; port skew in capture 0.565 ns against 0.5 | d6de714, run sign6 | open |
+| Design rules on nets | Liberty limits | no pin over slew, capacitance or fanout (sign-off's electrical check; its only failure was the stale pending row); run sign5 had 23, 5 and 0 | d6de714, run sign6 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,946 after synthesis and 81,730 placed with the tree, repair buffers and diodes (sign-off's size figures), NS_ORDER 5 | 3bcabfd, run sign4c | met |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; NS_ORDER 5 | d6de714, run sign6 | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
-| Bench coverage | 90% of lines and of branches | coverage check passed (3 of 3 items) | 3bcabfd, run sign4c | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 18 of 20 (90%) in control logic | 12d03f3, `signoff run --only bench,mutants` | met |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 0.54% (5.88 mV) at 91.5 mW, sign-off's ir check 2 of 2 | 3bcabfd, run sign4c | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VSS 75.0% at a cell's Metal1 pin finger near the south-west supply pad, where the analysis gathers 156 uA at one node; VDD 57.6% (own script) | 3bcabfd, run sign4c | open |
-| Clock trunks | twice minimum width or more | 10 of 125 trunk segments below twice minimum width, at pin access (own script) | c1532c3, run sign5 | open |
+| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | d6de714, run sign6 | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | d6de714, run sign6 | met |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 0.43% (4.68 mV), VDD 0.39% (4.25 mV) at 92.7 mW, sign-off's ir check 2 of 2 | d6de714, run sign6 | met |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.5% on a 0.27 um Metal1 rail at (434.05, 385.56), near the core's south-west corner; VSS 50.4% (own script; run sign4c read VSS 75.0%, VDD 57.6%) | d6de714, run sign6 | open |
+| Clock trunks | twice minimum width or more | 9 of 105 trunk segments below twice minimum width, at pin access (own script) | d6de714, run sign6 | open |
 | Idle power | 15% of full load or less | 11.9% (4.986 mW idle, 41.815 mW at full load; runs/sign4c_idle_power.rst) | 3bcabfd, run sign4c | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains (2,167, 2,167, 2,167, 2,164) and memory BIST with a stuck bit planted in each memory pass on the final netlist, and each fails on its bad input (runs/netlist_tests.rst) | 3bcabfd, run sign4c | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5 (own script) | c1532c3, run sign5 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 3bcabfd, run sign4c | met |
-| LVS | clean | 28 of 28 items passed | 3bcabfd, run sign4c | met |
-| DRC | clean | Metal2 density met (M2.j); fill spacing M2Fil.b 66, M3Fil.b 108, M4Fil.b 74, M5Fil.b 76, TM1Fil.b 1,502; one 800 um window under 25% Metal2 (M2Fil.h) | 3bcabfd, run sign4c | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; rtl, drc, slack, clocks and electrical open | 3bcabfd, run sign4c | open |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,177,473 (own script) | d6de714, run sign6 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | d6de714, run sign6 | met |
+| LVS | clean | 28 of 28 items passed | d6de714, run sign6 | met |
+| DRC | clean | sign-off's drc check passes with the kit's filler and the gap fill (its only failure was the stale pending row); run sign4c had fill spacing markers | d6de714, run sign6 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; rtl, drc and electrical failed on stale pending rows only; slack and clocks open | d6de714, run sign6 | open |
 
-Open items with their figures stand in `signoff/pending`. Every project
-script of run sign4c has run on its final database and netlist, and its
-delivery reports are runs/sign4c_ir_drop.rst (static drop with its map),
-runs/sign4c_supply_em.rst and runs/sign4c_idle_power.rst, written by
-`make reports RUN=sign4c COMMIT=3bcabfd`.
+Open items with their figures stand in `signoff/pending`. On run sign6 the
+clock-tree, trunk, top-layer, supply EM, TopMetal2, four-state reset and
+scan-shift scripts ran on its final database and netlist; the idle power and
+memory BIST rows and the delivery reports (runs/sign4c_ir_drop.rst with its
+map, runs/sign4c_supply_em.rst, runs/sign4c_idle_power.rst, written by
+`make reports RUN=sign4c COMMIT=3bcabfd`) are still those of run sign4c.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
