@@ -194,6 +194,28 @@ The extraction kept the estimate within 0.114 ns: the capture paths from
 ring_sel to the ring's leaf gates went from -1.335 to -0.063 ns, and hold
 held. This is the first trial whose extraction followed its estimate.
 
+Trial 5's database was then taken through the rest of the flow in a copy of
+run sign6 (``make final``: fillers, final report, seal ring and fill), and
+``signoff run signoff/ldg_chip.toml --only slack,clocks,electrical,routing``
+read it:
+
+=====================================  ==================  ==================
+Figure (sign-off)                      Trial 5             Run sign6
+=====================================  ==================  ==================
+Capture setup, slow                    -0.063 ns / 4       -1.335 ns / 55
+Func and bist hold, fast               -0.027 ns / 1       +0.006 ns
+Design rules on nets                   none over           none over
+Clock pins over 150 ps, typical        22 (808 ps)         22 (806 ps)
+Port skew in capture, slow / typical   0.643 / 0.500 ns    0.565 ns / passes
+=====================================  ==================  ==================
+
+Sign-off agrees with the round's extraction on capture setup. The one hold
+miss is ring_sel to the ring's leaf gate ``_2782__leaf16`` in the functional
+mode, a path that the sizing made faster; the round's own extraction read
++0.015 ns there at worst. The capture port skew grew by 0.078 ns although no
+cell on a clock net was changed; its cause was not traced. The round stays
+off by default.
+
 Not done
 --------
 
