@@ -202,6 +202,8 @@ read it:
 =====================================  ==================  ==================
 Figure (sign-off)                      Trial 5             Run sign6
 =====================================  ==================  ==================
+Routing (opens, rules)                 3 nets open, 4      passes
+                                       Min_Area markers
 Capture setup, slow                    -0.063 ns / 4       -1.335 ns / 55
 Func and bist hold, fast               -0.027 ns / 1       +0.006 ns
 Design rules on nets                   none over           none over
@@ -209,12 +211,26 @@ Clock pins over 150 ps, typical        22 (808 ps)         22 (806 ps)
 Port skew in capture, slow / typical   0.643 / 0.500 ns    0.565 ns / passes
 =====================================  ==================  ==================
 
-Sign-off agrees with the round's extraction on capture setup. The one hold
-miss is ring_sel to the ring's leaf gate ``_2782__leaf16`` in the functional
-mode, a path that the sizing made faster; the round's own extraction read
-+0.015 ns there at worst. The capture port skew grew by 0.078 ns although no
-cell on a clock net was changed; its cause was not traced. The round stays
-off by default.
+Sign-off's routing check failed on the same database: 3 of 81,478 signal
+nets open, the three clock-trunk nets (``clk_core``, ``clknet_0_clk_core``,
+``clknet_1_0__leaf_clk_core``: for example ``clkbuf_1_0__f_clk_core/A`` on
+Metal1 at (686.690, 1226.815) does not reach ``clkbuf_0_clk_core/X``), with 4
+Metal3 minimum-area markers on them. The round changed no cell on a clock
+net and cleared none of their wires, but its detailed route runs over the
+whole database and rewrote the double-width trunk wires without joining
+them; the router's own check reported no marker. With the trunk open,
+sign-off's clk arrivals are about 0.24 ns earlier everywhere (the clock-tree
+script read 3.299 ns insertion and 1.210 ns skew, against 3.539 and 1.226 ns
+on run sign6), so none of trial 5's sign-off figures stand. They are kept
+for the record: capture setup -0.063 ns (the same as the round's
+extraction), one functional hold miss on ring_sel to the leaf gate
+``_2782__leaf16`` (-0.027 ns, where the round's extraction read +0.015 ns at
+worst), and a capture port skew of 0.643 ns.
+
+The round stays off by default. Before it can be used, the trunk nets must
+keep their wires through its detailed route (for example held as special
+nets while the changed nets are routed), and sign-off's open-net check must
+pass on its result.
 
 Not done
 --------

@@ -33,10 +33,10 @@ ring's leaf clock gates (-1.335 ns), 22 clock pins over the clock-pin slew
 limit and the capture port skew (0.565 ns), and from the project's own
 scripts the clock skew and insertion, the trunk width at pin access and
 supply electromigration on VDD (runs/signoff_run.rst, section "Run sign6"). A repair round on the routed
-database brought the capture paths of run sign6 to -0.063 ns at sign-off,
-and broke functional hold by 0.027 ns on one ring_sel path
-(runs/routed_eco.rst, trial 5); it is off by default and not part of a whole
-run. The table gives each target of the specification against the latest
+database sized 7 cells and read -0.063 ns on the capture paths of run sign6,
+but its detailed route left the three clock-trunk nets open, which
+sign-off's routing check found (runs/routed_eco.rst, trial 5); the round is
+off by default and not part of a whole run. The table gives each target of the specification against the latest
 measured figure, with the commit and run behind it. Figures marked
 "guides" rest on global-route parasitics, all others on extraction of the
 routed chip.
@@ -46,7 +46,7 @@ routed chip.
 | Main clock | 122.88 MHz (8.138 ns) | slow func and bist setup +0.051 ns, shift +0.511 ns (sign-off's slack check); run sign5 read -1.646 ns | d6de714, run sign6 | met |
 | Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.042 ns on the guides after three repair rounds and the antenna repair (round 1: -0.141 ns after repair, -3.540 ns after its reroute); run sign5: -1.888 ns | d6de714, run sign6 | met |
 | Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.006 ns fast | d6de714, run sign6 | met |
-| Capture mode at speed | met | recovery from rst_n met; setup -1.335 ns from ring_sel to the ring's leaf clock gates (55 endpoints); the routed ECO round's trial 5 on the same database read -0.063 ns at sign-off (`--only slack`), with a new functional hold miss of -0.027 ns (runs/routed_eco.rst) | d6de714, run sign6 | open |
+| Capture mode at speed | met | recovery from rst_n met; setup -1.335 ns from ring_sel to the ring's leaf clock gates (55 endpoints); the routed ECO round's trial 5 on the same database read -0.063 ns, but left the clock-trunk nets open (runs/routed_eco.rst) | d6de714, run sign6 | open |
 | Clock insertion from the pad | 3.5 ns or less | 3.539 ns slow (latest u_tone_param's bist_addr_q[3]), 1.721 ns fast (own script on sign-off's extraction); run sign5 read 3.622 ns | d6de714, run sign6 | open |
 | Clock skew, main domain | 0.6 ns or less | 1.226 ns slow (earliest u_corr's slope_carry[26] at 2.313 ns), 0.723 ns fast (own script); run sign5 read 1.360 ns | d6de714, run sign6 | open |
 | Clock-pin slew | 150 ps at the typical corner | 22 of 8,670 pins over, worst 806 ps at u_tone_state's bist_addr_q[4]; port skew in capture 0.565 ns against 0.5 | d6de714, run sign6 | open |
