@@ -21,25 +21,26 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run, sign6 (`make signoff` in
-a clean clone of d6de714, the register-pairing RTL of 468b80a, the flow of
+The chip is not signed off. The latest whole run, sign6 (`make signoff` in a
+clean clone of d6de714, the register-pairing RTL of 468b80a, the flow of
 37241ec and the fill of ff0ff53), ended SIGNOFF FAIL with 24 checks passed:
 rtl, drc and electrical failed only because their pending rows named misses
 that no longer occur (nothing else failed under them; the rows are removed
 since), and slack and clocks are open. Functional setup and hold, the design
 rules on nets, DRC with the fill, the RTL-to-netlist proof, LVS, static drop,
-routing, the bench, coverage, mutants and gate-level simulation pass. Open are capture-mode setup from ring_sel to the
-ring's leaf clock gates (-1.335 ns), 22 clock pins over the clock-pin slew
-limit and the capture port skew (0.565 ns), and from the project's own
-scripts the clock skew and insertion, the trunk width at pin access and
-supply electromigration on VDD (runs/signoff_run.rst, section "Run sign6"). A repair round on the routed
+routing, the bench, coverage, mutants and gate-level simulation pass. Open are
+capture-mode setup from ring_sel to the ring's leaf clock gates (-1.335 ns),
+22 clock pins over the clock-pin slew limit and the capture port skew (0.565
+ns), and from the project's own scripts the clock skew and insertion, the
+trunk width at pin access and supply electromigration on VDD
+(runs/signoff_run.rst, section "Run sign6"). A repair round on the routed
 database sized 7 cells and read -0.063 ns on the capture paths of run sign6,
-but its detailed route left the three clock-trunk nets open, which
-sign-off's routing check found (runs/routed_eco.rst, trial 5); the round is
-off by default and not part of a whole run. The table gives each target of the specification against the latest
-measured figure, with the commit and run behind it. Figures marked
-"guides" rest on global-route parasitics, all others on extraction of the
-routed chip.
+but its detailed route left the three clock-trunk nets open, which sign-off's
+routing check found (runs/routed_eco.rst, trial 5); the round is off by
+default and not part of a whole run. The table gives each target of the
+specification against the latest measured figure, with the commit and run
+behind it. Figures marked "guides" rest on global-route parasitics, all others
+on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
