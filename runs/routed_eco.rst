@@ -235,6 +235,7 @@ pass on its result.
 Not done
 --------
 
-No trial has yet checked a routed ECO result with sign-off itself; the
-figures above are the ECO session's own extraction and the project's clock
-script on it.
+Only trial 5 was read by sign-off (``--only slack,clocks,electrical,routing``
+on its finished database); the other trials were judged on the round's own
+extraction and the project's clock script. No trial has been part of a whole
+``make signoff``.
