@@ -61,7 +61,7 @@ on extraction of the routed chip.
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 0.43% (4.68 mV), VDD 0.39% (4.25 mV) at 92.7 mW, sign-off's ir check 2 of 2 | d6de714, run sign6 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.5% on a 0.27 um Metal1 rail at (434.05, 385.56), near the core's south-west corner; VSS 50.4% (own script; run sign4c read VSS 75.0%, VDD 57.6%) | d6de714, run sign6 | open |
 | Clock trunks | twice minimum width or more | 9 of 105 trunk segments below twice minimum width, at pin access (own script) | d6de714, run sign6 | open |
-| Idle power | 15% of full load or less | 11.9% (4.986 mW idle, 41.815 mW at full load; runs/sign4c_idle_power.rst) | 3bcabfd, run sign4c | met |
+| Idle power | 15% of full load or less | 12.1% (5.027 mW idle, 41.569 mW at full load, standard cells; own script); run sign4c read 11.9% (runs/sign4c_idle_power.rst) | d6de714, run sign6 | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains of 2,167 flops each, and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist (own scripts); the bad-input runs are those of run sign4c (runs/netlist_tests.rst) | d6de714, run sign6 | met |
 | Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,177,473 (own script) | d6de714, run sign6 | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | d6de714, run sign6 | met |
@@ -75,8 +75,9 @@ shift and memory BIST scripts ran on its final database and netlist, and its
 static drop and supply EM reports are runs/sign6_ir_drop.rst (with its map)
 and runs/sign6_supply_em.rst, written by `signoff/report_ir.py` and
 `signoff/report_em.py` (the first two parts of `make reports RUN=sign6
-COMMIT=d6de714`). The idle power row and its report,
-runs/sign4c_idle_power.rst, are still those of run sign4c.
+COMMIT=d6de714`). The idle power script passed on run sign6 (12.1%); its
+report by unit and clock was not written for sign6, and
+runs/sign4c_idle_power.rst is run sign4c's.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
