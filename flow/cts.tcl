@@ -69,6 +69,144 @@ foreach net $trunk {
 puts "LDG: clock trunk of [llength $trunk] nets: [join [lmap net $trunk {$net getName}] {, }]"
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# The tree builder hangs some registers and leaf clock gates straight on its
+# upper nets, far from the buffer that drives them: in run sign6, 397 of 4,694
+# such pins stood over 100 um from their driver at the tree stage, up to
+# 896 um (u_tone_param's bist_addr_q[4]). Routed, they had the worst clock-pin
+# slew (806 ps against 150 ps at the typical corner, 22 pins over) and some of
+# the latest arrivals. Each such pin over 80 um from its driver moves to the
+# nearest sink-cluster buffer of the same tree that has room under the fanout
+# limit of 8, within 60 um. The rest, in groups within 50 um of each other,
+# get a buffer of their own beside the driver, so that the upper net keeps a
+# short load and the long wire has a driver of its own. In two trials on run
+# sign6's placement a buffer at the group instead, behind the long wire, took
+# the latest arrival from 3.07 ns to 3.44 and 4.10 ns.
+set ::ldg_far_reach  80.0
+set ::ldg_near_reach 60.0
+set ::ldg_far_group  50.0
+
+# The net at the top of the tree above a tree cell
+proc ldg_tree_top {inst} {
+  set top $inst
+  for {set above [ldg_tree_parent $inst]} {$above ne ""} {set above [ldg_tree_parent $above]} {
+    set top $above
+  }
+  return [[[lindex [ldg_input_iterms $top] 0] getNet] getName]
+}
+
+proc ldg_sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# The root gate, and a leaf gate that drives tree buffers, head a tree of
+# their own and stay where the tree builder put them. In the first trial
+# the root gate moved behind a buffer, which delayed every pin below it.
+proc ldg_drives_tree {inst} {
+  if {$inst eq $::ldg_root} { return 1 }
+  set net [ldg_output_net $inst]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_* $name] || [string match ldg_clk_* $name]} { return 1 }
+  }
+  return 0
+}
+
+proc ldg_move_far_sinks {} {
+  set block [ord::get_db_block]
+  # Sink-cluster buffers of the tree builder
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [ldg_output_net $inst]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $net $x $y [ldg_tree_top $inst]]
+  }
+  set moved 0
+  set buffered 0
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [ldg_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    if {![string match clkbuf_* [$driver getName]] && ![string match ldg_clk_* [$driver getName]]} continue
+    lassign [$driver getLocation] dx dy
+    set top [ldg_tree_top $driver]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {[ldg_drives_tree $inst]} continue
+      lassign [$inst getLocation] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / 1000.0 <= $::ldg_far_reach} continue
+      set best ""
+      set best_distance $::ldg_near_reach
+      foreach leaf $leaves {
+        lassign $leaf cell leaf_net lx ly leaf_top
+        if {$leaf_net eq $net || $leaf_top ne $top} continue
+        set distance [expr {(abs($x - $lx) + abs($y - $ly)) / 1000.0}]
+        if {$distance >= $best_distance} continue
+        if {[ldg_sink_count $leaf_net] >= 8} continue
+        set best $leaf_net
+        set best_distance $distance
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      } else {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    # Greedy groups: a pin joins the first group whose first pin is within
+    # reach, else starts one.
+    set groups {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex [lindex $groups $g] 0] first fx fy
+        if {(abs($x - $fx) + abs($y - $fy)) / 1000.0 <= $::ldg_far_group} {
+          lset groups $g [concat [lindex $groups $g] [list $entry]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list $entry] }
+    }
+    foreach group $groups {
+      set name "ldg_clk_far_$index"
+      incr index
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      $driven setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $driven
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $driven
+        incr buffered
+      }
+      $cell setLocation $dx $dy
+      $cell setPlacementStatus PLACED
+    }
+  }
+  puts "LDG: clock pins over $::ldg_far_reach um from their driver: $moved moved to a sink-cluster buffer, $buffered on $index buffers beside their driver"
+}
+ldg_move_far_sinks
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 # Port budgets and the forwarded clocks follow the built tree, so the
@@ -158,7 +296,8 @@ proc ldg_balance {arrivals drivers window latest tag} {
   foreach entry [lsort -integer -decreasing -index 0 $ordered] {
     set driver [lindex $entry 1]
     if {![dict exists $early $driver] || [dict exists $held $driver]} continue
-    if {![string match clkbuf_* [$driver getName]] && ![string match ldg_clk_copy_* [$driver getName]]} continue
+    if {![string match clkbuf_* [$driver getName]] && ![string match ldg_clk_copy_* [$driver getName]] && \
+        ![string match ldg_clk_far_* [$driver getName]]} continue
     set need  [expr {$latest - $window - [dict get $early $driver]}]
     set allow [expr {$latest - [dict get $late $driver]}]
     set smallest [lindex $::ldg_delays end]

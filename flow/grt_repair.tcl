@@ -24,7 +24,8 @@ proc ldg_grt_summary {label} {
 # Each round repairs on the guides, legalizes the new and resized cells and
 # routes the changed nets again. The reroute can give other nets new detours
 # round the memories (run sign4a: a 350 um ring net routed over 2 mm, -2.93 ns
-# after one round), so rounds go on while setup is missed, three at most.
+# after one round), so rounds go on while setup is missed, functional or with
+# test_mode high, three at most.
 proc ldg_grt_round {round} {
   set block [ord::get_db_block]
   set before {}
@@ -52,8 +53,16 @@ proc ldg_grt_round {round} {
     repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
     ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN)
     estimate_parasitics -global_routing
+    # The functional hold repair puts delay cells behind the ring and TDM
+    # inputs (their hold counts from ring_clk and tdm_bclk), which are the
+    # start of test-mode setup paths: in run sign6 2.0 ns of them stood ahead
+    # of ring_sel's capture paths. Test-mode setup is repaired once more
+    # behind them, by sizing and buffering the paths' other cells.
+    ldg_test_mode_setup
+    estimate_parasitics -global_routing
   }
   ldg_grt_summary "round $round, global route after repair"
+  puts [format "LDG: round %d, test-mode setup slack %.3f ns" $round [ldg_test_mode_slack]]
 
   # Only new and resized cells move: the rest are locked around the
   # legalizer. In run sign3 the legalizer moved 229 unchanged cells by up to
@@ -113,7 +122,9 @@ proc ldg_grt_round {round} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   ldg_grt_summary "round $round, global route after the incremental route"
-  return [sta::worst_slack_cmd max]
+  set test_slack [ldg_test_mode_slack]
+  puts [format "LDG: round %d, test-mode setup slack %.3f ns after the incremental route" $round $test_slack]
+  return [expr {min([sta::worst_slack_cmd max], $test_slack)}]
 }
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -126,3 +137,4 @@ check_placement -verbose
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 ldg_grt_summary "global route after the antenna repair"
+puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [ldg_test_mode_slack]]

@@ -226,22 +226,58 @@ proc ldg_pad_order {side} {
 # never repaired for setup: in run sign4c rst_n reached 3,150 reset pins
 # through the reset stages' bypass in 11.4 ns (one period allowed) in capture
 # and shift mode. They are repaired with test_mode held high in the
-# functional constraints, whose bound on rst_n is the capture mode's. The
-# ring and TDM clocks reach no register there, so the paths from and to their
-# ports are left out. The exceptions are set on the ports: unsetting them on
-# the clocks also drops the constraints' own clock-crossing bounds (run
-# sign5). A capture mode of its own, read in the stage's session, stops
-# OpenROAD (signal 11 in Sdc::makeClock).
+# functional constraints, whose bound on rst_n is the capture mode's. A
+# capture mode of its own, read in the stage's session, stops OpenROAD
+# (signal 11 in Sdc::makeClock).
+#
+# The functional constraints time the ring and TDM inputs against ring_clk
+# and tdm_bclk, which reach no register with test_mode high. In run sign6
+# those inputs were left out here, and capture setup missed by 1.335 ns from
+# ring_sel through the functional hold cells and drive-1 fanout chains to the
+# ring's leaf clock gates. They are now timed as the capture constraints time
+# them: against clk, 40% of its period after the edge (the tester's
+# interface in the capture constraints). Their functional input delays are
+# taken off for the repair and set again after it, with the values of the
+# functional constraints (tester interface section). Outputs are left out,
+# as the capture constraints check no output setup.
+proc ldg_test_mode_inputs {on} {
+  set ring_in [get_ports {ring_sel ring_din}]
+  set tdm_in  [get_ports {tdm_fs tdm_sd}]
+  if {$on} {
+    set period [get_property [get_clocks clk] period]
+    unset_input_delay -clock [get_clocks ring_clk] $ring_in
+    unset_input_delay -clock [get_clocks tdm_bclk] $tdm_in
+    set_input_delay -clock clk -max [expr {0.4 * $period}] [concat $ring_in $tdm_in]
+    set_input_delay -clock clk -min [expr {0.4 * $period}] [concat $ring_in $tdm_in]
+    set_false_path -to [get_ports ring_dout]
+  } else {
+    set ring_period [get_property [get_clocks ring_clk] period]
+    unset_input_delay -clock [get_clocks clk] [concat $ring_in $tdm_in]
+    set_input_delay -clock ring_clk -max [expr {0.4 * $ring_period}] $ring_in
+    set_input_delay -clock ring_clk -min 0.0 $ring_in
+    set_input_delay -clock tdm_bclk -max 18.0 $tdm_in
+    set_input_delay -clock tdm_bclk -min 2.0  $tdm_in
+    unset_path_exceptions -to [get_ports ring_dout]
+  }
+}
+
 proc ldg_test_mode_setup {} {
-  set inputs  [get_ports {ring_sel ring_din tdm_fs tdm_sd}]
-  set outputs [get_ports ring_dout]
   set_case_analysis 1 [get_ports test_mode]
-  set_false_path -from $inputs
-  set_false_path -to $outputs
+  ldg_test_mode_inputs 1
   repair_timing -setup -setup_margin 0.0 -match_cell_footprint
-  unset_path_exceptions -from $inputs
-  unset_path_exceptions -to $outputs
+  ldg_test_mode_inputs 0
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# Worst setup slack in ns with test_mode high, timed as in ldg_test_mode_setup
+proc ldg_test_mode_slack {} {
+  set_case_analysis 1 [get_ports test_mode]
+  ldg_test_mode_inputs 1
+  set slack [sta::worst_slack_cmd max]
+  report_checks -path_delay max -format end -group_path_count 5
+  ldg_test_mode_inputs 0
+  set_case_analysis 0 [get_ports test_mode]
+  return $slack
 }
 
 # Hold with test_mode high. The functional constraints time the ring and TDM
