@@ -57,8 +57,17 @@ proc ldg_grt_round {round} {
     # inputs (their hold counts from ring_clk and tdm_bclk), which are the
     # start of test-mode setup paths: in run sign6 2.0 ns of them stood ahead
     # of ring_sel's capture paths. Test-mode setup is repaired once more
-    # behind them, by sizing and buffering the paths' other cells.
-    ldg_test_mode_setup
+    # behind them, by sizing and buffering the paths' other cells, with the
+    # delay cells kept; the faster cells can take hold margin, so hold is
+    # repaired again and test-mode setup once more after it.
+    for {set pass 0} {$pass < 2} {incr pass} {
+      ldg_test_mode_setup 1
+      estimate_parasitics -global_routing
+      repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
+      ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN)
+      estimate_parasitics -global_routing
+    }
+    ldg_test_mode_setup 1
     estimate_parasitics -global_routing
   }
   ldg_grt_summary "round $round, global route after repair"

@@ -261,10 +261,22 @@ proc ldg_test_mode_inputs {on} {
   }
 }
 
-proc ldg_test_mode_setup {} {
+# With keep_hold 1 the delay cells of the hold repair stay as they are: the
+# repair may neither remove nor resize them. In a trial on run sign6's tree
+# the repair after the hold repair removed the two delay cells behind ring_sel,
+# and functional hold then missed by 0.738 ns.
+proc ldg_test_mode_setup {{keep_hold 0}} {
   set_case_analysis 1 [get_ports test_mode]
   ldg_test_mode_inputs 1
-  repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+  if {$keep_hold} {
+    set delays [get_cells -hierarchical -filter "ref_name =~ sg13g2_dlygate*"]
+    puts "LDG: [llength $delays] delay cells kept through the test-mode setup repair"
+    if {[llength $delays] > 0} { set_dont_touch $delays }
+    repair_timing -setup -setup_margin 0.0 -match_cell_footprint -skip_buffer_removal
+    if {[llength $delays] > 0} { unset_dont_touch $delays }
+  } else {
+    repair_timing -setup -setup_margin 0.0 -match_cell_footprint
+  }
   ldg_test_mode_inputs 0
   set_case_analysis 0 [get_ports test_mode]
 }
