@@ -183,3 +183,39 @@ On the frozen RTL the tree meets insertion at both corners and skew at the
 fast one, and misses skew at the slow corner by 0.095 ns, on placement
 parasitics only. The routed figures are sign-off's, and
 run full1 was started with the tree of the previous section.
+
+Far sinks
+---------
+
+Run sign6 had 22 clock pins over the 150 ps clock-pin slew limit at the
+typical corner, worst 806 ps at ``u_tone_state``'s ``bist_addr_q[4]``. At its
+tree stage (4_cts.odb) 397 of the 4,694 flops and latches on tree nets stood
+over 100 um from the buffer that drove them, up to 896 um: the tree builder
+had hung them straight on upper nets (``clknet_7_110__leaf_u_core/clk_run``
+drove both ``bist_addr_q[4]`` registers, 847 and 896 um away, beside sink
+cluster buffers).
+
+The tree stage now moves each flop or leaf gate over 80 um from its driver to
+the nearest sink-cluster buffer of the same tree with room under the fanout
+limit of 8 within 60 um, or, in groups within 50 um of each other, behind a
+buffer of its own beside the driver. The root gate and leaf gates that drive
+tree buffers stay. Four trials on run sign6's placement, each the tree stage
+alone (slow corner, placement parasitics, arrivals of the clk pins below the
+tree buffers):
+
+====================================================  ============  ============
+Trial                                                 Before        After
+                                                      balance (ns)  balance (ns)
+====================================================  ============  ============
+sign6 (no change)                                     1.965-3.071   2.395-3.089
+Buffer at each group, buf_4 or buf_8                  2.099-3.437   stopped
+Move within 100 um, else buf_4 at the pin             2.100-4.096   stopped
+Move within 60 um, else buf_8 beside the driver       2.099-4.046   stopped
+Same, root gate and tree-driving gates excluded       2.099-3.113   2.449-3.139
+====================================================  ============  ============
+
+The second and third trials added a stage behind the long wire. The fourth
+also moved the root gate behind a new buffer, which delayed the whole gated
+tree by about 1 ns; the last version excludes it (24 pins moved, 425 on 165
+buffers). Placement parasitics do not show the routed detours that made the
+slews, so the effect on clock-pin slew is judged on run sign7's extraction.

@@ -40,3 +40,34 @@ test-mode hold misses on the crossings stay open. They need a hold repair
 against the capture constraints, or the clk input of the two clock muxes
 taken from the trunk ahead of the always-on delay, so that the muxed
 branches are no later than the always-on one.
+
+Ring and TDM inputs in the test-mode repair
+-------------------------------------------
+
+Run sign6 missed capture setup by 1.335 ns at sign-off, from ``ring_sel``
+through two delay cells of the functional hold repair (2.0 ns at the slow
+corner) and chains of drive-1 fanout buffers to 55 of the ring's leaf clock
+gates. The test-mode repair on the guides (``ldg_test_mode_setup``) had left
+the ring and TDM inputs out, because the functional constraints time them
+against ``ring_clk`` and ``tdm_bclk``, which reach no register with
+``test_mode`` high.
+
+The repair now takes their functional input delays off, times them against
+``clk`` at 40% of its period as the capture constraints do, and sets the
+functional delays again after it. Trial g7 ran the global-route stage of
+commit 59ebd51 on run sign6's tree database:
+
+=========================================  ===========  ==============
+Figure on the guides (slow corner)         sign6        trial g7
+=========================================  ===========  ==============
+Test-mode setup slack, end of round 1      not timed    -0.000 ns
+Functional setup after round 3's reroute   -0.042 ns    -0.046 ns
+Functional hold after round 3's repair     +0.100 ns    -0.738 ns
+=========================================  ===========  ==============
+
+The second test-mode repair of each round, after the hold repair, removed
+the two delay cells behind ``ring_sel`` in round 3 ("Removed 2 buffers"),
+and functional hold then missed. Since commit 0db7d49 that repair keeps every
+delay cell (dont_touch, no buffer removal), and hold and test-mode setup
+alternate twice more before the round's reroute. Run sign7 is the first
+whole run with it; its figures are in the sign-off record.
