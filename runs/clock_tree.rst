@@ -214,8 +214,9 @@ Move within 60 um, else buf_8 beside the driver       2.099-4.046   stopped
 Same, root gate and tree-driving gates excluded       2.099-3.113   2.449-3.139
 ====================================================  ============  ============
 
-The second and third trials added a stage behind the long wire. The fourth
-also moved the root gate behind a new buffer, which delayed the whole gated
-tree by about 1 ns; the last version excludes it (24 pins moved, 425 on 165
-buffers). Placement parasitics do not show the routed detours that made the
+The three middle trials also treated the root gate as a far sink and moved
+it behind a new buffer or onto a leaf net, which delays the whole gated tree;
+how much of their rise came from that and how much from the buffers at the
+far pins was not separated. The last version excludes the root gate and
+gates that drive tree buffers (24 pins moved, 425 on 165 buffers). Placement parasitics do not show the routed detours that made the
 slews, so the effect on clock-pin slew is judged on run sign7's extraction.
