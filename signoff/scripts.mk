@@ -14,14 +14,14 @@ FINAL_GDS    := $(RESULTS)/6_final.gds
 CHECK_TCL    := openroad -no_init -no_splash -exit -threads 2
 SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)/3_3_place_gp.log | tail -1)
 
-.PHONY: signoff-scripts check-clock-tree check-trunk check-em check-tm2 check-idle-power \
+.PHONY: signoff-scripts check-clock-tree check-trunk check-em check-em-solve check-tm2 check-idle-power \
         check-four-state check-scan check-mbist check-top-layer check-scripts-fail \
         check-netlist-fails reports
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
 	status=0; \
-	for target in check-floorplan check-clock-tree check-trunk check-em check-tm2 \
+	for target in check-floorplan check-clock-tree check-trunk check-em check-em-solve check-tm2 \
 	              check-idle-power check-four-state check-scan check-mbist check-top-layer \
 	              check-netlist-fails; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
@@ -42,6 +42,10 @@ check-trunk:
 
 check-em:
 	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --nets VDD VSS
+
+check-em-solve:
+	cd $(PROJECT) && $(PYTHON) signoff/solve_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv --nets VDD VSS
 
 check-tm2:
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(FINAL_GDS)
@@ -82,6 +86,11 @@ check-scripts-fail:
 	  | tee $(CHECKS)/cases/em.log | grep -q '^FAIL  supply EM: worst current density'
 	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir tests/cases/em_hot_rail --odb $(CHECKS)/cases/em_hot_rail.odb \
 	  --nets VDD VSS | tee $(CHECKS)/cases/em_missing_net.log | grep -q '^FAIL  supply EM: cannot run: .* holds no VSS.current.csv'
+	cd $(PROJECT) && CASE_DEF=tests/cases/em_solve_narrow_rail.def CASE_ODB=$(CHECKS)/cases/em_solve_narrow_rail.odb \
+	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/em_solve_narrow_rail.log
+	cd $(PROJECT) && $(PYTHON) signoff/solve_em.py --ir tests/cases/em_solve_narrow_rail \
+	  --odb $(CHECKS)/cases/em_solve_narrow_rail.odb --power tests/cases/em_solve_narrow_rail/instances.tsv --nets VDD \
+	  | tee $(CHECKS)/cases/em_solve.log | grep -q '^FAIL  supply EM (own solve): worst current density at 1.25 x power is 115.7%'
 	cd $(PROJECT) && $$PYTHON_EXE tests/cases/tm2_close_straps.py $(CHECKS)/cases/tm2_close_straps.gds
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(CHECKS)/cases/tm2_close_straps.gds \
 	  | tee $(CHECKS)/cases/tm2_spacing.log | grep -q '^FAIL  TopMetal2 spacing: [1-9]'
