@@ -43,9 +43,14 @@ check-trunk:
 check-em:
 	cd $(PROJECT) && $(PYTHON) signoff/check_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --nets VDD VSS
 
+EM_TABLE     = $(CHECKS)/em_solve.tsv
+EM_INPUTS    = $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/power/instances.tsv $(FINAL_ODB) signoff/solve_em.py
+EM_SOLVE     = $(PYTHON) signoff/solve_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
+               --power $(SIGNOFF_OUT)/power/instances.tsv --nets VDD VSS --table $(EM_TABLE)
+
 check-em-solve:
-	cd $(PROJECT) && $(PYTHON) signoff/solve_em.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
-	  --power $(SIGNOFF_OUT)/power/instances.tsv --nets VDD VSS
+	mkdir -p $(CHECKS)
+	cd $(PROJECT) && $(EM_SOLVE)
 
 check-tm2:
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(FINAL_GDS)
@@ -91,6 +96,11 @@ check-scripts-fail:
 	cd $(PROJECT) && $(PYTHON) signoff/solve_em.py --ir tests/cases/em_solve_narrow_rail \
 	  --odb $(CHECKS)/cases/em_solve_narrow_rail.odb --power tests/cases/em_solve_narrow_rail/instances.tsv --nets VDD \
 	  | tee $(CHECKS)/cases/em_solve.log | grep -q '^FAIL  supply EM (own solve): worst current density at 1.25 x power is 115.7%'
+# em_report_truncated.tsv is solve_em.py's table of the narrow rail, cut inside its row.
+	cd $(PROJECT) && $(PYTHON) signoff/report_em.py --run case --commit none --solve tests/cases/em_report_truncated.tsv \
+	  --ir tests/cases/em_solve_narrow_rail --odb $(CHECKS)/cases/em_solve_narrow_rail.odb \
+	  --out $(CHECKS)/cases/em_report.rst | tee $(CHECKS)/cases/em_report.log \
+	  | grep -q '^FAIL  reports: supply EM: cannot run: the last line of .*em_report_truncated.tsv is cut short'
 	cd $(PROJECT) && $$PYTHON_EXE tests/cases/tm2_close_straps.py $(CHECKS)/cases/tm2_close_straps.gds
 	cd $(PROJECT) && $$PYTHON_EXE signoff/check_tm2_spacing.py $(CHECKS)/cases/tm2_close_straps.gds \
 	  | tee $(CHECKS)/cases/tm2_spacing.log | grep -q '^FAIL  TopMetal2 spacing: [1-9]'
@@ -127,6 +137,12 @@ check-netlist-fails:
 # run in SIGNOFF_OUT. The idle power report needs the activity and reports
 # that check-idle-power left in $(CHECKS)/power. Every report is written, and
 # the target fails if any of them could not be.
+#
+# The supply EM report reads the own solve's table that check-em-solve left
+# in EM_TABLE while it is newer than its inputs, and solves again otherwise.
+# A density over the bar is the report's result, so the solve's verdict is
+# not collected. A solve that cannot finish leaves no table, and the report
+# then fails.
 REPORTS_OUT ?= $(PROJECT)/runs
 POWER_OUT    = $(CHECKS)/power
 
@@ -135,8 +151,13 @@ reports:
 	status=0; cd $(PROJECT); \
 	$(PYTHON) signoff/report_ir.py --run $(RUN) --commit $(COMMIT) --signoff $(SIGNOFF_OUT) \
 	  --out $(REPORTS_OUT)/$(RUN)_ir_drop.rst || status=1; \
-	$(PYTHON) signoff/report_em.py --run $(RUN) --commit $(COMMIT) --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
-	  --out $(REPORTS_OUT)/$(RUN)_supply_em.rst || status=1; \
+	if test -s $(EM_TABLE) && test -z "$$(find $(EM_INPUTS) -newer $(EM_TABLE) 2>&1)"; then \
+	  echo "      supply EM: reusing the own solve's table $(EM_TABLE)"; \
+	else \
+	  mkdir -p $(CHECKS); $(EM_SOLVE); \
+	fi; \
+	$(PYTHON) signoff/report_em.py --run $(RUN) --commit $(COMMIT) --solve $(EM_TABLE) --ir $(SIGNOFF_OUT)/ir \
+	  --odb $(FINAL_ODB) --out $(REPORTS_OUT)/$(RUN)_supply_em.rst || status=1; \
 	for state in idle workload; do \
 	  test -s $(POWER_OUT)/$$state.saif || { echo "FAIL  reports: no $(POWER_OUT)/$$state.saif, run check-idle-power first"; status=1; continue; }; \
 	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ACTIVITY=$(POWER_OUT)/$$state.saif \

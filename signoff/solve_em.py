@@ -5,6 +5,7 @@
 # ============================================================================
 """Usage: solve_em.py --ir build/signoff/ldg_chip/ir --odb 6_final.odb
                    --power build/signoff/ldg_chip/power/instances.tsv --nets VDD VSS [--lef tech.lef]
+                   [--table em_solve.tsv]
 
 The resistor list of sign-off's static analysis (NET.current.csv) is solved
 again with resistances taken from the database's supply shapes, and its own
@@ -673,7 +674,7 @@ def components(count, first, second):
 # Densities
 # ============================================================================
 def judge(network, net, current, width, arrays, vias, limits):
-    """Worst density per layer as a share of the DC limit, at POWER_SCALE."""
+    """Worst density per layer: {layer: (share of the DC limit at POWER_SCALE, width or cuts, unit, where)}."""
     worst = {}
     a, b = network.first, network.second
     x, y = network.x_read, network.y_read
@@ -684,7 +685,7 @@ def judge(network, net, current, width, arrays, vias, limits):
             continue
         ratio = POWER_SCALE * np.abs(current[on]) * 1e3 / width[on] / limits[layer]
         top = on[int(np.argmax(ratio))]
-        worst[layer] = (float(ratio.max()), f"{width[top]:g} um wide, "
+        worst[layer] = (float(ratio.max()), float(width[top]), "mA/um",
                         f"({x[a[top]]:g}, {y[a[top]]:g})-({x[b[top]]:g}, {y[b[top]]:g})")
     array_current = defaultdict(float)
     for segment, key in arrays.items():
@@ -695,8 +696,12 @@ def judge(network, net, current, width, arrays, vias, limits):
             raise CannotRun(f"the technology LEF gives {cut} no DC limit")
         ratio = POWER_SCALE * amperes * 1e3 / cuts / limits[cut]
         if ratio > worst.get(cut, (-1.0,))[0]:
-            worst[cut] = (ratio, f"{cuts} cuts, ({(x0 + x1) / 2:g}, {(y0 + y1) / 2:g})")
+            worst[cut] = (ratio, cuts, "mA/cut", f"({(x0 + x1) / 2:g}, {(y0 + y1) / 2:g})")
     return worst
+
+
+def place(size, unit, where):
+    return f"{size:g} um wide, {where}" if unit == "mA/um" else f"{size} cuts, {where}"
 
 
 # ============================================================================
@@ -788,16 +793,49 @@ def solve_net(folder, net, shapes, instance_pins, power, order, kinds, limits):
           f"{network.layers[network.layer[where]]} ({network.x_read[where]:g}, {network.y_read[where]:g}), "
           f"sign-off {signoff_drop * 1e3:.3f} mV, both at 1 x power")
     print(f"      {net:<4} {'layer':<10} {'density':>8}   where")
-    for layer in sorted(worst, key=lambda name: order.index(name) if name in order else len(order)):
-        ratio, place = worst[layer]
-        print(f"      {net:<4} {layer:<10} {100 * ratio:7.1f}%   {place}")
+    layers = sorted(worst, key=lambda name: order.index(name) if name in order else len(order))
+    for layer in layers:
+        ratio, size, unit, location = worst[layer]
+        print(f"      {net:<4} {layer:<10} {100 * ratio:7.1f}%   {place(size, unit, location)}")
     print(f"      {net}: solved in {time.time() - began:.0f} s")
 
     if imbalance > BALANCE:
         raise CannotRun(f"the sources of {net} give {supplied * 1e3:.4f} mA for {drawn * 1e3:.4f} mA drawn")
     if error > KIRCHHOFF * drawn:
         raise CannotRun(f"Kirchhoff's current law fails by {error:.1e} A at a node of {net}")
-    return max(ratio for ratio, _ in worst.values())
+    if not worst:
+        raise CannotRun(f"no segment of {net} was judged")
+    return SimpleNamespace(net=net, worst=worst, layers=layers, segments=segments, reduced=reduced,
+                           iterations=iterations, error=error, supplied=supplied, drawn=drawn, volts=volts,
+                           drop=float(node_drop[where]), signoff_drop=signoff_drop,
+                           drop_where=f"{network.layers[network.layer[where]]} "
+                                      f"({network.x_read[where]:g}, {network.y_read[where]:g})")
+
+
+# ============================================================================
+# Results table
+# ============================================================================
+TABLE_COLUMNS = ["net", "layer", "share", "density", "limit", "unit", "width_or_cuts", "where",
+                 "layers", "segments", "nodes", "iterations", "kirchhoff_a", "source_ma", "sink_ma",
+                 "volts", "drop_mv", "drop_where", "signoff_drop_mv"]
+
+
+def write_table(path, results, limits):
+    """Worst density of every net and layer, with the net's solve figures on each row."""
+    lines = ["\t".join(TABLE_COLUMNS)]
+    for result in results:
+        for layer in result.layers:
+            ratio, size, unit, where = result.worst[layer]
+            lines.append("\t".join([
+                result.net, layer, f"{ratio:.6f}", f"{ratio * limits[layer]:.6g}", f"{limits[layer]:g}", unit,
+                f"{size:g}", where, str(len(result.layers)), str(result.segments), str(result.reduced),
+                str(result.iterations), f"{result.error:.3e}", f"{result.supplied * 1e3:.6f}",
+                f"{result.drawn * 1e3:.6f}", f"{result.volts:g}", f"{result.drop * 1e3:.4f}", result.drop_where,
+                f"{result.signoff_drop * 1e3:.4f}"]))
+    partial = path + ".partial"
+    with open(partial, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    os.replace(partial, path)
 
 
 # ============================================================================
@@ -811,9 +849,14 @@ def main():
     parser.add_argument("--lef", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--nets", nargs="+", required=True, help="supply nets to solve")
+    parser.add_argument("--table", help="TSV of the worst density per net and layer, for the EM report")
     args = parser.parse_args()
 
     try:
+        # A table left by an earlier run is removed first, so a solve that
+        # cannot finish leaves none for the report to read.
+        if args.table and os.path.exists(args.table):
+            os.remove(args.table)
         for path in (args.ir, args.odb, args.power, args.lef):
             if not os.path.exists(path):
                 raise CannotRun(f"{path} does not exist")
@@ -825,9 +868,10 @@ def main():
         shapes = check_em.read_shapes(args.odb)
         instance_pins = read_instance_pins(args.odb)
         power = read_power(args.power)
-        worst = 0.0
-        for net in args.nets:
-            worst = max(worst, solve_net(args.ir, net, shapes, instance_pins, power, order, kinds, limits))
+        results = [solve_net(args.ir, net, shapes, instance_pins, power, order, kinds, limits) for net in args.nets]
+        if args.table:
+            write_table(args.table, results, limits)
+        worst = max(ratio for result in results for ratio, _, _, _ in result.worst.values())
     except (CannotRun, OSError) as error:
         print(f"FAIL  supply EM (own solve): cannot run: {error}")
         return 1
