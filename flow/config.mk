@@ -137,6 +137,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 endif
 export LDG_GRT_HOLD        ?= 1
 export LDG_GRT_HOLD_MARGIN ?= 0.10
+# Setup slack that the hold repair on the guides leaves to the reroute (ns)
+export LDG_GRT_HOLD_SETUP_MARGIN ?= 0.3
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

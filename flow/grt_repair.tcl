@@ -49,9 +49,11 @@ proc ldg_grt_round {round} {
   # hold by up to 0.549 ns at the fast corner. The guides carry those
   # detours, so hold is repaired here too, in the functional constraints and,
   # as at the tree, with test_mode high. Hold buffers keep the setup margin.
+  # Hold buffers keep LDG_GRT_HOLD_SETUP_MARGIN ns of setup slack on the
+  # guides, because the round's reroute takes some of it back.
   if {$::env(LDG_GRT_HOLD)} {
-    repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-    ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -setup_margin $::env(LDG_GRT_HOLD_SETUP_MARGIN) -match_cell_footprint
+    ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN) $::env(LDG_GRT_HOLD_SETUP_MARGIN)
     estimate_parasitics -global_routing
     # The functional hold repair puts delay cells behind the ring and TDM
     # inputs (their hold counts from ring_clk and tdm_bclk), which are the
@@ -63,8 +65,8 @@ proc ldg_grt_round {round} {
     for {set pass 0} {$pass < 2} {incr pass} {
       ldg_test_mode_setup 1
       estimate_parasitics -global_routing
-      repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -match_cell_footprint
-      ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN)
+      repair_timing -hold -hold_margin $::env(LDG_GRT_HOLD_MARGIN) -setup_margin $::env(LDG_GRT_HOLD_SETUP_MARGIN) -match_cell_footprint
+      ldg_test_mode_hold $::env(LDG_GRT_HOLD_MARGIN) $::env(LDG_GRT_HOLD_SETUP_MARGIN)
       estimate_parasitics -global_routing
     }
     ldg_test_mode_setup 1
@@ -96,7 +98,10 @@ proc ldg_grt_round {round} {
   foreach inst [$block getInsts] {
     dict set moved [$inst getName] [$inst getLocation]
   }
-  if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+  # A second bound comes before none: in run sign7 unbounded legalization
+  # moved cells up to 310 um in the last round.
+  if {[catch {detailed_placement -max_displacement {60 20}} message] &&
+      [catch {detailed_placement -max_displacement {150 40}} message]} {
     puts "LDG: bounded legalization failed ($message), legalizing without a bound"
     if {[catch {detailed_placement} message]} {
       puts "LDG: legalization of the new cells alone failed ($message), legalizing every cell"
@@ -136,7 +141,9 @@ proc ldg_grt_round {round} {
   return [expr {min([sta::worst_slack_cmd max], $test_slack)}]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# Run sign7 stopped at the third round's -0.683 ns; trial g9 on its tree
+# reached -0.097 ns in round 5.
+for {set round 1} {$round <= 5} {incr round} {
   set slack [ldg_grt_round $round]
   if {$slack >= 0.0} break
 }
@@ -146,4 +153,17 @@ check_placement -verbose
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 ldg_grt_summary "global route after the antenna repair"
+# The antenna repair's diodes, jumpers and reroute took run sign7 from
+# -0.683 to -1.545 ns (a 321 um net to u_corr_sine's data input rerouted to
+# 0.387 pF behind a nor2_1), and trial g9 from -0.097 to -1.436 ns, with
+# nothing after it to repair them. One more round follows while setup is
+# missed, and the antenna repair again after it.
+if {[sta::worst_slack_cmd max] < 0.0} {
+  ldg_grt_round 6
+  repair_antennas -iterations 5
+  check_placement -verbose
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  ldg_grt_summary "global route after round 6 and the antenna repair"
+}
 puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [ldg_test_mode_slack]]

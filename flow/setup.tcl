@@ -298,11 +298,11 @@ proc ldg_test_mode_slack {} {
 # clk) and is left out. In run sign4c the repair put 2.3 ns of delay cells
 # behind ring_sel, which then missed capture setup at the ring's leaf gates by
 # 3.6 ns.
-proc ldg_test_mode_hold {margin} {
+proc ldg_test_mode_hold {margin {setup_margin 0.0}} {
   set inputs [get_ports {ring_sel ring_din tdm_fs tdm_sd}]
   set_case_analysis 1 [get_ports test_mode]
   set_false_path -hold -from $inputs
-  repair_timing -hold -hold_margin $margin -match_cell_footprint
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -match_cell_footprint
   unset_path_exceptions -hold -from $inputs
   set_case_analysis 0 [get_ports test_mode]
 }
