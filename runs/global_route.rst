@@ -103,3 +103,43 @@ Not run
 No extraction was made, so all figures rest on placement parasitics.
 Detailed routing had not finished, so there is no GDS, no hand-off view and
 no sign-off run yet.
+
+The antenna repair and the last round (run sign7, trials g8 and g9)
+-------------------------------------------------------------------
+
+Run sign7 (commit 0db7d49, ``make signoff``) ended its global-route stage at
+-1.545 ns, against -0.042 ns in run sign6. Its views' readback (OpenSTA on
+the final netlist, SPEF and constraints) read -1.351 ns in func and capture
+at the slow corner, at ``u_corr_sine``'s data input ``A_DIN[10]``: a
+``sg13g2_nor2_1`` drove 0.387 pF with a 4.9 ns slew (4.15 ns of delay) to a
+buffer 321 um away, a net that placement and the tree had left the same
+length as in run sign6. Trials g8 and g9 ran the global-route stage alone on
+run sign7's tree database (4_cts.odb, the same inputs as run sign7 up to the
+tree), four threads. All figures are on the guides at the slow corner
+(setup WNS / TNS, then hold WNS, in ns):
+
+=================================  ========================  ========================  ========================
+Step                               sign7 (0db7d49)           g8: hold setup margin     g9: g8, five rounds,
+                                                             0.3 ns                    bound 150 x 40 um, round
+                                                                                       after antennas
+=================================  ========================  ========================  ========================
+Before repair                      -6.921 / -444.0, -0.781   same                      same
+Round 1, after legalization/route  -2.793 / -71.7, -0.039    -3.860                    -3.297 / -86.2, -0.465
+Round 2, after legalization/route  -0.797 / -2.5, +0.096     -1.457                    -0.706 / -2.1, +0.086
+Round 3, after legalization/route  -0.683 / -1.5, +0.100     -0.545, +0.100            -0.383 / -1.0, +0.100
+Round 4, after legalization/route  not run                   not run                   -0.109 / -0.3, +0.100
+Round 5, after legalization/route  not run                   not run                   -0.097 / -0.2, +0.100
+After the antenna repair           -1.545 / -3.0, +0.099     -0.826, +0.100            -1.436 / -3.4, -0.055
+Round 6 and antennas again         not run                   not run                   -0.067 / -0.2, +0.100
+=================================  ========================  ========================  ========================
+
+Two causes show. The antenna repair (diodes, jumpers and their reroute,
+with its own legalization of up to 500 sites and 100 rows) takes back
+0.9 to 1.3 ns, and nothing after it repaired that; and the third round ends
+far from zero because each reroute gives some nets new detours (sign7 round
+3 moved four cells, one by 310 um, with no bound). The flow of commit
+e94937b is trial g9's: up to five rounds, a second legalization bound of
+150 x 40 um before none, hold buffers that keep 0.3 ns of setup slack, and
+one more round and antenna repair after the first antenna repair while
+setup is missed. Run sign7g routes trial g9's database; its figures are in
+the sign-off record.
