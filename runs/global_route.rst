@@ -124,12 +124,12 @@ Step                               sign7 (0db7d49)           g8: hold setup marg
                                                                                        after antennas
 =================================  ========================  ========================  ========================
 Before repair                      -6.921 / -444.0, -0.781   same                      same
-Round 1, after legalization/route  -2.793 / -71.7, -0.039    -3.860                    -3.297 / -86.2, -0.465
-Round 2, after legalization/route  -0.797 / -2.5, +0.096     -1.457                    -0.706 / -2.1, +0.086
-Round 3, after legalization/route  -0.683 / -1.5, +0.100     -0.545, +0.100            -0.383 / -1.0, +0.100
+Round 1, after legalization/route  -2.793 / -71.7, -0.039    -3.860 / -123.8, -0.018   -3.297 / -86.2, -0.465
+Round 2, after legalization/route  -0.797 / -2.5, +0.096     -1.457 / -4.7, +0.091     -0.706 / -2.1, +0.086
+Round 3, after legalization/route  -0.683 / -1.5, +0.100     -0.545 / -2.4, +0.100     -0.383 / -1.0, +0.100
 Round 4, after legalization/route  not run                   not run                   -0.109 / -0.3, +0.100
 Round 5, after legalization/route  not run                   not run                   -0.097 / -0.2, +0.100
-After the antenna repair           -1.545 / -3.0, +0.099     -0.826, +0.100            -1.436 / -3.4, -0.055
+After the antenna repair           -1.545 / -3.0, +0.099     -0.826 / -3.6, +0.100     -1.436 / -3.4, -0.055
 Round 6 and antennas again         not run                   not run                   -0.067 / -0.2, +0.100
 =================================  ========================  ========================  ========================
 
