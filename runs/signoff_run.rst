@@ -645,3 +645,100 @@ written it reads 64.5% and fails. The script now takes the nets that must
 each have an analysis (``--nets VDD VSS`` in ``make check-em``) and cannot
 pass without them; ``make check-scripts-fail`` shows it failing on an
 analysis folder without VSS.
+
+Run sign7
+---------
+
+Run sign7 is ``make signoff RUN=sign7 FLOW_THREADS=8`` in a clean clone of
+59ebd51 with the empty HOME, brought to 0db7d49 (``git pull``) while its
+placement stage ran, before the tree stage started; 0db7d49 changed only the
+global-route repair and a procedure that the tree stage does not call, so
+every stage ran the files of 0db7d49. Against run sign6 it adds the test-mode
+timing of the ring and TDM inputs on the guides, the far clock sinks at the
+tree (runs/clock_tree.rst, "Far sinks") and the delay cells kept through the
+test-mode repair (runs/test_mode_in_flow.rst). The flow took 1 hour 35
+minutes to the final database (detailed route 46 minutes), and sign-off's
+own run 83 minutes.
+
+The repair rounds on the guides:
+
+==================================  ===========  ==========  ==========  ============
+Step (global-route parasitics)      Setup WNS    Setup TNS   Hold WNS    Moves > 60um
+==================================  ===========  ==========  ==========  ============
+Before repair                       -6.921 ns    -444.0 ns   -0.781 ns
+Round 1, after repair               +0.002 ns    0.000 ns    -0.018 ns
+Round 1, after legalization/route   -2.793 ns    -71.7 ns    -0.039 ns   401 (261 um)
+Round 2, after legalization/route   -0.797 ns    -2.5 ns     +0.096 ns   29 (268 um)
+Round 3, after legalization/route   -0.683 ns    -1.5 ns     +0.100 ns   4 (310 um)
+After the antenna repair            -1.545 ns    -3.0 ns     +0.099 ns
+==================================  ===========  ==========  ==========  ============
+
+Test-mode setup (the ring and TDM inputs against clk) read 0.000 ns after
+each round's repair and -0.000 ns after each reroute.
+
+Sign-off ended ``SIGNOFF FAIL ldg_chip (not signed off): 26 passed; failed:
+electrical; open: slack, clocks``. The project's scripts ran in a copy of the
+clone on the same build folder while sign-off ran, and the own supply solve
+of commit e4e695e on its folder afterwards.
+
+==========================================  ==================  ==================
+Figure                                      Run sign7           Run sign6
+==========================================  ==================  ==================
+Slow func / bist / capture setup WNS        -1.351 ns, 6        +0.051 / +0.051 /
+                                            endpoints, 2.303    -1.335 ns
+                                            ns in all
+Slow shift setup WNS                        +0.394 ns           +0.511 ns
+Hold, worst (fast)                          +0.017 ns           +0.006 ns
+Pins over capacitance / slew (slow)         2 / 2               0 / 0
+Clock pins over 150 ps, typical             24 (754 ps)         22 (806 ps)
+Port skew in capture, slow / typical        0.836 / 0.637 ns    0.565 ns / met
+Clock insertion / skew, slow (own script)   3.829 / 1.503 ns    3.539 / 1.226 ns
+Clock insertion / skew, fast (own script)   1.913 / 0.893 ns    1.721 / 0.723 ns
+Trunk segments below twice minimum width    9 of 83             9 of 105
+Supply EM, own solve (solve_em.py)          VDD 64.9%, VSS      VDD 36.0%, VSS
+                                            38.6%               34.0%
+Supply EM, sign-off's file (check_em.py)    VDD 65.2%, VSS      VDD 64.5%, VSS
+                                            51.5%               50.4%
+Static drop VDD / VSS (ir)                  0.49% / 0.43%       0.39% / 0.43%
+Power at the workload (power)               94.7 mW             92.7 mW
+Idle power (own script)                     13.7% (5.915 of     12.1%
+                                            43.037 mW)
+Top layer, TopMetal2, four-state, scan,     pass                pass
+memory BIST (own scripts)
+DRC, LVS, routing, rtl, gatesim, mutants,   pass                pass (rtl, drc on
+coverage, equiv, crossings                                      stale rows)
+==========================================  ==================  ==================
+
+What changed:
+
+- Capture setup from ``ring_sel`` is closed: the capture misses are the six
+  functional endpoints below, with the same figures as func.
+- The functional setup miss is one net. ``u_core/_2801_``, a
+  ``sg13g2_nor2_1`` that placement and the tree left 321 um from the buffer
+  ``u_corr_sine/wire3496`` as in run sign6, drives 387 fF there (4.92 ns of
+  slew against the Liberty's 2.507 ns, 4.15 ns of delay) to
+  ``u_corr_sine``'s ``A_DIN[10]``: the guides after the antenna repair had
+  read -1.545 ns at the same pin, and nothing repaired it after that repair.
+  The same net sets both electrical failures. Trials g8 and g9 and the flow
+  change of e94937b are in runs/global_route.rst; run sign7g below routes
+  trial g9's database.
+- Clock-pin slew is not better. The worst pin is ``u_tone_param``'s
+  ``bist_addr_q[4]``, now on ``ldg_clk_far_161``, a ``sg13g2_buf_8`` that the
+  far-sink step put beside its driver with a 908 um wire to the register: a
+  buffer beside the driver does not keep the slew of a wire that long.
+- The latest clock pins are registers on the sink-cluster nets beside the
+  memory column (``u_tone_param``'s ``bist_addr_q[5]`` on
+  ``clknet_leaf_354``, 3.829 ns, the same leaf as run sign6's latest pin at
+  3.539 ns); the capture port skew rose with the ring's registers
+  (``shift_q[6]`` at 3.39 ns against a mean of 2.554 ns).
+- Supply EM: the own solve reads VDD 64.9% on a 0.67 um Metal1 piece between
+  the via stack at (1584.56, 1217.16) and its rail, where run sign6 read 36.0%
+  on the rail beside the same stack. Within 25 um of it stand 25 buffers of
+  the memory data wires, five tree buffers and two of the new far-sink
+  buffers. Whether the piece between stack and rail is judged at the right
+  width was not settled; the figure is open.
+
+Not run in this record: ``check-netlist-fails`` (bad-input runs of the scan
+and BIST scripts on this netlist), and ``make signoff``'s own runs of the
+project scripts, the view comparison and the reports, which were still
+running at the time of writing; the figures above come from the copy.
