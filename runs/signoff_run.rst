@@ -691,7 +691,7 @@ Slow shift setup WNS                        +0.394 ns           +0.511 ns
 Hold, worst (fast)                          +0.017 ns           +0.006 ns
 Pins over capacitance / slew (slow)         2 / 2               0 / 0
 Clock pins over 150 ps, typical             24 (754 ps)         22 (806 ps)
-Port skew in capture, slow / typical        0.836 / 0.637 ns    0.565 ns / met
+Port skew in capture, slow / typical        0.836 / 0.637 ns    0.565 / 0.446 ns
 Clock insertion / skew, slow (own script)   3.829 / 1.503 ns    3.539 / 1.226 ns
 Clock insertion / skew, fast (own script)   1.913 / 0.893 ns    1.721 / 0.723 ns
 Trunk segments below twice minimum width    9 of 83             9 of 105
