@@ -742,3 +742,44 @@ Not run in this record: ``check-netlist-fails`` (bad-input runs of the scan
 and BIST scripts on this netlist), and ``make signoff``'s own runs of the
 project scripts, the view comparison and the reports, which were still
 running at the time of writing; the figures above come from the copy.
+
+Run sign7g (derived: run sign7 to the tree, trial g9's global route)
+-------------------------------------------------------------------
+
+Run sign7g is the flow of e94937b from run sign7's tree database: the clean
+clone of e94937b took run sign7's results to ``4_cts.odb`` (synthesis,
+floorplan, placement and the tree of e94937b read the same files as run
+sign7's, so they are those stages' results) and trial g9's global-route
+database, which ran e94937b's repair script; ``make final FLOW_THREADS=8``
+then ran detailed route, fill and the GDS. Sign-off ran only
+``--only parasitics,electrical,corners,slack,clocks,routing`` (``--out`` of
+its own), so its verdict is PARTIAL and the other checks were not run on it;
+the clock-tree and trunk scripts ran on its extraction.
+
+==========================================  ==================  ==================
+Figure                                      Run sign7g          Run sign7
+==========================================  ==================  ==================
+Guides at the end of global route           -0.067 ns, hold     -1.545 ns, hold
+                                            +0.100 ns           +0.099 ns
+Slow func / bist / capture setup WNS        -0.247 ns, 4        -1.351 ns, 6
+                                            endpoints, 0.379    endpoints, 2.303
+                                            ns in all           ns in all
+Hold, worst (fast)                          -0.005 ns, 1        +0.017 ns
+                                            endpoint
+Electrical (slew, capacitance, fanout)      37 of 37 pass       2 nets over
+Routing (sign-off)                          5 of 5 pass         5 of 5 pass
+Clock pins over 150 ps, typical             13 (741 ps)         24 (754 ps)
+Port skew in capture, slow / typical /      0.846 / 0.644 /     0.836 / 0.637 /
+fast                                        0.501 ns            met
+Clock insertion / skew, slow (own script)   3.811 / 1.489 ns    3.829 / 1.503 ns
+Trunk segments below twice minimum width    7 of 101            9 of 83
+==========================================  ==================  ==================
+
+The setup misses run from ``u_ring``'s ``cmd_q[68]`` to ``resp_data_q[10]``
+(-0.247 ns); the hold miss is ``u_lms``'s ``new_quadrature[47]`` into
+``u_corr_acc``'s ``A_DIN[47]`` at the fast corner (-0.005 ns). The repair
+after the antenna repair removed the net that set run sign7's miss, and the
+electrical check passes; the hold buffers' setup margin of 0.3 ns on the
+guides left one memory input 5 ps short of hold once routed. The worst clock
+pin is ``u_tone_state``'s ``bist_addr_q[4]`` behind its far-sink buffer, as
+in run sign7.
