@@ -746,12 +746,13 @@ running at the time of writing; the figures above come from the copy.
 Run sign7g (derived: run sign7 to the tree, trial g9's global route)
 -------------------------------------------------------------------
 
-Run sign7g is the flow of e94937b from run sign7's tree database: the clean
-clone of e94937b took run sign7's results to ``4_cts.odb`` (synthesis,
-floorplan, placement and the tree of e94937b read the same files as run
-sign7's, so they are those stages' results) and trial g9's global-route
-database, which ran e94937b's repair script; ``make final FLOW_THREADS=8``
-then ran detailed route, fill and the GDS. Sign-off ran only
+Run sign7g is the flow of e94937b from run sign7's tree database. A clean
+clone of e94937b was given copies of run sign7's results up to
+``4_cts.odb`` and trial g9's global-route database, which ran e94937b's
+repair script; ``make final FLOW_THREADS=8`` then ran detailed route, fill
+and the GDS. Up to the tree, e94937b differs from 0db7d49 only in a new
+setup-margin argument of ``ldg_test_mode_hold``, which the tree stage leaves
+at 0.0 ns, the repair's default, so those stages were not run again. Sign-off ran only
 ``--only parasitics,electrical,corners,slack,clocks,routing`` (``--out`` of
 its own), so its verdict is PARTIAL and the other checks were not run on it;
 the clock-tree and trunk scripts ran on its extraction.
