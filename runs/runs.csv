@@ -55,3 +55,10 @@ sign6,66905 cells,5_1_grt after three rounds and antennas,66905,1686.72,,-0.042,
 sign6,66905 cells,6_final sign-off (slow func),66905,1686.72,,0.051,0.0,0.006,,0,,signoff_run.rst
 sign6,66905 cells,6_final sign-off (slow capture),66905,1686.72,,-1.335,-35.3,,,0,,signoff_run.rst
 sign6 ECO trial 5,66905 cells,routed ECO on 5_2_route (own extraction),66905,1686.72,,-0.063,-0.2,0.015,,0,,routed_eco.rst
+g7,66905 cells,5_1_grt after round 3 legalization and reroute (sign6 tree),66905,1686.72,,-0.046,-0.1,-0.738,,,,test_mode_in_flow.rst
+sign7,66905 cells,5_1_grt after round 3 legalization and reroute,66905,1686.72,,-0.683,-1.5,0.100,,,,global_route.rst
+sign7,66905 cells,5_1_grt after three rounds and antennas,66905,1686.72,,-1.545,-3.0,0.099,,,,global_route.rst
+sign7,66905 cells,6_final sign-off (slow func and capture),66905,1686.72,68.48,-1.351,-2.3,0.017,,0,,signoff_run.rst
+g8,66905 cells,5_1_grt after three rounds and antennas (sign7 tree),66905,1686.72,,-0.826,-3.6,0.100,,,,global_route.rst
+g9,66905 cells,5_1_grt after round 6 and antennas (sign7 tree),66905,1686.72,,-0.067,-0.2,0.100,,,,global_route.rst
+sign7g,66905 cells,6_final partial sign-off (slow func and capture),66905,1686.72,,-0.247,-0.4,-0.005,,,,signoff_run.rst
