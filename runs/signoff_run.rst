@@ -744,7 +744,7 @@ project scripts, the view comparison and the reports, which were still
 running at the time of writing; the figures above come from the copy.
 
 Run sign7g (derived: run sign7 to the tree, trial g9's global route)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Run sign7g is the flow of e94937b from run sign7's tree database. A clean
 clone of e94937b was given copies of run sign7's results up to

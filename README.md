@@ -12,7 +12,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign6 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign7 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -21,63 +21,67 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run, sign6 (`make signoff` in a
-clean clone of d6de714, the register-pairing RTL of 468b80a, the flow of
-37241ec and the fill of ff0ff53), ended SIGNOFF FAIL with 24 checks passed:
-rtl, drc and electrical failed only because their pending rows named misses
-that no longer occur (nothing else failed under them; the rows are removed
-since), and slack and clocks are open. Functional setup and hold, the design
-rules on nets, DRC with the fill, the RTL-to-netlist proof, LVS, static drop,
-routing, the bench, coverage, mutants and gate-level simulation pass. Open are
-capture-mode setup from ring_sel to the ring's leaf clock gates (-1.335 ns),
-22 clock pins over the clock-pin slew limit and the capture port skew (0.565
-ns), and from the project's own scripts the clock skew and insertion, the
-trunk width at pin access and supply electromigration on VDD
-(runs/signoff_run.rst, section "Run sign6"). A repair round on the routed
-database sized 7 cells and read -0.063 ns on the capture paths of run sign6,
-but its detailed route left the three clock-trunk nets open, which sign-off's
-routing check found (runs/routed_eco.rst, trial 5); the round is off by
-default and not part of a whole run. The table gives each target of the
+The chip is not signed off. The latest whole run, sign7 (`make signoff` in a
+clean clone of 0db7d49), ended SIGNOFF FAIL with 26 checks passed: slack and
+clocks are open and electrical failed. Capture-mode setup from `ring_sel`
+(-1.335 ns in run sign6) is closed, but one net to a memory input, rerouted
+after the last repair on the guides, misses functional setup by 1.351 ns and
+sets the two electrical failures. Hold, DRC with the fill, LVS, the
+RTL-to-netlist proof, static drop, power, routing, the bench, coverage,
+mutants and gate-level simulation pass. Open are that setup miss, 24 clock
+pins over the clock-pin slew limit and the capture port skew (0.836 ns), and
+from the project's own scripts the clock skew and insertion, the trunk width
+at pin access and supply electromigration on VDD (runs/signoff_run.rst,
+section "Run sign7"). Commit e94937b repairs once more after the antenna
+repair on the guides; run sign7g, derived from run sign7's tree database with
+that global route and a partial sign-off, read -0.247 ns of setup and
+-0.005 ns of hold with the electrical check clean (section "Run sign7g"). No
+whole run of e94937b has been made. The table gives each target of the
 specification against the latest measured figure, with the commit and run
-behind it. Figures marked "guides" rest on global-route parasitics, all others
-on extraction of the routed chip.
+behind it. Figures marked "guides" rest on global-route parasitics, all
+others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func and bist setup +0.051 ns, shift +0.511 ns (sign-off's slack check); run sign5 read -1.646 ns | d6de714, run sign6 | met |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.042 ns on the guides after three repair rounds and the antenna repair (round 1: -0.141 ns after repair, -3.540 ns after its reroute); run sign5: -1.888 ns | d6de714, run sign6 | met |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.006 ns fast | d6de714, run sign6 | met |
-| Capture mode at speed | met | recovery from rst_n met; setup -1.335 ns from ring_sel to the ring's leaf clock gates (55 endpoints); the routed ECO round's trial 5 on the same database read -0.063 ns, but left the clock-trunk nets open (runs/routed_eco.rst) | d6de714, run sign6 | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.539 ns slow (latest u_tone_param's bist_addr_q[3]), 1.721 ns fast (own script on sign-off's extraction); run sign5 read 3.622 ns | d6de714, run sign6 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.226 ns slow (earliest u_corr's slope_carry[26] at 2.313 ns), 0.723 ns fast (own script); run sign5 read 1.360 ns | d6de714, run sign6 | open |
-| Clock-pin slew | 150 ps at the typical corner | 22 of 8,670 pins over, worst 806 ps at u_tone_state's bist_addr_q[4]; port skew in capture 0.565 ns against 0.5 | d6de714, run sign6 | open |
-| Design rules on nets | Liberty limits | no pin over slew, capacitance or fanout (sign-off's electrical check; its only failure was the stale pending row); run sign5 had 23, 5 and 0 | d6de714, run sign6 | met |
+| Main clock | 122.88 MHz (8.138 ns) | slow func and bist setup -1.351 ns at u_corr_sine's A_DIN[10] (6 endpoints, one net of 387 fF behind a nor2_1), shift +0.394 ns (sign-off's slack check); run sign7g (e94937b from global route, partial sign-off) read -0.247 ns; run sign6 +0.051 ns | 0db7d49, run sign7 | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -1.545 ns on the guides after three rounds and the antenna repair (-0.683 ns before it); run sign7g's global route (trial g9): -0.067 ns after a round after the antenna repair | 0db7d49, run sign7; e94937b, trial g9 | open |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.017 ns fast; run sign7g read -0.005 ns at one memory input | 0db7d49, run sign7 | met |
+| Capture mode at speed | met | setup from ring_sel closed (run sign6: -1.335 ns); capture misses only the six functional endpoints above, -1.351 ns; recovery from rst_n met | 0db7d49, run sign7 | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.829 ns slow (latest u_tone_param's bist_addr_q[5]), 1.913 ns fast (own script on sign-off's extraction); run sign6 read 3.539 ns | 0db7d49, run sign7 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.503 ns slow (earliest u_hist1's reset stage at 2.326 ns), 0.893 ns fast (own script); run sign6 read 1.226 ns | 0db7d49, run sign7 | open |
+| Clock-pin slew | 150 ps at the typical corner | 24 of 8,670 pins over, worst 754 ps at u_tone_param's bist_addr_q[4] behind a far-sink buffer 908 um away; port skew in capture 0.836 ns slow, 0.637 ns typical against 0.5; run sign7g: 13 pins (741 ps) | 0db7d49, run sign7 | open |
+| Design rules on nets | Liberty limits | u_core/_2801_ 387 fF (limit 300) with 4.92 ns of slew (limit 2.507) and one flop output at 317.6 fF (sign-off's electrical check); run sign7g: none over | 0db7d49, run sign7 | open |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; NS_ORDER 5 | d6de714, run sign6 | met |
-| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | f0655e3, run sign2 | met |
-| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | f0655e3, run sign2 | met |
-| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | d6de714, run sign6 | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | d6de714, run sign6 | met |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 0.43% (4.68 mV), VDD 0.39% (4.25 mV) at 92.7 mW, sign-off's ir check 2 of 2 | d6de714, run sign6 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.5% on a 0.27 um Metal1 rail at (434.05, 385.56), near the core's south-west corner; VSS 50.4% (own script; run sign4c read VSS 75.0%, VDD 57.6%) | d6de714, run sign6 | open |
-| Clock trunks | twice minimum width or more | 9 of 105 trunk segments below twice minimum width, at pin access (own script) | d6de714, run sign6 | open |
-| Idle power | 15% of full load or less | 12.1% (5.027 mW idle, 41.569 mW at full load, standard cells; own script); run sign4c read 11.9% (runs/sign4c_idle_power.rst) | d6de714, run sign6 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains of 2,167 flops each, and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist (own scripts); the bad-input runs are those of run sign4c (runs/netlist_tests.rst) | d6de714, run sign6 | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,177,473 (own script) | d6de714, run sign6 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | d6de714, run sign6 | met |
-| LVS | clean | 28 of 28 items passed | d6de714, run sign6 | met |
-| DRC | clean | sign-off's drc check passes with the kit's filler and the gap fill (its only failure was the stale pending row); run sign4c had fill spacing markers | d6de714, run sign6 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; rtl, drc and electrical failed on stale pending rows only; slack and clocks open | d6de714, run sign6 | open |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,629 placed (placed_cells); NS_ORDER 5 | 0db7d49, run sign7 | met |
+| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 0db7d49, run sign7 | met |
+| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 0db7d49, run sign7 | met |
+| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 0db7d49, run sign7 | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 0db7d49, run sign7 | met |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VDD 0.49% (5.24 mV), VSS 0.43% (4.68 mV) at 94.7 mW, sign-off's ir check 2 of 2 | 0db7d49, run sign7 | met |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.9% on a 0.67 um Metal1 piece between the via stack at (1584.56, 1217.16) and its rail, VSS 38.6% (own solve of sign-off's supply network, signoff/solve_em.py); run sign6 read 36.0% and 34.0% there. check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law, reads 65.2% | 0db7d49, run sign7 | open |
+| Clock trunks | twice minimum width or more | 9 of 83 trunk segments below twice minimum width, at pin access (own script); run sign7g 7 of 101 | 0db7d49, run sign7 | open |
+| Idle power | 15% of full load or less | 13.7% (5.915 mW idle, 43.037 mW at full load, standard cells; own script); run sign6 read 12.1% | 0db7d49, run sign7 | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains, and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist (own scripts); the bad-input runs are those of run sign4c (runs/netlist_tests.rst) | 0db7d49, run sign7 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,196,098 (own script) | 0db7d49, run sign7 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 0db7d49, run sign7 | met |
+| LVS | clean | 28 of 28 items passed | 0db7d49, run sign7 | met |
+| DRC | clean | sign-off's drc check passes with the kit's filler and the gap fill | 0db7d49, run sign7 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical failed; slack and clocks open | 0db7d49, run sign7 | open |
 
-Open items with their figures stand in `signoff/pending`. On run sign6 the
+Open items with their figures stand in `signoff/pending`. On run sign7 the
 clock-tree, trunk, top-layer, supply EM, TopMetal2, four-state reset, scan
-shift and memory BIST scripts ran on its final database and netlist, and its
-static drop and supply EM reports are runs/sign6_ir_drop.rst (with its map)
-and runs/sign6_supply_em.rst, written by `signoff/report_ir.py` and
-`signoff/report_em.py` (the first two parts of `make reports RUN=sign6
-COMMIT=d6de714`). The idle power script passed on run sign6 (12.1%); its
-report by unit and clock was not written for sign6, and
-runs/sign4c_idle_power.rst is run sign4c's.
+shift, memory BIST and idle power scripts ran on its final database and
+netlist in a copy of the run's clone while sign-off ran; the bad-input runs of
+the scan and BIST scripts (`check-netlist-fails`) were not run on it. Its
+static drop, supply EM and idle power reports are runs/sign7_ir_drop.rst
+(with its map), runs/sign7_supply_em.rst and runs/sign7_idle_power.rst,
+written by `make reports RUN=sign7 COMMIT=0db7d49` from a clone of the
+commit that added the own supply solve. The supply EM figure is the project's
+own solve of sign-off's supply network (`signoff/solve_em.py`): the
+per-resistor currents that sign-off's static analysis writes do not meet
+Kirchhoff's law and carry rail current through the cells' 0.26 um pin stubs
+(runs/sign6_supply_em.rst, section 2). `signoff/check_em.py`, which judges
+those currents, stays in the scripts and fails.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
@@ -177,8 +181,10 @@ estimates wires with the RC that `flow/wire_rc.tcl` fits to the routed
 chip's extraction (runs/rc_correlation.rst). Hold is repaired after the tree
 with 0.15 ns of margin, after design rules have been repaired once more.
 Design rules, setup and hold are then repaired on the global-route
-parasitics in up to three rounds (`flow/grt_repair.tcl`), each legalizing
-only the new and resized cells and rerouting only the changed nets.
+parasitics in up to five rounds (`flow/grt_repair.tcl`), each legalizing
+only the new and resized cells and rerouting only the changed nets, with
+test-mode setup (the ring and TDM inputs timed against clk) repaired in each
+round, and one more round after the antenna repair while setup is missed.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 With `ECO=1`, `flow/eco.tcl` repairs the routed database on its extraction
