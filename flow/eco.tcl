@@ -430,6 +430,29 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/eco_antennas.log
 
+# The clock trunk. In trial 5 on run sign6's routed database the detailed
+# router rewrote the three double-width trunk nets, which the round had not
+# touched, and left them open without a marker of its own (sign-off's
+# routing check found them). Their wires are cleared and routed once more on
+# their guides after everything else, as the flow's detailed route first
+# routed them.
+set trunk {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk $net }
+}
+if {[llength $trunk] == 0} { error "LDG: no net has the clock_trunk rule" }
+foreach net $trunk {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "LDG: [llength $trunk] trunk nets cleared and routed again: [join [lmap net $trunk {$net getName}] {, }]"
+detailed_route {*}$route_args
+ldg_step "trunk routed again"
+foreach net $trunk {
+  if {[$net getWire] eq "NULL"} { error "LDG: trunk net [$net getName] has no wire after its route" }
+}
+
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 0
 }
