@@ -698,23 +698,29 @@ typical corner binds harder still. With six flip-flops a gate gave up to
 most three flip-flops (``LEAF_GATE_FLOPS``).
 
 As built, the tree has the parts below, counted in the final database of run
-sign2.
+sign7 (commit 0db7d49) by ``signoff/tree_parts.tcl``, which tells them apart
+by the names that the flow gives them.
 
 ==============================  =======  =================================================
 Part                            Cells    Construction
 ==============================  =======  =================================================
-trunk buffers                   2        ``sg13g2_buf_16``, trunk rule on all three nets
 root gate ``u_cg_run``          1        fixed at the core centre, drives ``clk_run``
-always-on root buffer           1        ``sg13g2_buf_16`` beside the root gate, drives the
-                                         345 clock pins of the always-on branch
-tree buffers                    1,128    ``sg13g2_buf_16`` of the tree builder (clusters of
-                                         8 within 60 um, a buffer every 400 um), with 40
-                                         copies that take a buffer's early pins
-leaf gates                      3,262    the 182 gates of synthesis split into groups of
-                                         at most three flip-flops, and 117 copies beside
+tree-builder buffers            1,069    ``sg13g2_buf_16`` named ``clkbuf_*``: the two
+                                         trunk buffers and the tree builder's buffers
+                                         (clusters of 8 within 60 um, a buffer every
+                                         400 um)
+always-on root buffer           1        ``sg13g2_buf_16`` ``ldg_clk_aon_root`` beside the
+                                         root gate, which drives the always-on branch
+copies                          16       copies of a tree buffer that take its early pins
+far-sink buffers                165      ``sg13g2_buf_8`` beside a tree driver, for 425
+                                         flip-flops and leaf gates more than 80 um from
+                                         it that no sink cluster within 60 um could take
+                                         (24 others moved to such a cluster)
+leaf gates                      3,239    the gates of synthesis split into groups of at
+                                         most three flip-flops, with copies beside
                                          flip-flops more than 100 um from their group
-balancing cells                 1,422    delay cells and small buffers ahead of tree
-                                         buffers, 1,368 for the functional branches and 54
+balancing cells                 583      delay cells and small buffers ahead of tree
+                                         buffers, 467 for the functional branches and 116
                                          for the ring and TDM branches in test mode
 test clock muxes                2        ``sg13g2_mux2_1``, fed from the pad net
 ==============================  =======  =================================================
@@ -735,25 +741,31 @@ Sign-off's hold report of run sign2 traces the earliest path of the gated
 branch at the slow corner, with the 0.95 early derate: 0.41 ns in the pad,
 0.33 ns in the two trunk buffers, 0.20 ns in the root gate and 1.17 ns in six
 tree levels, so a flip-flop below the tree is clocked at 2.12 ns. The table
-below gives the figures of the routed and extracted chip of run sign2 against
-their limits, with those of run leaf3 on placement parasitics after the tree.
+below gives the figures of the routed and extracted chip of runs sign2 and
+sign7 against their limits, with those of run leaf3 on placement parasitics
+after the tree.
 
-==============================  ===========  ===================  ===================
-Figure                          Limit        Tree, run leaf3      Extracted, run sign2
-==============================  ===========  ===================  ===================
-insertion, slow / fast          3.5 ns       3.212 / 1.767 ns     3.215 / 1.496 ns
-skew, slow / fast               0.6 ns       0.536 / 0.514 ns     1.110 / 0.527 ns
-clock pins over 150 ps,         none         17 of 8,524          27 of 8,517
+==============================  ===========  ================  ================  ================
+Figure                          Limit        Tree, run leaf3   Extracted, run    Extracted, run
+                                                               sign2             sign7
+==============================  ===========  ================  ================  ================
+insertion, slow / fast          3.5 ns       3.212 / 1.767 ns  3.215 / 1.496 ns  3.829 / 1.913 ns
+skew, slow / fast               0.6 ns       0.536 / 0.514 ns  1.110 / 0.527 ns  1.503 / 0.893 ns
+clock pins over 150 ps,         none         17 of 8,524       27 of 8,517       24 of 8,670
 typical corner
-trunk segments at minimum       none         not measured         5 of 45
+trunk segments at minimum       none         not measured      5 of 45           9 of 83
 width
-==============================  ===========  ===================  ===================
+==============================  ===========  ================  ================  ================
 
-Insertion is met. The slow skew of run sign2 runs from ``run_copy[0]`` on the
-always-on branch (2.105 ns) to a lane register at 3.215 ns, and the same tree
-read 0.536 ns on placement parasitics, so the routed clock wires set the
-miss. The five narrow trunk segments are Metal2 pin access near the root
-gate, where the router leaves the double-width rule.
+Neither run meets the tree's limits once routed. In run sign7 the slow skew
+runs from ``u_hist1``'s reset stage (2.326 ns) to ``u_tone_param``'s
+``bist_addr_q[5]`` at 3.829 ns, on a sink-cluster net beside the memory
+column: the routed clock nets to the memory column and the ring detour round
+the memories, which the tree stage's placement estimate does not see. The
+worst clock-pin slew (754 ps) is a register 908 um from the far-sink buffer
+that drives it. The narrow trunk segments are Metal2 and Metal3 pin access
+at the trunk buffers, the root gate and the pad, where the router leaves the
+double-width rule.
 
 
 Power grid
