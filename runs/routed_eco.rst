@@ -232,10 +232,45 @@ keep their wires through its detailed route (for example held as special
 nets while the changed nets are routed), and sign-off's open-net check must
 pass on its result.
 
+Trial on run sign7g
+-------------------
+
+Trial 6 ran the round of 80136e9 with ``ECO=1
+ECO_HOLD_MARGIN=0.03`` (sizing-only setup with 0.03 ns of margin, hold with
+0.03 ns) on run sign7g's routed database, in a copy of that run's build
+folder, followed by the rest of ``make final``. After its own routing and
+antenna rounds, the round now clears the three ``clock_trunk`` nets and
+routes them once more on their guides. Sign-off then read the finished
+database with ``--only parasitics,electrical,corners,slack,clocks,routing``
+(``--out`` of its own).
+
+=====================================  ==================  ==================
+Figure (slow setup, fast hold)         Run sign7g          Trial 6
+=====================================  ==================  ==================
+Round's extraction, before             -0.247 / -0.005 ns
+Round's estimate after the repair      +0.011 / +0.032 ns
+Round's extraction after routing       -0.243 / +0.005 ns
+Sign-off setup, func/capture/bist      -0.247 ns (4)       -0.243 ns (4)
+Sign-off hold                          -0.005 ns (1)       met
+Electrical                             clean               clean
+Routing (sign-off, open nets)          5 of 5              5 of 5
+Clock pins over 150 ps, typical        13 (741 ps)         13 (741 ps)
+Clock insertion / skew, slow           3.811 / 1.489 ns    3.809 / 1.489 ns
+Trunk segments below 2x width          7 of 101            9 of 95
+=====================================  ==================  ==================
+
+The round sized or moved 27 cells and routed 70 nets (wires of 44 cleared);
+the trunk's second route took one pass of the router from 73 markers to none.
+Sign-off's routing check passes, so the trunk nets are joined, and sign-off
+read the round's own extraction to the picosecond. Setup did not close: the
+repair brought ``u_ring``'s ``resp_data_q[10]`` from -0.25 to +0.01 ns on the
+estimate, but the reroute of its changed nets took ``resp_data_q[3]`` from
++0.06 to -0.24 ns. The round is still off by default.
+
 Not done
 --------
 
-Only trial 5 was read by sign-off (``--only slack,clocks,electrical,routing``
-on its finished database); the other trials were judged on the round's own
-extraction and the project's clock script. No trial has been part of a whole
+Only trials 5 and 6 were read by sign-off (``--only`` on their finished
+databases); the other trials were judged on the round's own extraction and
+the project's clock script. No trial has been part of a whole
 ``make signoff``.
