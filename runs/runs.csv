@@ -62,4 +62,4 @@ sign7,66905 cells,6_final sign-off (slow func and capture),66905,1686.72,68.48,-
 g8,66905 cells,5_1_grt after three rounds and antennas (sign7 tree),66905,1686.72,,-0.826,-3.6,0.100,,,,global_route.rst
 g9,66905 cells,5_1_grt after round 6 and antennas (sign7 tree),66905,1686.72,,-0.067,-0.2,0.100,,,,global_route.rst
 sign7g,66905 cells,6_final partial sign-off (slow func and capture),66905,1686.72,,-0.247,-0.4,-0.005,,,,signoff_run.rst
-sign7g ECO trial 6,66905 cells,routed ECO with the trunk routed again (partial sign-off),66905,1686.72,,-0.243,-0.4,0.000,,,,routed_eco.rst
+sign7g ECO trial 6,66905 cells,routed ECO with the trunk routed again (partial sign-off),66905,1686.72,,-0.243,-0.4,0.005,,,,routed_eco.rst
