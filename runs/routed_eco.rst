@@ -251,7 +251,7 @@ Round's extraction, before             -0.247 / -0.005 ns
 Round's estimate after the repair      +0.011 / +0.032 ns
 Round's extraction after routing       -0.243 / +0.005 ns
 Sign-off setup, func/capture/bist      -0.247 ns (4)       -0.243 ns (4)
-Sign-off hold                          -0.005 ns (1)       met
+Sign-off hold                          -0.005 ns (1)       +0.005 ns
 Electrical                             clean               clean
 Routing (sign-off, open nets)          5 of 5              5 of 5
 Clock pins over 150 ps, typical        13 (741 ps)         13 (741 ps)
