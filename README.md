@@ -193,9 +193,12 @@ pin swaps only, then hold with a margin of 0.01 ns, legalizing new and
 resized cells (cells within 10 um of them may move, cells on clock nets
 never) and routing only the changed nets. Its clock-tree edits
 (`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
-(`ECO_DRV=1`) are off. The round is off by default, because in each of its
-trials so far the extraction of the routed result read worse timing than the
-round's own estimate (runs/routed_eco.rst). It extracts in a session of its
+(`ECO_DRV=1`) are off. After its own routing the round clears the three
+clock-trunk nets and routes them again, since the router had left them open
+in trial 5; in trial 6 on run sign7g they stayed joined (sign-off's routing
+check 5 of 5), hold closed and setup read -0.243 ns. The round is off by
+default, because in each of its trials so far the extraction of the routed
+result read worse timing than the round's own estimate (runs/routed_eco.rst). It extracts in a session of its
 own, because extraction rewrites the wires as ordered paths that the detailed
 router then reads back on the wrong layers (30,301 markers on run sign3b's
 routed database, against 4 without extraction). `make final` adds
