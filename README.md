@@ -1,5 +1,9 @@
 # Bintulu-LDG
 
+**Not signed off.** The latest whole run, sign7 (0db7d49), ended SIGNOFF FAIL;
+its open items are listed under "Targets and measured results" and in
+`signoff/pending`. No release has been made.
+
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
 ten single-port SRAMs, clocked at 122.88 MHz. Each channel sums a fundamental and
