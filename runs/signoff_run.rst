@@ -738,10 +738,12 @@ What changed:
   buffers. Whether the piece between stack and rail is judged at the right
   width was not settled; the figure is open.
 
-Not run in this record: ``check-netlist-fails`` (bad-input runs of the scan
-and BIST scripts on this netlist), and ``make signoff``'s own runs of the
-project scripts, the view comparison and the reports, which were still
-running at the time of writing; the figures above come from the copy.
+``check-netlist-fails`` ran in the same copy after the others: a chain
+broken at ``u_run_ctrl``'s ``bist_end`` and a stuck bit planted in one memory
+each made their script fail, as they should. Not run in this record:
+``make signoff``'s own runs of the project scripts, the view comparison and
+the reports, which were still running at the time of writing; the figures
+above come from the copy, and the reports from a clone of c0e8a09.
 
 Run sign7g (derived: run sign7 to the tree, trial g9's global route)
 --------------------------------------------------------------------

@@ -75,8 +75,9 @@ others on extraction of the routed chip.
 Open items with their figures stand in `signoff/pending`. On run sign7 the
 clock-tree, trunk, top-layer, supply EM, TopMetal2, four-state reset, scan
 shift, memory BIST and idle power scripts ran on its final database and
-netlist in a copy of the run's clone while sign-off ran; the bad-input runs of
-the scan and BIST scripts (`check-netlist-fails`) were not run on it. Its
+netlist in a copy of the run's clone while sign-off ran, and so did the
+bad-input runs of the scan and BIST scripts on its netlist
+(`check-netlist-fails`: a broken chain and a stuck memory bit each failed). Its
 static drop, supply EM and idle power reports are runs/sign7_ir_drop.rst
 (with its map), runs/sign7_supply_em.rst and runs/sign7_idle_power.rst,
 written by `make reports RUN=sign7 COMMIT=0db7d49` from a clone of the
