@@ -57,12 +57,15 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# Detailed routing, then with ECO=1 one repair round on the routed database
-# before the fillers (flow/eco.tcl: setup by sizing and hold on the
-# extraction). The round is off by default: in its four trials so far the
-# extraction of the routed result read worse timing than the round's own
-# estimate (runs/routed_eco.rst).
-ECO ?= 0
+# Detailed routing, then the repair rounds on the routed database before the
+# fillers (flow/eco.tcl: setup by sizing and hold on the extraction). A round
+# routes again only the nets that it changed, and that reroute can give another
+# path a detour (trial 6 on run sign7g, runs/routed_eco.rst: resp_data_q[10]
+# repaired from -0.247 to +0.011 ns, resp_data_q[3] taken from +0.06 to
+# -0.243 ns), so rounds go on, each from the last one's result, until the
+# round's own extraction meets setup and hold in every mode and corner, or
+# ECO_ROUNDS have run. ECO=0 leaves the rounds out.
+ECO ?= 1
 route: cts
 	$(ORFS) 5_2_route
 ifeq ($(ECO),1)
@@ -77,8 +80,9 @@ final: route
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# The repaired database replaces 5_2_route.odb, and the router's own result
-# stays beside it. The log is written last, so that a new detailed route
+# The repaired database replaces 5_2_route.odb; the router's own result
+# stays beside it as 5_2_route_drt.odb, and the last round's start as
+# 5_2_route_pre_eco.odb. The log is written last, so that a new detailed route
 # brings the round back. The round repairs hold and design rules in func,
 # shift and capture at both corners, and routes only the nets that it changed.
 # The routed database is extracted in a session of its own, because extraction
@@ -90,20 +94,34 @@ ECO_SETUP        ?= 1
 ECO_CLOCK        ?= 0
 ECO_DRV          ?= 0
 ECO_SETUP_MARGIN ?= 0.03
-ECO_HOLD_MARGIN  ?= 0.01
+ECO_HOLD_MARGIN  ?= 0.03
 ECO_HOLD_ARGS    ?=
+ECO_ROUNDS       ?= 3
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
   HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   SLEW_MARGIN="$(call orfs_var,SLEW_MARGIN)" CAP_MARGIN="$(call orfs_var,CAP_MARGIN)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
   ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)
+# The router's own result stays as 5_2_route_drt.odb. Each round writes
+# eco_status (met or missed) beside its reports, and a round that cannot write
+# it stops the flow.
 $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
-	cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
-	set -o pipefail; $(ECO_RUN) ECO_STEP=parasitics \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $@.tmp
-	set -o pipefail; $(ECO_RUN) ECO_STEP=repair \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp
+	cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	rm -f $@.tmp
+	set -o pipefail; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "LDG: ECO round $$round of $(ECO_ROUNDS)" | tee -a $@.tmp; \
+	  cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; \
+	  rm -f $(REPORTS)/eco_status; \
+	  $(ECO_RUN) ECO_STEP=parasitics \
+	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp || exit 1; \
+	  $(ECO_RUN) ECO_STEP=repair \
+	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp || exit 1; \
+	  status=$$(cat $(REPORTS)/eco_status) || exit 1; \
+	  for f in setup hold; do cp -p $(REPORTS)/eco_final_$$f.rpt $(REPORTS)/eco_round$${round}_$$f.rpt; done; \
+	  echo "LDG: ECO round $$round: $$status" | tee -a $@.tmp; \
+	  case "$$status" in met*) break ;; missed*) ;; *) echo "LDG: unknown ECO status $$status"; exit 1 ;; esac; \
+	done
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

@@ -477,3 +477,13 @@ report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/eco_final_setup.rpt
 ldg_step "extracted again"
+
+# The round's verdict for the Makefile's loop: met when setup and hold meet in
+# every mode and corner on this extraction (the command gives seconds).
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+set verdict [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 ? "met" : "missed"}]
+set handle [open $reports/eco_status w]
+puts $handle [format "%s setup %.3f ns hold %.3f ns" $verdict $setup_slack $hold_slack]
+close $handle
+puts [format "LDG: round %s: setup %.3f ns, hold %.3f ns" $verdict $setup_slack $hold_slack]

@@ -73,7 +73,7 @@ proc ldg_grt_round {round} {
     estimate_parasitics -global_routing
   }
   ldg_grt_summary "round $round, global route after repair"
-  puts [format "LDG: round %d, test-mode setup slack %.3f ns" $round [ldg_test_mode_slack]]
+  puts [format "LDG: round %d, test-mode setup slack %.3f ns" $round [expr {[ldg_test_mode_slack] * 1e9}]]
 
   # Only new and resized cells move: the rest are locked around the
   # legalizer. In run sign3 the legalizer moved 229 unchanged cells by up to
@@ -137,7 +137,7 @@ proc ldg_grt_round {round} {
   estimate_parasitics -global_routing
   ldg_grt_summary "round $round, global route after the incremental route"
   set test_slack [ldg_test_mode_slack]
-  puts [format "LDG: round %d, test-mode setup slack %.3f ns after the incremental route" $round $test_slack]
+  puts [format "LDG: round %d, test-mode setup slack %.3f ns after the incremental route" $round [expr {$test_slack * 1e9}]]
   return [expr {min([sta::worst_slack_cmd max], $test_slack)}]
 }
 
@@ -166,4 +166,4 @@ if {[sta::worst_slack_cmd max] < 0.0} {
   estimate_parasitics -global_routing
   ldg_grt_summary "global route after round 6 and the antenna repair"
 }
-puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [ldg_test_mode_slack]]
+puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [expr {[ldg_test_mode_slack] * 1e9}]]

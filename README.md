@@ -192,18 +192,19 @@ test-mode setup (the ring and TDM inputs timed against clk) repaired in each
 round, and one more round after the antenna repair while setup is missed.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
-With `ECO=1`, `flow/eco.tcl` repairs the routed database on its extraction
-after detailed routing: setup in every mode at both corners by sizing and
-pin swaps only, then hold with a margin of 0.01 ns, legalizing new and
-resized cells (cells within 10 um of them may move, cells on clock nets
-never) and routing only the changed nets. Its clock-tree edits
+After detailed routing, `flow/eco.tcl` repairs the routed database on its
+extraction in rounds (`ECO=0` leaves them out): setup in every mode at both
+corners by sizing and pin swaps only, then hold with a margin of 0.03 ns,
+legalizing new and resized cells (cells within 10 um of them may move, cells
+on clock nets never) and routing only the changed nets. Its clock-tree edits
 (`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
-(`ECO_DRV=1`) are off. After its own routing the round clears the three
+(`ECO_DRV=1`) are off. After its own routing a round clears the three
 clock-trunk nets and routes them again, since the router had left them open
 in trial 5; in trial 6 on run sign7g they stayed joined (sign-off's routing
-check 5 of 5), hold closed and setup read -0.243 ns. The round is off by
-default, because in each of its trials so far the extraction of the routed
-result read worse timing than the round's own estimate (runs/routed_eco.rst). It extracts in a session of its
+check 5 of 5), hold closed and setup read -0.243 ns, because the reroute of
+the changed nets gave another path of the same register a detour. Rounds
+therefore go on, each from the last one's result, until the round's own
+extraction meets setup and hold, three at most (runs/routed_eco.rst). It extracts in a session of its
 own, because extraction rewrites the wires as ordered paths that the detailed
 router then reads back on the wrong layers (30,301 markers on run sign3b's
 routed database, against 4 without extraction). `make final` adds
