@@ -220,3 +220,45 @@ how much of their rise came from that and how much from the buffers at the
 far pins was not separated. The last version excludes the root gate and
 gates that drive tree buffers (24 pins moved, 425 on 165 buffers). Placement parasitics do not show the routed detours that made the
 slews, so the effect on clock-pin slew is judged on run sign7's extraction.
+
+Channels blocked for the tree builder
+-------------------------------------
+
+In run sign7g the 13 clock pins over the slew limit were all leaf gates of
+``u_ring`` (``_2782__leafN``, ``_2784__leafN``) and of ``u_run_ctrl``, behind
+``ldg_clk_far_*`` buffers. Their nets ran round the memory column: the whole
+ring_clk tree (``u_mux_ring`` and ``clkbuf_0``, ``clkbuf_2_2_0`` and
+``clkbuf_4_8__f`` of ``u_core/clk_ring``) stood at y = 1622 um in the 20 um
+strip between ``u_tone_sine`` and ``u_corr_sine``, and
+``ldg_clk_far_26_net``, whose ends lie 596 um apart on either side of
+``u_tone_sine``, was routed over 2.3 mm (west to x = 472 um and back), 0.456
+pF and 1.85 kOhm, which gave 724 ps at its pins. No layer up to Metal5 can
+cross a memory in the vertical direction, so a tree net from a strip inside
+the column to a sink below a memory must go round the column's end.
+
+The trial blocked the four pin-to-pin strips (the boxes of
+``ldg_pair_channels``) with hard blockages while the tree was built, so that
+the tree builder legalized its buffers outside the column, and took the
+blockages away again ahead of legalization. It ran the tree stage of
+b2f54f0 on run sign7's placement, followed by a global route of the tree
+stage's database alone (the flow's layer settings, 50 congestion rounds, no
+repair) and the clock pins' slews and arrivals on its parasitics at the
+typical corner. Run sign7's own tree stage was measured the same way.
+
+The table below compares the two.
+
+===================================  ==================  ==================
+Figure (typical, global route)       Run sign7 tree      Channels blocked
+===================================  ==================  ==================
+Average sink wire, clk_ring (CTS)    868 um              1,665 um
+Clock arrivals, placement, slow      2.449-3.139 ns      2.889-3.720 ns
+Clock pins over 150 ps               93 of 11,908        152 of 11,908
+Worst clock-pin slew                 1,151 ps            2,106 ps
+Global route overflow                0                   69
+===================================  ==================  ==================
+
+With the strips closed the tree's wires into the
+memories' channels grew longer, global routing overflowed beside the column,
+and the clock-pin slew doubled, so the change was not taken into the flow.
+The counts include every clock pin of a cell on a tree net (11,908), not only
+the 8,670 that sign-off counts.
