@@ -64,12 +64,15 @@ cts: place
 # repaired from -0.247 to +0.011 ns, resp_data_q[3] taken from +0.06 to
 # -0.243 ns), so rounds go on, each from the last one's result, until the
 # round's own extraction meets setup and hold in every mode and corner, or
-# ECO_ROUNDS have run. ECO=0 leaves the rounds out.
+# ECO_ROUNDS have run. ECO=0 leaves the rounds out. The trunk's pin stubs are
+# widened last (flow/trunk_width.tcl), with or without the rounds.
 ECO ?= 1
 route: cts
 	$(ORFS) 5_2_route
 ifeq ($(ECO),1)
 	$(MAKE) --no-print-directory $(LOGS)/5_2_eco.log
+else
+	$(MAKE) --no-print-directory $(LOGS)/5_2_trunk.log
 endif
 	$(ORFS) route
 
@@ -122,6 +125,22 @@ $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
 	  echo "LDG: ECO round $$round: $$status" | tee -a $@.tmp; \
 	  case "$$status" in met*) break ;; missed*) ;; *) echo "LDG: unknown ECO status $$status"; exit 1 ;; esac; \
 	done
+	set -o pipefail; $(TRUNK_RUN) 2>&1 | tee -a $@.tmp
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Clock trunk width
+# ----------------------------------------------------------------------------
+# The detailed router reaches every pin of the trunk at minimum width, and
+# flow/trunk_width.tcl widens those stubs to the clock_trunk rule where the
+# spacing allows. It rewrites 5_2_route.odb in place, after the last ECO
+# round when the rounds run, and ahead of the fillers. Its reports are
+# trunk_width.rpt and the router's check round each stub.
+TRUNK_RUN = cd $(PROJECT) && $(ORFS_ENV) TRUNK_DB=$(RESULTS)/5_2_route.odb TRUNK_REPORTS=$(REPORTS) \
+  $(OPENROAD) flow/trunk_width.tcl
+
+$(LOGS)/5_2_trunk.log: $(RESULTS)/5_2_route.odb
+	set -o pipefail; $(TRUNK_RUN) 2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

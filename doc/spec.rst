@@ -764,8 +764,9 @@ column: the routed clock nets to the memory column and the ring detour round
 the memories, which the tree stage's placement estimate does not see. The
 worst clock-pin slew (754 ps) is a register 908 um from the far-sink buffer
 that drives it. The narrow trunk segments are Metal2 and Metal3 pin access
-at the trunk buffers, the root gate and the pad, where the router leaves the
-double-width rule.
+at the trunk buffers, the root gate and the pad, where the router tapers the
+double-width rule to minimum width. A step after the routed repair widens
+them to the rule where spacing allows (7 of 7 on run sign7g's database).
 
 
 Power grid

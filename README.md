@@ -207,7 +207,10 @@ therefore go on, each from the last one's result, until the round's own
 extraction meets setup and hold, three at most (runs/routed_eco.rst). It extracts in a session of its
 own, because extraction rewrites the wires as ordered paths that the detailed
 router then reads back on the wrong layers (30,301 markers on run sign3b's
-routed database, against 4 without extraction). `make final` adds
+routed database, against 4 without extraction). The router tapers the trunk
+to minimum width at each pin, so `flow/trunk_width.tcl` then widens those
+stubs to the trunk rule where the layer's spacing and the router's own check
+allow (runs/clock_trunk_width.rst). `make final` adds
 the kit's seal ring, the flow's fill, the kit's metal filler over the whole
 die and gap fill among the core's routes (`flow/finish_gds.py`,
 runs/metal_fill.rst). `make views` writes the hand-off views (GDS, LEF
