@@ -774,8 +774,9 @@ Power grid
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
 the memories, and TopMetal1 and TopMetal2 straps and core ring. The chip is
-one level, so the whole drop limit is its own. The table below gives the grid
-as built in run sign2.
+one level, so the whole drop limit is its own. The table below gives the grid.
+Its line counts are those of run sign2, except for the TopMetal1 straps, which
+were counted on the floorplan of run sign7.
 
 ====================  ===========  =======  ======================  =============
 Part                  Direction    Width    Pitch of one net        Lines
@@ -784,8 +785,8 @@ core ring             TopMetal1    10 um    VDD outside, VSS        one loop per
                       vertical,             inside, 5 um apart,     net
                       TopMetal2             4.5 um off the core
                       horizontal
-TopMetal1 straps      vertical     4 um     50.4 um, VDD and VSS    33 VDD,
-                                            25.2 um apart           34 VSS
+TopMetal1 straps      vertical     2.2 um   25.2 um, VDD and VSS    66 VDD,
+                                            12.6 um apart           67 VSS
 TopMetal2 straps      horizontal   6 um     50.4 um, VDD and VSS    33 VDD,
                                             25.2 um apart           34 VSS
 Metal5 straps         horizontal   2 um     20 um, over each        54 VDD,
@@ -833,7 +834,7 @@ Metal1        1 mA/um          0.6 mA/um        0.26 mA in a 0.44 um rail
 Metal5        2 mA/um          1.2 mA/um        2.4 mA in a 2 um strap
 Via4          0.4 mA/cut       0.24 mA/cut
 TopVia1       1.4 mA/cut       0.84 mA/cut
-TopMetal1     15 mA/um         9.0 mA/um        36 mA in a strap, 90 mA in the ring
+TopMetal1     15 mA/um         9.0 mA/um        19.8 mA in a strap, 90 mA in the ring
 TopVia2       10 mA/cut        6.0 mA/cut
 TopMetal2     16 mA/um         9.6 mA/um        58 mA in a strap, 96 mA in the ring
 ============  ===============  ===============  ===================================
@@ -841,10 +842,16 @@ TopMetal2     16 mA/um         9.6 mA/um        58 mA in a strap, 96 mA in the r
 The core supply carries 80.0 mW in run sign2 (sign-off's drop analysis of
 VDD), so each rail carries 1.25 x 80.0 mW / 1.08 V = 92.6 mA at the check,
 about 15.4 mA for each of its six pads. A ring side alone could carry almost
-the whole rail, and the 33 straps of each net on TopMetal1 could carry 13
+the whole rail, and the 66 straps of each net on TopMetal1 could carry 14
 times it, so the ring and top-metal straps are sized with margin. The Metal1
 rails carry the current of their own cells to the nearest via stack, and the
-one miss stands there. The table below gives the results of run sign2.
+one miss stands there. The TopMetal1 pitch sets that distance, so the straps
+are narrow and close rather than wide and far apart. At 50.4 um a cluster of
+clock buffers took one VDD rail of run sign7 to 64.9% of the limit, and the
+same placement reads 46.5% at 25.2 um in a solve of that run's network with
+the straps replaced. A strap of 2.2 um is the narrowest that takes two TopVia1
+cuts, which the 2 um Metal5 straps over the memories need. The table below
+gives the results of run sign2.
 
 ==============================  ===========  ==========================================
 Figure                          Limit        Run sign2

@@ -27,10 +27,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring takes the current of the twelve core supply pads. TopMetal2 shapes
 # wider than 5 um keep 5 um from their neighbours, so ring and straps are
 # spaced at 5 um or more.
+#
+# Each Metal1 rail meets a via stack once per TopMetal1 pitch. At 50.4 um a
+# cluster of clock buffers took one VDD rail of run sign7 to 64.9% of its DC
+# limit, so the straps stand at half that pitch. 2.2 um is the narrowest strap
+# that holds two TopVia1 cuts, which the 2 um Metal5 straps over the memories
+# need (Metal5 takes two cuts from 1.4 um wide).
 set ring_width     10.0
 set ring_spacing   5.0
-set tm1_width      4.0
-set tm1_pitch      50.4
+set tm1_width      2.2
+set tm1_pitch      25.2
 set tm2_width      6.0
 set tm2_pitch      50.4
 
