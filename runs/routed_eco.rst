@@ -274,3 +274,37 @@ Only trials 5 and 6 were read by sign-off (``--only`` on their finished
 databases); the other trials were judged on the round's own extraction and
 the project's clock script. No trial has been part of a whole
 ``make signoff``.
+
+Rounds in run sign8
+-------------------
+
+From b2f54f0 the rounds are on by default (``ECO=1``, hold margin 0.03 ns)
+and repeat, each from the last one's database, until the round's own
+extraction meets setup and hold or three have run. Each round writes its
+verdict to ``eco_status`` beside its reports, and the Makefile stops the flow
+when a round leaves none. Run sign8 was the first whole run with them. The
+table below gives each round's figures (worst of func, shift and capture at
+both corners).
+
+=====================================  ===========  ===========  ===========
+Figure                                 Round 1      Round 2      Round 3
+=====================================  ===========  ===========  ===========
+Extraction before the round, setup     -0.343 ns    -0.076 ns    -0.047 ns
+Extraction before the round, hold      +0.036 ns    +0.036 ns    +0.036 ns
+Cells resized (up) / pins swapped      3 / 6        2 / 4        0 / 2
+Estimate after the repair, setup       +0.016 ns    +0.035 ns    +0.035 ns
+Nets routed again                      25           13           4
+Round time                             23 min       28 min       27 min
+Extraction after routing, setup        -0.076 ns    -0.047 ns    +0.005 ns
+Verdict                                missed       missed       met
+=====================================  ===========  ===========  ===========
+
+The misses were ``u_ring``'s ``resp_data_q[28]`` and ``resp_data_q[3]``,
+the ring's read-back paths from ``cmd_q`` that the repair on the guides had
+left at -0.188 ns. The hold repair found nothing under the 0.03 ns margin in
+any round. Each round's estimate is about 0.05 to 0.09 ns better than the
+extraction of its routed result, because the nets of resized cells are
+estimated from placement until they are routed again. Most of each round's
+time is the detailed router's passes over the whole die and the trunk's
+second route, so a round that changes only a few nets costs as much as the
+first one.
