@@ -126,7 +126,28 @@ shapes are cut, and none within 1 um of a stub. The same window of stub 3,
 with the box stretched to 0.15 um from the Metal2 wire of ``clk_core``, gave
 an M2.b marker there, so the windows do show a spacing error at a stub.
 
-5. Trial with planted shapes
+5. Result on run sign8
+---------------------
+
+Run sign8 (b2f54f0) was made before the step joined the flow, and its own
+trunk script read 11 of 93 segments narrow after the routed repair rounds,
+each of which routes the trunk again. The step was then run alone (commit
+3e597f6, 2 threads) on a copy of run sign8's ``6_final.odb``. The table below
+gives the figures on that copy.
+
+===================================  ========================  ========================
+Figure                               Run sign8                 After the step
+===================================  ========================  ========================
+Trunk segments below twice minimum   11 of 93, narrowest       0 of 93, narrowest
+width (own script)                   1.00x                     2.00x
+Stubs widened                                                  11 of 11
+Sign-off routing check               (whole run)               pass, 5 of 5 items
+                                                               (``--only routing``)
+===================================  ========================  ========================
+
+Sign-off's DRC and LVS were not run on the widened copy.
+
+6. Trial with planted shapes
 ----------------------------
 
 A copy of the same database was given three extra wires, one of
@@ -143,7 +164,7 @@ stubs at the router's width and widened the other five::
 The trunk script then read 2 of 101 segments narrow on that copy, so the
 stubs that were put back are the router's own.
 
-6. Not run
+7. Not run
 ----------
 
 No flow run has included the step yet. Its figures come from copies of run
