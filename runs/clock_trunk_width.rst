@@ -127,7 +127,7 @@ with the box stretched to 0.15 um from the Metal2 wire of ``clk_core``, gave
 an M2.b marker there, so the windows do show a spacing error at a stub.
 
 5. Result on run sign8
----------------------
+----------------------
 
 Run sign8 (b2f54f0) was made before the step joined the flow, and its own
 trunk script read 11 of 93 segments narrow after the routed repair rounds,

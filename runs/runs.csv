@@ -63,3 +63,8 @@ g8,66905 cells,5_1_grt after three rounds and antennas (sign7 tree),66905,1686.7
 g9,66905 cells,5_1_grt after round 6 and antennas (sign7 tree),66905,1686.72,,-0.067,-0.2,0.100,,,,global_route.rst
 sign7g,66905 cells,6_final partial sign-off (slow func and capture),66905,1686.72,,-0.247,-0.4,-0.005,,,,signoff_run.rst
 sign7g ECO trial 6,66905 cells,routed ECO with the trunk routed again (partial sign-off),66905,1686.72,,-0.243,-0.4,0.005,,,,routed_eco.rst
+cb1,66905 cells,4_cts with the column's strips blocked for the tree builder (sign7 placement; clock pins judged at global route),66905,1686.72,,,,,69,,,clock_tree.rst
+sign8,66905 cells,6_final after three routed ECO rounds (make signoff; slow func and capture),66905,1686.72,,0.005,0.0,0.036,,,,signoff_run.rst
+sign8q,66905 cells,6_final partial sign-off with run sign7's slack and electrical rows taken out,66905,1686.72,,0.005,0.0,0.036,,,,signoff_run.rst
+sign8t,66905 cells,6_final copy with the trunk stubs widened (routing check only),66905,1686.72,,,,,,,,clock_trunk_width.rst
+em_grid,66905 cells,5_2_route with TopMetal1 straps 2.2 um at 25.2 um (sign7 floorplan; no repair on the guides),66905,1686.72,,,,,0,0,,em_grid.rst

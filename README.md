@@ -1,8 +1,9 @@
 # Bintulu-LDG
 
-**Not signed off.** The latest whole run, sign7 (0db7d49), ended SIGNOFF FAIL;
-its open items are listed under "Targets and measured results" and in
-`signoff/pending`. No release has been made.
+**Not signed off.** The latest whole run, sign8 (b2f54f0), closed setup,
+hold and the design rules; its clocks check and the project's clock-tree,
+trunk and supply EM scripts stay open. The open items are listed under "Targets and measured
+results" and in `signoff/pending`. No release has been made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -16,7 +17,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign7 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign8 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -25,36 +26,36 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run, sign7 (`make signoff` in a
-clean clone of 0db7d49), ended SIGNOFF FAIL with 26 checks passed: slack and
-clocks are open and electrical failed. Capture-mode setup from `ring_sel`
-(-1.335 ns in run sign6) is closed, but one net to a memory input, rerouted
-after the last repair on the guides, misses functional setup by 1.351 ns and
-sets the two electrical failures. Hold, DRC with the fill, LVS, the
-RTL-to-netlist proof, static drop, power, routing, the bench, coverage,
-mutants and gate-level simulation pass. Open are that setup miss, 24 clock
-pins over the clock-pin slew limit and the capture port skew (0.836 ns), and
-from the project's own scripts the clock skew and insertion, the trunk width
-at pin access and supply electromigration on VDD (runs/signoff_run.rst,
-section "Run sign7"). Commit e94937b repairs once more after the antenna
-repair on the guides; run sign7g, derived from run sign7's tree database with
-that global route and a partial sign-off, read -0.247 ns of setup and
--0.005 ns of hold with the electrical check clean (section "Run sign7g"). No
-whole run of e94937b has been made. The table gives each target of the
+The chip is not signed off. The latest whole run, sign8 (`make signoff` in a
+clean clone of b2f54f0), is the first with the routed repair rounds on by
+default. Its three rounds took the extraction from -0.343 to +0.005 ns, and
+sign-off read +0.005 ns of setup in func, bist and capture, +0.036 ns of hold
+and no design-rule violation. Its slack and electrical checks still failed,
+each on one item only: the pending rows of run sign7's misses, which no
+longer fail. A partial sign-off of the same database without those rows
+(run sign8q) passed both (runs/signoff_run.rst, section "Run sign8"). Open
+are the clock-pin slew (20 pins, 819 ps) and the capture port skew
+(0.814 ns) in sign-off's clocks check, and from the project's own scripts
+the clock skew and insertion and the trunk width at pin access; supply
+electromigration was last measured on run sign7. Two changes made after
+run sign8 have not yet been part of a whole run: the step that widens the
+trunk's pin stubs (3e597f6; 0 of 93 narrow on a copy of run sign8's
+database) and TopMetal1 straps at half the pitch (b8076bf; 46.5% on run
+sign7's supply network solved again, runs/em_grid.rst). The table gives each target of the
 specification against the latest measured figure, with the commit and run
 behind it. Figures marked "guides" rest on global-route parasitics, all
 others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func and bist setup -1.351 ns at u_corr_sine's A_DIN[10] (6 endpoints, one net of 387 fF behind a nor2_1), shift +0.394 ns (sign-off's slack check); run sign7g (e94937b from global route, partial sign-off) read -0.247 ns; run sign6 +0.051 ns | 0db7d49, run sign7 | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -1.545 ns on the guides after three rounds and the antenna repair (-0.683 ns before it); run sign7g's global route (trial g9): -0.067 ns after a round after the antenna repair | 0db7d49, run sign7; e94937b, trial g9 | open |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.017 ns fast; run sign7g read -0.005 ns at one memory input | 0db7d49, run sign7 | met |
-| Capture mode at speed | met | setup from ring_sel closed (run sign6: -1.335 ns); capture misses only the six functional endpoints above, -1.351 ns; recovery from rst_n met | 0db7d49, run sign7 | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.829 ns slow (latest u_tone_param's bist_addr_q[5]), 1.913 ns fast (own script on sign-off's extraction); run sign6 read 3.539 ns | 0db7d49, run sign7 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.503 ns slow (earliest u_hist1's reset stage at 2.326 ns), 0.893 ns fast (own script); run sign6 read 1.226 ns | 0db7d49, run sign7 | open |
-| Clock-pin slew | 150 ps at the typical corner | 24 of 8,670 pins over, worst 754 ps at u_tone_param's bist_addr_q[4] behind a far-sink buffer 908 um away; port skew in capture 0.836 ns slow, 0.637 ns typical against 0.5; run sign7g: 13 pins (741 ps) | 0db7d49, run sign7 | open |
-| Design rules on nets | Liberty limits | u_core/_2801_ 387 fF (limit 300) with 4.92 ns of slew (limit 2.507) and one flop output at 317.6 fF (sign-off's electrical check); run sign7g: none over | 0db7d49, run sign7 | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup +0.005 ns at u_ring's resp_data_q[28], shift +0.421 ns (sign-off's slack check; its one failed item is the pending row of run sign7's miss, which no longer fails); run sign7 read -1.351 ns | b2f54f0, run sign8 | met |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.188 ns on the guides after round 6 and the antenna repair (-0.109 ns after each round's repair); the routed repair rounds then took the extraction from -0.343 to +0.005 ns | b2f54f0, run sign8 | met |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.036 ns fast at u_hist1's A_DIN[18] | b2f54f0, run sign8 | met |
+| Capture mode at speed | met | capture setup +0.005 ns slow (the functional endpoint above), recovery from rst_n +0.421 ns | b2f54f0, run sign8 | met |
+| Clock insertion from the pad | 3.5 ns or less | 3.853 ns slow, 1.936 ns fast (own script on sign-off's extraction); run sign7 read 3.829 ns | b2f54f0, run sign8 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.539 ns slow, 0.924 ns fast (own script); run sign7 read 1.503 ns | b2f54f0, run sign8 | open |
+| Clock-pin slew | 150 ps at the typical corner | 20 of 8,670 pins over, worst 819 ps at u_tone_param's bist_addr_q[4]; port skew in capture 0.814 ns slow, 0.581 ns typical against 0.5 (sign-off's clocks check); run sign7: 24 pins (754 ps) | b2f54f0, run sign8 | open |
+| Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37 with the stale pending row of run sign7 taken out); run sign7 had u_core/_2801_ at 387 fF | b2f54f0, run sign8 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,629 placed (placed_cells); NS_ORDER 5 | 0db7d49, run sign7 | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 0db7d49, run sign7 | met |
@@ -62,29 +63,30 @@ others on extraction of the routed chip.
 | Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 0db7d49, run sign7 | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 0db7d49, run sign7 | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VDD 0.49% (5.24 mV), VSS 0.43% (4.68 mV) at 94.7 mW, sign-off's ir check 2 of 2 | 0db7d49, run sign7 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.9% on a 0.67 um Metal1 piece between the via stack at (1584.56, 1217.16) and its rail, VSS 38.6% (own solve of sign-off's supply network, signoff/solve_em.py); run sign6 read 36.0% and 34.0% there. check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law, reads 65.2% | 0db7d49, run sign7 | open |
-| Clock trunks | twice minimum width or more | 9 of 83 trunk segments below twice minimum width, at pin access (own script); run sign7g 7 of 101 | 0db7d49, run sign7 | open |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | VDD 64.9% on the rail beside the via stack at (1584.56, 1217.16), where seven clock buffers draw between two stacks 50.4 um apart, VSS 38.6% (own solve of sign-off's supply network, signoff/solve_em.py); TopMetal1 straps at 25.2 um (b8076bf) read 46.5% on the same network solved again (runs/em_grid.rst), not yet in a whole run | 0db7d49, run sign7 | open |
+| Clock trunks | twice minimum width or more | 11 of 93 trunk segments below twice minimum width, the pin stubs that the router tapers (own script); flow/trunk_width.tcl of 3e597f6 on a copy of the same database: 0 of 93, sign-off's routing check 5 of 5 | b2f54f0, run sign8; 3e597f6 on its copy | open |
 | Idle power | 15% of full load or less | 13.7% (5.915 mW idle, 43.037 mW at full load, standard cells; own script); run sign6 read 12.1% | 0db7d49, run sign7 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | gatesim 24 of 24 (sign-off); four-state reset from all eight divider states, scan shift of four chains, and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist (own scripts); the bad-input runs are those of run sign4c (runs/netlist_tests.rst) | 0db7d49, run sign7 | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,196,098 (own script) | 0db7d49, run sign7 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 0db7d49, run sign7 | met |
-| LVS | clean | 28 of 28 items passed | 0db7d49, run sign7 | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains, and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts, run sign8); sign-off's gatesim 24 of 24 in run sign7 | b2f54f0, run sign8; 0db7d49, run sign7 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,194,650 (own script) | b2f54f0, run sign8 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | b2f54f0, run sign8 | met |
+| LVS | clean | 28 of 28 items passed | b2f54f0, run sign8 | met |
 | DRC | clean | sign-off's drc check passes with the kit's filler and the gap fill | 0db7d49, run sign7 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical failed; slack and clocks open | 0db7d49, run sign7 | open |
+| Sign-off | SIGNOFF PASS | slack and electrical failed only on run sign7's stale pending rows (run sign8q without them: both pass); clocks open; drc, mutants, gatesim, power and ir still running when this table was written | b2f54f0, run sign8 | open |
 
-Open items with their figures stand in `signoff/pending`. On run sign7 the
-clock-tree, trunk, top-layer, supply EM, TopMetal2, four-state reset, scan
-shift, memory BIST and idle power scripts ran on its final database and
-netlist in a copy of the run's clone while sign-off ran, and so did the
-bad-input runs of the scan and BIST scripts on its netlist
-(`check-netlist-fails`: a broken chain and a stuck memory bit each failed). Its
-static drop, supply EM and idle power reports are runs/sign7_ir_drop.rst
-(with its map), runs/sign7_supply_em.rst and runs/sign7_idle_power.rst,
-written by `make reports RUN=sign7 COMMIT=0db7d49` from a clone of the
-commit that added the own supply solve. The supply EM figure is the project's
-own solve of sign-off's supply network (`signoff/solve_em.py`): the
-per-resistor currents that sign-off's static analysis writes do not meet
-Kirchhoff's law and carry rail current through the cells' 0.26 um pin stubs
+Open items with their figures stand in `signoff/pending`. On run sign8 the
+floorplan, clock-tree, trunk, top-layer, four-state reset, scan shift, memory
+BIST and TopMetal2 scripts ran on its final database and netlist in a copy of
+the run's clone while sign-off ran, and so did the bad-input runs of the scan
+and BIST scripts on its netlist (`check-netlist-fails`: a broken chain and a
+stuck memory bit each failed). The idle power and supply EM scripts need
+sign-off's power and drop analyses, the last checks of its run, and had not
+read run sign8 at the time of the figures here, so their rows and the
+reports runs/sign7_ir_drop.rst (with its map), runs/sign7_supply_em.rst and
+runs/sign7_idle_power.rst are still those of run sign7, written by `make
+reports RUN=sign7 COMMIT=0db7d49`. The supply EM figure is the project's own
+solve of sign-off's supply network (`signoff/solve_em.py`): the per-resistor
+currents that sign-off's static analysis writes do not meet Kirchhoff's law
+and carry rail current through the cells' 0.26 um pin stubs
 (runs/sign6_supply_em.rst, section 2). `signoff/check_em.py`, which judges
 those currents, stays in the scripts and fails.
 
