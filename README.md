@@ -70,8 +70,8 @@ others on extraction of the routed chip.
 | Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,194,650 (own script) | b2f54f0, run sign8 | met |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | b2f54f0, run sign8 | met |
 | LVS | clean | 28 of 28 items passed | b2f54f0, run sign8 | met |
-| DRC | clean | sign-off's drc check passes with the kit's filler and the gap fill | 0db7d49, run sign7 | met |
-| Sign-off | SIGNOFF PASS | slack and electrical failed only on run sign7's stale pending rows (run sign8q without them: both pass); clocks open; drc, mutants, gatesim, power and ir still running when this table was written | b2f54f0, run sign8 | open |
+| DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | b2f54f0, run sign8 | met |
+| Sign-off | SIGNOFF PASS | slack and electrical failed only on run sign7's stale pending rows (run sign8q without them: both pass); clocks open; drc, lvs and routing passed; mutants, gatesim, power and ir still running when this table was written | b2f54f0, run sign8 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign8 the
 floorplan, clock-tree, trunk, top-layer, four-state reset, scan shift, memory
