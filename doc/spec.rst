@@ -467,7 +467,7 @@ Every input uses ``sg13g2_IOPadIn``. The kit's output pads come in drives of
 4, 16 and 30 mA, and its pad libraries give every output pad pin a slew limit
 of 1.2 ns. The table below gives the pad that serves each output and its
 slew at the board load at the slow corner (1.08 V core, 3.0 V pad supply,
-125 C), from the kit's pad Liberty. Sign-off's slew report of run sign2
+125 C), from the kit's pad Liberty. Sign-off's slew report of run sign8
 reads the same figures at the pad pins.
 
 ==================================  =======  ========================  ===============
@@ -521,8 +521,10 @@ The first synthesis counted far more cells than the requirements' estimate of
 about 31,000, because the kit has no full-adder cell, and ``NS_ORDER`` was
 set to 5 to come nearest it. The floorplan scripts stay legal for every core
 from 1.6 to 1.8 mm, and the floorplan check holds the outline to that range.
-The netlist of run sign2, with the later BIST compare change, holds 58,911
-cells of 0.874 mm2 and starts at 51.92% in the same outline.
+The netlist of run sign8, with both RTL changes made after the freeze
+(section 9.3), holds 62,389 cells of 0.900 mm2 when it is read into the
+floorplan and starts at 52.82% in the same outline. The floorplan check
+accepts 52% +/- 1%.
 
 Die
 :::
@@ -546,7 +548,7 @@ The die side is the larger of 1,686.72 + 2 x 380.16 = 2,447.04 um and
 1,689.66 + 2 x 381.78 = 2,453.22 um, rounded up to a whole micron, so
 2,454 um. The core's lower-left corner is at (380.16, 381.78), and the
 margins on the east and north are 387.12 and 382.56 um. The routed chip of
-run sign2 leaves 30.66 um (west), 32.28 um (south), 33.06 um (north) and
+run sign8 leaves 30.66 um (west), 32.28 um (south), 33.06 um (north) and
 37.62 um (east) between the core ring and the pad cells.
 
 RTL freeze
@@ -580,9 +582,10 @@ Starting utilization                      51.91%
 Die                                       2,454 x 2,454 um
 ========================================  ===========================
 
-In the routed chip of run sign4c the standard cells, with the clock tree,
-hold buffers, timing repair and antenna diodes, number 81,730 and cover
-1.329 mm2. With the macros they fill 67.9% of the core.
+In the routed chip of run sign8 the standard cells, with the clock tree,
+hold buffers, timing repair and antenna diodes, number 82,652 and cover
+1.346 mm2, against 0.900 mm2 as synthesized. With the macros they fill
+(1.346 + 0.606) / 2.850 = 68.5% of the core.
 
 Macros
 ::::::
@@ -598,7 +601,8 @@ eastwards. Only ``u_corr_acc`` shares the north edge with it, two halos off
 the west edge, which leaves 1,686.72 - 80 - 596.48 - 784.48 - 80 = 145.6 um
 between the two. The macro plan takes the smaller core side (1,686.72 um) for
 both axes, so the north macros end 2.94 um below the top of the core. The
-table below gives the placement of run sign2 in die coordinates.
+table below gives the placement in die coordinates, as the macro script placed
+it in run sign8.
 
 ================  ========  ====================  ======  ===========  ==================================
 Instance          Macro     Lower-left (um)       Orient  Pins face    Position
@@ -623,40 +627,42 @@ blocked. Between the halos of a pin-to-pin pair 20 um of rows remain, open
 only at the ends of the 417 or 785 um edge. The global placer is kept out of
 them by a blockage that is taken away once it has finished, so that the
 clock tree's buffers for the memories' clock pins and the repair's buffers
-find room there (run sign4a). Its pins lie on its bottom edge on Metal2, so R0 faces them south
-and MX north. No macro stands in front of the west pads, so the clock pad
-reaches the core directly. Macro, pin and pad placement are scripts that find
-objects by name query. The floorplan check in CI holds the placed design to
-the utilization, halos, pin sides, macro orientations and routing layers
-given here.
+find room there (run sign4a). Each macro has its pins on its bottom edge on
+Metal2, so R0 faces them south and MX north. No macro stands in front of the
+west pads, so the clock pad reaches the core directly. Macro, pin and pad
+placement are scripts that find objects by name query. The floorplan check in
+CI holds the placed design to the utilization, halos, pin sides, macro
+orientations and routing layers given here.
 
 Logic placement
 :::::::::::::::
 
 The logic is placed by the global placer around the fixed macros, and only
 the root clock gate is fixed (section 10). The table below gives where the
-larger units of run sign2 ended, as the mean position of their cells in die
-coordinates, with the core centre at (1,224, 1,227).
+larger units of run sign8 ended, as the mean position of their cells in die
+coordinates, with the core centre at (1,224, 1,227). A unit's cells include
+the buffers that the repair placed in its hierarchy.
 
 ======================  =======  ===============  ==========================================
 Unit                    Cells    Mean (um)        Region
 ======================  =======  ===============  ==========================================
-``u_corr``              14,876   (775, 1,425)     north-west, below ``u_corr_acc``
-``u_lms``               4,200    (826, 1,648)     north-west, beside the correlator
-``u_tdm_rx``            224      (408, 1,476)     west edge, at the TDM pads
-``u_tone``              7,818    (1,843, 1,125)   east strip beside ``u_hist0`` and ``u_hist1``
-``u_ring``              2,447    (1,182, 1,359)   centre, spread towards the east
-``u_run_ctrl``          406      (909, 1,217)     centre
-``u_hb_seq``            500      (1,176, 859)     below the centre
-lanes 0 and 1           4,437,   (1,375, 803),    east band, below ``u_hist1``
-                        4,443    (1,342, 594)
-lanes 2 and 3           4,442,   (492, 953),      south-west, west of ``u_hist2`` and
-                        4,439    (562, 593)       ``u_hist3``
-CIC 0 and 1             1,858,   (1,539, 686),    south-east
-                        1,851    (1,469, 498)
-CIC 2 and 3             1,898,   (721, 421),      south edge
-                        1,868    (883, 538)
-``u_shaper``            7,052    (1,841, 582)     south-east corner, between the DAC pads
+``u_corr``              15,266   (729, 1,430)     north-west, below ``u_corr_acc``
+``u_lms``               4,341    (856, 1,640)     north-west, between the correlator and
+                                                  ``u_corr_acc``
+``u_tdm_rx``            250      (438, 1,489)     west edge, at the TDM pads
+``u_tone``              8,256    (1,817, 1,068)   east strip beside ``u_hist0`` and ``u_hist1``
+``u_ring``              2,996    (1,245, 1,434)   north of the centre, below the column
+``u_run_ctrl``          435      (985, 1,422)     north-west of the centre
+``u_hb_seq``            502      (1,182, 882)     below the centre
+lanes 0 and 1           4,891,   (1,325, 811),    east band, below ``u_hist1``
+                        4,889    (1,380, 599)
+lanes 2 and 3           4,878,   (488, 954),      south-west, west of ``u_hist2`` and
+                        4,858    (553, 597)       ``u_hist3``
+CIC 0 and 1             2,259,   (1,488, 676),    south-east
+                        2,224    (1,482, 518)
+CIC 2 and 3             2,208,   (756, 428),      south edge
+                        2,250    (924, 536)
+``u_shaper``            7,666    (1,846, 585)     south-east corner, between the DAC pads
 ======================  =======  ===============  ==========================================
 
 The plan put the tone engine and the LMS at the north-east with the column.
@@ -697,9 +703,34 @@ typical corner binds harder still. With six flip-flops a gate gave up to
 227 ps at its pins, and with three up to 153 ps, so every leaf gate drives at
 most three flip-flops (``LEAF_GATE_FLOPS``).
 
+The tree is built in four steps. At placement the clock gates of synthesis
+are split into leaf gates of at most three flip-flops each (in run sign8, 189
+gates gave 2,970 more copies), and the 296 clock pins of the always-on branch
+are put on one ``sg13g2_buf_16`` beside the root gate, so that both branches
+leave the trunk at the same point. Before the tree, ``flow/clock_leaves.tcl``
+puts a copy of a leaf gate beside every flip-flop more than 100 um from the
+rest of its group (80 copies), feeds the ring and TDM test clock muxes from
+the pad net, and keeps the tree builder off the leaf-gate nets, so that each
+leaf gate drives its flip-flops directly. The tree builder then clusters up to
+8 sinks within 60 um, puts a buffer at least every 400 um and builds the tree
+down to the clock pins themselves, macros and leaf gates included, with no
+insertion-delay target. After it, ``flow/cts.tcl`` gives the trunk its rule,
+moves every flip-flop or leaf gate more than 80 um from its driver to a sink
+cluster within 60 um or behind a ``sg13g2_buf_8`` of its own beside the
+driver, and balances the branches. A tree buffer whose pins arrive before a
+window of 0.35 ns that ends at the latest clock pin gets a delay cell ahead of
+it, first on the functional branches and then with ``test_mode`` high on the
+ring and TDM branches. The window is well inside the 0.6 ns limit, because
+the delay cells come in coarse steps and routing moves the arrivals again.
+Hold is repaired with ``test_mode`` high before the usual repair, except from
+the ring and TDM inputs, which the tester changes 0.4 of a period after clk.
+On the guides, setup is repaired a second time with ``test_mode`` high, so
+that the reset stages' bypass from ``rst_n`` meets its one-period bound in
+shift and capture mode.
+
 As built, the tree has the parts below, counted in the final database of run
-sign7 (commit 0db7d49) by ``signoff/tree_parts.tcl``, which tells them apart
-by the names that the flow gives them.
+sign8 (commit b2f54f0) by ``signoff/tree_parts.tcl``, which tells them apart
+by the names that the flow gives them. Run sign7 has the same tree.
 
 ==============================  =======  =================================================
 Part                            Cells    Construction
@@ -725,48 +756,63 @@ balancing cells                 583      delay cells and small buffers ahead of 
 test clock muxes                2        ``sg13g2_mux2_1``, fed from the pad net
 ==============================  =======  =================================================
 
-The tree builder leaves the leaf-gate nets alone, so each gate drives its
-flip-flops directly. ``flow/cts.tcl`` then puts balancing cells ahead of every
-tree buffer whose pins arrive before a window of 0.35 ns that ends at the
-latest clock pin, first for the functional branches and then with
-``test_mode`` high for the ring and TDM branches. The window is well inside
-the 0.6 ns limit, because the delay cells come in coarse steps and routing
-moves the arrivals again. Hold is repaired with ``test_mode`` high before the
-usual repair, except from the ring and TDM inputs, which the tester changes
-0.4 of a period after clk. On the guides, setup is repaired a second time
-with ``test_mode`` high, so that the reset stages' bypass from ``rst_n``
-meets its one-period bound in shift and capture mode.
+The balancing did not reach its window. After six functional rounds the
+clock pins below the tree buffers of run sign8 spanned 2.449 to 3.139 ns at
+the slow corner on the flow's placement estimate, 0.69 ns, and the test-mode
+rounds brought the ring and TDM branches into the same span.
 
-Sign-off's hold report of run sign2 traces the earliest path of the gated
-branch at the slow corner, with the 0.95 early derate: 0.41 ns in the pad,
-0.33 ns in the two trunk buffers, 0.20 ns in the root gate and 1.17 ns in six
-tree levels, so a flip-flop below the tree is clocked at 2.12 ns. The table
-below gives the figures of the routed and extracted chip of runs sign2 and
-sign7 against their limits, with those of run leaf3 on placement parasitics
-after the tree.
+Sign-off's hold report of run sign8 traces an early path of the gated
+branch at the slow corner, with the 0.95 early derate: 0.43 ns to the pad's
+output, 0.41 ns in the two trunk buffers, 0.24 ns in the root gate and
+1.23 ns in six tree buffers and two balancing cells, so the flip-flop at its
+end (the reset stage of ``u_mbist``) is clocked at 2.30 ns. The table below
+gives the figures of run sign8 against their limits, at the tree stage with
+placement parasitics and on the routed and extracted chip. The tree-stage
+figures come from ``signoff/check_clock_tree.tcl`` on the tree stage's
+database with the kit's placement estimate, the others from the same script,
+the project's trunk script and sign-off's clocks check on sign-off's
+extraction.
 
-==============================  ===========  ================  ================  ================
-Figure                          Limit        Tree, run leaf3   Extracted, run    Extracted, run
-                                                               sign2             sign7
-==============================  ===========  ================  ================  ================
-insertion, slow / fast          3.5 ns       3.212 / 1.767 ns  3.215 / 1.496 ns  3.829 / 1.913 ns
-skew, slow / fast               0.6 ns       0.536 / 0.514 ns  1.110 / 0.527 ns  1.503 / 0.893 ns
-clock pins over 150 ps,         none         17 of 8,524       27 of 8,517       24 of 8,670
-typical corner
-trunk segments at minimum       none         not measured      5 of 45           9 of 83
-width
-==============================  ===========  ================  ================  ================
+================================  ===========  ==================  ==================
+Figure                            Limit        Tree stage,         Extracted,
+                                               run sign8           run sign8
+================================  ===========  ==================  ==================
+insertion, slow / fast            3.5 ns       3.353 / 1.800 ns    3.853 / 1.936 ns
+skew, slow / fast                 0.6 ns       0.936 / 0.585 ns    1.539 / 0.924 ns
+clock pins over 150 ps,           none         not measured        20 of 8,670,
+typical corner                                                     worst 819 ps
+port-register skew in capture,    0.5 ns       not measured        0.814 / 0.581 ns
+slow / typical
+trunk segments below twice        none         not routed          11 of 93
+minimum width
+================================  ===========  ==================  ==================
 
-Neither run meets the tree's limits once routed. In run sign7 the slow skew
-runs from ``u_hist1``'s reset stage (2.326 ns) to ``u_tone_param``'s
-``bist_addr_q[5]`` at 3.829 ns, on a sink-cluster net beside the memory
-column: the routed clock nets to the memory column and the ring detour round
-the memories, which the tree stage's placement estimate does not see. The
-worst clock-pin slew (754 ps) is a register 908 um from the far-sink buffer
-that drives it. The narrow trunk segments are Metal2 and Metal3 pin access
-at the trunk buffers, the root gate and the pad, where the router tapers the
-double-width rule to minimum width. A step after the routed repair widens
-them to the rule where spacing allows (7 of 7 on run sign7g's database).
+The tree misses its insertion and skew limits and the clock-pin slew limit,
+and these misses are open. At the slow corner the earliest pin is the reset
+stage of ``u_hist1`` at 2.314 ns and the latest a ``bist_addr_q`` register
+of ``u_tone_param`` at 3.853 ns. On the late paths of sign-off's setup report
+the root gate's output is reached at 1.24 ns, within the 1.2 x 1.05 = 1.26 ns
+that the budget gives the pad, the trunk and the root gate. The excess
+therefore lies below the root gate, where the latest pin takes 2.61 ns
+against the budget's 2.1 x 1.05 = 2.21 ns. The memory column blocks every layer up to
+Metal5 in the vertical direction, so a tree net from a strip inside the
+column to a sink beyond a memory is routed round the end of the column. The
+routed clock nets to the memory column and these detours, which the tree
+stage's placement estimate does not see, carry the latest arrivals and the
+worst clock-pin slews (819 ps at ``u_tone_param``'s ``bist_addr_q[4]``).
+Setup and hold are nevertheless met in every mode and corner with the
+extracted arrivals. Balancing with delay cells, buffers at the far sinks and
+clock edits in the routed repair have each been tried, and none met the
+limits on routed parasitics. A tree built with the column's strips blocked
+made the clock-pin slew worse already at global route.
+
+The narrow trunk segments are Metal2 and Metal3 stubs at the pins of the trunk
+buffers, the root gate, the TDM clock mux and the pad, where the router tapers
+the double-width rule to minimum width. ``flow/trunk_width.tcl`` widens them
+to the rule after the routed repair, where the layer's spacing and the
+router's own check allow. It joined the flow after run sign8. On a copy of
+run sign8's final database it widened all 11 (0 of 93 narrow, sign-off's
+routing check 5 of 5), but no whole run has included it.
 
 
 Power grid
@@ -774,9 +820,12 @@ Power grid
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
 the memories, and TopMetal1 and TopMetal2 straps and core ring. The chip is
-one level, so the whole drop limit is its own. The table below gives the grid.
-Its line counts are those of run sign2, except for the TopMetal1 straps, which
-were counted on the floorplan of run sign7.
+one level, so the whole drop limit is its own. The table below gives the grid
+of ``flow/pdn.tcl``. Its line counts are those of run sign8's final database,
+except for the TopMetal1 straps. Runs sign7 and sign8 were built with
+TopMetal1 straps of 4 um at 50.4 um per net (33 VDD, 34 VSS), and the straps
+of the table, which replaced them after run sign8, were counted on the
+floorplan of run sign7, whose outline is the same.
 
 ====================  ===========  =======  ======================  =============
 Part                  Direction    Width    Pitch of one net        Lines
@@ -791,8 +840,8 @@ TopMetal2 straps      horizontal   6 um     50.4 um, VDD and VSS    33 VDD,
                                             25.2 um apart           34 VSS
 Metal5 straps         horizontal   2 um     20 um, over each        54 VDD,
                                             memory only             54 VSS
-Metal1 rails          horizontal   0.44 um  every cell row          458 VDD,
-                                                                    452 VSS
+Metal1 rails          horizontal   0.44 um  every cell row          224 VDD,
+                                                                    224 VSS
 ====================  ===========  =======  ======================  =============
 
 Via stacks join the Metal1 rails to the TopMetal1 straps, and TopMetal1 to
@@ -839,29 +888,47 @@ TopVia2       10 mA/cut        6.0 mA/cut
 TopMetal2     16 mA/um         9.6 mA/um        58 mA in a strap, 96 mA in the ring
 ============  ===============  ===============  ===================================
 
-The core supply carries 80.0 mW in run sign2 (sign-off's drop analysis of
-VDD), so each rail carries 1.25 x 80.0 mW / 1.08 V = 92.6 mA at the check,
-about 15.4 mA for each of its six pads. A ring side alone could carry almost
-the whole rail, and the 66 straps of each net on TopMetal1 could carry 14
-times it, so the ring and top-metal straps are sized with margin. The Metal1
-rails carry the current of their own cells to the nearest via stack, and the
-one miss stands there. The TopMetal1 pitch sets that distance, so the straps
+The core supply carries 80.25 mW in run sign7, the standard cells and
+memories of sign-off's power check, whose drop analysis draws the same
+current. Each rail therefore carries 1.25 x 80.25 mW / 1.08 V = 92.9 mA at
+the check, about 15.5 mA for each of its six pads. A ring side alone could
+carry almost the whole rail, and the 66 straps of each net on TopMetal1 could
+carry 14 times it, so the ring and top-metal straps are sized with margin.
+The Metal1 rails carry the current of their own cells to the nearest via
+stack, and the one miss stands there. The TopMetal1 pitch sets that distance, so the straps
 are narrow and close rather than wide and far apart. At 50.4 um a cluster of
 clock buffers took one VDD rail of run sign7 to 64.9% of the limit, and the
 same placement reads 46.5% at 25.2 um in a solve of that run's network with
 the straps replaced. A strap of 2.2 um is the narrowest that takes two TopVia1
-cuts, which the 2 um Metal5 straps over the memories need. The table below
-gives the results of run sign2.
+cuts, which the 2 um Metal5 straps over the memories need.
+
+The table below gives the measured figures. The drop and current density of
+run sign7 are those of its grid, with the straps at 50.4 um, because the
+power and drop analyses of run sign8 did not finish. Current density is the
+project's own solve of sign-off's supply network. The per-resistor currents
+that sign-off's analysis writes do not meet Kirchhoff's current law, so they
+are not used (Supply electromigration, run sign7, section 2).
 
 ==============================  ===========  ==========================================
-Figure                          Limit        Run sign2
+Figure                          Limit        Measured
 ==============================  ===========  ==========================================
-static drop, VDD / VSS          1.6%         0.46% (4.93 mV) / 0.42%
-current density at 1.25 P,      60%          55.1% / 67.1%, the VSS figure on a
-VDD / VSS                                    0.26 um Metal1 rail near the south-west
-                                             corner of the core
-TopMetal2 spacing (TM2.bR)      5 um         no wide lines closer
+static drop, VDD / VSS          1.6%         0.49% (5.24 mV) / 0.43% (4.68 mV), run
+                                             sign7, sign-off's drop analysis
+current density at 1.25 P,      60%          64.9% / 38.6%, run sign7, the VDD figure
+VDD / VSS                                    on the Metal1 rail beside the via stack
+                                             at (1,584.56, 1,217.16)
+current density at 1.25 P,      60%          46.5% / 38.6%, run sign7's network
+VDD / VSS, present straps                    solved again with the straps replaced,
+                                             not a whole run
+TopMetal2 spacing (TM2.bR)      5 um         no wide lines closer, run sign8, the
+                                             project's own check
 ==============================  ===========  ==========================================
+
+The VDD miss of run sign7 is open until a whole run has used the present
+straps. A share under 51% of the LEF's limit also covers the part's rating
+of 15 years at 110 C for the usual range of current exponent and activation
+energy (Supply electromigration, run sign7, section 3). The 46.5% of the
+present straps lies under it, and the 64.9% of run sign7 does not.
 
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This holds for straps and
