@@ -262,3 +262,65 @@ memories' channels grew longer, global routing overflowed beside the column,
 and the clock-pin slew doubled, so the change was not taken into the flow.
 The counts include every clock pin of a cell on a tree net (11,908), not only
 the 8,670 that sign-off counts.
+
+Far sinks fed from a local tree net
+-----------------------------------
+
+In run sign8 the worst clock pin at sign-off, ``u_tone_param``'s
+``bist_addr_q[4]`` at (1394.4, 1946.7) um with 819 ps at the typical corner,
+sits in a strip near the top of the memory column. Its net
+``ldg_clk_far_161_net`` is driven by a far-sink buffer at (1572.5, 1217.2) um,
+which the tree stage put beside the original tree driver, 908 um away with
+memories between the two. The trial tested both L-shaped routes from each far
+pin to its driver against every memory's box and halo. A pin that both routes
+cut off was grouped as before, and each group got an ``sg13g2_buf_4`` at its
+centre whose input hangs on the nearest net of the same tree with room under
+the fanout limit that it reaches without crossing a memory. Other far pins
+kept the buffer beside their driver. The patch stands in
+``runs/clock_far_local.diff`` (against 25b2b93, switch ``LDG_FAR_LOCAL=1``)
+and was not taken into the flow. With the switch off, the first version's
+tree stage gave a database identical to run sign8's. The second version
+changes only the switched branch and was not run with the switch off.
+
+The tree stage ran on run sign8's placement with the switch on, twice (the
+second version also lets a later group hang on an earlier group's buffer),
+and each tree stage's database was global-routed and measured as in the trial
+above. Run sign8's own tree stage, measured the same way, read the same as
+run sign7's.
+
+===================================  ==============  ==============  ==============
+Figure (typical, global route)       Run sign8 tree  Local, first    Local, second
+===================================  ==============  ==============  ==============
+Far pins cut off by a memory         not tested      20              20
+On a buffer at their group           none            9 (5 buffers)   12 (7 buffers)
+Clock pins over 150 ps (of 11,908)   93              87              90
+Over 150 ps on far-sink nets         19              10              10
+Worst clock-pin slew                 1,151 ps        1,029 ps        1,251 ps
+Clock arrivals, slow, global route   2.495-4.112 ns  2.490-4.118 ns  2.479-4.375 ns
+Global route overflow                0               0               0
+===================================  ==============  ==============  ==============
+
+Every pin that the change handled fell to 25 to 51 ps, among them both
+``bist_addr_q[4]`` flip-flops (749 and 1,024 ps before), now on the strip's own
+sink-cluster buffers, and the ring's leaf gates east of the column. The count
+over the limit hardly moved, for three reasons:
+
+- The worst pins are the ring's leaf gates west of the column (``u_ring``'s
+  ``_2782__leaf16`` to ``leaf19`` at x = 1,195 to 1,258 um). Nearly the whole
+  ring_clk tree (``u_mux_ring``, ``clkbuf_0`` and ``clkbuf_2_3_0``) stands in
+  the strip between ``u_tone_sine`` and ``u_corr_sine``, and its only net
+  outside the column lies east of it, behind ``u_hist0``. No net of that tree
+  is reachable, so these pins keep the long nets round the column, and their
+  slew moved from 818 to 1,251 ps between global routes without any change to
+  their own nets.
+- About 50 of the pins over the limit are flip-flops behind a leaf gate of
+  drive strength 1, mostly at 186 to 200 ps, some 187 to 370 um from their
+  gate (``u_ring``'s ``cmd_q[49]``, 370 um, 352 to 370 ps). The far-sink step
+  handles only pins on tree buffers, not on gates.
+- The handled ``bist_addr_q[4]`` is now the latest flip-flop at the slow
+  corner (4.118 ns), since the strip's own buffers are fed across the column.
+
+The ring's clock mux and its upper tree must therefore leave the strip before
+the tree is built, and the leaf gates' far flip-flops need the same handling
+as the tree's far sinks. Neither is part of this trial. All figures are
+global-route estimates, and each setting was routed once.
