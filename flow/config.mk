@@ -113,6 +113,10 @@ export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
                             -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                             -distance_between_buffers $(CTS_BUF_DISTANCE) -no_insertion_delay
 export PRE_CTS_TCL        = $(FLOW_DIR)/clock_leaves.tcl
+# Tree cells out of the memory channels, and leaf-gate copies at flops over
+# 50 um from their gate (runs/clock_tree.rst, "Tree cells at the channel
+# ends"): 19 clock pins over 150 ps at global route against 93.
+export LDG_STRIP_ENDS     ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
 # Run sign2 met hold with 0.05 ns of margin after the tree and missed it by

@@ -69,6 +69,136 @@ foreach net $trunk {
 puts "LDG: clock trunk of [llength $trunk] nets: [join [lmap net $trunk {$net getName}] {, }]"
 
 # ----------------------------------------------------------------------------
+# Tree cells in the memory channels
+# ----------------------------------------------------------------------------
+# The tree builder puts each branch point at the centre of its sinks and
+# legalizes it to the nearest free row. For a tree whose sinks lie on both
+# sides of the memory column, that centre falls inside a memory, and the
+# nearest row is the 20 um strip of a pin-to-pin channel. In run sign8 the
+# whole ring_clk tree stood at y = 1622 um between u_tone_sine and
+# u_corr_sine, and its nets reached the leaf gates south of u_tone_sine round
+# the column, at up to 1,151 ps. No layer up to Metal5 crosses a memory
+# vertically, so such a net can only leave the channel at one of its ends.
+# With LDG_STRIP_ENDS=1, a tree cell in a channel whose loads all lie outside
+# it moves to the open end nearer its loads, lowest cells first. A buffer
+# with loads nearer each end gets a copy at the other end. The root buffer
+# and the clock muxes are not copied but move whole to the end that holds
+# most of their loads, so that only one net runs along the channel.
+set ::ldg_strip_ends [expr {[info exists ::env(LDG_STRIP_ENDS)] && $::env(LDG_STRIP_ENDS)}]
+set ::ldg_channels [expr {$::ldg_strip_ends ? [ldg_pair_channels] : {}}]
+
+proc ldg_channel_at {channels x y} {
+  foreach channel $channels {
+    lassign $channel lower upper x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $channel }
+  }
+  return ""
+}
+
+proc ldg_channel_ends {} {
+  set block [ord::get_db_block]
+  set channels $::ldg_channels
+  set core [$block getCoreArea]
+  set margin [ldg_dbu 10.0]
+  set row [ldg_dbu $::ldg(row_height)]
+
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [ldg_driver $net]
+    if {$driver eq "" || $driver eq $::ldg_root} continue
+    if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} continue
+    if {[$driver getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    lassign [$driver getLocation] x y
+    set channel [ldg_channel_at $channels $x $y]
+    if {$channel eq ""} continue
+    set depth 0
+    for {set above $driver} {$above ne ""} {set above [ldg_tree_parent $above]} { incr depth }
+    lappend cells [list $depth $driver $channel]
+  }
+
+  set moved 0
+  set split 0
+  set kept 0
+  set index 0
+  foreach entry [lsort -integer -decreasing -index 0 $cells] {
+    lassign $entry depth cell channel
+    lassign $channel lower upper x0 y0 x1 y1
+    set width [[$cell getMaster] getWidth]
+    set y [expr {($y0 + $y1) / 2 - $row / 2}]
+    set ends {}
+    if {$x0 - $margin - $width > [$core xMin]} { dict set ends west [expr {$x0 - $margin - $width}] }
+    if {$x1 + $margin + $width < [$core xMax]} { dict set ends east [expr {$x1 + $margin}] }
+    if {[dict size $ends] == 0} { incr kept; continue }
+
+    # Loads by the nearer end; a memory or a cell inside the channel keeps
+    # the cell where it is. The tree builder's dummy loads, which drive
+    # nothing, go with their driver.
+    set net [ldg_output_net $cell]
+    set sides {}
+    set dummies {}
+    set inside 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![[$load getMaster] isSequential] && ![[$load getMaster] isBlock] && [ldg_output_net $load] eq "NULL"} {
+        lappend dummies $load
+        continue
+      }
+      lassign [$load getLocation] lx ly
+      if {[[$load getMaster] isBlock] || [ldg_channel_at [list $channel] $lx $ly] ne ""} {
+        set inside 1
+        break
+      }
+      set best ""
+      dict for {side ex} $ends {
+        set distance [expr {abs($lx - $ex) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $side
+          set best_distance $distance
+        }
+      }
+      dict lappend sides $best $iterm
+    }
+    if {$inside || [dict size $sides] == 0} { incr kept; continue }
+
+    set main ""
+    dict for {side loads} $sides {
+      if {$main eq "" || [llength $loads] > [llength [dict get $sides $main]]} { set main $side }
+    }
+    foreach inst [concat [list $cell] $dummies] {
+      $inst setLocation [dict get $ends $main] $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+
+    set parent [ldg_tree_parent $cell]
+    if {[dict size $sides] < 2 || ![string match *buf* [[$cell getMaster] getName]]} continue
+    if {$parent eq "" || ![string match *buf* [[$parent getMaster] getName]]} continue
+    set above [[lindex [ldg_input_iterms $cell] 0] getNet]
+    if {[ldg_sink_count $above] >= 8} continue
+    dict for {side loads} $sides {
+      if {$side eq $main} continue
+      set name "ldg_clk_copy_end_$index"
+      incr index
+      set copy [odb::dbInst_create $block [$cell getMaster] $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      $driven setSigType CLOCK
+      [$copy findITerm A] connect $above
+      [$copy findITerm X] connect $driven
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      $copy setLocation [dict get $ends $side] $y
+      $copy setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "LDG: [llength $cells] clock tree cells in memory channels: $moved moved to a channel end, $split copies at the other end, $kept left with loads in the channel"
+}
+
+# ----------------------------------------------------------------------------
 # Far sinks
 # ----------------------------------------------------------------------------
 # The tree builder hangs some registers and leaf clock gates straight on its
@@ -82,7 +212,11 @@ puts "LDG: clock trunk of [llength $trunk] nets: [join [lmap net $trunk {$net ge
 # get a buffer of their own beside the driver, so that the upper net keeps a
 # short load and the long wire has a driver of its own. In two trials on run
 # sign6's placement a buffer at the group instead, behind the long wire, took
-# the latest arrival from 3.07 ns to 3.44 and 4.10 ns.
+# the latest arrival from 3.07 ns to 3.44 and 4.10 ns. With LDG_STRIP_ENDS=1,
+# a pin inside a pin-to-pin channel takes the nearest sink-cluster buffer of
+# its tree in the same channel at any distance, because that net runs along
+# the strip, while the net of its own driver reaches it only round the column
+# (run sign8: u_tone_param's bist_addr_q[4], 819 ps at sign-off).
 set ::ldg_far_reach  80.0
 set ::ldg_near_reach 60.0
 set ::ldg_far_group  50.0
@@ -150,14 +284,18 @@ proc ldg_move_far_sinks {} {
       if {(abs($x - $dx) + abs($y - $dy)) / 1000.0 <= $::ldg_far_reach} continue
       set best ""
       set best_distance $::ldg_near_reach
+      set best_same 0
+      set channel [expr {$::ldg_strip_ends ? [ldg_channel_at $::ldg_channels $x $y] : ""}]
       foreach leaf $leaves {
         lassign $leaf cell leaf_net lx ly leaf_top
         if {$leaf_net eq $net || $leaf_top ne $top} continue
         set distance [expr {(abs($x - $lx) + abs($y - $ly)) / 1000.0}]
-        if {$distance >= $best_distance} continue
+        set same [expr {$channel ne "" && [ldg_channel_at [list $channel] $lx $ly] ne ""}]
+        if {$same < $best_same || ($same == $best_same && $distance >= $best_distance)} continue
         if {[ldg_sink_count $leaf_net] >= 8} continue
         set best $leaf_net
         set best_distance $distance
+        set best_same $same
       }
       if {$best ne ""} {
         $iterm disconnect
@@ -202,6 +340,9 @@ proc ldg_move_far_sinks {} {
     }
   }
   puts "LDG: clock pins over $::ldg_far_reach um from their driver: $moved moved to a sink-cluster buffer, $buffered on $index buffers beside their driver"
+}
+if {$::ldg_strip_ends} {
+  ldg_channel_ends
 }
 ldg_move_far_sinks
 detailed_placement

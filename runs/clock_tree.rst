@@ -324,3 +324,78 @@ The ring's clock mux and its upper tree must therefore leave the strip before
 the tree is built, and the leaf gates' far flip-flops need the same handling
 as the tree's far sinks. Neither is part of this trial. All figures are
 global-route estimates, and each setting was routed once.
+
+Tree cells at the channel ends
+------------------------------
+
+The trial above left two causes. The tree builder puts each branch point at
+the centre of its sinks and legalizes it to the nearest free row, so a tree
+whose sinks lie on both sides of the memory column gets its branch points in
+a pin-to-pin channel: in run sign8, 56 cells of the ring_clk tree, with
+``u_mux_ring`` and ``clkbuf_0``, stood in the strip between ``u_tone_sine``
+and ``u_corr_sine``. And a leaf gate of drive strength 1 holds the 150 ps
+limit only with its flip-flops within about 50 um, while groups of three
+stood 44 to 85 um from their gate, and ``u_ring``'s ``_2773__leaf20``, placed
+at the centre of flip-flops on both sides of ``u_hist0``, landed in that
+memory's channel 370 um from ``cmd_q[49]``.
+
+``LDG_STRIP_ENDS = 1`` (flow/config.mk) adds three steps to the tree stage:
+
+- Before the tree (``flow/clock_leaves.tcl``), flip-flops over 50 um from
+  their leaf gate are grouped within 50 um, and each group gets a copy of the
+  gate at the flip-flop nearest its centre. A gate with no flip-flop near it
+  moves to its first group instead.
+- After the tree (``flow/cts.tcl``), a tree cell in a channel whose loads all
+  lie outside it moves to the channel's open end nearer its loads, lowest
+  cells first. A buffer with loads nearer each end gets a copy at the other
+  end. Cells that drive a memory or a cell inside the channel stay.
+- A far pin inside a channel takes the nearest sink-cluster buffer of its
+  tree in the same channel, at any distance.
+
+The tree stage ran on run sign8's placement four times while the steps were
+written, and each tree stage's database was global-routed and measured as in
+the trials above. With the switch off, the tree stage gave a database
+identical to run sign8's. The last version's tree stage printed::
+
+    LDG: flops over 50 um from their leaf gate: 50 gates moved to them, 94 gate copies beside them
+    LDG: 35 clock tree cells in memory channels: 22 moved to a channel end, 4 copies at the other end, 13 left with loads in the channel
+    CLKPINS 12002 pins, 19 over 150 ps (typical corner, GRT), worst 629 ps at u_core/u_ring/_2784__leaf16/CLK
+
+The table below compares it with run sign8's own tree stage.
+
+===================================  ==================  ==================
+Figure (typical, global route)       Run sign8 tree      Channel ends
+===================================  ==================  ==================
+Clock pins over 150 ps               93 of 11,908        19 of 12,002
+The same, clock gates left out       76 of 8,668         6 of 8,668
+Worst clock-pin slew                 1,151 ps            629 ps
+Clock arrivals, slow, placement      2.449-3.139 ns      2.442-3.118 ns
+Clock arrivals, slow, global route   2.495-4.112 ns      2.411-3.776 ns
+Ring tree cells inside a channel     56                  0
+Global route overflow                0                   0
+Setup WNS, slow, before repair       -6.730 ns           -7.091 ns
+Hold WNS, slow, before repair        -0.742 ns           -0.512 ns
+===================================  ==================  ==================
+
+The change is taken into the flow (``LDG_STRIP_ENDS ?= 1``), and no whole run
+has used it yet. What remains:
+
+- The worst pins, ``u_ring``'s ``_2784__leaf16`` and ``_2782__leaf16`` at
+  627 ps, stand in the pocket south of ``u_tone_sine`` (x = 1,162 to
+  1,310 um, below y = 1,422 um), which is open only to the north through an
+  80 um gap beside ``u_coef``. Global routing fills that gap with ``u_ring``'s
+  signal nets and sends the clock nets round, so their slew moved between
+  global routes (629 to 1,400 ps over the four versions).
+- Gates on far-sink buffers about 1 mm from their driver
+  (``u_dac_e``'s ``_27_`` gates and two more) read 164 to 184 ps.
+- In test mode, ``u_tdm_rx``'s ``shift[2]`` now hangs on a tree buffer
+  directly and is clocked at 1.753 ns against 2.449 ns before, which the
+  branch balancing cannot delay because the net above it has eight loads.
+  This widens the test-mode skew in the TDM domain. It was not fixed.
+- Slow setup before repair moved from -6.730 to -7.091 ns on data paths of
+  the same kind as before. The four versions spread from -5.864 to
+  -7.091 ns, so the difference was not taken as the change's.
+
+Memory clock pins were not among the counted pins, and insertion, skew and
+the fast corner were not measured at global route. All figures are
+global-route estimates, and each setting was routed once.

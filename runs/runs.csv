@@ -69,3 +69,4 @@ sign8q,66905 cells,6_final partial sign-off with run sign7's slack and electrica
 sign8t,66905 cells,6_final copy with the trunk stubs widened (routing check only),66905,1686.72,,,,,,,,clock_trunk_width.rst
 em_grid,66905 cells,5_2_route with TopMetal1 straps 2.2 um at 25.2 um (sign7 floorplan; no repair on the guides),66905,1686.72,,,,,0,0,,em_grid.rst
 far_local,66905 cells,4_cts far sinks cut off by a memory fed from a local tree net (runs/clock_far_local.diff; global route of the tree stage only),66905,1686.72,,,,,0,,,clock_tree.rst
+strip_ends,66905 cells,4_cts tree cells at the channel ends and leaf-gate copies at far flops (LDG_STRIP_ENDS=1; global route of the tree stage only),66905,1686.72,,,-7.091,,-0.512,0,,,clock_tree.rst
