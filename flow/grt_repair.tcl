@@ -148,10 +148,23 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$slack >= 0.0} break
 }
 
-repair_antennas -iterations 5
-check_placement -verbose
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# In run sign9 the estimate after the antenna repair stopped the stage with
+# EST-0005 (no global routes), after a fourth iteration had left no
+# violation. The chip is then routed globally again from the repaired
+# placement before the estimate.
+proc ldg_repair_antennas {label} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+  estimate_parasitics -placement
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "LDG: no global routes after the antenna repair ($message), routing again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_$label.rpt
+    estimate_parasitics -global_routing
+  }
+}
+
+ldg_repair_antennas 1
 ldg_grt_summary "global route after the antenna repair"
 # The antenna repair's diodes, jumpers and reroute took run sign7 from
 # -0.683 to -1.545 ns (a 321 um net to u_corr_sine's data input rerouted to
@@ -160,10 +173,7 @@ ldg_grt_summary "global route after the antenna repair"
 # missed, and the antenna repair again after it.
 if {[sta::worst_slack_cmd max] < 0.0} {
   ldg_grt_round 6
-  repair_antennas -iterations 5
-  check_placement -verbose
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
+  ldg_repair_antennas 2
   ldg_grt_summary "global route after round 6 and the antenna repair"
 }
 puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [expr {[ldg_test_mode_slack] * 1e9}]]

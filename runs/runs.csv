@@ -70,3 +70,4 @@ sign8t,66905 cells,6_final copy with the trunk stubs widened (routing check only
 em_grid,66905 cells,5_2_route with TopMetal1 straps 2.2 um at 25.2 um (sign7 floorplan; no repair on the guides),66905,1686.72,,,,,0,0,,em_grid.rst
 far_local,66905 cells,4_cts far sinks cut off by a memory fed from a local tree net (runs/clock_far_local.diff; global route of the tree stage only),66905,1686.72,,,,,0,,,clock_tree.rst
 strip_ends,66905 cells,4_cts tree cells at the channel ends and leaf-gate copies at far flops (LDG_STRIP_ENDS=1; global route of the tree stage only),66905,1686.72,,,-7.091,,-0.512,0,,,clock_tree.rst
+sign9,66905 cells,5_1_grt stopped by EST-0005 after the antenna repair (5 rounds did not converge),66905,1686.72,,,-10.263,-526.5,0.100,,,,signoff_run.rst
