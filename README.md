@@ -1,9 +1,13 @@
 # Bintulu-LDG
 
-**Not signed off.** The latest whole run, sign8 (b2f54f0), closed setup,
-hold and the design rules; its clocks check and the project's clock-tree,
-trunk and supply EM scripts stay open. The open items are listed under "Targets and measured
-results" and in `signoff/pending`. No release has been made.
+**Not signed off.** The latest whole run to reach sign-off, sign8
+(b2f54f0), closed setup, hold and the design rules; its clocks check and the
+project's clock-tree, trunk and supply EM scripts stay open, and its
+sign-off stopped before mutants, gatesim, power and ir had finished. The
+next whole run, sign9 (9fd4127), stopped in its global-route stage
+(runs/signoff_run.rst, "Run sign9"). The open items are listed under
+"Targets and measured results" and in `signoff/pending`. No release has been
+made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -37,11 +41,17 @@ longer fail. A partial sign-off of the same database without those rows
 are the clock-pin slew (20 pins, 819 ps) and the capture port skew
 (0.814 ns) in sign-off's clocks check, and from the project's own scripts
 the clock skew and insertion and the trunk width at pin access; supply
-electromigration was last measured on run sign7. Two changes made after
-run sign8 have not yet been part of a whole run: the step that widens the
-trunk's pin stubs (3e597f6; 0 of 93 narrow on a copy of run sign8's
-database) and TopMetal1 straps at half the pitch (b8076bf; 46.5% on run
-sign7's supply network solved again, runs/em_grid.rst). The table gives each target of the
+electromigration was last measured on run sign7. Changes made after run
+sign8 have not yet been part of a whole run that reached the final
+database: the step that widens the trunk's pin stubs (3e597f6; 0 of 93
+narrow on a copy of run sign8's database), TopMetal1 straps at half the
+pitch (b8076bf; 46.5% on run sign7's supply network solved again,
+runs/em_grid.rst), tree cells moved out of the memory channels with
+leaf-gate copies at far flops (c562946; 19 clock pins over 150 ps at global
+route against 93, runs/clock_tree.rst, "Tree cells at the channel ends"),
+and a second global route where the antenna repair leaves none (e6970e9).
+Run sign9 carried the first two and stopped before detailed routing. The
+table gives each target of the
 specification against the latest measured figure, with the commit and run
 behind it. Figures marked "guides" rest on global-route parasitics, all
 others on extraction of the routed chip.
@@ -71,7 +81,7 @@ others on extraction of the routed chip.
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | b2f54f0, run sign8 | met |
 | LVS | clean | 28 of 28 items passed | b2f54f0, run sign8 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | b2f54f0, run sign8 | met |
-| Sign-off | SIGNOFF PASS | slack and electrical failed only on run sign7's stale pending rows (run sign8q without them: both pass); clocks open; drc, lvs and routing passed; mutants, gatesim, power and ir still running when this table was written | b2f54f0, run sign8 | open |
+| Sign-off | SIGNOFF PASS | slack and electrical failed only on run sign7's stale pending rows (run sign8q without them: both pass); clocks open; drc, lvs and routing passed; mutants, gatesim, power and ir had not finished when the run was stopped, so the run has no verdict; run sign9 (9fd4127) stopped in global route (EST-0005 after the antenna repair) | b2f54f0, run sign8; 9fd4127, run sign9 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign8 the
 floorplan, clock-tree, trunk, top-layer, four-state reset, scan shift, memory
