@@ -143,3 +143,58 @@ e94937b is trial g9's: up to five rounds, a second legalization bound of
 one more round and antenna repair after the first antenna repair while
 setup is missed. Run sign7g routes trial g9's database; its figures are in
 the sign-off record.
+
+Legalization in the repair rounds
+---------------------------------
+
+In runs sign8, sign9 and sign10 the legalization after each round's repair
+on the guides failed within both of its bounds and then moved cells up to
+452 um without one (runs/signoff_run.rst, "Run sign9"). The first round of
+run sign8 was reproduced from its tree-stage database with the flow's own
+global route and repair (80,952 cells locked, 1,192 added, 244 resized, 412
+moves over 60 um, farthest 260.5 um, -3.534 ns after the incremental route,
+against sign8's logged 416, 260.5 um and -3.520 ns), and the database was
+saved ahead of the legalization.
+
+Legalized alone, 309 free cells failed the bound of 60 by 20 um (5 rows)
+and 79 failed 150 by 40 um (10 rows). They fall into three groups:
+
+- 267 of the 1,436 free cells stood inside macro halos, at a median 31.7 um
+  from the nearest row, since the rows are cut at the 40 um halos. They made
+  111 of the 309 failures.
+- West of the memory column (x = 800 to 1,160 um, y = 1,450 to 1,700 um) the
+  rows were 90% full at the tree stage, and the repair put 321 free cells
+  there, 212 of them hold delay cells (``sg13g2_dlygate4sd3_1``) and 33
+  ``sg13g2_buf_8``.
+- The 40 um strip between the column's halo and the core's east edge held 95
+  free cells, 80 of them hold delay cells, and made 52 of the 79 failures at
+  the wider bound.
+
+Of the 412 long moves, 316 were delay cells and 51 ``sg13g2_buf_8``.
+
+The moves are not where the repair is lost. On placement parasitics setup
+went from -0.316 ns before legalization to -0.506 ns after it, and the
+incremental route then took it to -3.534 ns at ``u_corr``'s
+``curvature_sum``, in the congested grid of the session. The same reroute
+from the saved database, in an empty grid, read -0.188 ns.
+
+Two legalizations were tried in full sessions, one each:
+
+===========================================  =========  ===========  ===========  ==========
+Legalization of round 1                      Over 60um  Farthest     Setup WNS    Setup TNS
+===========================================  =========  ===========  ===========  ==========
+Flow (60 x 20, 150 x 40, then no bound)      412        260.5 um     -3.534 ns    -92.3 ns
+A: halo cells to the nearest row, then       226        197.8 um     -3.855 ns    -147.3 ns
+locked cells freed within 20, 40 and 80 um
+of each failure
+B: halo cells to the nearest row, locked     242        184.8 um     -6.260 ns    -55.0 ns
+cells within 10 um of each new cell freed
+===========================================  =========  ===========  ===========  ==========
+
+Both shortened the moves, but 163 of variant A's long moves were old logic
+cells pushed out of the east strip, and both lost more setup after the
+reroute and took 2.5 to 3 times as long, so neither was taken. The causes
+to work on are where the hold repair puts its delay cells (room in the area
+west of the column and in the east strip at the tree stage) and the nets on
+the ``curvature_sum`` path that the reroute lengthens, which were not read.
+Only round 1 was run.
