@@ -178,23 +178,36 @@ incremental route then took it to -3.534 ns at ``u_corr``'s
 ``curvature_sum``, in the congested grid of the session. The same reroute
 from the saved database, in an empty grid, read -0.188 ns.
 
-Two legalizations were tried in full sessions, one each:
+Two legalizations, and the round without its hold repair on the guides,
+were tried in full sessions, one each. Variant A moves the cells left in
+halos to the nearest row and then frees the locked cells within 20, 40 and
+80 um of each failure in turn; variant B moves the halo cells and frees the
+locked cells within 10 um of each new cell.
 
-===========================================  =========  ===========  ===========  ==========
-Legalization of round 1                      Over 60um  Farthest     Setup WNS    Setup TNS
-===========================================  =========  ===========  ===========  ==========
-Flow (60 x 20, 150 x 40, then no bound)      412        260.5 um     -3.534 ns    -92.3 ns
-A: halo cells to the nearest row, then       226        197.8 um     -3.855 ns    -147.3 ns
-locked cells freed within 20, 40 and 80 um
-of each failure
-B: halo cells to the nearest row, locked     242        184.8 um     -6.260 ns    -55.0 ns
-cells within 10 um of each new cell freed
-===========================================  =========  ===========  ===========  ==========
+=======================================  =========  ===========  ===========  ==========
+Round 1                                  Over 60um  Farthest     Setup WNS    Setup TNS
+=======================================  =========  ===========  ===========  ==========
+Flow (60 x 20, 150 x 40, then no bound)  412        260.5 um     -3.534 ns    -92.3 ns
+Variant A                                226        197.8 um     -3.855 ns    -147.3 ns
+Variant B                                242        184.8 um     -6.260 ns    -55.0 ns
+Flow, no hold repair on the guides       74         185.2 um     -3.762 ns    -61.7 ns
+=======================================  =========  ===========  ===========  ==========
 
-Both shortened the moves, but 163 of variant A's long moves were old logic
+The round without its hold repair (``LDG_GRT_HOLD=0``) added 460 cells
+instead of 1,192 and left hold at -0.781 ns, and its setup after the reroute
+was no better, so the delay cells are not the cause of the loss either. Its
+worst endpoint was ``u_tone_sine``'s ``A_ADDR[4]`` at -3.76 ns, behind the
+repair buffer ``wire13187`` (``sg13g2_buf_8``) that the repair had put at
+(1,528.32, 1,443.96) um, over the memory column, and that legalization moved
+185 um north into the strip between ``u_tone_sine`` and ``u_corr_sine``. In
+the first session the farthest move was also a repair buffer on
+``u_tone_sine``'s pins (``wire13390``, 260.5 um).
+
+Variants A and B shortened the moves, but 163 of variant A's long moves were old logic
 cells pushed out of the east strip, and both lost more setup after the
-reroute and took 2.5 to 3 times as long, so neither was taken. The causes
-to work on are where the hold repair puts its delay cells (room in the area
-west of the column and in the east strip at the tree stage) and the nets on
-the ``curvature_sum`` path that the reroute lengthens, which were not read.
-Only round 1 was run.
+reroute and took 2.5 to 3 times as long, so neither was taken. The cause
+to work on is the repair's buffers on the nets to the column's memory pins,
+which the repair places over the memories, where there is no row, and which
+legalization then moves to the nearest strip. The nets on the
+``curvature_sum`` path that the reroute lengthens were not read. Only round 1
+was run.
