@@ -211,3 +211,72 @@ which the repair places over the memories, where there is no row, and which
 legalization then moves to the nearest strip. The nets on the
 ``curvature_sum`` path that the reroute lengthens were not read. Only round 1
 was run.
+
+Detours in the reroute
+----------------------
+
+A second reproduction of run sign8's first round (2 threads; -3.268 ns and
+-77.9 ns after the reroute, against sign8's -3.520 and -83.3 ns) dumped the
+global-route length of every net before the repair, before legalization and
+after the reroute, with the arrivals at every pin. Only the 2,473 nets with a
+moved, resized or added cell were routed again, and every other net kept its
+route. Of those, 168 grew by more than 200 um, adding 110 mm of route while
+their half-perimeters grew by 13 mm.
+
+The table below gives the nets on the 20 worst paths after the reroute
+(lengths in um).
+
+=========================  =======  ========  =======  ==========================================
+Net                        Before   Before    After    Why it was routed again
+                           repair   reroute   reroute
+=========================  =======  ========  =======  ==========================================
+``dout_corr_sine[6]``      742      742       3,650    a resized scan flop on it moved 25 um
+``u_tone_sine/net13698``   new      194       2,023    new ``wire13187`` moved 185 um over
+                                                       ``u_tone_sine``
+``u_tone_sine/net13186``   new      338       3,262    the same move
+=========================  =======  ========  =======  ==========================================
+
+``dout_corr_sine[6]`` alone gives 19 of the 20 worst paths and 84% of the
+failing total (-65.2 of -77.9 ns): its pins run along the column's west
+side, and its first route passed the 80 um gap between ``u_coef`` and the
+column, while the reroute in the full grid went round (half-perimeter 604 to
+629 um). About 95% of the delay added on the 20 worst paths sits on nets
+whose route grew while their half-perimeter did not; the moves themselves
+add almost nothing. Over all rerouted nets, 63 added more than 0.2 ns by a
+detour, 43 of them with no cell moved more than 60 um, and 75 by cells that
+moved 100 to 260 um. Four cells were legalized across a memory.
+
+The hold at the guides, which brings the round's 725 to 923 delay cells,
+comes mainly from one clock net. ``clknet_7_111__leaf_u_core/clk_run`` feeds
+the leaf buffers of the four upper memories (``u_tone_sine``,
+``u_corr_sine``, ``u_tone_state``, ``u_tone_param``) across the column and is
+routed over 3,751 um against a half-perimeter of 901 to 1,116 um in runs
+sign8, sign9 and sign10 alike, so c562946 does not change it (it leaves cells
+that drive a memory where they are). On the guides its stage takes 1.56 ns at
+the slow corner against about 0.23 ns for a normal stage. 403 of the 459
+hold violations before the repair are inputs of those memories (97% of the
+hold total, capture clock a median 0.80 ns after launch, at most 1.80 ns),
+and 381 of the 726 new delay cells serve them.
+
+The changes that follow from this, each to be judged at global route, are:
+
+1. Reroute detours: after the incremental route, route again first the nets
+   that grew by more than twice and 300 um while their half-perimeter did
+   not, or keep a resized cell in place where its new master fits. The
+   measure is the count and added length of such nets after round 1 (168,
+   110 mm) and the slack after the reroute within 0.3 ns of that after the
+   repair.
+2. No cell legalized across a memory: a repair buffer left in a halo goes to
+   a row on the side of its net's pins (``wire13187`` went 185 um north
+   although a row lay 26 um south). The measure is the moves across a macro
+   (4, want none).
+3. The upper memories' clock: their leaf buffers fed from the open end of
+   their channel or by a net that crosses no memory. The measure is that
+   net's guide length against its half-perimeter, the hold violations before
+   the round's repair (459) and the delay cells that it adds (725). The run
+   without the hold repair shows that this alone does not make the rounds
+   converge.
+
+None of these was tried. Rounds after the first, the congestion map of the
+gap beside ``u_coef`` and the hold of runs sign9 and sign10 by endpoint were
+not read.

@@ -74,3 +74,4 @@ sign9,66905 cells,5_1_grt stopped by EST-0005 after the antenna repair (5 rounds
 legal1,66905 cells,5_1_grt round 1 of sign8 reproduced; two legalizations of the repair (not taken),66905,1686.72,,,-3.534,-92.3,-0.040,,,,global_route.rst
 nohold1,66905 cells,5_1_grt round 1 of sign8 reproduced without the hold repair on the guides (LDG_GRT_HOLD=0),66905,1686.72,,,-3.762,-61.7,-0.781,,,,global_route.rst
 sign10,66905 cells,5_1_grt rounds 1-2 (stopped with the session in round 3),66905,1686.72,,,-4.068,-483.8,,,,,signoff_run.rst
+reroute1,66905 cells,5_1_grt round 1 of sign8 reproduced with net lengths before and after the reroute (diagnosis),66905,1686.72,,,-3.268,-77.9,,,,,global_route.rst
