@@ -380,6 +380,16 @@ one round earlier, with hold at +0.100 ns throughout. The antenna repair
 then cost 0.34 ns and round 6 (its legalization moved a cell 186.8 um)
 got back only 0.07 ns, so the stage ended 0.28 ns short of run sign11's,
 within the 5% bar but not met. The stage took 42 minutes. The setting stays
-off (``LDG_GRT_LONG_NET ?= 0``) until the antenna step after it is
-understood; the paths after the antenna repair were not read in this
-session.
+off (``LDG_GRT_LONG_NET ?= 0``) until a whole run has used it.
+
+A fresh global route of trial t24's stage result (its 5_1_grt.odb, the
+stage's own layer adjustments and layer RC, the same router options as the
+stage's first route, functional-mode constraints, slow and fast corners,
+OpenROAD with 4 threads) reads a worst setup slack of -0.070 ns (TNS
+-0.070 ns) on two endpoints: u_ring ``resp_data_q[14]`` at -0.066 ns and
+lane 1 ``acc_sum[33]`` at -0.003 ns. The stage's own -0.276 ns is read on
+the routes of its last incremental reroute; on a route made afresh the same
+placement reads 0.21 ns better. Which nets the incremental routes lengthened
+was not read. Run sign13 therefore takes trial t24's stage
+result on to detailed routing, the routed ECO and sign-off
+(runs/signoff_run.rst).
