@@ -100,16 +100,20 @@ final: route
 # that leaves the worst slack (setup or hold, on its own extraction) below the
 # last round's is undone, and the rounds end there: in run sign12, rounds 4
 # and 5 on run sign11's database went from -0.084 to -0.631 and -5.731 ns
-# (runs/signoff_run.rst, "Run sign12").
+# (runs/signoff_run.rst, "Run sign12"). In run sign13 the leaf-gate buffers
+# took round 1 from -0.262 to -6.647 ns (-1.417 ns with the slow-stage buffers
+# as well), against -0.046 ns without either, so both are off by default.
+# Run sign13 ran two rounds (its round 3 was stopped for time, and run as
+# trial t26 on its database).
 ECO_SETUP        ?= 1
 ECO_CLOCK        ?= 0
 ECO_DRV          ?= 0
 ECO_SETUP_MARGIN ?= 0.03
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_HOLD_ARGS    ?=
-ECO_LEAF         ?= 1
-ECO_LONG_SLEW    ?= 0.8
-ECO_ROUNDS       ?= 5
+ECO_LEAF         ?= 0
+ECO_LONG_SLEW    ?= 0
+ECO_ROUNDS       ?= 2
 ECO_FIRST        ?= 1
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \

@@ -156,9 +156,11 @@ export LDG_GRT_HOLD_SETUP_MARGIN ?= 0.3
 # the guides ahead of the design-rule repair (flow/grt_repair.tcl). 0 leaves
 # it out. On run sign11, 487 such gates drove over 250 um of routed wire, and
 # a reroute of one of them in the routed ECO cost up to 0.6 ns
-# (runs/signoff_run.rst, "Run sign12"). Trial t24 tried 250 um; off until a
-# whole run has used it.
-export LDG_GRT_LONG_NET ?= 0
+# (runs/signoff_run.rst, "Run sign12"). Run sign13 used 250 um (581 nets):
+# its routed ECO went from -0.262 ns to -0.046 ns in round 1 and -0.025 ns in
+# round 2, against run sign11's -0.229, -0.289 and -0.126 ns without it
+# (runs/signoff_run.rst, "Run sign13").
+export LDG_GRT_LONG_NET ?= 250
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

@@ -86,3 +86,9 @@ sign12,66905 cells,5_2_route ECO round 5 (24c2976; stopped before the fillers),6
 t22,66905 cells,5_2_route ECO round 4 on sign11's routed database with the leaf-gate buffers (sg13g2_buf_16) and hold only,66905,1686.72,,-0.231,,-1.514,,,,signoff_run.rst
 t23,66905 cells,5_2_route ECO round 4 on sign11's routed database with the slow-stage buffers and sizing only,66905,1686.72,,-0.395,,0.031,,,,signoff_run.rst
 t24,66905 cells,5_1_grt sign11's tree with LDG_GRT_LONG_NET=250 (581 long nets of drive-1 gates buffered; rounds met +0.003 in round 4; -0.276 after the antenna repair and round 6; not taken),66905,1686.72,,-0.276,-0.535,0.100,,,,global_route.rst
+sign13,66905 cells,5_2_route router's result from trial t24's global route (LDG_GRT_LONG_NET=250),66905,1686.72,,-0.262,,0.011,,,,signoff_run.rst
+t27,66905 cells,5_2_route ECO round 1 on sign13's router result with leaf-gate and slow-stage buffers (66fd603 defaults; stopped),66905,1686.72,,-1.417,-47.247,-0.206,,,,signoff_run.rst
+t28,66905 cells,5_2_route ECO round 1 on sign13's router result with leaf-gate buffers only (stopped),66905,1686.72,,-6.647,-70.186,0.043,,,,signoff_run.rst
+sign13,66905 cells,5_2_route ECO round 1 without leaf-gate or slow-stage buffers,66905,1686.72,,-0.046,-0.046,0.042,,,,signoff_run.rst
+sign13,66905 cells,5_2_route ECO round 2 (round 3 stopped for time),66905,1686.72,,-0.025,-0.035,0.042,,,,signoff_run.rst
+t26,66905 cells,5_2_route ECO round 3 on sign13's round-2 database (not taken),66905,1686.72,,-0.053,-0.061,0.042,,,,signoff_run.rst
