@@ -1,24 +1,21 @@
 # Bintulu-LDG
 
-**Not signed off.** The latest whole run to reach a verdict, sign11
-(6e727db, `make signoff`), ended `SIGNOFF FAIL`: 27 classes passed, slack
-failed on one endpoint (-0.084 ns at u_ring's resp_data_q[29], slow corner,
-behind a drive-1 NAND4 on a 310 um wire) and clocks stayed open on 14 clock
-pins over the 150 ps slew limit, all on the nets of 7 leaf gates with one
-far register each. Of the project's own scripts, the clock-tree script
-(skew 1.450 ns, insertion 3.701 ns) and the EM script that reads sign-off's
-per-resistor currents (71.8%) failed; the own EM solve read 20.3%. The
-routed ECO now buffers such leaf gates and such slow stages (24c2976,
-6062bd5). Run sign12 applied it to run sign11's routed database: the clock
-buffers left 1 pin over the slew limit (166 ps), but the reroutes of its two
-rounds in the ring's response logic took setup to -0.631 and then -5.731 ns,
-so it was stopped before sign-off; a round that makes the worst slack worse
-is now undone (runs/signoff_run.rst, "Run sign11" and "Run sign12").
-Buffering the long nets of drive-1 gates in the global-route repair
-(`LDG_GRT_LONG_NET`, trial t24) cut the first reroute's loss from -1.722 to
--0.371 ns, but the stage ended at -0.276 ns after the antenna repair, so it
-is off (runs/global_route.rst). The open items are listed under "Targets and measured results" and in
-`signoff/pending`. No release has been made.
+**Not signed off.** The latest whole run to reach a verdict, sign13
+(66fd603 with `LDG_GRT_LONG_NET=250 ECO_LEAF=0 ECO_LONG_SLEW=0` and two
+routed ECO rounds, the defaults since bb5cb9f), ended `SIGNOFF FAIL`: 27
+classes passed, slack failed on two endpoints (-0.025 ns at u_ring's
+resp_data_q[14], slow corner, 0.035 ns in all, behind four drive-1 fanout
+buffers) and clocks stayed open on 15 clock pins over the 150 ps slew limit
+(433.9 ps). Run sign11 (6e727db) had read -0.084 ns on one endpoint and 14
+pins (497.5 ps). The buffers on long nets of drive-1 gates at global route
+cut the routed ECO's first-round miss from -0.289 ns (run sign11) to
+-0.046 ns; the leaf-gate clock buffers of the routed ECO took the same round
+to -1.417 ns (with the slow-stage buffers) and -6.647 ns (without), so they
+are off (runs/signoff_run.rst, "Run sign13"). Of the project's own scripts,
+the clock-tree script (slow skew 1.353 ns, insertion 3.594 ns) fails, and the
+EM script that reads sign-off's per-resistor currents fails for the reason
+in its pending row. The open items are listed under "Targets and measured
+results" and in `signoff/pending`. No release has been made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -32,7 +29,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign11 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign13 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -41,51 +38,53 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run with a verdict is sign11:
-`make signoff RUN=sign11 FLOW_THREADS=8` in a copy of run sign10's clone
-brought to 6e727db, which resumed from run sign10's tree database (nothing
-before global route differs between the two commits). It is the first
-whole run with the tree cells at the memory channels' ends and leaf-gate
-copies at far flops (c562946), the trunk stub widening (3e597f6) and the
-TopMetal1 straps at half pitch (b8076bf), and the first with the
-timing-driven global route (6e727db). Its sign-off gave `SIGNOFF FAIL`
-(slack failed, clocks open, 27 classes passed). The table gives each target
-of the specification against the latest measured figure, with the commit
-and run behind it. Figures marked "guides" rest on global-route parasitics,
-all others on extraction of the routed chip.
+The chip is not signed off. The latest whole run with a verdict is sign13:
+trial t24's global-route stage (run sign11's tree database with
+`LDG_GRT_LONG_NET=250`, 8 threads) taken on by `make views` and the routed
+ECO with `ECO_LEAF=0 ECO_LONG_SLEW=0` (7 threads, two rounds; a third was
+stopped for time, and trial t26 showed it would have been undone), then
+`signoff run signoff/ldg_chip.toml --record` and the project's scripts, in a
+copy of run sign11's clone brought to 66fd603. Those settings are the
+defaults since bb5cb9f. Its sign-off gave `SIGNOFF FAIL` (slack failed,
+clocks open, 27 classes passed). The table gives each target of the
+specification against the latest measured figure, with the commit and run
+behind it. Figures marked "guides" rest on global-route parasitics, all
+others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup -0.084 ns, one endpoint (u_ring cmd_q[75] to resp_data_q[29], through u_ring/_2102_, a sg13g2_nand4_1 driving 115 fF over 310 um with 2.06 ns of slew); shift +0.397 ns; typical +2.793 ns (sign-off's slack check, 75 of 78) | 6e727db, run sign11 | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.004 ns on the guides after five repair rounds and the antenna repair (timing-driven global route); the three routed ECO rounds then read -0.289, -0.126 and -0.084 ns on their extraction | 6e727db, run sign11 | met |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.031 ns fast | 6e727db, run sign11 | met |
-| Capture mode at speed | met | capture setup -0.084 ns slow, the functional endpoint above | 6e727db, run sign11 | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.701 ns slow, 1.545 ns fast (own script on sign-off's extraction); run sign8 read 3.853 ns | 6e727db, run sign11 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.450 ns slow, 0.575 ns fast (own script); run sign8 read 1.539 ns | 6e727db, run sign11 | open |
-| Clock-pin slew | 150 ps at the typical corner | 14 of 8,670 pins over, worst 497.5 ps at u_ring's cmd_q[11], all on the nets of 7 leaf gates with a register 142 to 467 um away; port skew in capture 0.351 ns against 0.5, met (sign-off's clocks check, 28 of 32); run sign8: 20 pins (819 ps), port skew 0.814 ns | 6e727db, run sign11 | open |
-| Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 6e727db, run sign11 | met |
+| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup -0.025 ns, two endpoints, 0.035 ns in all (u_ring cmd_q[72] to resp_data_q[14], through four sg13g2_buf_1 fanout buffers on about 90 fF each and a sg13g2_a221oi_1 on 56 fF); shift +0.544 ns; typical +3.200 ns (sign-off's slack check, 75 of 78); run sign11: -0.084 ns, one endpoint | 66fd603, run sign13 | open |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.276 ns on the guides after the stage's last incremental reroute (-0.070 ns on a fresh global route of the same placement); detailed routing -0.262 ns, the two routed ECO rounds -0.046 and -0.025 ns on their extraction | 66fd603, run sign13 | met |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.042 ns fast | 66fd603, run sign13 | met |
+| Capture mode at speed | met | capture setup -0.025 ns slow, the functional endpoints above | 66fd603, run sign13 | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.594 ns slow, 1.500 ns fast (own script on sign-off's extraction); run sign11 read 3.701 ns | 66fd603, run sign13 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.353 ns slow, 0.531 ns fast (own script); run sign11 read 1.450 ns | 66fd603, run sign13 | open |
+| Clock-pin slew | 150 ps at the typical corner | 15 of 8,670 pins over, worst 433.9 ps at u_ring's cmd_q[11] (not broken down by gate for this run); port skew met in every mode, worst 0.316 ns in capture against 0.5 (sign-off's clocks check, 28 of 32); run sign11: 14 pins (497.5 ps), all on the nets of 7 leaf gates with a register 142 to 467 um away | 66fd603, run sign13 | open |
+| Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign13 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 81,801 placed (placed_cells); NS_ORDER 5 | 6e727db, run sign11 | met |
-| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 6e727db, run sign11 | met |
-| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 6e727db, run sign11 | met |
-| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 6e727db, run sign11 | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 6e727db, run sign11 | met |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | 4.514 mV (0.418%) at 94.48 mW, sign-off's ir check 2 of 2; own solve VDD 4.431 mV (0.41%), VSS 5.453 mV (0.50%) at 1 x power | 6e727db, run sign11 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py): VDD 20.3% (Metal1 0.44 um rail), VSS 19.7%, with the TopMetal1 straps at 25.2 um; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, VSS 60.6%, FAIL (pending row `supply_em`, reason "tool:") | 6e727db, run sign11 | open (tool) |
-| Clock trunks | twice minimum width or more | 0 of 30 trunk segments on 3 nets below twice minimum width (own script; flow/trunk_width.tcl widened 2 of 2 stubs) | 6e727db, run sign11 | met |
-| Idle power | 15% of full load or less | 14.3% (6.139 mW idle, 43.079 mW at full load, standard cells; own script) | 6e727db, run sign11 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts); sign-off's gatesim 24 of 24 | 6e727db, run sign11 | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,205,245 (own script) | 6e727db, run sign11 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 6e727db, run sign11 | met |
-| LVS | clean | 28 of 28 items passed | 6e727db, run sign11 | met |
-| DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 6e727db, run sign11 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: slack failed (one endpoint, -0.084 ns), clocks open (clock-pin slew), 27 classes passed, among them mutants, gatesim, power, ir, drc, lvs and routing | 6e727db, run sign11 | open |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,299 placed (placed_cells); NS_ORDER 5 | 66fd603, run sign13 | met |
+| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 66fd603, run sign13 | met |
+| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 66fd603, run sign13 | met |
+| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 66fd603, run sign13 | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 66fd603, run sign13 | met |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign13 | met |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, VSS 60.6%, FAIL, the same as on run sign11 (pending row `supply_em`, reason "tool:") | 66fd603, run sign13 | open (tool) |
+| Clock trunks | twice minimum width or more | 0 of 36 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | 66fd603, run sign13 | met |
+| Idle power | 15% of full load or less | 14.2% (6.138 mW idle, 43.095 mW at full load, standard cells; own script) | 66fd603, run sign13 | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts); sign-off's gatesim 24 of 24 | 66fd603, run sign13 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,211,890 (own script) | 66fd603, run sign13 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign13 | met |
+| LVS | clean | 28 of 28 items passed | 66fd603, run sign13 | met |
+| DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign13 | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: slack failed (two endpoints, -0.025 ns), clocks open (clock-pin slew), 27 classes passed, among them mutants, gatesim, power, ir, drc, lvs and routing | 66fd603, run sign13 | open |
 
-Open items with their figures stand in `signoff/pending`. On run sign11
-the floorplan, clock-tree, trunk, EM, TopMetal2, idle-power, four-state
-reset and scan scripts ran on its final database and netlist, those after
-the EM script in the run's clone after the run's own `make signoff` had been
-stopped there. The supply EM figure that the project stands on is its own
+Open items with their figures stand in `signoff/pending`. On run sign13
+the memory BIST, four-state reset and scan scripts and the activity run of
+the idle-power script ran beside sign-off, and the floorplan, clock-tree,
+trunk, top-layer, TopMetal2, EM solve, bad-input netlist runs, views
+comparison (largest difference 0.0 ps over 12 modes and corners), EM and
+idle-power scripts and the delivery reports after it, on its final database
+and netlist. The supply EM figure that the project stands on is its own
 solve of sign-off's supply network (`signoff/solve_em.py`): the per-resistor
 currents that sign-off's static analysis writes do not meet Kirchhoff's law
 and carry rail current through the cells' 0.26 um pin stubs
