@@ -91,13 +91,10 @@ and carry rail current through the cells' 0.26 um pin stubs
 (runs/sign6_supply_em.rst, section 2). `signoff/check_em.py`, which judges
 those currents, stays in the scripts and fails; its pending row gives the
 reason as a fault of the tool's output. The delivery reports
-runs/sign11_ir_drop.rst (with its drop map), runs/sign11_supply_em.rst and
-runs/sign11_idle_power.rst were written by `make reports RUN=sign11
-COMMIT=6e727db` on run sign11's database and sign-off folder. The memory
-BIST script, the top-layer script, the bad-input runs of the scan and BIST
-scripts on the final netlist and the hand-off views' read-back comparison
-(largest difference 0.0 ps over 12 modes and corners) passed on run sign11
-too.
+runs/sign13_ir_drop.rst (with its drop map), runs/sign13_supply_em.rst and
+runs/sign13_idle_power.rst were written by `make reports RUN=sign13` (commit
+66fd603) on run sign13's database and sign-off folder; run sign11's
+(runs/sign11_*.rst) stay for comparison.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
