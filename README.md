@@ -198,13 +198,18 @@ parasitics in up to five rounds (`flow/grt_repair.tcl`), each legalizing
 only the new and resized cells and rerouting only the changed nets, with
 test-mode setup (the ring and TDM inputs timed against clk) repaired in each
 round, and one more round after the antenna repair while setup is missed.
+Ahead of each round's design-rule repair, the net of each drive-1 logic gate
+that spans more than 250 um gets a sg13g2_buf_4 beside the gate
+(`LDG_GRT_LONG_NET`, runs/global_route.rst and run sign13).
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
-extraction in rounds (`ECO=0` leaves them out): leaf gates with a register
-more than 100 um away get a sg13g2_buf_8 after them (`ECO_LEAF`), each
-output over 0.8 ns of slew on a path under the setup margin gets a
-sg13g2_buf_4 beside its driver (`ECO_LONG_SLEW`), setup in every mode at both
+extraction in rounds (`ECO=0` leaves them out). Two optional steps are off
+by default since run sign13, where they took the first round from -0.046 ns
+to -1.417 and -6.647 ns: a sg13g2_buf_8 after each leaf gate with a register
+more than 100 um away (`ECO_LEAF=1`), and a sg13g2_buf_4 beside the driver of
+each output over `ECO_LONG_SLEW` ns of slew on a path under the setup margin.
+Setup in every mode at both
 corners is repaired by sizing and pin swaps, then hold with a margin of 0.03 ns,
 legalizing new and resized cells (cells within 10 um of them may move, cells
 on clock nets never) and routing only the changed nets. Its clock-tree edits
@@ -215,7 +220,8 @@ in trial 5; in trial 6 on run sign7g they stayed joined (sign-off's routing
 check 5 of 5), hold closed and setup read -0.243 ns, because the reroute of
 the changed nets gave another path of the same register a detour. Rounds
 therefore go on, each from the last one's result, until the round's own
-extraction meets setup and hold, five at most (runs/routed_eco.rst); a
+extraction meets setup and hold, two by default (`ECO_ROUNDS`; run sign13's
+third round, trial t26, read worse than its second; runs/routed_eco.rst); a
 round that leaves the worst slack below the last round's is undone and ends
 them (run sign12, runs/signoff_run.rst). `ECO_FIRST` resumes the rounds on a
 routed database that earlier rounds already repaired. It extracts in a session of its
