@@ -92,3 +92,4 @@ t28,66905 cells,5_2_route ECO round 1 on sign13's router result with leaf-gate b
 sign13,66905 cells,5_2_route ECO round 1 without leaf-gate or slow-stage buffers,66905,1686.72,,-0.046,-0.046,0.042,,,,signoff_run.rst
 sign13,66905 cells,5_2_route ECO round 2 (round 3 stopped for time),66905,1686.72,,-0.025,-0.035,0.042,,,,signoff_run.rst
 t26,66905 cells,5_2_route ECO round 3 on sign13's round-2 database (not taken),66905,1686.72,,-0.053,-0.061,0.042,,,,signoff_run.rst
+t29,66905 cells,5_2_route ECO round 3 with ECO_SETUP_MARGIN=0.15 on sign13's round-2 database (4 cells upsized; met),66905,1686.72,,0.007,0.000,0.042,,,,signoff_run.rst

@@ -11,7 +11,10 @@ pins (497.5 ps). The buffers on long nets of drive-1 gates at global route
 cut the routed ECO's first-round miss from -0.289 ns (run sign11) to
 -0.046 ns; the leaf-gate clock buffers of the routed ECO took the same round
 to -1.417 ns (with the slow-stage buffers) and -6.647 ns (without), so they
-are off (runs/signoff_run.rst, "Run sign13"). Of the project's own scripts,
+are off (runs/signoff_run.rst, "Run sign13"). One further ECO round with a
+setup margin of 0.15 ns (trial t29, on run sign13's database) met setup at
++0.007 ns and hold at +0.042 ns on its own extraction; no sign-off has read
+that database yet. Of the project's own scripts,
 the clock-tree script (slow skew 1.353 ns, insertion 3.594 ns) fails, and the
 EM script that reads sign-off's per-resistor currents fails for the reason
 in its pending row. The open items are listed under "Targets and measured
