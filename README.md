@@ -224,7 +224,8 @@ check 5 of 5), hold closed and setup read -0.243 ns, because the reroute of
 the changed nets gave another path of the same register a detour. Rounds
 therefore go on, each from the last one's result, until the round's own
 extraction meets setup and hold, two by default (`ECO_ROUNDS`; run sign13's
-third round, trial t26, read worse than its second; runs/routed_eco.rst); a
+third round, trial t26, read worse than its second; runs/routed_eco.rst and
+runs/signoff_run.rst, "Run sign13"); a
 round that leaves the worst slack below the last round's is undone and ends
 them (run sign12, runs/signoff_run.rst). `ECO_FIRST` resumes the rounds on a
 routed database that earlier rounds already repaired. It extracts in a session of its
