@@ -104,16 +104,21 @@ final: route
 # took round 1 from -0.262 to -6.647 ns (-1.417 ns with the slow-stage buffers
 # as well), against -0.046 ns without either, so both are off by default.
 # Run sign13 ran two rounds (its round 3 was stopped for time, and run as
-# trial t26 on its database).
+# trial t26 on its database). The setup repair stops once its estimate meets
+# ECO_SETUP_MARGIN, and each round's reroute then lost 0.06 to 0.10 ns in run
+# sign13 at 0.03 ns; a third round at 0.15 ns on its database (trial t29) met
+# setup at +0.007 ns on its extraction, and sign-off read the same (run
+# sign14), so 0.15 ns and three rounds are the defaults since then. No whole
+# run has used 0.15 ns from round 1 yet.
 ECO_SETUP        ?= 1
 ECO_CLOCK        ?= 0
 ECO_DRV          ?= 0
-ECO_SETUP_MARGIN ?= 0.03
+ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_HOLD_ARGS    ?=
 ECO_LEAF         ?= 0
 ECO_LONG_SLEW    ?= 0
-ECO_ROUNDS       ?= 2
+ECO_ROUNDS       ?= 3
 ECO_FIRST        ?= 1
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \

@@ -161,6 +161,10 @@ export LDG_GRT_HOLD_SETUP_MARGIN ?= 0.3
 # round 2, against run sign11's -0.229, -0.289 and -0.126 ns without it
 # (runs/signoff_run.rst, "Run sign13").
 export LDG_GRT_LONG_NET ?= 250
+# LDG_GRT_KEEP_REGISTERS=1 keeps every register at its size through the
+# repair on the guides, so that the legalizer does not move it away from its
+# leaf gate (flow/grt_repair.tcl).
+export LDG_GRT_KEEP_REGISTERS ?= 1
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

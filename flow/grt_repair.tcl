@@ -183,6 +183,32 @@ proc ldg_grt_round {round} {
   return [expr {min([sta::worst_slack_cmd max], $test_slack)}]
 }
 
+# Registers keep their size on the guides (LDG_GRT_KEEP_REGISTERS=1). A
+# register that the setup repair sized up (sg13g2_sdfrbpq_1 to _2) is no
+# longer locked around the legalizer, and when the bounded legalization
+# fails (DPL-0036 on 30 new cells in round 1 of trial t24) the unbounded one
+# moved 17 such registers 61 to 443 um away from the leaf gate that the tree
+# stage had put beside them: the 15 clk pins over the clock-pin slew limit in
+# run sign13 were every one on the net of such a register or its gate
+# (u_ring cmd_q[11], 443 um, 435 ps at the typical corner).
+# The register cells are taken out of the resizer's choice for the stage
+# rather than the registers marked untouchable: a buffer after a marked
+# driver is refused (RSZ-3003 at a scan lock-up latch's long net, first try
+# of trial t30).
+set ::ldg_kept_registers {}
+if {$::env(LDG_GRT_KEEP_REGISTERS)} {
+  foreach name {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1
+                sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1
+                sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
+    if {$name in $::env(DONT_USE_CELLS)} continue
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} { error "LDG: no Liberty cell $name to keep registers at their size" }
+    lappend ::ldg_kept_registers {*}$cells
+  }
+  set_dont_use $::ldg_kept_registers
+  puts "LDG: [llength $::ldg_kept_registers] register cells out of the resizer's choice on the guides"
+}
+
 # Run sign7 stopped at the third round's -0.683 ns; trial g9 on its tree
 # reached -0.097 ns in round 5.
 for {set round 1} {$round <= 5} {incr round} {
@@ -219,3 +245,4 @@ if {[sta::worst_slack_cmd max] < 0.0} {
   ldg_grt_summary "global route after round 6 and the antenna repair"
 }
 puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [expr {[ldg_test_mode_slack] * 1e9}]]
+if {[llength $::ldg_kept_registers] > 0} { unset_dont_use $::ldg_kept_registers }
