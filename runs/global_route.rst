@@ -393,3 +393,49 @@ placement reads 0.21 ns better. Which nets the incremental routes lengthened
 was not read. Run sign13 therefore takes trial t24's stage
 result on to detailed routing, the routed ECO and sign-off
 (runs/signoff_run.rst).
+
+Registers kept at their size
+----------------------------
+
+Run sign13's 15 clock-pin slew misses came from registers that the stage's
+setup repair sized up and its unbounded legalization then moved away from
+their leaf gates (runs/signoff_run.rst, "Run sign14"). With
+``LDG_GRT_KEEP_REGISTERS=1`` the stage takes every register cell that the
+flow does not already keep out (sg13g2_sdfrbpq, sdfrbp, dfrbpq, dfrbp,
+dlhq, dlhr, dllr and sdfbbp sizes, 26 Liberty cells over the two corners)
+out of the resizer's choice until its end, so that no register changes
+size or leaves its place there. The trials below all start from trial t24's
+tree-stage database (run sign11's tree) with ``LDG_GRT_LONG_NET=250``, in
+copies of run sign11's clone brought to d56cfbe with the change; the
+figures are the stage's worst setup slack (ns) on the guides after each
+round's incremental reroute.
+
+- Trial t30, first form: the registers marked untouchable instead
+  (``set_dont_touch``). The stage stopped in round 1 with RSZ-3003: the
+  long-net step's buffer after a scan lock-up latch (``ldg_scan_lockup_q_1``)
+  is refused behind an untouchable driver. Hence the Liberty-cell form.
+- Trial t30, Liberty-cell form (8 threads): round 1 -0.190 ns (trial t24:
+  -0.371 ns), round 4 -1.554 ns, where its four resized fanout buffers in
+  u_corr and u_ring found no room within 150 x 40 um and the unbounded
+  legalization moved them up to 188.5 um. Stopped in round 5 to try the
+  next form.
+- Trial t31, the same with the unchanged cells within 10 um of the new and
+  resized cells freed when the first bounded legalization fails, as in the
+  routed ECO (runs/grt_free_neighbours.diff, 8 threads). Round 1 freed 9,137
+  cells and still left 147 cells without room (wire and long-net buffers
+  placed over the memories, hold buffers in u_ring); the rounds read
+  -0.863, -3.069, -0.207, -0.249 and -0.208 ns, the antenna repair -2.103,
+  round 6 and the second antenna repair -0.855 ns (TNS -0.855). Freeing
+  the neighbours did not keep the unbounded legalization away and moved
+  more nets, so it was not kept.
+
+flow/leaf_span.tcl on each stage result:
+
+===================  ==========================  ===============
+Database             Leaf-gate nets with a        Farthest
+                     register over 100 um         register
+===================  ==========================  ===============
+t24 ``4_1_cts``      0 of 3,341                  83.7 um
+t24 ``5_1_grt``      8 of 3,341                  466.6 um
+t31 ``5_1_grt``      0 of 3,341                  83.7 um
+===================  ==========================  ===============

@@ -93,3 +93,6 @@ sign13,66905 cells,5_2_route ECO round 1 without leaf-gate or slow-stage buffers
 sign13,66905 cells,5_2_route ECO round 2 (round 3 stopped for time),66905,1686.72,,-0.025,-0.035,0.042,,,,signoff_run.rst
 t26,66905 cells,5_2_route ECO round 3 on sign13's round-2 database (not taken),66905,1686.72,,-0.053,-0.061,0.042,,,,signoff_run.rst
 t29,66905 cells,5_2_route ECO round 3 with ECO_SETUP_MARGIN=0.15 on sign13's round-2 database (4 cells upsized; met),66905,1686.72,,0.007,0.000,0.042,,,,signoff_run.rst
+sign14,66905 cells,6_final of trial t29's database (sign13 with a third ECO round at ECO_SETUP_MARGIN=0.15); sign-off OPEN (clocks: 15 clock-pin slew misses; slack passed),66905,1686.72,,0.007,0.000,0.042,,0,6022116,signoff_run.rst
+t30,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (Liberty-cell form); round 1 -0.190; round 4 -1.554 after unbounded legalization of four cells; stopped in round 5,66905,1686.72,,-1.554,,,,,,global_route.rst
+t31,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS and neighbours freed on failed legalization (not kept); no register over 100 um from its leaf gate,66905,1686.72,,-0.855,-0.855,0.100,,,,global_route.rst

@@ -1,24 +1,23 @@
 # Bintulu-LDG
 
-**Not signed off.** The latest whole run to reach a verdict, sign13
-(66fd603 with `LDG_GRT_LONG_NET=250 ECO_LEAF=0 ECO_LONG_SLEW=0` and two
-routed ECO rounds, the defaults since bb5cb9f), ended `SIGNOFF FAIL`: 27
-classes passed, slack failed on two endpoints (-0.025 ns at u_ring's
-resp_data_q[14], slow corner, 0.035 ns in all, behind four drive-1 fanout
-buffers) and clocks stayed open on 15 clock pins over the 150 ps slew limit
-(433.9 ps). Run sign11 (6e727db) had read -0.084 ns on one endpoint and 14
-pins (497.5 ps). The buffers on long nets of drive-1 gates at global route
-cut the routed ECO's first-round miss from -0.289 ns (run sign11) to
--0.046 ns; the leaf-gate clock buffers of the routed ECO took the same round
-to -1.417 ns (with the slow-stage buffers) and -6.647 ns (without), so they
-are off (runs/signoff_run.rst, "Run sign13"). One further ECO round with a
-setup margin of 0.15 ns (trial t29, on run sign13's database) met setup at
-+0.007 ns and hold at +0.042 ns on its own extraction; no sign-off has read
-that database yet. Of the project's own scripts,
-the clock-tree script (slow skew 1.353 ns, insertion 3.594 ns) fails, and the
-EM script that reads sign-off's per-resistor currents fails for the reason
-in its pending row. The open items are listed under "Targets and measured
-results" and in `signoff/pending`. No release has been made.
+**Not signed off.** The latest run to reach a verdict, sign14, ended
+`SIGNOFF OPEN` with 28 classes passed and one open: clocks, on 15 clock
+pins over the 150 ps slew limit at the typical corner (433.9 ps at u_ring's
+cmd_q[11]). Slack passed for the first time: setup +0.007 ns (slow), hold
++0.042 ns (fast). Run sign14 is run sign13's routed database (66fd603,
+`LDG_GRT_LONG_NET=250 ECO_LEAF=0 ECO_LONG_SLEW=0`, two routed ECO rounds,
+which had failed slack at -0.025 ns) with one more routed ECO round at a
+setup margin of 0.15 ns; it is not a whole run from a clean checkout
+(runs/signoff_run.rst, "Run sign14"). The clock-pin misses were traced to
+the global-route stage: its setup repair sized registers up, and the
+unbounded legalization that followed moved them up to 443 um from their
+leaf clock gates. `LDG_GRT_KEEP_REGISTERS=1`, now the default, keeps the
+registers at their size there; no sign-off has read a database made with
+it. Of the project's own scripts, the clock-tree script (slow skew
+1.353 ns, insertion 3.594 ns) fails, and the EM script that reads
+sign-off's per-resistor currents fails for the reason in its pending row.
+The open items are listed under "Targets and measured results" and in
+`signoff/pending`. No release has been made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -32,7 +31,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign13 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign14 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -41,47 +40,46 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest whole run with a verdict is sign13:
-trial t24's global-route stage (run sign11's tree database with
-`LDG_GRT_LONG_NET=250`, 8 threads) taken on by `make views` and the routed
-ECO with `ECO_LEAF=0 ECO_LONG_SLEW=0` (7 threads, two rounds; a third was
-stopped for time, and trial t26 showed it would have been undone), then
-`signoff run signoff/ldg_chip.toml --record` and the project's scripts, in a
-copy of run sign11's clone brought to 66fd603. Those settings are the
-defaults since bb5cb9f. Its sign-off gave `SIGNOFF FAIL` (slack failed,
-clocks open, 27 classes passed). The table gives each target of the
-specification against the latest measured figure, with the commit and run
-behind it. Figures marked "guides" rest on global-route parasitics, all
-others on extraction of the routed chip.
+The chip is not signed off. The latest run with a verdict is sign14: run
+sign13's routed database (trial t24's global-route stage on run sign11's
+tree database with `LDG_GRT_LONG_NET=250`, detailed routing and two routed
+ECO rounds with `ECO_LEAF=0 ECO_LONG_SLEW=0`) with a third ECO round at
+`ECO_SETUP_MARGIN=0.15` (trial t29), then `make views power-sources`,
+`signoff run signoff/ldg_chip.toml --record` and the project's scripts, in
+a copy of run sign11's clone brought to 66fd603. Its sign-off gave
+`SIGNOFF OPEN` (28 classes passed, clocks open). The table gives each
+target of the specification against the latest measured figure, with the
+commit and run behind it. Figures marked "guides" rest on global-route
+parasitics, all others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup -0.025 ns, two endpoints, 0.035 ns in all (u_ring cmd_q[72] to resp_data_q[14], through four sg13g2_buf_1 fanout buffers on about 90 fF each and a sg13g2_a221oi_1 on 56 fF); shift +0.544 ns; typical +3.200 ns (sign-off's slack check, 75 of 78); run sign11: -0.084 ns, one endpoint | 66fd603, run sign13 | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.276 ns on the guides after the stage's last incremental reroute (-0.070 ns on a fresh global route of the same placement); detailed routing -0.262 ns, the two routed ECO rounds -0.046 and -0.025 ns on their extraction | 66fd603, run sign13 | met |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.042 ns fast | 66fd603, run sign13 | met |
-| Capture mode at speed | met | capture setup -0.025 ns slow, the functional endpoints above | 66fd603, run sign13 | open |
-| Clock insertion from the pad | 3.5 ns or less | 3.594 ns slow, 1.500 ns fast (own script on sign-off's extraction); run sign11 read 3.701 ns | 66fd603, run sign13 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.353 ns slow, 0.531 ns fast (own script); run sign11 read 1.450 ns | 66fd603, run sign13 | open |
-| Clock-pin slew | 150 ps at the typical corner | 15 of 8,670 pins over, worst 433.9 ps at u_ring's cmd_q[11] (not broken down by gate for this run); port skew met in every mode, worst 0.316 ns in capture against 0.5 (sign-off's clocks check, 28 of 32); run sign11: 14 pins (497.5 ps), all on the nets of 7 leaf gates with a register 142 to 467 um away | 66fd603, run sign13 | open |
-| Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign13 | met |
+| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup +0.007 ns (u_ring cmd_q[65] to resp_data_q[10]); shift +0.573 ns; typical +3.175 ns (sign-off's slack check, 78 of 78); run sign13 before its third ECO round: -0.025 ns on two endpoints | 66fd603, run sign14 | met |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.276 ns on the guides after the stage's last incremental reroute (-0.070 ns on a fresh global route of the same placement); detailed routing -0.262 ns, the three routed ECO rounds -0.046, -0.025 and +0.007 ns on their extraction | 66fd603, run sign14 | met |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.042 ns fast | 66fd603, run sign14 | met |
+| Capture mode at speed | met | capture setup +0.007 ns slow, +1.930 ns typical | 66fd603, run sign14 | met |
+| Clock insertion from the pad | 3.5 ns or less | 3.594 ns slow, 1.501 ns fast (own script on sign-off's extraction), latest at u_ring cmd_q[11] and cmd_q[1], two registers that the global-route stage moved from their leaf gate; the next latest is 3.304 ns (own OpenSTA session); run sign11 read 3.701 ns | 66fd603, run sign14 | open |
+| Clock skew, main domain | 0.6 ns or less | 1.353 ns slow, 0.532 ns fast (own script); 464 clk pins arrive over 0.6 ns after the earliest (2.242 ns) at the slow corner; run sign11 read 1.450 ns | 66fd603, run sign14 | open |
+| Clock-pin slew | 150 ps at the typical corner | 15 of 8,670 pins over, worst 433.9 ps at u_ring's cmd_q[11], on the nets of 7 leaf gates each with one register 116 to 467 um away, moved there by the global-route stage's legalization after its setup repair sized them up (runs/signoff_run.rst, "Run sign14"); port skew met in every mode, worst 0.320 ns (ring_clk, against 1.5) (sign-off's clocks check, 28 of 32) | 66fd603, run sign14 | open |
+| Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign14 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,299 placed (placed_cells); NS_ORDER 5 | 66fd603, run sign13 | met |
-| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 66fd603, run sign13 | met |
-| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 66fd603, run sign13 | met |
-| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 66fd603, run sign13 | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 66fd603, run sign13 | met |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign13 | met |
-| Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, VSS 60.6%, FAIL, the same as on run sign11 (pending row `supply_em`, reason "tool:") | 66fd603, run sign13 | open (tool) |
-| Clock trunks | twice minimum width or more | 0 of 36 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | 66fd603, run sign13 | met |
-| Idle power | 15% of full load or less | 14.2% (6.138 mW idle, 43.095 mW at full load, standard cells; own script) | 66fd603, run sign13 | met |
-| Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts); sign-off's gatesim 24 of 24 | 66fd603, run sign13 | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,211,890 (own script) | 66fd603, run sign13 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign13 | met |
-| LVS | clean | 28 of 28 items passed | 66fd603, run sign13 | met |
-| DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign13 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: slack failed (two endpoints, -0.025 ns), clocks open (clock-pin slew), 27 classes passed, among them mutants, gatesim, power, ir, drc, lvs and routing | 66fd603, run sign13 | open |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,301 placed (placed_cells); NS_ORDER 5 | 66fd603, run sign14 | met |
+| DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 66fd603, run sign14 | met |
+| Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 66fd603, run sign14 | met |
+| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 66fd603, run sign14 | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 66fd603, run sign14 | met |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign14 | met |
+| Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, FAIL, the same as on runs sign11 and sign13 (pending row `supply_em`, reason "tool:") | 66fd603, run sign14 | open (tool) |
+| Clock trunks | twice minimum width or more | 0 of 36 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | 66fd603, run sign14 | met |
+| Idle power | 15% of full load or less | 14.2% (6.138 mW idle, 43.096 mW at full load, standard cells; own script) | 66fd603, run sign14 | met |
+| Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts); sign-off's gatesim 24 of 24 | 66fd603, run sign14 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,212,077 (own script) | 66fd603, run sign14 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign14 | met |
+| LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
+| DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: clocks open (clock-pin slew), 28 classes passed, among them slack, mutants, gatesim, power, ir, drc, lvs and routing | 66fd603, run sign14 | open |
 
-Open items with their figures stand in `signoff/pending`. On run sign13
+Open items with their figures stand in `signoff/pending`. On run sign14
 the memory BIST, four-state reset and scan scripts and the activity run of
 the idle-power script ran beside sign-off, and the floorplan, clock-tree,
 trunk, top-layer, TopMetal2, EM solve, bad-input netlist runs, views
@@ -94,10 +92,10 @@ and carry rail current through the cells' 0.26 um pin stubs
 (runs/sign6_supply_em.rst, section 2). `signoff/check_em.py`, which judges
 those currents, stays in the scripts and fails; its pending row gives the
 reason as a fault of the tool's output. The delivery reports
-runs/sign13_ir_drop.rst (with its drop map), runs/sign13_supply_em.rst and
-runs/sign13_idle_power.rst were written by `make reports RUN=sign13` (commit
-66fd603) on run sign13's database and sign-off folder; run sign11's
-(runs/sign11_*.rst) stay for comparison.
+runs/sign14_ir_drop.rst (with its drop map), runs/sign14_supply_em.rst and
+runs/sign14_idle_power.rst were written by `make reports RUN=sign14` (commit
+66fd603) on run sign14's database and sign-off folder; runs sign11's and
+sign13's (runs/sign11_*.rst, runs/sign13_*.rst) stay for comparison.
 
 The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
 at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
@@ -203,7 +201,12 @@ test-mode setup (the ring and TDM inputs timed against clk) repaired in each
 round, and one more round after the antenna repair while setup is missed.
 Ahead of each round's design-rule repair, the net of each drive-1 logic gate
 that spans more than 250 um gets a sg13g2_buf_4 beside the gate
-(`LDG_GRT_LONG_NET`, runs/global_route.rst and run sign13).
+(`LDG_GRT_LONG_NET`, runs/global_route.rst and run sign13). Registers keep
+their size through these rounds (`LDG_GRT_KEEP_REGISTERS=1`): resized
+registers are free in the round's legalization, and in run sign13's stage
+the unbounded legalization moved 17 of them up to 443 um from their leaf
+clock gates, which gave all 15 of its clock-pin slew misses
+(runs/signoff_run.rst, "Run sign14").
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
@@ -213,7 +216,9 @@ to -1.417 and -6.647 ns: a sg13g2_buf_8 after each leaf gate with a register
 more than 100 um away (`ECO_LEAF=1`), and a sg13g2_buf_4 beside the driver of
 each output over `ECO_LONG_SLEW` ns of slew on a path under the setup margin.
 Setup in every mode at both
-corners is repaired by sizing and pin swaps, then hold with a margin of 0.03 ns,
+corners is repaired by sizing and pin swaps to a margin of 0.15 ns
+(`ECO_SETUP_MARGIN`; 0.03 ns until run sign14, whose third round at 0.15 ns
+passed sign-off's slack check), then hold with a margin of 0.03 ns,
 legalizing new and resized cells (cells within 10 um of them may move, cells
 on clock nets never) and routing only the changed nets. Its clock-tree edits
 (`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
@@ -223,9 +228,10 @@ in trial 5; in trial 6 on run sign7g they stayed joined (sign-off's routing
 check 5 of 5), hold closed and setup read -0.243 ns, because the reroute of
 the changed nets gave another path of the same register a detour. Rounds
 therefore go on, each from the last one's result, until the round's own
-extraction meets setup and hold, two by default (`ECO_ROUNDS`; run sign13's
-third round, trial t26, read worse than its second; runs/routed_eco.rst and
-runs/signoff_run.rst, "Run sign13"); a
+extraction meets setup and hold, three at most by default (`ECO_ROUNDS`; run
+sign13's third round at a margin of 0.03 ns, trial t26, read worse than its
+second, and one at 0.15 ns met; runs/routed_eco.rst and runs/signoff_run.rst,
+"Run sign13" and "Run sign14"); a
 round that leaves the worst slack below the last round's is undone and ends
 them (run sign12, runs/signoff_run.rst). `ECO_FIRST` resumes the rounds on a
 routed database that earlier rounds already repaired. It extracts in a session of its
