@@ -429,6 +429,18 @@ round's incremental reroute.
   the neighbours did not keep the unbounded legalization away and moved
   more nets, so it was not kept.
 
+- Trial t32, the Liberty-cell form alone (d186e4e's flow/grt_repair.tcl,
+  6 threads): the rounds read -0.188 (TNS -1.600), -0.258, -0.148, -0.679
+  and -5.485 ns, the last after its legalization moved one cell 175.6 um
+  (the bounded legalization failed in every round); the antenna repair
+  left -5.485 ns, and round 6 with the second antenna repair -0.144 ns
+  (TNS -0.516), against trial t24's -0.276 ns (TNS -0.54) without the
+  change. Hold stayed at +0.100 ns. The stage took 52 minutes.
+
+The stage's result still swings by whole nanoseconds from round to round
+whenever the unbounded legalization moves a cell 150 um or more; keeping
+the registers removes the far registers but not that.
+
 flow/leaf_span.tcl on each stage result:
 
 ===================  ==========================  ===============
@@ -438,4 +450,5 @@ Database             Leaf-gate nets with a        Farthest
 t24 ``4_1_cts``      0 of 3,341                  83.7 um
 t24 ``5_1_grt``      8 of 3,341                  466.6 um
 t31 ``5_1_grt``      0 of 3,341                  83.7 um
+t32 ``5_1_grt``      0 of 3,341                  83.7 um
 ===================  ==========================  ===============

@@ -96,3 +96,4 @@ t29,66905 cells,5_2_route ECO round 3 with ECO_SETUP_MARGIN=0.15 on sign13's rou
 sign14,66905 cells,6_final of trial t29's database (sign13 with a third ECO round at ECO_SETUP_MARGIN=0.15); sign-off OPEN (clocks: 15 clock-pin slew misses; slack passed),66905,1686.72,,0.007,0.000,0.042,,0,6022116,signoff_run.rst
 t30,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (Liberty-cell form); round 1 -0.190; round 4 -1.554 after unbounded legalization of four cells; stopped in round 5,66905,1686.72,,-1.554,,,,,,global_route.rst
 t31,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS and neighbours freed on failed legalization (not kept); no register over 100 um from its leaf gate,66905,1686.72,,-0.855,-0.855,0.100,,,,global_route.rst
+t32,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (d186e4e; 6 threads); round 5 -5.485 after a 175.6 um legalization move; no register over 100 um from its leaf gate,66905,1686.72,,-0.144,-0.516,0.100,,,,global_route.rst
