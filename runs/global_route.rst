@@ -452,3 +452,14 @@ t24 ``5_1_grt``      8 of 3,341                  466.6 um
 t31 ``5_1_grt``      0 of 3,341                  83.7 um
 t32 ``5_1_grt``      0 of 3,341                  83.7 um
 ===================  ==========================  ===============
+
+Trial t31's stage result went on through detailed routing (8 threads, 60
+minutes; setup -1.081 ns, hold +0.009 ns on the routed ECO's extraction).
+Its router result (``5_2_route_drt.odb``), extracted at nominal RC with the
+flow's rules (flow/extract_nominal.tcl) and timed at the typical corner in
+the functional constraints (flow/clock_pin_slew.tcl, which reads 15 pins
+over and 435.6 ps on run sign14's routed database, as sign-off reads its
+final one), has no register clock pin over the 150 ps clock-pin slew limit:
+the worst of 8,680 is 135.3 ps (u_corr ``c2[17]``). Sign-off's
+clocks check has not read it; the routed ECO keeps every cell on a clock net
+locked, so its rounds do not move these registers.
