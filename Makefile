@@ -111,6 +111,8 @@ final: route
 # sign14), so 0.15 ns and three rounds are the defaults since then. No whole
 # run has used 0.15 ns from round 1 yet.
 ECO_SETUP        ?= 1
+# ECO_KEEP_REGISTERS=1 keeps every register at its size in the rounds (flow/eco.tcl).
+ECO_KEEP_REGISTERS ?= 1
 ECO_CLOCK        ?= 0
 ECO_DRV          ?= 0
 ECO_SETUP_MARGIN ?= 0.15
@@ -122,7 +124,7 @@ ECO_ROUNDS       ?= 3
 ECO_FIRST        ?= 1
 ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
-  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_LEAF=$(ECO_LEAF) ECO_LONG_SLEW=$(ECO_LONG_SLEW) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_KEEP_REGISTERS=$(ECO_KEEP_REGISTERS) ECO_LEAF=$(ECO_LEAF) ECO_LONG_SLEW=$(ECO_LONG_SLEW) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   SLEW_MARGIN="$(call orfs_var,SLEW_MARGIN)" CAP_MARGIN="$(call orfs_var,CAP_MARGIN)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
   ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)

@@ -89,6 +89,15 @@ foreach mode {shift capture} {
 }
 set_mode default
 set_dont_use $::env(DONT_USE_CELLS)
+# Registers keep their size (ECO_KEEP_REGISTERS=1). In trial t31's round 1
+# the setup repair sized u_ring's cmd_q[74] up to sg13g2_sdfrbpq_2, and
+# legalization, which frees resized cells, moved it 105.5 um from its leaf
+# clock gate; the global-route stage keeps registers the same way.
+if {$::env(ECO_KEEP_REGISTERS)} {
+  set kept [ldg_register_cells]
+  set_dont_use $kept
+  puts "LDG: [llength $kept] register cells out of the resizer's choice"
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed database

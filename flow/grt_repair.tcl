@@ -197,14 +197,7 @@ proc ldg_grt_round {round} {
 # of trial t30).
 set ::ldg_kept_registers {}
 if {$::env(LDG_GRT_KEEP_REGISTERS)} {
-  foreach name {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1
-                sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1
-                sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
-    if {$name in $::env(DONT_USE_CELLS)} continue
-    set cells [get_lib_cells -quiet */$name]
-    if {[llength $cells] == 0} { error "LDG: no Liberty cell $name to keep registers at their size" }
-    lappend ::ldg_kept_registers {*}$cells
-  }
+  set ::ldg_kept_registers [ldg_register_cells]
   set_dont_use $::ldg_kept_registers
   puts "LDG: [llength $::ldg_kept_registers] register cells out of the resizer's choice on the guides"
 }

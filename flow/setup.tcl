@@ -365,3 +365,21 @@ proc ldg_buffer_memory_inputs {} {
   puts "LDG: $count memory inputs buffered at the pin"
   return $count
 }
+
+# Register cells that the resizer may not choose while registers must keep
+# their size and place (flow/grt_repair.tcl, flow/eco.tcl): every flop and
+# latch size of the library that the flow does not already keep out. A
+# resized cell is free in legalization and can leave its leaf clock gate
+# (runs/signoff_run.rst, "Run sign14").
+proc ldg_register_cells {} {
+  set cells {}
+  foreach name {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1
+                sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1
+                sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
+    if {$name in $::env(DONT_USE_CELLS)} continue
+    set found [get_lib_cells -quiet */$name]
+    if {[llength $found] == 0} { error "LDG: no Liberty cell $name to keep registers at their size" }
+    lappend cells {*}$found
+  }
+  return $cells
+}

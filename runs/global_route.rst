@@ -463,3 +463,15 @@ final one), has no register clock pin over the 150 ps clock-pin slew limit:
 the worst of 8,680 is 135.3 ps (u_corr ``c2[17]``). Sign-off's
 clocks check has not read it; the routed ECO keeps every cell on a clock net
 locked, so its rounds do not move these registers.
+
+The routed ECO then ran on that router result (d56cfbe's flow/eco.tcl,
+``ECO_SETUP_MARGIN=0.03``, 8 threads). Its round 1 sized u_ring's
+``cmd_q[74]`` up to sg13g2_sdfrbpq_2, and the round's legalization, which
+frees resized cells, moved that register 105.5 um (and two hold delay cells
+132 to 134 um); the round's extraction read setup -1.987 ns and hold
++0.035 ns. Since then the routed ECO keeps registers at their size too
+(``ECO_KEEP_REGISTERS=1``, flow/eco.tcl, with the register list shared with
+the global-route stage in flow/setup.tcl); no ECO round has run with it
+yet. Its register list was read back in an OpenROAD session that loads the
+ECO's libraries, modes and corners on trial t24's tree database (26
+Liberty cells).
