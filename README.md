@@ -220,7 +220,9 @@ corners is repaired by sizing and pin swaps to a margin of 0.15 ns
 (`ECO_SETUP_MARGIN`; 0.03 ns until run sign14, whose third round at 0.15 ns
 passed sign-off's slack check), then hold with a margin of 0.03 ns,
 legalizing new and resized cells (cells within 10 um of them may move, cells
-on clock nets never) and routing only the changed nets. Its clock-tree edits
+on clock nets never; registers keep their size, `ECO_KEEP_REGISTERS=1`, since
+trial t31's round 1 moved a resized register 105.5 um) and routing only the
+changed nets. Its clock-tree edits
 (`flow/eco_clock.tcl`, `ECO_CLOCK=1`) and its design-rule repair
 (`ECO_DRV=1`) are off. After its own routing a round clears the three
 clock-trunk nets and routes them again, since the router had left them open
