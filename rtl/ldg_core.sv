@@ -149,6 +149,7 @@ module ldg_core
   ldg_run_ctrl u_run_ctrl (
     .clk             (clk_aon),
     .rst_n           (rst_dp_n),
+    .rst_aon_n       (rst_aon_n),
     .test_mode       (test_mode),
     .run_clock_live  (run_clock_live_ctrl),
     .dac_launch_next (dac_launch_next),

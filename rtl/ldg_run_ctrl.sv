@@ -8,6 +8,7 @@ module ldg_run_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_aon_n,
   input  logic        test_mode,
 
   input  logic        run_clock_live,
@@ -72,6 +73,7 @@ module ldg_run_ctrl
   logic        bist_end_q;
 
   logic        rst_local_n;
+  logic        rst_count_n;
   logic        start_request;
   logic        clear_step;
   logic        clear_last;
@@ -87,6 +89,16 @@ module ldg_run_ctrl
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .rst_local_n (rst_local_n)
+  );
+
+  // SAMPLE_COUNT is a register of the register file, which a soft reset
+  // keeps, so the counter takes the always-on reset (the chip reset alone)
+  // and not the datapath reset on rst_n.
+  ldg_reset_stage u_reset_stage_count (
+    .clk         (clk),
+    .rst_n       (rst_aon_n),
+    .test_mode   (test_mode),
+    .rst_local_n (rst_count_n)
   );
 
   // ==========================================================================
@@ -256,8 +268,8 @@ module ldg_run_ctrl
   // during the whole clear sequence of a start.
   assign start_clear = ((state_q == ST_CLEAR) & clear_start_q) | (state_q == ST_ALIGN);
 
-  always_ff @(posedge clk or negedge rst_local_n) begin
-    if (!rst_local_n) begin
+  always_ff @(posedge clk or negedge rst_count_n) begin
+    if (!rst_count_n) begin
       sample_count_q <= 32'd0;
     end else if (start_clear) begin
       sample_count_q <= 32'd0;

@@ -103,6 +103,7 @@ module ctrl_run_tb;
   ldg_run_ctrl dut (
     .clk             (clk_aon),
     .rst_n           (rst_dp_n),
+    .rst_aon_n       (rst_aon_n),
     .test_mode       (1'b0),
     .run_clock_live  (run_clock_live),
     .dac_launch_next (dac_launch_next),
