@@ -164,9 +164,10 @@ The issue, write-back, lookup and channel registers change only while
 cycle, and their contents are used only in the two cycles after a lookup,
 so the ``clear`` pulse at every start needs to empty only the lookup valid
 bit, ``tone_valid`` and the channel samples. A stop in the middle of
-cycles 0 to 145 leaves the tones issued before it advanced by one sample and
-the others not, so the host writes every phase before the next start when
-the tones must keep their relation.
+cycles 0 to 145 leaves the tones whose phase write-back (cycle 4t + 5) ran
+before the datapath halted advanced by one sample, and the others not, so the
+host writes every phase before the next start when the tones must keep their
+relation.
 
 Ports
 .....
@@ -219,7 +220,9 @@ accepted only while ``run`` is high, and only if it is slot 0 or the slot
 that follows the previous accepted one. Accepting therefore begins at the
 first slot 0 handed over in RUN, a frame with a missing slot is dropped from
 the gap to its end, and ``slot_valid`` pulses for one cycle with the slot.
-``frame_seen`` is set by the first ``tdm_fs`` after the receiver leaves reset and stays set until its next reset.
+``frame_seen`` is set by the first slot copy after the receiver leaves reset,
+which is slot 0 of the first frame, about 24 bit clocks after its ``tdm_fs``.
+It stays set until the receiver's next reset.
 
 A reset of either side alone can let the far side see one stale toggle edge.
 After a bit-clock reset the copied valid mark is 0, and after a ``clk``
@@ -241,7 +244,7 @@ run                 in   1     slots are accepted only while high
 slot_valid          out  1     one-cycle pulse per accepted slot
 slot_chan           out  2     slot number, the channel
 slot_data           out  24    signed sample
-frame_seen          out  1     a ``tdm_fs`` was received since reset 
+frame_seen          out  1     a slot was handed over since reset
 ==================  ===  ====  =========================================
 
 
@@ -272,8 +275,9 @@ slot 0, handed off at ``now`` = h::
                                            P = P + floor(error / 2^10)
 
 Every slot of channel c then takes the offset
-d = floor((T + 160 c * 2^16 - h * 2^16) / 2^8), in 1/256 cycle, and the
-elapsed fraction of the sample period is::
+d = floor((T + 160 c * 2^16 - h * 2^16) / 2^8), in 1/256 cycle, where h is
+``now`` at that slot's own hand-off, and the elapsed fraction of the sample
+period is::
 
     t256 = (256 E + d)  as a signed 20-bit value
     u    = floor(t256 * 13107 / 2^15)                 (16 fraction bits)
@@ -309,8 +313,9 @@ Window
 Each channel has a state (IDLE, ARMED, ACTIVE), its previous phase
 theta = a[31:16] of the fundamental, a wrap count m (8 bits), an active bank
 and a first-slot flag. A wrap is a slot whose theta is below the previous
-one. After the clear every channel is IDLE. The table below gives the rule
-applied at each slot of the channel, with N = 2^window_log2.
+one. After the clear every channel is IDLE with bank 0 active. The table
+below gives the rule applied at each slot of the channel, with
+N = 2^window_log2.
 
 ==========  ======================  ========================================
 State       Condition               Action

@@ -294,8 +294,9 @@ zero, the channel's bit of the ``overload`` output is set and stays set until
 the next ``clear``, and from the next iteration on the code is 32. The
 ``overload`` bits change only at the end of DAC phase 0, so a trip in
 iteration j is reported at the end of cycle 5j + 5 on every channel. The run
-control mutes the channel and sets STATUS.overload for it. The loop keeps running,
-and the overload count restarts after each trip.
+control mutes the channel, STATUS.overload is set for it at the end of cycle
+5j + 6 and ``stat_fault`` rises at the end of cycle 5j + 7. The loop keeps
+running, and the overload count restarts after each trip.
 
 Inputs within the stable range do not cause overload. For orders 5 and 6
 this holds for every input sequence, because the sum of the magnitudes of the

@@ -7,7 +7,7 @@ Bintulu-LDG Interface
 
 Bintulu-LDG is a four-channel low-distortion generator back end. Each channel
 plays a fundamental and eight cancelling harmonics through an interpolating
-filter chain and a seventh-order noise shaper, and sends one 6-bit code every
+filter chain and a fifth-order noise shaper, and sends one 6-bit code every
 five main-clock cycles to an external DAC. The analyzer's ADC returns its
 samples on a four-slot TDM input, and the chip adapts the cancelling terms
 from them. A host configures the chip, loads its tables and reads results
@@ -337,8 +337,8 @@ Address  Name             Access  Reset value
 =======  ===============  ======  ==========================================
 
 ID holds 0x4C44 in bits 63:48, 0x4743 in bits 47:32, 0x0001 in bits 31:16,
-0x00 in bits 15:8 and the noise-shaper order in bits 7:0 (0x07 for the
-planned order).
+0x00 in bits 15:8 and the noise-shaper order in bits 7:0, which reads 0x05
+because the chip is built with ``NS_ORDER`` 5.
 
 CONTROL has the fields below.
 
@@ -358,12 +358,12 @@ Bits     Field            Function
                           overload detector
 =======  ===============  ==================================================
 
-The hardware clears tables_valid at every reset of the ``clk`` datapath and
-at the end of every BIST run, and holds it at 0 while such a reset is
-asserted. tables_valid is read only when a start is requested, so clearing
-it in RUN does not stop the run. The mute bits act at the next launch edge.
-The value of window_log2 is taken at each start and holds for the whole run.
-adapt_en and lms_shift are read at each window end.
+The hardware clears tables_valid at every reset of the ``clk`` datapath, and
+holds it at 0 while such a reset is asserted and while the state is BIST.
+tables_valid is read only when a start is requested, so clearing it in RUN
+does not stop the run. The mute bits act at the next launch edge. The value
+of window_log2 is taken at each start and holds for the whole run. adapt_en
+and lms_shift are read at each window end.
 
 COMMAND bits act once when written with 1. The table below gives them.
 
@@ -389,20 +389,26 @@ bit set.
 =======  ===============  ======  ==========================================
 Bits     Field            Kind    Meaning
 =======  ===============  ======  ==========================================
-0        running          state   state RUN, equal to ``stat_run``
-1        clearing         state   state CLEAR
+0        running          state   state RUN, which ``stat_run``
+                                  follows one cycle later
+1        clearing         state   state CLEAR, and also 1 while the
+                                  ``clk`` datapath is in reset, with
+                                  running and bist_busy at 0
 2        bist_busy        state   state BIST
 3        bist_done        state   a BIST run has ended, cleared at the next
                                   BIST start and by ``rst_n``
-4        fault            state   equal to ``stat_fault``
+4        fault            state   the fault state, which ``stat_fault``
+                                  follows one cycle later
 8:5      overload[3:0]    sticky  shaper overload on channel c (bit 5 + c)
 9        start_refused    sticky  a start request was refused
 10       ring_overrun     sticky  a frame was dropped (section 3.3)
 11       adapt_late       sticky  an adaptation latency above 640 cycles
 12       bist_fail        result  a macro failed the last BIST run, cleared
                                   only at the next BIST start
-13       tdm_frame_seen   state   a ``tdm_fs`` was received since the TDM
-                                  receiver left reset
+13       tdm_frame_seen   state   set when slot 0 of the first frame
+                                  after the TDM receiver left reset is
+                                  handed over, about 24 bit clocks after
+                                  its ``tdm_fs``
 =======  ===============  ======  ==========================================
 
 ``stat_fault`` and STATUS.fault are the OR of overload[3:0] and bist_fail.
@@ -417,11 +423,11 @@ ADAPT_LATENCY holds, in bits 15:0, the latency in ``clk`` cycles of the last
 LMS update, from the hand-off of the window's last slot to the last write of
 the injection terms. Bits 31:16 hold the largest value since the last
 clear_status. SAMPLE_COUNT holds in bits 31:0 the number of sample periods
-since the run began. It is cleared at each start, counts at the last cycle of
-every completed sample period and holds its value after a stop. CONTROL reads
-back the value written, and the substitutions for window_log2 of 0 and above
-7 act only on the value taken at a start. SCRATCH is a plain 64-bit register
-for the host.
+since the run began. It is cleared when a start is accepted, counts at the
+last cycle of every completed sample period and holds its value after a stop.
+CONTROL reads back the value written, and the substitutions for window_log2
+of 0 and above 7 act only on the value taken at a start. SCRATCH is a plain
+64-bit register for the host.
 
 
 Run control
@@ -441,8 +447,10 @@ correlator pipelines and every rate counter. After the clear the state
 becomes RUN one cycle before the next launch edge (section 6), and the
 datapath, which follows the state by one cycle, starts at that edge. The
 cycle after it is cycle 0 of the first sample period, so cycle 0 of every
-sample period has DAC phase 0. The table below gives the effect of each
-request in each state.
+sample period has DAC phase 0. After a start, STATUS.clearing stays 1 and
+memory commands are refused until the state becomes RUN, up to four cycles
+after the 256-cycle clear. The table below gives the effect of each request
+in each state.
 
 ==============  ================  ===================  ================  ================
 Request         IDLE              CLEAR                RUN               BIST
@@ -461,17 +469,21 @@ that STATUS.start_refused is set. A start request received at the same time
 from ``trig`` and COMMAND.start counts once.
 
 A stop leaves RUN at once, and the datapath halts one cycle later. The
-outputs carry the mute code from the next launch edge, and slots from the ADC
-are discarded from the cycle in which the datapath halts. A stop in the middle
-of a window abandons that window.
+outputs carry the mute code from the first launch edge after the edge at
+which ``stat_run`` falls, and a launch edge at which it falls carries the
+run's last code. Slots from the ADC are discarded from the cycle in which the
+datapath halts. A stop in the middle of a window abandons that window.
 
-A BIST start in RUN first stops the run. The outputs are muted at the next
-launch edge and every sequencer halts before the macros change to their BIST
-port. The macro enables are held low for one cycle on each side of every
-change of the BIST enable. After March C- the state is CLEAR for the full
-clear sequence, tables_valid is cleared, and the state returns to IDLE with
-bist_done set and BIST_RESULT valid. The BIST destroys every macro's contents, so the host must
-reload every table and parameter before it sets tables_valid again.
+A BIST start in RUN first stops the run, and the outputs are muted as after a
+stop. Every sequencer halts before the macros change to their BIST port. The
+macro enables are held low for one cycle on each side of every change of the
+BIST enable. The BIST state lasts 2,577 cycles when started from IDLE and
+2,576 from RUN, which covers March C- (2,560 cycles) and the holds around
+each change of the BIST enable. The state is then CLEAR for the full clear
+sequence and returns to IDLE. STATUS.bist_done and BIST_RESULT are set one
+cycle after the state leaves BIST, as the clear begins. The BIST destroys
+every macro's contents, so the host must reload every table and parameter
+before it sets tables_valid again.
 
 A shaper overload clears that shaper's states, mutes its channel until the
 next start and sets STATUS.overload for it. The other channels run on.
@@ -507,8 +519,9 @@ timed against ``dac_clk_e``, and ``dac2_d`` and ``dac3_d`` against
 A code is an unsigned 6-bit value. Code 32 is the mute code. Its mapping to
 the quantizer levels is given with the shaper arithmetic in the Bintulu-LDG
 Specification, section 2.2. A channel sends the mute code at every launch edge
-while the state is not RUN, while its CONTROL.mute bit is set, after an
-overload until the next start, and while the ``clk`` datapath is in reset.
+while ``stat_run`` is low before the launch edge, while its CONTROL.mute bit
+is set, after an overload until the next start, and while the ``clk``
+datapath is in reset.
 The output registers load the mute code synchronously at a launch edge and
 are never cleared asynchronously.
 
@@ -536,15 +549,15 @@ longer than the three ``clk`` cycles of the synchronizer. The synchronizer
 and its edge detector are on the always-on branch, so the hand-off works in
 every state.
 
-Slots are used only in RUN. Slots that arrive in any other state are
-discarded. After RUN begins, accumulation starts with slot 0 of the first
-frame that begins in RUN. The correlation window of each channel spans
-2^window_log2 periods of its fundamental and is Hann weighted. It ends at the
-slot in which the fundamental's reference phase completes its last wrap, and
-the LMS then updates that channel if CONTROL.adapt_en is set. The on-chip
-latency of that update, from the hand-off of the window's last slot to the
-last write of the channel's injection terms, is at most 640 ``clk`` cycles.
-A longer latency sets STATUS.adapt_late.
+Slots are used only in RUN, and slots that arrive in any other state are
+discarded. After a start, slots are taken from the first slot 0 handed over
+in RUN. The correlation window of each channel spans 2^window_log2 periods
+of its fundamental and is Hann weighted. It ends at the slot in which the
+fundamental's reference phase completes its last wrap, and the LMS then
+updates that channel if CONTROL.adapt_en is set. The on-chip latency of that
+update, from the hand-off of the window's last slot to the last write of the
+channel's injection terms, is at most 640 ``clk`` cycles. A longer latency
+sets STATUS.adapt_late.
 
 
 Control and status pins
@@ -604,8 +617,8 @@ macro contents                       lost         lost         kept
 
 A reset of the ``clk`` datapath is followed by the full clear sequence, which
 includes the LMS integrators. The STATUS bits that follow the run state
-(running, clearing, bist_busy) change with it. The sticky bits, BIST_RESULT
-and the other registers keep their values through a soft reset.
+(running, clearing, bist_busy) change with it. The sticky bits, BIST_RESULT,
+SAMPLE_COUNT and the other registers keep their values through a soft reset.
 
 ``rst_n`` is asserted asynchronously in every domain and released
 synchronously in each domain by its own two-flip-flop synchronizer. Each
@@ -727,10 +740,10 @@ can occur and the testbench must accept both.
    * - Ring memory command and the clear sequence
      - Refused with the error bit in CLEAR, so they never meet.
    * - BIST start and functional traffic
-     - The run stops, the outputs are muted at the next launch edge and the
-       sequencers halt. The macro enables are low for one cycle on each side
-       of every BIST enable change. Ring memory commands are refused during
-       BIST, and register commands are served.
+     - The run stops, the outputs are muted as after a stop (section 5) and
+       the sequencers halt. The macro enables are low for one cycle on each
+       side of every BIST enable change. Ring memory commands are refused
+       during BIST, and register commands are served.
    * - Start request while RUN or CLEAR
      - Ignored, no flag.
    * - Start request in IDLE before tables_valid is set, or in BIST

@@ -218,10 +218,12 @@ RUN one cycle before a launch edge, directly from CLEAR when the clear
 sequence ends in that cycle and from ALIGN otherwise, and the datapath starts
 at the launch edge as before. A stop or a BIST start reaches the datapath one
 cycle after the state leaves RUN, so the datapath runs one cycle more than
-the state. The mute still comes from the run controller, so the outputs are
-muted from the same launch edge as before. BIST accesses reach the macros one
-cycle later, and the hold of the functional ports moves with them, so the
-exclusion around every change of ``A_BIST_EN`` is unchanged.
+the state. The run controller's mute register also follows the state by one
+cycle, as ``stat_run`` does, so the outputs are muted from the first launch
+edge after the edge at which ``stat_run`` falls (Bintulu-LDG Interface,
+section 5). BIST accesses reach the macros one cycle later, and the hold of
+the functional ports moves with them, so the exclusion around every change
+of ``A_BIST_EN`` is unchanged.
 
 Memory budgets
 ::::::::::::::
@@ -322,7 +324,6 @@ ring response            clk_aon    ring_clk    80-bit response register held, a
 ring overrun event       ring_clk   clk_aon     event toggle to STATUS.ring_overrun
 TDM slot                 tdm_bclk   clk_aon     24-bit sample and slot number held, toggle,
                                                 edge detector on ``clk_aon``
-TDM frame seen           tdm_bclk   clk_aon     level through ``ldg_sync``
 ``rst_n``                pad        each        asserted asynchronously, released through
                                                 ``ldg_sync`` in each domain
 tdm_reset                clk_aon    tdm_bclk    asserted asynchronously, released through
@@ -1025,8 +1026,8 @@ BIST either. A BIST start first stops the run, mutes the outputs and halts the
 sequencers, and the macro enables stay low for one cycle on each side of
 every change of ``A_BIST_EN``, as the macro datasheet requires. The pass or
 fail of each macro is read from BIST_RESULT, and a failure sets
-``stat_fault``. BIST destroys every macro's contents, so the clear sequence
-follows it and tables_valid is cleared.
+``stat_fault``. BIST destroys every macro's contents, so tables_valid is held
+at 0 while it runs and the clear sequence follows it.
 
 
 Design rules for known hazards
@@ -1097,5 +1098,5 @@ TDM hand-off on the always-on branch
 If the slot synchronizer stopped with the root gate, it would see an old
 toggle when the gate opened and copy the holding register just as the next
 slot loads it. The synchronizer and its edge detector therefore run on
-``clk_aon``. Slots that arrive outside RUN are discarded, and accumulation
-begins with slot 0 of the first frame that begins in RUN.
+``clk_aon``. Slots that arrive outside RUN are discarded, and after a start
+slots are taken from the first slot 0 handed over in RUN.
