@@ -97,3 +97,6 @@ sign14,66905 cells,6_final of trial t29's database (sign13 with a third ECO roun
 t30,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (Liberty-cell form); round 1 -0.190; round 4 -1.554 after unbounded legalization of four cells; stopped in round 5,66905,1686.72,,-1.554,,,,,,global_route.rst
 t31,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS and neighbours freed on failed legalization (not kept); no register over 100 um from its leaf gate,66905,1686.72,,-0.855,-0.855,0.100,,,,global_route.rst
 t32,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (d186e4e; 6 threads); round 5 -5.485 after a 175.6 um legalization move; no register over 100 um from its leaf gate,66905,1686.72,,-0.144,-0.516,0.100,,,,global_route.rst
+t31,66905 cells,5_2_route router's result from trial t31's global route; no register clock pin over 150 ps (135.3 ps; flow/clock_pin_slew.tcl on a nominal extraction),66905,1686.72,,-1.081,-1.321,0.009,,,,global_route.rst
+t31,66905 cells,5_2_route ECO round 1 (d56cfbe; margin 0.03; a resized register moved 105.5 um; stopped in round 2),66905,1686.72,,-1.987,,0.035,,,,global_route.rst
+t32,66905 cells,5_2_route router's result from trial t32's global route (6 threads),66905,1686.72,,-0.245,-0.439,0.040,,,,global_route.rst
