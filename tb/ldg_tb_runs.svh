@@ -947,6 +947,10 @@
     realtime     fall;
     real         low;
     logic [63:0] pattern;
+    logic [63:0] count_stopped;
+    logic [63:0] count_kept;
+    logic [63:0] status;
+    realtime     deadline;
 
     watchdog_ns = 12.0e6;
     read_case("base");
@@ -1015,6 +1019,26 @@
     note($sformatf("%0d run codes matched the model after rst_n", codes_compared));
     stop_run();
     reg_check(REG_STATUS, 64'h2000, 64'h3FFF);
+
+    note("SAMPLE_COUNT kept through dp_reset after a stop");
+    expect_none();
+    start_run(1'b0);
+    ring_align_end(run_cycle_time(3, PERIOD_CYCLES / 2));
+    stop_run();
+    reg_read(REG_SAMPLE_COUNT, count_stopped);
+    if (count_stopped != 64'd3 && count_stopped != 64'd4)
+      fail($sformatf("SAMPLE_COUNT %0d after a stop in the fourth sample period, expected 3 or 4",
+                     count_stopped));
+    command(DO_DP_RESET);
+    deadline = $realtime + 50.0e3;
+    do
+      read_status(status);
+    while (status[2:0] != 3'b000 && $realtime < deadline);
+    if (status[2:0] != 3'b000)
+      fail($sformatf("run state not IDLE 50 us after dp_reset, STATUS %016h", status));
+    reg_read(REG_SAMPLE_COUNT, count_kept);
+    if (count_kept != count_stopped)
+      fail($sformatf("SAMPLE_COUNT %0d after dp_reset, %0d before", count_kept, count_stopped));
     ring_nop();
   endtask
 
