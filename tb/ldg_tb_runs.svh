@@ -1200,8 +1200,65 @@
     check_single_fault(1 + $urandom % (MEMORIES - 1), 1'b1);
     note("stuck bit in every memory, each bit position in turn");
     check_fault_sweep();
+    note("BIST length from IDLE and from RUN");
+    check_bist_length();
     note("clean BIST after the planted faults");
     bist_expect(10'd0, "no fault");
+  endtask
+
+  // ==========================================================================
+  // bist, continued: length of the BIST state on stat_fault
+  // ==========================================================================
+  // BIST_RESULT clears one cycle after the state enters BIST and is set one
+  // cycle after it leaves, and stat_fault follows a cycle later. With a stuck
+  // bit that the previous BIST reported too, stat_fault is therefore low for
+  // exactly the length of the BIST state.
+  //
+  // A STATUS read cannot be timed to the end of the state. Its frame would
+  // have to end 2,578 or 2,579 clk edges after the command's, and frame ends
+  // 419 and 420 ring_clk periods apart are 2,574 or 2,575 and 2,580 or 2,581
+  // clk edges apart.
+  localparam int BIST_IDLE_CYCLES = 2577;
+  localparam int BIST_RUN_CYCLES  = 2576;
+
+  realtime fault_fall_ns = 0.0;
+  realtime fault_rise_ns = 0.0;
+
+  always @(negedge stat_fault)
+    fault_fall_ns = $realtime;
+
+  always @(posedge stat_fault)
+    fault_rise_ns = $realtime;
+
+  task automatic check_bist_cycles(input int expected, input string label);
+    realtime fall_before;
+    int      cycles;
+    if (stat_fault !== 1'b1)
+      fail($sformatf("stat_fault low ahead of the BIST %s", label));
+    fall_before = fault_fall_ns;
+    command(DO_BIST);
+    wait_status(ST_BIST_DONE, 1'b1, 2.0e6, label);
+    if (fault_fall_ns == fall_before || fault_rise_ns < fault_fall_ns) begin
+      fail($sformatf("stat_fault did not fall and rise again over the BIST %s", label));
+      return;
+    end
+    cycles = $rtoi((fault_rise_ns - fault_fall_ns) / clk_ns + 0.5);
+    note($sformatf("BIST state %s: %0d cycles", label, cycles));
+    if (cycles != expected)
+      fail($sformatf("BIST state %s lasted %0d cycles, expected %0d", label, cycles, expected));
+  endtask
+
+  // The stuck bit sits in the correlator's sine table, which leaves the codes
+  // of the run alone.
+  task automatic check_bist_length();
+    ldg_fault_pkg::clear_all();
+    ldg_fault_pkg::plant(1, $urandom % 256, $urandom % 64, 1'($urandom));
+    check_bist_cycles(BIST_IDLE_CYCLES, "from IDLE");
+    reg_write(REG_CONTROL, 64'h1);
+    expect_none();
+    start_run(1'b0);
+    check_bist_cycles(BIST_RUN_CYCLES, "from RUN");
+    ldg_fault_pkg::clear_all();
   endtask
 
   // ==========================================================================
