@@ -97,15 +97,20 @@ runs/sign14_idle_power.rst were written by `make reports RUN=sign14` (commit
 66fd603) on run sign14's database and sign-off folder; runs sign11's and
 sign13's (runs/sign11_*.rst, runs/sign13_*.rst) stay for comparison.
 
-The mutants check of `signoff run signoff/ldg_chip.toml --only bench,mutants`
-at 12d03f3 passed with 27 of 30 mutants caught over all modules (90%) and 18
-of 20 in control logic (90%). The idle and memrw runs hold `trig` high through
-a refused start and through a stop, which catches the run control's trigger
-register held at 0 (ldg_run_ctrl.sv:290). The five survivors change no output
-under any input that the specification allows, so no bench test can catch
-them:
+The mutants check of `signoff run signoff/ldg_chip.toml --only
+lock,design,bench,coverage,mutants` at f9a9ba8 passed with 27 of 30 mutants
+caught over all modules (90%) and 18 of 20 in control logic (90%). The idle
+and memrw runs hold `trig` high through a refused start and through a stop,
+which catches the run control's trigger register held at 0. Of its five
+survivors, one (ldg_icg.sv:13, the root gate's test enable held high) ends a
+BIST started from IDLE one cycle early. The bist test now times the BIST
+state on `stat_fault` (2,577 cycles from IDLE, 2,576 from RUN, as the
+interface gives), and a direct simulation of that test on the mutated RTL
+fails; the mutants check has not yet run with it. The other four change no
+output under any input that the specification allows, so no bench test can
+catch them:
 
-- ldg_tone.sv:556, the tone results kept through the clear. A run always
+- ldg_tone.sv:558, the tone results kept through the clear. A run always
   starts at cycle 0, and each channel's result is written at cycle 51, 87,
   123 or 159 of every period, before tone_valid hands all four to the lanes,
   so a result left from an earlier run is never read.
@@ -126,13 +131,6 @@ them:
   of the receiver at once, and the slot toggle changes only at the end of a
   slot, which also sets hold_valid, so the clk side never sees a toggle while
   hold_valid is low.
-- ldg_icg.sv:13, the root gate's test enable held high. The gated units
-  advance only in CLEAR, RUN and BIST, and the one change at the pins is that
-  a BIST started from IDLE ends one cycle earlier, because the controller
-  sees the request before the gate opens. The specification does not fix the
-  BIST length to the cycle. Sign-off sets such a mutant aside when
-  `[[inserted]]` holds `scan_en` at 0, but that analysis does not finish on
-  this design.
 
 The requirements estimated about 31,000 placed cells. The first synthesis
 counted about 95,000 logic cells at shaper order 7, and 59,351 at order 5
