@@ -37,7 +37,7 @@ ORFS_ENV = FLOW_DIR=$(PROJECT)/flow PROJECT_DIR=$(PROJECT) \
   RCX_RULES="$(call orfs_var,RCX_RULES)" \
   FILL_CELLS="$(call orfs_var,FILL_CELLS)"
 
-.PHONY: synth floorplan place cts route final views report power-sources snapshot check-floorplan \
+.PHONY: synth floorplan place cts route grt-pick final views report power-sources snapshot check-floorplan \
         check-floorplan-fails check-place ci-flow ci signoff clean
 
 # ----------------------------------------------------------------------------
@@ -68,6 +68,8 @@ cts: place
 # widened last (flow/trunk_width.tcl), with or without the rounds.
 ECO ?= 1
 route: cts
+	$(ORFS) grt
+	$(MAKE) --no-print-directory grt-pick
 	$(ORFS) 5_2_route
 ifeq ($(ECO),1)
 	$(MAKE) --no-print-directory $(LOGS)/5_2_eco.log
@@ -75,6 +77,19 @@ else
 	$(MAKE) --no-print-directory $(LOGS)/5_2_trunk.log
 endif
 	$(ORFS) route
+
+# The global-route stage keeps its round 6 only where it reads better than
+# the state before it (flow/grt_repair.tcl); otherwise it leaves a marker,
+# and the database before the round becomes the stage's result here.
+grt-pick:
+	@if [ -f $(RESULTS)/5_1_grt_pick ]; then \
+	  read name before after < $(RESULTS)/5_1_grt_pick && test -f $(RESULTS)/$$name || \
+	    { echo "LDG: unreadable marker $(RESULTS)/5_1_grt_pick"; exit 1; }; \
+	  mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_round6.odb; \
+	  cp $(RESULTS)/$$name $(RESULTS)/5_1_grt.odb; \
+	  rm $(RESULTS)/5_1_grt_pick; \
+	  echo "LDG: 5_1_grt.odb is the database before round 6 ($$before ns; round 6 read $$after ns)"; \
+	fi
 
 final: route
 	$(ORFS) finish

@@ -232,10 +232,34 @@ ldg_grt_summary "global route after the antenna repair"
 # 0.387 pF behind a nor2_1), and trial g9 from -0.097 to -1.436 ns, with
 # nothing after it to repair them. One more round follows while setup is
 # missed, and the antenna repair again after it.
+# Round 6 is kept only where it leaves the worst setup slack (functional or
+# with test_mode high) above the slack before it. In run sign15 the state
+# before it read -0.080 ns and round 6 with the second antenna repair
+# -2.156 ns on one endpoint (u_ring resp_data_q[4]). The stage's database
+# before the round is written beside the results, and where the round reads
+# worse, a marker file names it; the Makefile's route target then takes it
+# as the stage's result (5_1_grt.odb) and keeps the round's own database as
+# 5_1_grt_round6.odb. Both carry their own global routes.
+set ::ldg_grt_keep_file $::env(RESULTS_DIR)/5_1_grt_before_round6.odb
+set ::ldg_grt_pick_file $::env(RESULTS_DIR)/5_1_grt_pick
+file delete -force $::ldg_grt_keep_file $::ldg_grt_pick_file
+set slack_before [expr {min([sta::worst_slack_cmd max], [ldg_test_mode_slack])}]
 if {[sta::worst_slack_cmd max] < 0.0} {
+  write_db $::ldg_grt_keep_file
   ldg_grt_round 6
   ldg_repair_antennas 2
   ldg_grt_summary "global route after round 6 and the antenna repair"
+  set slack_after [expr {min([sta::worst_slack_cmd max], [ldg_test_mode_slack])}]
+  if {$slack_after < $slack_before} {
+    puts [format "LDG: round 6 left %.3f ns against %.3f ns before it; the stage's result is the database before it" \
+            [expr {$slack_after * 1e9}] [expr {$slack_before * 1e9}]]
+    set pick [open $::ldg_grt_pick_file w]
+    puts $pick [format "%s %.4f %.4f" [file tail $::ldg_grt_keep_file] [expr {$slack_before * 1e9}] [expr {$slack_after * 1e9}]]
+    close $pick
+  } else {
+    puts [format "LDG: round 6 kept, %.3f ns against %.3f ns before it" \
+            [expr {$slack_after * 1e9}] [expr {$slack_before * 1e9}]]
+  }
 }
 puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [expr {[ldg_test_mode_slack] * 1e9}]]
 if {[llength $::ldg_kept_registers] > 0} { unset_dont_use $::ldg_kept_registers }
