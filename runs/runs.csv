@@ -100,10 +100,19 @@ t32,66905 cells,5_1_grt sign11's tree with LDG_GRT_KEEP_REGISTERS (d186e4e; 6 th
 t31,66905 cells,5_2_route router's result from trial t31's global route; no register clock pin over 150 ps (135.3 ps; flow/clock_pin_slew.tcl on a nominal extraction),66905,1686.72,,-1.081,-1.321,0.009,,,,global_route.rst
 t31,66905 cells,5_2_route ECO round 1 (d56cfbe; margin 0.03; a resized register moved 105.5 um; stopped in round 2),66905,1686.72,,-1.987,,0.035,,,,global_route.rst
 t32,66905 cells,5_2_route router's result from trial t32's global route (6 threads),66905,1686.72,,-0.245,-0.439,0.040,,,,global_route.rst
-sign15,66935 cells,5_1_grt round 1 after its incremental reroute (afda8f5; whole run from a clean clone; 12 threads),66935,1686.72,,-1.105,,,,,,signoff_run.rst
-sign15,66935 cells,5_1_grt round 2,66935,1686.72,,-4.046,,,,,,signoff_run.rst
-sign15,66935 cells,5_1_grt round 3 (u_ring resp_data_q[14] behind repair cells moved up to 189 um),66935,1686.72,,-10.807,,,,,,signoff_run.rst
-sign15,66935 cells,5_1_grt round 4,66935,1686.72,,-3.432,,,,,,signoff_run.rst
-sign15,66935 cells,5_1_grt round 5 (-0.080 after the antenna repair),66935,1686.72,,-0.084,,,,,,signoff_run.rst
-sign15,66935 cells,5_1_grt round 6 and the second antenna repair (one endpoint: u_ring resp_data_q[4]),66935,1686.72,,-2.156,-2.156,,,,,signoff_run.rst
-sign15,66935 cells,5_2_route router's result (0 violations; 68% utilization) on the routed ECO's extraction,66935,1686.72,68,-2.098,-5.954,-0.034,,0,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 1 after its incremental reroute (afda8f5; whole run from a clean clone; 12 threads),,1686.72,,-1.105,,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 2,,1686.72,,-4.046,,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 3 (u_ring resp_data_q[14] behind repair cells moved up to 189 um),,1686.72,,-10.807,,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 4,,1686.72,,-3.432,,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 5 (-0.080 after the antenna repair),,1686.72,,-0.084,,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_1_grt round 6 and the second antenna repair (one endpoint: u_ring resp_data_q[4]),,1686.72,,-2.156,-2.156,,,,,signoff_run.rst
+sign15,afda8f5 netlist,5_2_route router's result (0 violations; 68% utilization) on the routed ECO's extraction,,1686.72,68,-2.098,-5.954,-0.034,,0,,signoff_run.rst
+sign16,66935 cells,5_1_grt round 1 after its incremental reroute (ce185e5; whole run from a clean clone; 12 threads; 290 cells moved over 60 um),66935,1686.72,,-0.617,-4.969,,,,,signoff_run.rst
+sign16,66935 cells,5_1_grt round 2 (legalization moved 11 cells over 60 um; farthest 200.7 um),66935,1686.72,,-4.900,-4.900,,,,,signoff_run.rst
+sign16,66935 cells,5_1_grt round 3,66935,1686.72,,-0.201,-0.201,,,,,signoff_run.rst
+sign16,66935 cells,5_1_grt round 4,66935,1686.72,,0.001,0.000,,,,,signoff_run.rst
+sign16,66935 cells,5_1_grt after the antenna repair,66935,1686.72,,-0.024,-0.024,,,,,signoff_run.rst
+sign16,66935 cells,5_1_grt round 6 and the second antenna repair (stage 72 minutes),66935,1686.72,,0.001,0.000,0.102,,,,signoff_run.rst
+sign17,66935 cells,5_1_grt round 1 (ff4e64f; run sign16's tree database; 12 threads; niced beside run sign16),66935,1686.72,,-0.423,,,,,,signoff_run.rst
+sign17,66935 cells,5_1_grt round 2,66935,1686.72,,-0.187,,,,,,signoff_run.rst
+sign17,66935 cells,5_1_grt round 3 (stopped in the antenna repair to leave the cores to run sign16's detailed routing),66935,1686.72,,0.001,,,,,,signoff_run.rst
