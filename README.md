@@ -197,6 +197,10 @@ parasitics in up to five rounds (`flow/grt_repair.tcl`), each legalizing
 only the new and resized cells and rerouting only the changed nets, with
 test-mode setup (the ring and TDM inputs timed against clk) repaired in each
 round, and one more round after the antenna repair while setup is missed.
+That round is kept only where its worst setup slack reads better than the
+state before it; otherwise the stage's database from before the round
+becomes its result (the route target's `grt-pick` step), since run sign15's
+round 6 took -0.080 ns to -2.156 ns on one endpoint.
 Ahead of each round's design-rule repair, the net of each drive-1 logic gate
 that spans more than 250 um gets a sg13g2_buf_4 beside the gate
 (`LDG_GRT_LONG_NET`, runs/global_route.rst and run sign13). Registers keep
