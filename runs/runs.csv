@@ -118,3 +118,4 @@ sign17,66935 cells,5_1_grt round 2,66935,1686.72,,-0.187,,,,,,signoff_run.rst
 sign17,66935 cells,5_1_grt round 3 (stopped in the antenna repair to leave the cores to run sign16's detailed routing),66935,1686.72,,0.001,,,,,,signoff_run.rst
 sign16,66935 cells,5_2_route router's result (0 violations; detailed routing 75 minutes with its antenna pass) on the routed ECO's extraction; hold TNS -0.155,66935,1686.72,,-0.322,-0.739,-0.063,,0,,signoff_run.rst
 sign16,66935 cells,5_2_route ECO round 1 (margin 0.15; repair estimate +0.188 and hold +0.035; 71 cells changed; legalization moved 7 hold delay cells in u_ring 98 to 150 um; round 48 minutes) on its extraction,66935,1686.72,,-0.609,-1.250,0.025,,,,signoff_run.rst
+sign16,66935 cells,5_2_route ECO round 2 on its extraction (estimate +0.082; undone: round 1's result kept and the rounds ended),66935,1686.72,,-1.335,-3.098,0.037,,,,signoff_run.rst
