@@ -1,23 +1,25 @@
 # Bintulu-LDG
 
-**Not signed off.** The latest run to reach a verdict, sign14, ended
-`SIGNOFF OPEN` with 28 classes passed and one open: clocks, on 15 clock
-pins over the 150 ps slew limit at the typical corner (433.9 ps at u_ring's
-cmd_q[11]). Slack passed for the first time: setup +0.007 ns (slow), hold
-+0.042 ns (fast). Run sign14 is run sign13's routed database (66fd603,
-`LDG_GRT_LONG_NET=250 ECO_LEAF=0 ECO_LONG_SLEW=0`, two routed ECO rounds,
-which had failed slack at -0.025 ns) with one more routed ECO round at a
-setup margin of 0.15 ns; it is not a whole run from a clean checkout
-(runs/signoff_run.rst, "Run sign14"). The clock-pin misses were traced to
-the global-route stage: its setup repair sized registers up, and the
-unbounded legalization that followed moved them up to 443 um from their
-leaf clock gates. `LDG_GRT_KEEP_REGISTERS=1`, now the default, keeps the
-registers at their size there; no sign-off has read a database made with
-it. Of the project's own scripts, the clock-tree script (slow skew
-1.353 ns, insertion 3.594 ns) fails, and the EM script that reads
-sign-off's per-resistor currents fails for the reason in its pending row.
-The open items are listed under "Targets and measured results" and in
-`signoff/pending`. No release has been made.
+**Not signed off.** The RTL changed after the last verdict: SAMPLE_COUNT
+now keeps its value through a datapath reset (afda8f5). Run sign16, the
+first whole run of that RTL to reach sign-off (ce185e5, `make signoff
+RUN=sign16 FLOW_THREADS=12` in a clean clone), met setup at global route
+(+0.001 ns) and routed clean; its ECO kept round 1. Sign-off on that
+database (run sign16r1, runs/signoff_run.rst, "Run sign16") had not ended
+when the session's time ran out: of the classes that had reported, slack
+FAILS (setup -0.609 ns at the slow corner, u_ring cmd_q[72] to
+resp_data_q[14], 5 endpoints, hold met) and clocks is OPEN (clock-pin slew
+3 of 8,671 pins over, worst 159.9 ps at u_corr c1_k[0], against 15 pins and
+433.9 ps on run sign14, now that registers keep their size at global
+route; clk port skew 1.247 ns in shift and capture at u_ring ack_seen_q);
+design, size, placement, structure, antenna, equiv, grid, crossings,
+parasitics, electrical, corners, rtl, bench, constrained, exceptions, sdc,
+lvs, coverage, macros and routing passed; drc, mutants, gatesim, power, ir
+and the rest, the project's own scripts and the delivery reports had not
+reported and stand unread for this RTL. The table below still gives run
+sign14's figures (66fd603, the RTL before the mend) except where it names
+run sign16. The open items are listed under "Targets and measured
+results" and in `signoff/pending`. No release has been made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -40,7 +42,9 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. The latest run with a verdict is sign14: run
+The chip is not signed off. Run sign16 of the current RTL reached sign-off
+without a verdict (see above); its slack and clock figures stand in the
+rows that name it. The latest run with a verdict is sign14: run
 sign13's routed database (trial t24's global-route stage on run sign11's
 tree database with `LDG_GRT_LONG_NET=250`, detailed routing and two routed
 ECO rounds with `ECO_LEAF=0 ECO_LONG_SLEW=0`) with a third ECO round at
@@ -54,13 +58,13 @@ parasitics, all others on extraction of the routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup +0.007 ns (u_ring cmd_q[65] to resp_data_q[10]); shift +0.573 ns; typical +3.175 ns (sign-off's slack check, 78 of 78); run sign13 before its third ECO round: -0.025 ns on two endpoints | 66fd603, run sign14 | met |
+| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup -0.609 ns (u_ring cmd_q[72] to resp_data_q[14]; 5 of 21,894 endpoints, 1.251 ns in all; sign-off's slack check 75 of 78); run sign14 of the RTL before the mend: +0.007 ns | ce185e5, run sign16r1 (sign16 after ECO round 1) | open |
 | Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.276 ns on the guides after the stage's last incremental reroute (-0.070 ns on a fresh global route of the same placement); detailed routing -0.262 ns, the three routed ECO rounds -0.046, -0.025 and +0.007 ns on their extraction | 66fd603, run sign14 | met |
 | Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.042 ns fast | 66fd603, run sign14 | met |
 | Capture mode at speed | met | capture setup +0.007 ns slow, +1.930 ns typical | 66fd603, run sign14 | met |
 | Clock insertion from the pad | 3.5 ns or less | 3.594 ns slow, 1.501 ns fast (own script on sign-off's extraction), latest at u_ring cmd_q[11] and cmd_q[1], two registers that the global-route stage moved from their leaf gate; the next latest is 3.304 ns (own OpenSTA session); run sign11 read 3.701 ns | 66fd603, run sign14 | open |
 | Clock skew, main domain | 0.6 ns or less | 1.353 ns slow, 0.532 ns fast (own script); 464 clk pins arrive over 0.6 ns after the earliest (2.242 ns) at the slow corner; run sign11 read 1.450 ns | 66fd603, run sign14 | open |
-| Clock-pin slew | 150 ps at the typical corner | 15 of 8,670 pins over, worst 433.9 ps at u_ring's cmd_q[11], on the nets of 7 leaf gates each with one register 116 to 467 um away, moved there by the global-route stage's legalization after its setup repair sized them up (runs/signoff_run.rst, "Run sign14"); port skew met in every mode, worst 0.320 ns (ring_clk, against 1.5) (sign-off's clocks check, 28 of 32) | 66fd603, run sign14 | open |
+| Clock-pin slew | 150 ps at the typical corner | 3 of 8,671 pins over, worst 159.9 ps at u_corr c1_k[0] (sign-off's clocks check); clk port skew 1.247 ns at u_ring ack_seen_q in shift (limit 1.2) and capture (limit 0.5); run sign14: 15 pins, 433.9 ps | ce185e5, run sign16r1 | open |
 | Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign14 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
 | Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,301 placed (placed_cells); NS_ORDER 5 | 66fd603, run sign14 | met |
@@ -77,7 +81,7 @@ parasitics, all others on extraction of the routed chip.
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign14 | met |
 | LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: clocks open (clock-pin slew), 28 classes passed, among them slack, mutants, gatesim, power, ir, drc, lvs and routing | 66fd603, run sign14 | open |
+| Sign-off | SIGNOFF PASS | no verdict: sign-off of run sign16r1 stopped before drc, mutants, gatesim, power, ir and goals reported; slack FAIL, clocks OPEN, 20 classes passed; run sign14 (RTL before the mend): `SIGNOFF OPEN`, 28 classes passed | ce185e5, run sign16r1 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign14
 the memory BIST, four-state reset and scan scripts and the activity run of
@@ -256,3 +260,12 @@ then the project's own scripts under `signoff/` (`make signoff-scripts`), the
 comparison of the views' slacks with the run's (`make views-compare`) and the
 delivery reports (`make reports RUN=NAME`). `FLOW_THREADS` sets the thread
 count of every stage (8 unless given); results repeat only at the same count.
+The global-route stage did not repeat even at the same count: runs sign15
+and sign16 (same RTL, scripts and 12 threads) and run sign17 (run sign16's
+tree database) read different round figures (runs/signoff_run.rst).
+
+Two patches of earlier trials stay under `runs/`, outside the build and CI:
+`runs/clock_far_local.diff` (tree stage, far sinks driven by a local copy of
+their leaf gate) applies at 25b2b93, and `runs/grt_free_neighbours.diff`
+(global-route stage, neighbours of new cells freed in legalization, trial
+t31) at d56cfbe; neither is part of the current flow.
