@@ -113,7 +113,10 @@ final: route
 # database that earlier rounds already repaired: ECO_FIRST=4 runs round 4
 # onwards, and keeps the router's own result of the first round. A round
 # that leaves the worst slack (setup or hold, on its own extraction) below the
-# last round's is undone, and the rounds end there: in run sign12, rounds 4
+# last round's is undone, and the rounds end there; the first round that runs
+# is held to its own start on the same extraction (eco_status_before), since
+# in run sign16 round 1 went from the router's -0.322 ns to -0.609 ns and was
+# kept for want of a comparison. In run sign12, rounds 4
 # and 5 on run sign11's database went from -0.084 to -0.631 and -5.731 ns
 # (runs/signoff_run.rst, "Run sign12"). In run sign13 the leaf-gate buffers
 # took round 1 from -0.262 to -6.647 ns (-1.417 ns with the slow-stage buffers
@@ -138,8 +141,22 @@ ECO_LONG_SLEW    ?= 0
 ECO_ROUNDS       ?= 3
 ECO_FIRST        ?= 1
 ECO_THREADS      ?= $(FLOW_THREADS)
+# Cells that legalization moves further than ECO_MAX_MOVE um, with less than
+# ECO_FAR_SLACK ns of setup slack through them, are taken back, and the repair
+# runs again round them, up to ECO_PASSES times a round (flow/eco.tcl, "Far
+# moves"). ECO_MAX_MOVE=0 leaves this out.
+ECO_MAX_MOVE     ?= 30
+ECO_FAR_SLACK    ?= 1.0
+ECO_PASSES       ?= 3
+# A leaf gate with more than ECO_SPLIT_SLEW ns of clock-pin slew at the slow
+# corner hands its farther registers to a copy of itself (flow/eco_clock.tcl,
+# ldg_split_leaf_gates); 0.24 ns at the slow corner stood for about 147 ps
+# at the typical one on run sign16's router result. 0 leaves this out.
+ECO_SPLIT_SLEW   ?= 0.24
 ECO_RUN = cd $(PROJECT) && $(ORFS_ENV) DONT_USE_CELLS="$(call orfs_var,DONT_USE_CELLS)" \
   HOLD_SLACK_MARGIN="$(call orfs_var,HOLD_SLACK_MARGIN)" ECO_SETUP=$(ECO_SETUP) ECO_KEEP_REGISTERS=$(ECO_KEEP_REGISTERS) ECO_LEAF=$(ECO_LEAF) ECO_LONG_SLEW=$(ECO_LONG_SLEW) ECO_CLOCK=$(ECO_CLOCK) ECO_DRV=$(ECO_DRV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_MAX_MOVE=$(ECO_MAX_MOVE) ECO_FAR_SLACK=$(ECO_FAR_SLACK) ECO_PASSES=$(ECO_PASSES) \
+  ECO_SPLIT_SLEW=$(ECO_SPLIT_SLEW) \
   SLEW_MARGIN="$(call orfs_var,SLEW_MARGIN)" CAP_MARGIN="$(call orfs_var,CAP_MARGIN)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
   ECO_START=$(RESULTS)/5_2_route_pre_eco.odb ECO_FINISH=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS)
@@ -152,12 +169,17 @@ $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
 	set -o pipefail; best=""; for round in $$(seq $(ECO_FIRST) $(ECO_ROUNDS)); do \
 	  echo "LDG: ECO round $$round of $(ECO_ROUNDS)" | tee -a $@.tmp; \
 	  cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; \
-	  rm -f $(REPORTS)/eco_status; \
+	  rm -f $(REPORTS)/eco_status $(REPORTS)/eco_status_before; \
 	  $(ECO_RUN) ECO_STEP=parasitics \
 	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp || exit 1; \
 	  $(ECO_RUN) ECO_STEP=repair \
 	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee -a $@.tmp || exit 1; \
 	  status=$$(cat $(REPORTS)/eco_status) || exit 1; \
+	  if [ -z "$$best" ]; then \
+	    best=$$(awk '$$2 == "setup" && $$5 == "hold" {print ($$3 < $$6 ? $$3 : $$6)}' $(REPORTS)/eco_status_before); \
+	    test -n "$$best" || { echo "LDG: cannot read $(REPORTS)/eco_status_before"; exit 1; }; \
+	    echo "LDG: ECO round $$round started from $$best ns" | tee -a $@.tmp; \
+	  fi; \
 	  for f in setup hold; do cp -p $(REPORTS)/eco_final_$$f.rpt $(REPORTS)/eco_round$${round}_$$f.rpt; done; \
 	  echo "LDG: ECO round $$round: $$status" | tee -a $@.tmp; \
 	  case "$$status" in met*) break ;; missed*) ;; *) echo "LDG: unknown ECO status $$status"; exit 1 ;; esac; \

@@ -122,6 +122,12 @@ proc ldg_timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 ldg_timing_summary "before the ECO"
+# The state before the edits, on the same extraction, for the Makefile's loop:
+# a round that reads worse than its start is undone.
+set handle [open $reports/eco_status_before w]
+puts $handle [format "before setup %.3f ns hold %.3f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+close $handle
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
@@ -163,6 +169,16 @@ foreach bterm [$block getBTerms] {
 
 source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
+
+# Leaf gates with slow clock pins get a copy that takes their farther
+# registers (flow/eco_clock.tcl, ldg_split_leaf_gates), ahead of the fanout
+# split below. ECO_SPLIT_SLEW is the slow corner's clock-pin slew in ns above
+# which a gate is split; 0 leaves this out.
+source $::env(FLOW_DIR)/eco_clock.tcl
+if {$::env(ECO_SPLIT_SLEW) > 0} {
+  set split [ldg_split_leaf_gates $::env(ECO_SPLIT_SLEW)]
+  puts "LDG: $split leaf gates split"
+}
 
 # Clock fanout
 # Branch balancing hands early pins to copies of a tree buffer, which can
@@ -220,8 +236,8 @@ ldg_timing_summary "after the clock fanout split"
 # arrive more than 0.58 ns before the latest move behind delay cells. It is
 # off by default (ECO_CLOCK=1 runs it): in run sign5's second trial the new
 # clock nets, estimated as lumped loads until routed, came out late enough in
-# the extraction to leave -0.918 ns of hold in the ring registers.
-source $::env(FLOW_DIR)/eco_clock.tcl
+# the extraction to leave -0.918 ns of hold in the ring registers. The
+# procedures were read above, ahead of the leaf-gate split.
 set ::ldg_eco_index 0
 
 # Leaf gates with a register more than 100 um away drive their registers
@@ -318,54 +334,35 @@ if {$::env(ECO_SETUP)} {
     ldg_timing_summary "after the buffers on slow stages"
   }
 
+}
+
+# Setup by sizing and pin swaps, and hold
+# Setup is repaired with the ECO's setup margin. Hold buffers are kept off any
+# path whose setup slack would fall below that margin, in any mode or corner.
+#
+# A buffer limit in ECO_HOLD_ARGS ends the hold repair with RSZ-0060, and the
+# round then goes on with the buffers placed so far. Every other error stops
+# it. The margin is the ECO's own (ECO_HOLD_MARGIN, 0.01 ns): with the flow's
+# 0.05 ns, run sign6's trial put about 750 hold buffers on 748 endpoints that
+# met hold by less than that (worst +0.006 ns), and freed 9,479 cells around
+# them in legalization.
+proc ldg_repair_setup {} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   ldg_step "setup repaired"
   ldg_timing_summary "after the setup repair"
-
 }
-
-# Hold
-# Hold buffers are kept off any path whose setup slack would fall below the
-# setup margin, in any mode or corner.
-#
-# A buffer limit in ECO_HOLD_ARGS ends the repair with RSZ-0060, and the round
-# then goes on with the buffers placed so far. Every other error stops it.
-# The margin is the ECO's own (ECO_HOLD_MARGIN, 0.01 ns): with the flow's
-# 0.05 ns, run sign6's trial put about 750 hold buffers on 748 endpoints that
-# met hold by less than that (worst +0.006 ns), and freed 9,479 cells around
-# them in legalization.
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-              -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_HOLD_ARGS)} message]} {
-  if {![string match "*RSZ-0060*" $message]} {
-    error $message
+proc ldg_repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_HOLD_ARGS)} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "LDG: hold repair stopped at its buffer limit"
   }
-  puts "LDG: hold repair stopped at its buffer limit"
+  ldg_step "hold repaired"
 }
-ldg_step "hold repaired"
 
-# Unchanged cells are locked in legalization, except those within
-# ::ldg(eco_room) um along the row, or one row above or below, of a new or
-# resized cell. In run sign5's third trial, with every unchanged cell
-# locked, resized cells had to leave their place to find room: a buffer
-# sized up to sg13g2_buf_16 (u_core/wire3628) went 289.5 um, and clock
-# buffers added at the centre of their sinks up to 208 um. Neighbours that
-# move have their nets routed again like any changed cell's.
-set ::ldg(eco_room) 10.0
-set dbu [$block getDbUnitsPerMicron]
-set room [expr {round($::ldg(eco_room) * $dbu)}]
-set row_height [expr {round($::ldg(row_height) * $dbu)}]
-set windows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && \
-      [lindex [dict get $before_insts $name] 2] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-    dict lappend windows $r [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
-  }
-}
 # Cells on a clock net (tree cells, leaf gates, registers) stay locked: in
 # run sign6's ECO trial, which freed them too, their rerouted clock nets
 # brought clk to the ring registers up to 2.3 ns later (hold -1.808 ns,
@@ -377,65 +374,272 @@ proc ldg_on_clock_net {inst} {
   }
   return 0
 }
-set locked {}
-set freed 0
-foreach inst [$block getInsts] {
+
+# A new or resized cell, against the database before the edits
+proc ldg_changed {inst} {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
-  if {[lindex [dict get $before_insts $name] 2] ne [[$inst getMaster] getName]} continue
-  if {[ldg_on_clock_net $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set near 0
-  if {[dict exists $windows $row]} {
-    foreach window [dict get $windows $row] {
-      lassign $window x0 x1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
-        set near 1
-        break
-      }
+  if {![dict exists $::before_insts $name]} { return new }
+  if {[lindex [dict get $::before_insts $name] 2] ne [[$inst getMaster] getName]} { return resized }
+  return ""
+}
+
+# Legalization
+# Unchanged cells are locked in legalization, except those within
+# ::ldg(eco_room) um along the row, or one row above or below, of a new or
+# resized cell. In run sign5's third trial, with every unchanged cell
+# locked, resized cells had to leave their place to find room: a buffer
+# sized up to sg13g2_buf_16 (u_core/wire3628) went 289.5 um, and clock
+# buffers added at the centre of their sinks up to 208 um. Neighbours that
+# move have their nets routed again like any changed cell's. Cells in
+# ::ldg_restored (put back by ldg_undo_far) stay locked too, with room freed
+# round them, and neighbours that an earlier legalization of the round moved
+# stay free. Returns each cell's distance from its place before, in um.
+set ::ldg(eco_room) 10.0
+set ::ldg_restored {}
+proc ldg_legalize {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set room [expr {round($::ldg(eco_room) * $dbu)}]
+  set row_height [expr {round($::ldg(row_height) * $dbu)}]
+  set windows {}
+  foreach inst [$block getInsts] {
+    if {[ldg_changed $inst] eq "" && ![dict exists $::ldg_restored [$inst getName]]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+      dict lappend windows $r [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
     }
   }
-  if {$near} {
-    incr freed
-    continue
+  set locked {}
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::before_insts $name]} continue
+    if {[dict exists $::ldg_restored $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      continue
+    }
+    if {[ldg_changed $inst] ne ""} continue
+    # A neighbour that an earlier legalization of the round moved stays free.
+    if {[$inst getLocation] ne [lindex [dict get $::before_insts $name] 0]} {
+      incr freed
+      continue
+    }
+    if {[ldg_on_clock_net $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set near 0
+    if {[dict exists $windows $row]} {
+      foreach window [dict get $windows $row] {
+        lassign $window x0 x1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr freed
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "LDG: [llength $locked] cells locked, $freed unchanged cells free to make room"
-set placed_at {}
-foreach inst [$block getInsts] {
-  dict set placed_at [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set far 0
-set farthest 0
-foreach inst [$block getInsts] {
-  lassign [dict get $placed_at [$inst getName]] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-  if {$distance > 20} { incr far }
-  if {$distance > 60} {
-    puts [format "LDG: %s (%s) moved %.1f um in legalization" \
-            [$inst getName] [[$inst getMaster] getName] $distance]
+  puts "LDG: [llength $locked] cells locked, $freed unchanged cells free to make room"
+  set placed_at {}
+  foreach inst [$block getInsts] {
+    dict set placed_at [$inst getName] [$inst getLocation]
   }
-  set farthest [expr {max($farthest, $distance)}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moves {}
+  set far 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    lassign [dict get $placed_at [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$distance > 0} { dict set moves [$inst getName] $distance }
+    if {$distance > 20} { incr far }
+    if {$distance > 60} {
+      puts [format "LDG: %s (%s) moved %.1f um in legalization" \
+              [$inst getName] [[$inst getMaster] getName] $distance]
+    }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "LDG: legalization moved %d cells over 20 um, farthest %.1f um" $far $farthest]
+  return $moves
 }
-puts [format "LDG: legalization moved %d cells over 20 um, farthest %.1f um" $far $farthest]
+
+# A new buffer or delay cell is taken out: the loads of its new net rejoin
+# the net that was there before the edits, which then keeps its buffering as
+# it was (do-not-touch for the rest of the round), so that a later pass does not put the same cell
+# back. Returns the net kept.
+proc ldg_remove_buffer {inst} {
+  set input [ldg_input_iterms $inst]
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend output $iterm }
+  }
+  if {[llength $input] != 1 || [llength $output] != 1} {
+    error "LDG: [$inst getName] is not a buffer"
+  }
+  set in_net [[lindex $input 0] getNet]
+  set out_net [[lindex $output 0] getNet]
+  if {[dict exists $::before_nets [$out_net getName]] && ![dict exists $::before_nets [$in_net getName]]} {
+    set keep $out_net
+    set drop $in_net
+  } else {
+    set keep $in_net
+    set drop $out_net
+  }
+  if {[llength [$drop getBTerms]] > 0} {
+    error "LDG: [$inst getName] drives a pad net, [$drop getName]"
+  }
+  set moved {}
+  foreach iterm [$drop getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend moved $iterm }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  odb::dbNet_destroy $drop
+  return $keep
+}
+
+# Far moves
+# In run sign16's ECO round 1 the setup repair's estimate met setup at
+# +0.188 ns after legalization, and the round's own extraction read
+# -0.609 ns (u_ring cmd_q[72] to resp_data_q[14]): fanout2883, sized from
+# sg13g2_buf_2 to sg13g2_buf_4, found room 78 um away, and two of seven hold
+# delay cells that legalization had moved 98 to 150 um joined the net of
+# fanout2885 on the same path (0.082 pF before, 0.215 pF routed). A changed
+# cell or a freed neighbour that legalization moves more than ECO_MAX_MOVE um
+# is therefore taken back: a resized cell gets its old size and place and is
+# kept from the resizer (do-not-touch) for the rest of the round, a new
+# buffer or delay cell is taken out (ldg_remove_buffer), and a neighbour goes
+# back to its place. Those cells stay locked, and legalization runs again, up
+# to four times. A cell with more than ECO_FAR_SLACK ns of setup slack through
+# it (on the estimate after the move) is left where legalization put it: the
+# hold delay cells of that round fed memory data inputs, whose paths have
+# nanoseconds to spare. ECO_MAX_MOVE=0 leaves this out. Returns the count of
+# cells resized back or taken out and the count of cells put back.
+proc ldg_setup_slack {name} {
+  set slack 1e30
+  if {[catch {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && $value < $slack} { set slack $value }
+    }
+  }]} {
+    puts "LDG: no setup slack found through $name"
+    return -1e30
+  }
+  return $slack
+}
+proc ldg_undo_far {moves} {
+  set block [ord::get_db_block]
+  set undone 0
+  set restored 0
+  dict for {name distance} $moves {
+    if {$distance <= $::env(ECO_MAX_MOVE)} continue
+    set inst [$block findInst $name]
+    set kind [ldg_changed $inst]
+    set slack [ldg_setup_slack $name]
+    if {$slack > $::env(ECO_FAR_SLACK)} {
+      puts [format "LDG: %s moved %.1f um with %.3f ns of setup slack through it, left there" \
+              $name $distance $slack]
+      continue
+    }
+    if {$kind eq "new"} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate)} $master] || [ldg_on_clock_net $inst]} {
+        puts [format "LDG: new cell %s (%s) moved %.1f um and is kept" $name $master $distance]
+        continue
+      }
+      set kept [ldg_remove_buffer $inst]
+      $kept setDoNotTouch 1
+      lappend ::ldg_kept net [$kept getName]
+      puts [format "LDG: new cell %s (%s) moved %.1f um and is taken out; %s kept as it was" \
+              $name $master $distance [$kept getName]]
+      incr undone
+      continue
+    }
+    lassign [dict get $::before_insts $name] location orient master
+    if {$kind eq "resized"} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch 1
+      lappend ::ldg_kept inst $name
+      puts [format "LDG: %s moved %.1f um as %s and is back at %s" \
+              $name $distance [[$inst getMaster] getName] $master]
+      incr undone
+    } else {
+      puts [format "LDG: neighbour %s moved %.1f um and is put back" $name $distance]
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    dict set ::ldg_restored $name 1
+    incr restored
+  }
+  return [list $undone $restored]
+}
+
+# The repair and legalization run up to ECO_PASSES times: a pass that takes
+# cells back (ldg_undo_far) repairs again around them.
+proc ldg_place_changed {} {
+  for {set step 1} {$step <= 4} {incr step} {
+    set moves [ldg_legalize]
+    if {$::env(ECO_MAX_MOVE) <= 0} { return 0 }
+    if {$step == 4} {
+      set far [llength [lmap {name distance} $moves {
+        expr {$distance > $::env(ECO_MAX_MOVE) ? $name : [continue]}
+      }]]
+      puts "LDG: after four legalizations $far cells moved over $::env(ECO_MAX_MOVE) um in the last, left there"
+      return
+    }
+    lassign [ldg_undo_far $moves] undone restored
+    incr ::ldg_undone $undone
+    if {$undone + $restored == 0} return
+  }
+}
+set ::ldg_undone 0
+set ::ldg_kept {}
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  set before_pass $::ldg_undone
+  if {$::env(ECO_SETUP)} { ldg_repair_setup }
+  ldg_repair_hold
+  ldg_place_changed
+  ldg_step "pass $pass placed, [expr {$::ldg_undone - $before_pass}] cells taken back"
+  if {$::ldg_undone == $before_pass} break
+}
+foreach {kind name} $::ldg_kept {
+  if {$kind eq "net"} {
+    set object [$block findNet $name]
+  } else {
+    set object [$block findInst $name]
+  }
+  if {$object ne "NULL"} { $object setDoNotTouch 0 }
+}
 check_placement -verbose
 ldg_timing_summary "after repair, changed nets estimated"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
   > $reports/eco_after_hold.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/eco_after_setup.rpt
+# ECO_PLACE_ONLY=1 ends a trial here, with nothing written.
+if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
+  ldg_step "placed only (ECO_PLACE_ONLY)"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Wires of changed nets

@@ -472,3 +472,73 @@ proc ldg_buffer_leaf_gates {reach cell} {
   }
   return $buffered
 }
+
+# Leaf gates whose clock pins are slow
+# A leaf gate (sg13g2_slgcp_1, the library's only size) whose slowest
+# register clock pin has more than LIMIT ns of slew at the slow corner hands
+# the farther half of its registers to a copy of itself, which takes the
+# same clock, enable and test-enable nets and stands at their centre. In run
+# sign16 two leaf gates of u_corr with three registers each, 32 to 62 um away,
+# gave 150.7 and 162.2 ps at the typical corner (0.246 and 0.265 ns at the
+# slow corner), over the 150 ps limit. A copy leaves the registers' clock
+# latency as it was or a little earlier, where a buffer after the gate would
+# add a stage. A gate whose clock net already has eight loads is left, as a
+# copy would break the fanout limit there. Returns the number of gates split.
+proc ldg_split_leaf_gates {limit} {
+  set block [ord::get_db_block]
+  set root [ldg_root_gate]
+  set split 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || $gate eq $root} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getNonDefaultRule] ne "NULL"} continue
+    set out [get_pins -of_objects [get_cells [$gate getName]] -filter "direction==output"]
+    set worst 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    set above [[$gate findITerm CLK] getNet]
+    set above_loads [llength [lmap iterm [$above getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]]
+    lassign [ldg_centre_of $gate] gx gy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match "*antenna*" [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [ldg_centre_of [$iterm getInst]] x y
+      lappend loads [list [expr {abs($x - $gx) + abs($y - $gy)}] $iterm $x $y]
+    }
+    if {[llength $loads] < 2 || $above_loads >= 8} {
+      puts [format "LDG: leaf gate %s: %.3f ns of clock-pin slew, %d registers, %d loads on its clock net; left" \
+              [$gate getName] $worst [llength $loads] $above_loads]
+      continue
+    }
+    set moved [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set name "[$gate getName]_split"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [ldg_input_iterms $gate] {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch
+    set sx 0
+    set sy 0
+    foreach entry $moved {
+      lassign $entry distance iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $moved]
+    $copy setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+    $copy setPlacementStatus PLACED
+    puts [format "LDG: leaf gate %s: %.3f ns of clock-pin slew; %d of its %d registers moved to %s" \
+            [$gate getName] $worst $count [llength $loads] $name]
+    incr split
+  }
+  return $split
+}
