@@ -117,6 +117,10 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/clock_leaves.tcl
 # 50 um from their gate (runs/clock_tree.rst, "Tree cells at the channel
 # ends"): 19 clock pins over 150 ps at global route against 93.
 export LDG_STRIP_ENDS     ?= 1
+# LDG_TEST_BALANCE=1 brings the ring and TDM branches into the functional
+# window in test mode with delay cells (flow/cts.tcl); off since run sign16,
+# whose capture-mode port skew it broke.
+export LDG_TEST_BALANCE   ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts.tcl
 # Run sign2 met hold with 0.05 ns of margin after the tree and missed it by

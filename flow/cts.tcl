@@ -548,19 +548,29 @@ for {set round 0} {$round < 12} {incr round} {
   if {$added == 0} break
 }
 
-# The ring and TDM branches are on clk only in test mode, so they are timed
-# there and brought into the same window.
+# The ring and TDM branches are on clk only in test mode. With
+# LDG_TEST_BALANCE=1 they are timed there and brought into the same window.
+# It is off by default: in run sign16 the window's delay cells (up to 1.29 ns
+# on one register's clock path, estimated on placement parasitics) put the
+# ring registers on ring_sel's and ring_din's paths 0.8 to 1.25 ns after the
+# mean clk arrival of 2.48 ns in capture mode once routed (sign-off's port
+# skew, limit 0.5 ns), where the same paths without those cells come to
+# about 2.4 to 2.7 ns. Hold in test mode is repaired below either way.
 set functional [dict keys [lindex $arrivals 0]]
 set_case_analysis 1 [get_ports test_mode]
-set arrivals [ldg_tree_arrivals]
-for {set round 0} {$round < 12} {incr round} {
-  set test [lmap driver [dict keys [lindex $arrivals 0]] {
-    expr {$driver in $functional ? [continue] : $driver}
-  }]
-  lassign [ldg_balance $arrivals $test $window $latest test] added removed
+if {$::env(LDG_TEST_BALANCE)} {
   set arrivals [ldg_tree_arrivals]
-  ldg_tree_span $arrivals "test-mode round $round, $added delay cells ($removed taken out),"
-  if {$added == 0} break
+  for {set round 0} {$round < 12} {incr round} {
+    set test [lmap driver [dict keys [lindex $arrivals 0]] {
+      expr {$driver in $functional ? [continue] : $driver}
+    }]
+    lassign [ldg_balance $arrivals $test $window $latest test] added removed
+    set arrivals [ldg_tree_arrivals]
+    ldg_tree_span $arrivals "test-mode round $round, $added delay cells ($removed taken out),"
+    if {$added == 0} break
+  }
+} else {
+  ldg_tree_span [ldg_tree_arrivals] "test-mode branches left unbalanced (LDG_TEST_BALANCE=0),"
 }
 
 # ----------------------------------------------------------------------------
