@@ -361,7 +361,10 @@ Bits     Field            Function
 The hardware clears tables_valid at every reset of the ``clk`` datapath, and
 holds it at 0 while such a reset is asserted and while the state is BIST.
 tables_valid is read only when a start is requested, so clearing it in RUN
-does not stop the run. The mute bits act at the next launch edge. The value
+does not stop the run. A new value of the mute bits reaches the outputs at
+the first launch edge at least two ``clk`` edges after the edge at which
+CONTROL takes it, because the run controller registers the bits once more,
+as it does for ``stat_run`` (section 5). The value
 of window_log2 is taken at each start and holds for the whole run. adapt_en
 and lms_shift are read at each window end.
 
@@ -520,7 +523,8 @@ A code is an unsigned 6-bit value. Code 32 is the mute code. Its mapping to
 the quantizer levels is given with the shaper arithmetic in the Bintulu-LDG
 Specification, section 2.2. A channel sends the mute code at every launch edge
 while ``stat_run`` is low before the launch edge, while its CONTROL.mute bit
-is set, after an overload until the next start, and while the ``clk``
+is set two cycles before the launch edge (section 4), after an overload until
+the next start, and while the ``clk``
 datapath is in reset.
 The output registers load the mute code synchronously at a launch edge and
 are never cleared asynchronously.

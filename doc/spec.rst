@@ -216,14 +216,15 @@ receiver. The datapath follows the run
 controller's state by exactly one cycle. The run controller therefore enters
 RUN one cycle before a launch edge, directly from CLEAR when the clear
 sequence ends in that cycle and from ALIGN otherwise, and the datapath starts
-at the launch edge as before. A stop or a BIST start reaches the datapath one
+at that launch edge. A stop or a BIST start reaches the datapath one
 cycle after the state leaves RUN, so the datapath runs one cycle more than
 the state. The run controller's mute register also follows the state by one
 cycle, as ``stat_run`` does, so the outputs are muted from the first launch
 edge after the edge at which ``stat_run`` falls (Bintulu-LDG Interface,
 section 5). BIST accesses reach the macros one cycle later, and the hold of
-the functional ports moves with them, so the exclusion around every change
-of ``A_BIST_EN`` is unchanged.
+the functional ports moves with them, so the macro enables are still held
+low for one cycle on each side of every change of ``A_BIST_EN``
+(Bintulu-LDG Interface, section 5).
 
 Memory budgets
 ::::::::::::::
