@@ -116,7 +116,8 @@ final: route
 # last round's is undone, and the rounds end there; the first round that runs
 # is held to its own start on the same extraction (eco_status_before), since
 # in run sign16 round 1 went from the router's -0.322 ns to -0.609 ns and was
-# kept for want of a comparison. In run sign12, rounds 4
+# kept for want of a comparison. An undone round's database stays as
+# 5_2_route_roundN_undone.odb for its paths to be read. In run sign12, rounds 4
 # and 5 on run sign11's database went from -0.084 to -0.631 and -5.731 ns
 # (runs/signoff_run.rst, "Run sign12"). In run sign13 the leaf-gate buffers
 # took round 1 from -0.262 to -6.647 ns (-1.417 ns with the slow-stage buffers
@@ -142,7 +143,8 @@ ECO_ROUNDS       ?= 3
 ECO_FIRST        ?= 1
 ECO_THREADS      ?= $(FLOW_THREADS)
 # Cells that legalization moves further than ECO_MAX_MOVE um, with less than
-# ECO_FAR_SLACK ns of setup slack through them, are taken back, and the repair
+# ECO_FAR_SLACK ns of setup slack through them (new cells) or at all
+# (resized cells and their neighbours), are taken back, and the repair
 # runs again round them, up to ECO_PASSES times a round (flow/eco.tcl, "Far
 # moves"). ECO_MAX_MOVE=0 leaves this out.
 ECO_MAX_MOVE     ?= 30
@@ -187,6 +189,7 @@ $(LOGS)/5_2_eco.log: $(RESULTS)/5_2_route.odb
 	  test -n "$$worst" || { echo "LDG: cannot read the ECO status $$status"; exit 1; }; \
 	  if [ -n "$$best" ] && awk -v w=$$worst -v b=$$best 'BEGIN {exit !(w < b)}'; then \
 	    echo "LDG: ECO round $$round left $$worst ns against $$best ns before it; its start is kept and the rounds end" | tee -a $@.tmp; \
+	    mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_round$${round}_undone.odb; \
 	    cp -p $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb; break; \
 	  fi; \
 	  best=$$worst; \

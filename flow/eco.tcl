@@ -528,11 +528,17 @@ proc ldg_remove_buffer {inst} {
 # kept from the resizer (do-not-touch) for the rest of the round, a new
 # buffer or delay cell is taken out (ldg_remove_buffer), and a neighbour goes
 # back to its place. Those cells stay locked, and legalization runs again, up
-# to four times. A cell with more than ECO_FAR_SLACK ns of setup slack through
-# it (on the estimate after the move) is left where legalization put it: the
-# hold delay cells of that round fed memory data inputs, whose paths have
-# nanoseconds to spare. ECO_MAX_MOVE=0 leaves this out. Returns the count of
-# cells resized back or taken out and the count of cells put back.
+# to four times. A new cell with more than ECO_FAR_SLACK ns of setup slack
+# through it is left where legalization put it: the hold delay cells of that
+# round fed memory data inputs, whose paths have nanoseconds to spare.
+# Neighbours always go back. In run sign18's round 1, which left them where
+# legalization put them when they had over 1 ns of slack through them (an
+# estimate that does not see their new wires), u_tone's _07942_ among them at
+# 134.7 um, the extraction read -0.846 ns at u_tone_state's A_WEN, which the
+# estimate had at +0.188 ns or better (that round's database was not kept,
+# so the path was not traced). ECO_MAX_MOVE=0 leaves this out.
+# Returns the count of cells resized back or taken out and the count of cells
+# put back.
 proc ldg_setup_slack {name} {
   set slack 1e30
   if {[catch {
@@ -554,13 +560,13 @@ proc ldg_undo_far {moves} {
     if {$distance <= $::env(ECO_MAX_MOVE)} continue
     set inst [$block findInst $name]
     set kind [ldg_changed $inst]
-    set slack [ldg_setup_slack $name]
-    if {$slack > $::env(ECO_FAR_SLACK)} {
-      puts [format "LDG: %s moved %.1f um with %.3f ns of setup slack through it, left there" \
-              $name $distance $slack]
-      continue
-    }
     if {$kind eq "new"} {
+      set slack [ldg_setup_slack $name]
+      if {$slack > $::env(ECO_FAR_SLACK)} {
+        puts [format "LDG: new cell %s moved %.1f um with %.3f ns of setup slack through it, left there" \
+                $name $distance $slack]
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {![regexp {^sg13g2_(buf|dlygate)} $master] || [ldg_on_clock_net $inst]} {
         puts [format "LDG: new cell %s (%s) moved %.1f um and is kept" $name $master $distance]
