@@ -130,10 +130,20 @@ module ldg_corr (
     return t[12];
   endfunction
 
+  // carry into bit 12 of a sum and carry pair, from their bits 11 to 0
+  // (the shared multiplier's 12-bit digits)
   function automatic logic low_carry(input logic [11:0] sum, input logic [11:0] carry);
     logic [12:0] total;
     total = {1'b0, sum} + {1'b0, carry};
     return total[12];
+  endfunction
+
+  // carry into bit 8 of a sum and carry pair, from their bits 7 to 2
+  // (the lookup multipliers' 8-bit digits)
+  function automatic logic low_carry8(input logic [7:2] sum, input logic [7:2] carry);
+    logic [6:0] total;
+    total = {1'b0, sum} + {1'b0, carry};
+    return total[6];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1041,7 +1051,7 @@ module ldg_corr (
 
   assign square_next = digit_product(28'(lookup_frac), at_copy[0] ? {4'd0, lookup_frac[15:8]} : {4'd0, lookup_frac[7:0]},
                                      at_copy[1] ? 48'(square_sum[23:8]) : 48'd0, at_copy[1] ? 48'(square_carry[23:8]) : 48'd0,
-                                     at_copy[1] & low_carry({4'd0, square_sum[7:2], 2'd0}, {4'd0, square_carry[7:2], 2'd0}));
+                                     at_copy[1] & low_carry8(square_sum[7:2], square_carry[7:2]));
 
   // slope and curvature products
   logic [29:2] slope_sum;
@@ -1056,14 +1066,14 @@ module ldg_corr (
 
   assign slope_next = digit_product(28'(sine_rdata[35:14]), at_copy[2] ? {4'd0, frac_b[15:8]} : {4'd0, frac_b[7:0]},
                                     at_copy[3] ? 48'(slope_sum[29:8]) : 48'd0, at_copy[3] ? 48'(slope_carry[29:8]) : 48'd0,
-                                    at_copy[3] & low_carry({4'd0, slope_sum[7:2], 2'd0}, {4'd0, slope_carry[7:2], 2'd0}));
+                                    at_copy[3] & low_carry8(slope_sum[7:2], slope_carry[7:2]));
 
   assign curvature_operand = at_copy[4] ? curvature_b : sine_rdata[13:0];
   assign curvature_next    = digit_product(28'(curvature_operand),
                                            at_copy[4] ? {4'd0, frac_square[15:8]} : {4'd0, frac_square[7:0]},
                                            at_copy[5] ? 48'(curvature_sum[21:8]) : 48'd0,
                                            at_copy[5] ? 48'(curvature_carry[21:8]) : 48'd0,
-                                           at_copy[5] & low_carry({4'd0, curvature_sum[7:2], 2'd0}, {4'd0, curvature_carry[7:2], 2'd0}));
+                                           at_copy[5] & low_carry8(curvature_sum[7:2], curvature_carry[7:2]));
 
   // interpolation sum
   logic [21:0] slope_term;
