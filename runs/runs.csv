@@ -119,3 +119,5 @@ sign17,66935 cells,5_1_grt round 3 (stopped in the antenna repair to leave the c
 sign16,66935 cells,5_2_route router's result (0 violations; detailed routing 75 minutes with its antenna pass) on the routed ECO's extraction; hold TNS -0.155,66935,1686.72,,-0.322,-0.739,-0.063,,0,,signoff_run.rst
 sign16,66935 cells,5_2_route ECO round 1 (margin 0.15; repair estimate +0.188 and hold +0.035; 71 cells changed; legalization moved 7 hold delay cells in u_ring 98 to 150 um; round 48 minutes) on its extraction,66935,1686.72,,-0.609,-1.250,0.025,,,,signoff_run.rst
 sign16,66935 cells,5_2_route ECO round 2 on its extraction (estimate +0.082; undone: round 1's result kept and the rounds ended),66935,1686.72,,-1.335,-3.098,0.037,,,,signoff_run.rst
+sign16r1,66935 cells,6_final of run sign16 after ECO round 1; second sign-off FAIL (slack -0.609 ns; clocks open: 3 clock-pin slew misses and clk port skew 1.247 ns),66935,1686.72,,-0.609,-1.250,0.025,,0,,signoff_run.rst
+sign18,66935 cells,5_2_route ECO round 1 of 3cf4467 on run sign16's router result (6 threads; undone against -0.322 ns),66935,1686.72,,-0.846,,0.035,,,,signoff_run.rst
