@@ -37,7 +37,7 @@ ORFS_ENV = FLOW_DIR=$(PROJECT)/flow PROJECT_DIR=$(PROJECT) \
   RCX_RULES="$(call orfs_var,RCX_RULES)" \
   FILL_CELLS="$(call orfs_var,FILL_CELLS)"
 
-.PHONY: synth floorplan place cts route grt-pick final views report power-sources snapshot check-floorplan \
+.PHONY: units synth floorplan place cts route grt-pick final views report power-sources snapshot check-floorplan \
         check-floorplan-fails check-place ci-flow ci signoff clean
 
 # ----------------------------------------------------------------------------
@@ -367,6 +367,13 @@ ci-flow: check-place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
 
 # Both halves run, so that one failure does not hide the other.
+# unit benches of every block
+units:
+	cd $(PROJECT) && status=0; \
+	  tests/units/run_units.sh || status=1; \
+	  tests/units/run_adapt_units.sh || status=1; \
+	  tests/units/run_ctrl_units.sh || status=1; exit $$status
+
 ci:
 	@passed=0; failed=0; cd $(PROJECT); \
 	if $(SIGNOFF) run signoff/ldg_chip.toml --only lock,design,bench,coverage,mutants; then passed=$$((passed + 1)); \
@@ -374,6 +381,8 @@ ci:
 	if $(MAKE) --no-print-directory ci-flow; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory check-scripts-fail; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory units; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

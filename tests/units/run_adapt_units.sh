@@ -8,11 +8,11 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/adapt/units
+BUILD=${BUILD:-build/adapt/units}
 THREADS=3
 UNITS=("$@")
 if [ ${#UNITS[@]} -eq 0 ]; then
-  UNITS=(ldg_tone ldg_tdm_rx ldg_corr ldg_lms)
+  UNITS=(ldg_tone ldg_tdm_rx ldg_corr ldg_corr_lookup ldg_lms)
 fi
 
 # vectors
@@ -29,6 +29,7 @@ declare -A SOURCES
 SOURCES[ldg_tone]="rtl/ldg_reset_stage.sv rtl/ldg_tone.sv"
 SOURCES[ldg_tdm_rx]="$SYNC rtl/ldg_reset_stage.sv rtl/ldg_tdm_rx.sv"
 SOURCES[ldg_corr]="rtl/ldg_reset_stage.sv rtl/ldg_corr.sv"
+SOURCES[ldg_corr_lookup]="rtl/ldg_reset_stage.sv rtl/ldg_corr.sv"
 SOURCES[ldg_lms]="rtl/ldg_reset_stage.sv rtl/ldg_lms.sv"
 
 failed=0

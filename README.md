@@ -184,10 +184,15 @@ Verilog, KLayout, Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 `make ci` runs `signoff run signoff/ldg_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its constraint and supply checks,
 `signoff run --early` on the placed database, the floorplan and scan check,
-and each of the project's own sign-off scripts on its bad input
-(`make check-scripts-fail`). `.ci/run` installs what it needs and calls it. Unit benches of every block run with
-`tests/units/run_units.sh`, `tests/units/run_adapt_units.sh` and
-`tests/units/run_ctrl_units.sh`.
+each of the project's own sign-off scripts on its bad input
+(`make check-scripts-fail`), and the unit benches of every block
+(`make units`: `tests/units/run_units.sh`, `tests/units/run_adapt_units.sh`
+and `tests/units/run_ctrl_units.sh`, about 3 minutes). `.ci/run` installs
+what it needs and calls it. The correlator's lookup bench
+(`ldg_corr_lookup`) checks 252,540 table lookups, every entry with corner,
+random and rounding-edge fractions, against the interpolation formula of
+the Adaptation document; on the RTL before c138b27 it finds 10 of them one
+LSB off, the first at i = 174, F = 48,543.
 
 ## Layout
 
