@@ -71,7 +71,7 @@ parasitics, all others on extraction of the routed chip.
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 66fd603, run sign14 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 66fd603, run sign14 | met |
 | Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 66fd603, run sign14 | met |
-| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) over all modules, 19 of 20 (95%) in control logic | 66fd603, run sign14 | met |
+| Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30 (93.3%) over all modules, 19 of 20 (95%) in control logic (`signoff run --only mutants`) | 2eb9b39, RTL only | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign14 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, FAIL, the same as on runs sign11 and sign13 (pending row `supply_em`, reason "tool:") | 66fd603, run sign14 | open (tool) |
 | Clock trunks | twice minimum width or more | 0 of 36 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | 66fd603, run sign14 | met |
@@ -101,18 +101,13 @@ runs/sign14_idle_power.rst were written by `make reports RUN=sign14` (commit
 66fd603) on run sign14's database and sign-off folder; runs sign11's and
 sign13's (runs/sign11_*.rst, runs/sign13_*.rst) stay for comparison.
 
-The mutants check of `signoff run signoff/ldg_chip.toml --only
-lock,design,bench,coverage,mutants` at f9a9ba8 passed with 27 of 30 mutants
-caught over all modules (90%) and 18 of 20 in control logic (90%). The idle
-and memrw runs hold `trig` high through a refused start and through a stop,
-which catches the run control's trigger register held at 0. Of its five
-survivors, one (ldg_icg.sv:13, the root gate's test enable held high) ends a
-BIST started from IDLE one cycle early. The bist test now times the BIST
-state on `stat_fault` (2,577 cycles from IDLE, 2,576 from RUN, as the
-interface gives), and a direct simulation of that test on the mutated RTL
-fails; the mutants check has not yet run with it. The other four change no
-output under any input that the specification allows, so no bench test can
-catch them:
+The mutants check (`signoff run signoff/ldg_chip.toml --only mutants`,
+alone, at 2eb9b39) passed with 28 of 30 mutants caught over all modules
+(93.3%) and 19 of 20 in control logic (95%); two mutants were set aside by
+the check's own rule and redrawn. The bist test's length check catches the
+mutant that holds the root gate's test enable high (ldg_icg.sv:13), which
+survived earlier runs. The three survivors change no output under any
+input that the specification allows, so no bench test can catch them:
 
 - ldg_tone.sv:558, the tone results kept through the clear. A run always
   starts at cycle 0, and each channel's result is written at cycle 51, 87,
@@ -125,16 +120,15 @@ catch them:
   below 2^34. Neither carry-save row can then have bit 34 set, both inverted
   rows carry the product's sign there, and forcing one of them to 1 leaves
   their AND unchanged.
-- ldg_corr.sv:206, job_negative loaded in every cycle but the one that starts
-  the job. It is correct from the job's second cycle until the next slot,
-  and the job reads it only for the Hann weight product, after its fetch and
-  before its sums. The next slot arrives at least 24 bit clocks (120 cycles)
+- ldg_corr.sv:216, job_start inverted, so job_negative is loaded in every
+  cycle but the one that starts the job. It is correct from the job's
+  second cycle until the next slot, and the job reads it only for the Hann
+  weight product, after its fetch and before its sums. The next slot arrives at least 24 bit clocks (120 cycles)
   after the last, even when an early `tdm_fs` restarts the frame, and a job
   ends before then.
-- ldg_tdm_rx.sv:82, hold_valid without reset. Every reset acts on both sides
-  of the receiver at once, and the slot toggle changes only at the end of a
-  slot, which also sets hold_valid, so the clk side never sees a toggle while
-  hold_valid is low.
+
+The check proved two control mutants equivalent, among them ldg_tdm_rx.sv:82
+(hold_valid without reset), which survived in earlier draws.
 
 The requirements estimated about 31,000 placed cells. The first synthesis
 counted about 95,000 logic cells at shaper order 7, and 59,351 at order 5
