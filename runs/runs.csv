@@ -121,3 +121,8 @@ sign16,66935 cells,5_2_route ECO round 1 (margin 0.15; repair estimate +0.188 an
 sign16,66935 cells,5_2_route ECO round 2 on its extraction (estimate +0.082; undone: round 1's result kept and the rounds ended),66935,1686.72,,-1.335,-3.098,0.037,,,,signoff_run.rst
 sign16r1,66935 cells,6_final of run sign16 after ECO round 1; second sign-off FAIL (slack -0.609 ns; clocks open: 3 clock-pin slew misses and clk port skew 1.247 ns),66935,1686.72,,-0.609,-1.250,0.025,,0,,signoff_run.rst
 sign18,66935 cells,5_2_route ECO round 1 of 3cf4467 on run sign16's router result (6 threads; undone against -0.322 ns),66935,1686.72,,-0.846,,0.035,,,,signoff_run.rst
+sign20,66990 cells,5_1_grt round 1 after its incremental reroute (c138b27; whole run from a clean clone; 12 threads; 323 cells moved over 60 um),66990,1686.72,,-0.199,-1.407,,,,,signoff_run.rst
+sign20,66990 cells,5_1_grt rounds 2 to 4 and the antenna repair (stage 65 minutes),66990,1686.72,,0.002,0.000,0.071,,,,signoff_run.rst
+sign20,66990 cells,5_2_route router's result (0 violations; detailed routing 1 h 48 min) on the routed ECO's extraction,66990,1686.72,,-0.148,-1.240,-0.018,,0,,signoff_run.rst
+sign20,66990 cells,5_2_route ECO round 1 (49 cells changed; round 35 minutes) on its extraction; met,66990,1686.72,,0.285,0.000,0.031,,,,signoff_run.rst
+sign20,66990 cells,6_final; sign-off's slack check alone 78 of 78 (setup +0.28475 ns; hold +0.030952 ns); clocks open (capture port skew 0.922 ns),66990,1686.72,,0.285,0.000,0.031,,,,signoff_run.rst
