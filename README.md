@@ -1,25 +1,20 @@
 # Bintulu-LDG
 
-**Not signed off.** The RTL changed after the last verdict: SAMPLE_COUNT
-now keeps its value through a datapath reset (afda8f5). Run sign16, the
-first whole run of that RTL to reach sign-off (ce185e5, `make signoff
-RUN=sign16 FLOW_THREADS=12` in a clean clone), met setup at global route
-(+0.001 ns) and routed clean; its ECO kept round 1. Sign-off on that
-database (run sign16r1, runs/signoff_run.rst, "Run sign16") had not ended
-when the session's time ran out: of the classes that had reported, slack
-FAILS (setup -0.609 ns at the slow corner, u_ring cmd_q[72] to
-resp_data_q[14], 5 endpoints, hold met) and clocks is OPEN (clock-pin slew
-3 of 8,671 pins over, worst 159.9 ps at u_corr c1_k[0], against 15 pins and
-433.9 ps on run sign14, now that registers keep their size at global
-route; clk port skew 1.247 ns in shift and capture at u_ring ack_seen_q);
-design, size, placement, structure, antenna, equiv, grid, crossings,
-parasitics, electrical, corners, rtl, bench, constrained, exceptions, sdc,
-lvs, coverage, macros and routing passed; drc, mutants, gatesim, power, ir
-and the rest, the project's own scripts and the delivery reports had not
-reported and stand unread for this RTL. The table below still gives run
-sign14's figures (66fd603, the RTL before the mend) except where it names
-run sign16. The open items are listed under "Targets and measured
-results" and in `signoff/pending`. No release has been made.
+**Not signed off.** The RTL carries two mends made after the last verdict:
+SAMPLE_COUNT keeps its value through a datapath reset (afda8f5), and the
+correlator's lookup multipliers keep the carry into bit 8 of their 8-bit
+digits (c138b27). Run sign20 is the whole run of that RTL (c138b27, `make
+signoff RUN=sign20 FLOW_THREADS=12` in a clean clone) and the latest
+finished layout. It met setup at global route (+0.002 ns), routed clean,
+and its ECO round 1 met setup and hold on its own extraction (+0.285 ns,
++0.031 ns). Its whole sign-off had not ended when this record was made
+(runs/signoff_run.rst, "Run sign20"). Run alone on its database, slack
+passes (78 of 78) and clocks is open on one item only: clk port skew in
+capture mode, 0.922 ns against 0.5 ns at u_tdm_rx shift[0], whose branch
+now arrives early. Clock-pin slew is met. The latest verdict is run
+sign16r1's (ce185e5, the first mend only): `SIGNOFF FAIL` with slack at
+-0.609 ns and clocks open. The open items are listed under "Targets and
+measured results" and in `signoff/pending`. No release has been made.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -33,7 +28,7 @@ memory BIST and readback run over a daisy-chained register ring.
 
 ![layout](runs/layout.png)
 
-The picture is the routed chip of run sign14 (`make snapshot STAGE=6_final`),
+The picture is the routed chip of run sign20 (`make snapshot STAGE=6_final`),
 with the ten memories and the pad ring.
 
 The specification is `doc/spec.rst`, the pins and registers are in
@@ -42,35 +37,32 @@ review findings with their covering tests are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-The chip is not signed off. Run sign16 of the current RTL reached sign-off
-without a verdict (see above); its slack and clock figures stand in the
-rows that name it. The latest run with a verdict is sign14: run
-sign13's routed database (trial t24's global-route stage on run sign11's
-tree database with `LDG_GRT_LONG_NET=250`, detailed routing and two routed
-ECO rounds with `ECO_LEAF=0 ECO_LONG_SLEW=0`) with a third ECO round at
-`ECO_SETUP_MARGIN=0.15` (trial t29), then `make views power-sources`,
-`signoff run signoff/ldg_chip.toml --record` and the project's scripts, in
-a copy of run sign11's clone brought to 66fd603. Its sign-off gave
-`SIGNOFF OPEN` (28 classes passed, clocks open). The table gives each
-target of the specification against the latest measured figure, with the
-commit and run behind it. Figures marked "guides" rest on global-route
-parasitics, all others on extraction of the routed chip.
+The chip is not signed off. The table gives each target of the
+specification against the latest measured figure, with the commit and run
+behind it. Run sign20 (c138b27) is the layout of the current RTL, and its
+figures stand where its sign-off had reported. Run sign16r1 (ce185e5) is
+the latest with a verdict, and run sign14 (66fd603, the RTL before both
+mends, `SIGNOFF OPEN` with 28 classes passed) the latest on which the
+project's own scripts and the delivery reports all ran. Figures marked
+"guides" rest on global-route parasitics, all others on extraction of the
+routed chip.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Main clock | 122.88 MHz (8.138 ns) | slow func, bist and capture setup -0.609 ns (u_ring cmd_q[72] to resp_data_q[14]; 5 of 21,894 endpoints, 1.251 ns in all; sign-off's slack check 75 of 78); run sign14 of the RTL before the mend: +0.007 ns | ce185e5, run sign16r1 (sign16 after ECO round 1) | open |
-| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | -0.276 ns on the guides after the stage's last incremental reroute (-0.070 ns on a fresh global route of the same placement); detailed routing -0.262 ns, the three routed ECO rounds -0.046, -0.025 and +0.007 ns on their extraction | 66fd603, run sign14 | met |
-| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.042 ns fast | 66fd603, run sign14 | met |
-| Capture mode at speed | met | capture setup +0.007 ns slow, +1.930 ns typical | 66fd603, run sign14 | met |
-| Clock insertion from the pad | 3.5 ns or less | 3.594 ns slow, 1.501 ns fast (own script on sign-off's extraction), latest at u_ring cmd_q[11] and cmd_q[1], two registers that the global-route stage moved from their leaf gate; the next latest is 3.304 ns (own OpenSTA session); run sign11 read 3.701 ns | 66fd603, run sign14 | open |
-| Clock skew, main domain | 0.6 ns or less | 1.353 ns slow, 0.532 ns fast (own script); 464 clk pins arrive over 0.6 ns after the earliest (2.242 ns) at the slow corner; run sign11 read 1.450 ns | 66fd603, run sign14 | open |
-| Clock-pin slew | 150 ps at the typical corner | 3 of 8,671 pins over, worst 159.9 ps at u_corr c1_k[0] (sign-off's clocks check); clk port skew 1.247 ns at u_ring ack_seen_q in shift (limit 1.2) and capture (limit 0.5); run sign14: 15 pins, 433.9 ps | ce185e5, run sign16r1 | open |
+| Main clock | 122.88 MHz (8.138 ns) | slow setup +0.285 ns in func, capture and bist (sign-off's slack check alone, 78 of 78); run sign16r1 of the first mend only: -0.609 ns at u_ring resp_data_q[14] | c138b27, run sign20 | met |
+| Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.002 ns on the guides after the global-route stage's last incremental reroute (round 1 read -0.199 ns); the router's result -0.148 ns and ECO round 1 +0.285 ns on their extraction | c138b27, run sign20 | met |
+| Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.031 ns fast (sign-off's slack check alone) | c138b27, run sign20 | met |
+| Capture mode at speed | met | capture setup +0.285 ns slow (sign-off's slack check alone), +2.053 ns typical (the views' read-back) | c138b27, run sign20 | met |
+| Clock insertion from the pad | 3.5 ns or less | 3.209 ns slow, 1.377 ns fast (own script on sign-off's extraction); the script has not run on run sign20; run sign14 read 3.594 ns | ce185e5, run sign16r1 | met |
+| Clock skew, main domain | 0.6 ns or less | 1.008 ns slow over 8,469 clk pins, 0.417 ns fast (own script); the script has not run on run sign20; run sign14 read 1.353 ns | ce185e5, run sign16r1 | open |
+| Clock-pin slew | 150 ps at the typical corner | 0 of 8,671 pins over, worst 144.1 ps at u_ring cmd_q[11] (sign-off's clocks check alone); run sign16r1: 3 pins, 159.9 ps; run sign14: 15 pins, 433.9 ps | c138b27, run sign20 | met |
+| Clock port skew | sign-off's clocks check: 0.5 ns (1.2 ns in shift) | capture mode 0.922 ns slow (20 of 98 port registers over) and 0.608 ns typical, earliest u_tdm_rx shift[0] at 1.543 ns against the clk mean of 2.466 ns; func, bist, shift and fast capture met | c138b27, run sign20 | open |
 | Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign14 | met |
 | Starting utilization | 52% | 51.91% at a core of 1,686.72 x 1,689.66 um, die 2,454 um | c4b1289 (RTL freeze), run freeze | met |
-| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,905 after synthesis (synth_cells); 62,328 in sign-off's size check, buffers and ties aside; 82,301 placed (placed_cells); NS_ORDER 5 | 66fd603, run sign14 | met |
+| Cells | 126,000 or fewer (planned size corrected after the first synthesis; the requirements' estimate was about 31,000 placed) | 66,990 after synthesis; sign-off's size check passes (2 of 2); NS_ORDER 5; run sign14: 62,328 in the size check, buffers and ties aside, 82,301 placed | c138b27, run sign20 | met |
 | DAC code rate | one code every 5 cycles | 5 cycles (bench_code_cycles) | 66fd603, run sign14 | met |
 | Adaptation delay | 640 cycles or less | 264 cycles (bench_adapt_cycles) | 66fd603, run sign14 | met |
-| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches | 66fd603, run sign14 | met |
+| Bench coverage | 90% of lines and of branches | 98.99% of lines, 98.03% of branches; bench 17 of 17 (`signoff run --only bench,coverage`) | c138b27 RTL (at 1da21ff) | met |
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30 (93.3%) over all modules, 19 of 20 (95%) in control logic (`signoff run --only mutants`) | 2eb9b39, RTL only | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign14 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, FAIL, the same as on runs sign11 and sign13 (pending row `supply_em`, reason "tool:") | 66fd603, run sign14 | open (tool) |
@@ -81,7 +73,7 @@ parasitics, all others on extraction of the routed chip.
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign14 | met |
 | LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
-| Sign-off | SIGNOFF PASS | no verdict: sign-off of run sign16r1 stopped before drc, mutants, gatesim, power, ir and goals reported; slack FAIL, clocks OPEN, 20 classes passed; run sign14 (RTL before the mend): `SIGNOFF OPEN`, 28 classes passed | ce185e5, run sign16r1 | open |
+| Sign-off | SIGNOFF PASS | no verdict for run sign20 yet: its whole sign-off had not ended; of what had reported, slack passes and clocks is open (capture port skew); run sign16r1: `SIGNOFF FAIL` (slack, clocks open, 26 classes passed); run sign14: `SIGNOFF OPEN` | c138b27, run sign20 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign14
 the memory BIST, four-state reset and scan scripts and the activity run of
