@@ -53,8 +53,8 @@ routed chip.
 | Placed timing bar, within 5% of the period | WNS no worse than -0.41 ns | +0.002 ns on the guides after the global-route stage's last incremental reroute (round 1 read -0.199 ns); the router's result -0.148 ns and ECO round 1 +0.285 ns on their extraction | c138b27, run sign20 | met |
 | Hold, every mode | met at the fast corner | met in every mode and corner, worst +0.031 ns fast (sign-off's slack check alone) | c138b27, run sign20 | met |
 | Capture mode at speed | met | capture setup +0.285 ns slow (sign-off's slack check alone), +2.053 ns typical (the views' read-back) | c138b27, run sign20 | met |
-| Clock insertion from the pad | 3.5 ns or less | 3.209 ns slow, 1.377 ns fast (own script on sign-off's extraction); the script has not run on run sign20; run sign14 read 3.594 ns | ce185e5, run sign16r1 | met |
-| Clock skew, main domain | 0.6 ns or less | 1.008 ns slow over 8,469 clk pins, 0.417 ns fast (own script); the script has not run on run sign20; run sign14 read 1.353 ns | ce185e5, run sign16r1 | open |
+| Clock insertion from the pad | 3.5 ns or less | 3.198 ns slow, 1.389 ns fast (own script on the extraction of sign-off's slack and clocks run); run sign16r1 read 3.209 ns, run sign14 3.594 ns | c138b27, run sign20 | met |
+| Clock skew, main domain | 0.6 ns or less | 0.979 ns slow over 8,469 clk pins, 0.415 ns fast (own script, the same extraction); run sign16r1 read 1.008 ns, run sign14 1.353 ns | c138b27, run sign20 | open |
 | Clock-pin slew | 150 ps at the typical corner | 0 of 8,671 pins over, worst 144.1 ps at u_ring cmd_q[11] (sign-off's clocks check alone); run sign16r1: 3 pins, 159.9 ps; run sign14: 15 pins, 433.9 ps | c138b27, run sign20 | met |
 | Clock port skew | sign-off's clocks check: 0.5 ns (1.2 ns in shift) | capture mode 0.922 ns slow (20 of 98 port registers over) and 0.608 ns typical, earliest u_tdm_rx shift[0] at 1.543 ns against the clk mean of 2.466 ns; func, bist, shift and fast capture met | c138b27, run sign20 | open |
 | Design rules on nets | Liberty limits | none over (sign-off's electrical check, 37 of 37) | 66fd603, run sign14 | met |
@@ -66,11 +66,11 @@ routed chip.
 | Bench mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30 (93.3%) over all modules, 19 of 20 (95%) in control logic (`signoff run --only mutants`) | 2eb9b39, RTL only | met |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 x) | VSS 4.51 mV (0.418%), VDD 4.02 mV (0.372%) at 94.52 mW, sign-off's ir check 2 of 2 | 66fd603, run sign14 | met |
 | Supply electromigration | under 60% of the LEF limit at 1.25 x power | own solve of sign-off's supply network (signoff/solve_em.py, Kirchhoff error 7e-15 A): VDD 19.9% (Metal1 0.44 um rail), VSS 19.8%; signoff/check_em.py on sign-off's per-resistor currents, which do not meet Kirchhoff's law: VDD 71.8%, FAIL, the same as on runs sign11 and sign13 (pending row `supply_em`, reason "tool:") | 66fd603, run sign14 | open (tool) |
-| Clock trunks | twice minimum width or more | 0 of 36 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | 66fd603, run sign14 | met |
+| Clock trunks | twice minimum width or more | 0 of 83 trunk segments on 3 nets below twice minimum width, narrowest 2.00x (own script) | c138b27, run sign20 | met |
 | Idle power | 15% of full load or less | 14.2% (6.138 mW idle, 43.096 mW at full load, standard cells; own script) | 66fd603, run sign14 | met |
 | Four-state reset, scan shift, BIST on the netlist | pass | four-state reset from all eight divider states, scan shift of four chains and memory BIST (March C- on all ten memories, a stuck bit in each named and found) pass on the final netlist, and a broken chain and a stuck memory bit each fail (own scripts); sign-off's gatesim 24 of 24 | 66fd603, run sign14 | met |
-| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,212,077 (own script) | 66fd603, run sign14 | met |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | 66fd603, run sign14 | met |
+| Signal layers | Metal1 to Metal5 | sign-off's routing check 5 of 5; no signal or clock shape above Metal5, 0 of 1,213,555 on run sign20 (own script) | 66fd603, run sign14; c138b27, run sign20 | met |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | c138b27, run sign20 | met |
 | LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
 | Sign-off | SIGNOFF PASS | no verdict for run sign20 yet: its whole sign-off had not ended; of what had reported, slack passes and clocks is open (capture port skew); run sign16r1: `SIGNOFF FAIL` (slack, clocks open, 26 classes passed); run sign14: `SIGNOFF OPEN` | c138b27, run sign20 | open |
