@@ -555,7 +555,10 @@ for {set round 0} {$round < 12} {incr round} {
 # ring registers on ring_sel's and ring_din's paths 0.8 to 1.25 ns after the
 # mean clk arrival of 2.48 ns in capture mode once routed (sign-off's port
 # skew, limit 0.5 ns), where the same paths without those cells come to
-# about 2.4 to 2.7 ns. Hold in test mode is repaired below either way.
+# about 2.4 to 2.7 ns. Without them the TDM receiver's registers come 0.9 ns
+# early instead (run sign20: 1.54 to 1.64 ns in capture mode, also over the
+# limit), so neither setting meets port skew yet. Hold in test mode is
+# repaired below either way.
 set functional [dict keys [lindex $arrivals 0]]
 set_case_analysis 1 [get_ports test_mode]
 if {$::env(LDG_TEST_BALANCE)} {
