@@ -7,8 +7,10 @@ digits (c138b27). Run sign20 is the whole run of that RTL (c138b27, `make
 signoff RUN=sign20 FLOW_THREADS=12` in a clean clone) and the latest
 finished layout. It met setup at global route (+0.002 ns), routed clean,
 and its ECO round 1 met setup and hold on its own extraction (+0.285 ns,
-+0.031 ns). Its whole sign-off had not ended when this record was made
-(runs/signoff_run.rst, "Run sign20"). Run alone on its database, slack
++0.031 ns). Its whole sign-off was stopped for time after nine classes had
+passed (design, size, placement, structure, antenna, equiv, grid, crossings
+and rtl), so it has no verdict (runs/signoff_run.rst, "Run sign20"). Run
+alone on its database, slack
 passes (78 of 78) and clocks is open on one item only: clk port skew in
 capture mode, 0.922 ns against 0.5 ns at u_tdm_rx shift[0], whose branch
 now arrives early. Clock-pin slew is met. The latest verdict is run
@@ -73,7 +75,7 @@ routed chip.
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | c138b27, run sign20 | met |
 | LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
-| Sign-off | SIGNOFF PASS | no verdict for run sign20 yet: its whole sign-off had not ended; of what had reported, slack passes and clocks is open (capture port skew); run sign16r1: `SIGNOFF FAIL` (slack, clocks open, 26 classes passed); run sign14: `SIGNOFF OPEN` | c138b27, run sign20 | open |
+| Sign-off | SIGNOFF PASS | no verdict for run sign20: its whole sign-off was stopped for time after 9 classes passed; slack passes and clocks is open (capture port skew) when run alone; drc, lvs, gatesim, power and ir have not run on it; run sign16r1: `SIGNOFF FAIL` (slack, clocks open, 26 classes passed); run sign14: `SIGNOFF OPEN` | c138b27, run sign20 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign14
 the memory BIST, four-state reset and scan scripts and the activity run of
