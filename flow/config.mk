@@ -136,7 +136,7 @@ export SLEW_MARGIN        = 20
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_start.tcl
 # LDG_GRT_REPAIR=0 leaves out the repair on global-route parasitics (run
 # sign3b). LDG_GRT_HOLD=1 repairs hold there too, to LDG_GRT_HOLD_MARGIN ns.
 LDG_GRT_REPAIR ?= 1

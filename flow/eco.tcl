@@ -175,6 +175,7 @@ global_route -start_incremental
 # split below. ECO_SPLIT_SLEW is the slow corner's clock-pin slew in ns above
 # which a gate is split; 0 leaves this out.
 source $::env(FLOW_DIR)/eco_clock.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 if {$::env(ECO_SPLIT_SLEW) > 0} {
   set split [ldg_split_leaf_gates $::env(ECO_SPLIT_SLEW)]
   puts "LDG: $split leaf gates split"
@@ -623,6 +624,10 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   set before_pass $::ldg_undone
   if {$::env(ECO_SETUP)} { ldg_repair_setup }
   ldg_repair_hold
+  # A buffer put into a net at a hardened block leaves that pin without its
+  # diode (flow/macro_diodes.tcl); new diodes are legalized and routed like
+  # any new cell.
+  ldg_macro_diodes "ECO pass $pass"
   ldg_place_changed
   ldg_step "pass $pass placed, [expr {$::ldg_undone - $before_pass}] cells taken back"
   if {$::ldg_undone == $before_pass} break
@@ -636,6 +641,8 @@ foreach {kind name} $::ldg_kept {
   if {$object ne "NULL"} { $object setDoNotTouch 0 }
 }
 check_placement -verbose
+set missing [ldg_macro_diodes_missing]
+if {$missing > 0} { error "LDG: $missing pins at hardened blocks have no diode after the repair" }
 ldg_timing_summary "after repair, changed nets estimated"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end \
   > $reports/eco_after_hold.rpt

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 proc ldg_grt_summary {label} {
   puts "LDG: $label"
@@ -114,6 +115,9 @@ proc ldg_grt_round {round} {
     ldg_test_mode_setup 1
     estimate_parasitics -global_routing
   }
+  # A repair that put a buffer into a net at a hardened block leaves that
+  # pin without its diode: the new diodes are legalized with the new cells.
+  ldg_macro_diodes "round $round"
   ldg_grt_summary "round $round, global route after repair"
   puts [format "LDG: round %d, test-mode setup slack %.3f ns" $round [expr {[ldg_test_mode_slack] * 1e9}]]
 
@@ -263,3 +267,6 @@ if {[sta::worst_slack_cmd max] < 0.0} {
 }
 puts [format "LDG: test-mode setup slack %.3f ns after the antenna repair" [expr {[ldg_test_mode_slack] * 1e9}]]
 if {[llength $::ldg_kept_registers] > 0} { unset_dont_use $::ldg_kept_registers }
+global_connect
+set missing [ldg_macro_diodes_missing]
+if {$missing > 0} { error "LDG: $missing pins at hardened blocks have no diode after the stage's repair" }

@@ -16,14 +16,14 @@ SCAN_LENGTHS  = $(shell sed -n 's/^LDG: scan chains \([0-9 ]*\),.*/\1/p' $(LOGS)
 
 .PHONY: signoff-scripts check-clock-tree check-trunk check-em check-em-solve check-tm2 check-idle-power \
         check-four-state check-scan check-mbist check-top-layer check-scripts-fail \
-        check-netlist-fails reports
+        check-netlist-fails check-antenna-gds reports
 
 # Every script runs, and the target fails if any of them failed.
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan check-clock-tree check-trunk check-em check-em-solve check-tm2 \
 	              check-idle-power check-four-state check-scan check-mbist check-top-layer \
-	              check-netlist-fails; do \
+	              check-netlist-fails check-antenna-gds; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -68,6 +68,13 @@ check-four-state:
 
 check-scan:
 	cd $(PROJECT) && signoff/scan_shift.sh $(FINAL_V) $(SCAN_LENGTHS) $(CHECKS)/scan_shift
+
+# Antenna ratios on the final GDS with the memories' and pads' own metal and
+# gates, a diode counting only from the layer that joins it (over half an
+# hour on the whole chip).
+ANTENNA_THREADS ?= 8
+check-antenna-gds:
+	cd $(PROJECT) && $$PYTHON_EXE signoff/check_antenna_gds.py $(FINAL_GDS) ldg_chip $(CHECKS)/antenna $(ANTENNA_THREADS)
 
 check-top-layer:
 	cd $(PROJECT) && ODB=$(FINAL_ODB) $(CHECK_TCL) signoff/check_top_layer.tcl
@@ -115,6 +122,10 @@ check-scripts-fail:
 	  $(CHECK_TCL) tests/cases/def_to_odb.tcl > $(CHECKS)/cases/top_layer_high.log
 	cd $(PROJECT) && ODB=$(CHECKS)/cases/top_layer_high.odb $(CHECK_TCL) signoff/check_top_layer.tcl \
 	  | tee $(CHECKS)/cases/top_layer.log | grep -q '^FAIL  top layer: 3 of'
+	cd $(PROJECT) && $$PYTHON_EXE tests/cases/antenna_long_wire.py $(CHECKS)/cases/antenna_long_wire.gds 200
+	cd $(PROJECT) && $$PYTHON_EXE signoff/check_antenna_gds.py $(CHECKS)/cases/antenna_long_wire.gds ldg_case \
+	  $(CHECKS)/cases/antenna 2 | tee $(CHECKS)/cases/antenna.log \
+	  | grep -q '^FAIL  antenna (GDS, strict): 2 gate shapes at or over their rule.s ratio, worst 496.7'
 	@echo "every script failed on its bad input"
 
 # The netlist scripts' bad inputs are made from the final netlist, so they

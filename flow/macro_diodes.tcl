@@ -1,0 +1,176 @@
+# ============================================================================
+# macro_diodes.tcl
+# Antenna diodes at the edges of the hardened blocks (memories and pads)
+# ============================================================================
+#
+# OpenROAD's check_antennas and repair_antennas read a hardened block only
+# through its abstract, which leaves out the metal inside the block and the
+# gates behind its inputs. In the GDS such a net counts the block's own wire
+# and gates, and a net driven by a block counts the block's driver only from
+# the layer that joins it. ldg_macro_diodes puts one sg13g2_antennanp beside
+# each signal input of a memory or pad, and one beside each gate that a
+# memory or pad output drives, so that each such net has a diode from its
+# lowest metal, wherever the router takes it.
+#
+# Each diode carries the pin it serves (property ldg_diode_for, "inst/pin").
+# A call adds diodes only where a served pin has none on its present net, so
+# it can be called again after each repair that puts a buffer in such a net.
+# New diodes stand at the nearest row to their pin with status PLACED, their
+# supply pins joined (global_connect); the caller legalizes them.
+# Returns the number of diodes added.
+
+set ::ldg(diode_master) sg13g2_antennanp
+set ::ldg(diode_prefix) ldg_mdiode_
+
+proc ldg_hard_block {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isPad]}]
+}
+
+# Row boxes as a list of {xMin yMin xMax yMax siteWidth orient}, in dbu
+proc ldg_diode_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [[$row getSite] getWidth] [$row getOrient]]
+  }
+  if {[llength $rows] == 0} { error "LDG: no rows for the antenna diodes" }
+  return $rows
+}
+
+# Lower-left corner and orientation of a diode on the row nearest to (x y)
+proc ldg_diode_spot {rows width x y} {
+  set best ""
+  set best_distance 0
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1 site orient
+    if {$x1 - $x0 < $width} continue
+    set cx [expr {min(max($x, $x0), $x1 - $width)}]
+    set cx [expr {$x0 + (($cx - $x0) / $site) * $site}]
+    set distance [expr {abs($cx - $x) + abs($y0 + ($y1 - $y0) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $cx $y0 $orient]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "LDG: no row holds an antenna diode near ($x $y)" }
+  return $best
+}
+
+proc ldg_pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ldg_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A signal net that the router draws inside the core (no port, no supply)
+proc ldg_diode_net {net} {
+  if {$net eq "NULL" || [$net isSpecial]} { return 0 }
+  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} { return 0 }
+  if {[llength [$net getBTerms]] > 0} { return 0 }
+  return 1
+}
+
+# The pins that need a diode: {key iterm net}
+proc ldg_diode_targets {} {
+  set targets {}
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![ldg_hard_block $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![ldg_diode_net $net]} continue
+      if {[$iterm isInputSignal]} {
+        set key [ldg_pin_key $iterm]
+        if {![dict exists $seen $key]} {
+          dict set seen $key 1
+          lappend targets [list $key $iterm $net]
+        }
+      }
+      if {[$iterm isOutputSignal] || [$iterm getIoType] eq "INOUT"} {
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} continue
+          set sink_inst [$sink getInst]
+          if {[ldg_hard_block $sink_inst]} continue
+          if {[[$sink_inst getMaster] getName] eq $::ldg(diode_master)} continue
+          set key [ldg_pin_key $sink]
+          if {![dict exists $seen $key]} {
+            dict set seen $key 1
+            lappend targets [list $key $sink $net]
+          }
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+proc ldg_macro_diodes {label} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::ldg(diode_master)]
+  if {$master eq "NULL"} { error "LDG: no master $::ldg(diode_master)" }
+  set width [$master getWidth]
+
+  # Diodes already standing, by served pin and net
+  set served {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "$::ldg(diode_prefix)*" [$inst getName]]} continue
+    incr count
+    set property [odb::dbStringProperty_find $inst ldg_diode_for]
+    if {$property eq "NULL"} { error "LDG: diode [$inst getName] names no pin" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} continue
+    dict set served "[$property getValue] [$net getName]" 1
+  }
+
+  set rows [ldg_diode_rows]
+  set added 0
+  set index $count
+  set targets [ldg_diode_targets]
+  foreach target $targets {
+    lassign $target key iterm net
+    if {[dict exists $served "$key [$net getName]"]} continue
+    while {[$block findInst "$::ldg(diode_prefix)$index"] ne "NULL"} { incr index }
+    set diode [odb::dbInst_create $block $master "$::ldg(diode_prefix)$index"]
+    if {$diode eq "NULL"} { error "LDG: diode $::ldg(diode_prefix)$index not made" }
+    odb::dbStringProperty_create $diode ldg_diode_for $key
+    lassign [ldg_pin_centre $iterm] x y
+    lassign [ldg_diode_spot $rows $width $x $y] dx dy orient
+    $diode setOrient $orient
+    $diode setLocation $dx $dy
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    dict set served "$key [$net getName]" 1
+    incr added
+  }
+  if {$added > 0} { global_connect }
+  puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode, $added diodes added ([expr {$count + $added}] in all)"
+  return $added
+}
+
+# Every served pin has a diode on its net; returns the number without one.
+proc ldg_macro_diodes_missing {} {
+  set block [ord::get_db_block]
+  set served {}
+  foreach inst [$block getInsts] {
+    if {![string match "$::ldg(diode_prefix)*" [$inst getName]]} continue
+    set property [odb::dbStringProperty_find $inst ldg_diode_for]
+    set net [[$inst findITerm A] getNet]
+    if {$property eq "NULL" || $net eq "NULL"} continue
+    dict set served "[$property getValue] [$net getName]" 1
+  }
+  set missing 0
+  foreach target [ldg_diode_targets] {
+    lassign $target key iterm net
+    if {![dict exists $served "$key [$net getName]"]} {
+      if {$missing < 20} { puts "LDG: no diode beside $key (net [$net getName])" }
+      incr missing
+    }
+  }
+  return $missing
+}
