@@ -391,10 +391,13 @@ ci:
 # whatever the verdict, straight after it, because they read the sign-off
 # run's folder. The whole run records its figures in runs/signoff.csv, which
 # is committed. RUN names the run in the reports.
+# SIGNOFF_JOBS gives sign-off that many cores (its -j); empty leaves its own
+# choice.
 RUN    ?= signoff
 COMMIT ?= $(shell git -C $(PROJECT) rev-parse --short HEAD)
+SIGNOFF_JOBS ?=
 signoff: views power-sources
-	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml --record; status=$$?; \
+	cd $(PROJECT) && $(SIGNOFF) run signoff/ldg_chip.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
 	  $(MAKE) --no-print-directory views-compare || status=1; \
 	  $(MAKE) --no-print-directory reports RUN=$(RUN) COMMIT=$(COMMIT) || status=1; exit $$status
