@@ -13,14 +13,17 @@
 # lowest metal, wherever the router takes it.
 #
 # Each diode carries the pin it serves (property ldg_diode_for, "inst/pin").
-# A call adds diodes only where a served pin has none on its present net, so
-# it can be called again after each repair that puts a buffer in such a net.
+# A call gives a diode only where a served pin has none on its present net, so
+# it can be called again after each repair that puts a buffer in such a net;
+# it joins a spare diode near the pin where there is one, and adds one
+# otherwise. Spare diodes stay on their nets, where they do no harm.
 # New diodes stand at the nearest row to their pin with status PLACED, their
 # supply pins joined (global_connect); the caller legalizes them.
 # Returns the number of diodes added.
 
 set ::ldg(diode_master) sg13g2_antennanp
 set ::ldg(diode_prefix) ldg_mdiode_
+set ::ldg(diode_reuse)  20.0
 
 proc ldg_hard_block {inst} {
   set master [$inst getMaster]
@@ -114,9 +117,18 @@ proc ldg_macro_diodes {label} {
   set master [[ord::get_db] findMaster $::ldg(diode_master)]
   if {$master eq "NULL"} { error "LDG: no master $::ldg(diode_master)" }
   set width [$master getWidth]
+  set targets [ldg_diode_targets]
+  set wanted {}
+  foreach target $targets {
+    lassign $target key iterm net
+    dict set wanted "$key [$net getName]" 1
+  }
 
-  # Diodes already standing, by served pin and net
+  # Diodes already standing, by served pin and net. A diode whose pin has
+  # left its net, or no longer needs one, is spare: a repair that put a
+  # buffer into the net moved the pin, or took the gate off a block's output.
   set served {}
+  set spare {}
   set count 0
   foreach inst [$block getInsts] {
     if {![string match "$::ldg(diode_prefix)*" [$inst getName]]} continue
@@ -124,22 +136,62 @@ proc ldg_macro_diodes {label} {
     set property [odb::dbStringProperty_find $inst ldg_diode_for]
     if {$property eq "NULL"} { error "LDG: diode [$inst getName] names no pin" }
     set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} continue
-    dict set served "[$property getValue] [$net getName]" 1
+    set pair "[$property getValue] [expr {$net eq "NULL" ? "" : [$net getName]}]"
+    if {$net ne "NULL" && [dict exists $wanted $pair] && ![dict exists $served $pair]} {
+      dict set served $pair 1
+    } else {
+      dict set spare [$inst getName] [$property getValue]
+    }
   }
 
+  # A pin without a diode takes its own spare diode first (it stands beside
+  # the pin already), then a spare one within ::ldg(diode_reuse) um, and a
+  # new one only where none is near, so that the repairs' buffers do not
+  # leave a trail of diodes that fill the rows beside the memories.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::ldg(diode_reuse) * $dbu}]
+  set by_key {}
+  dict for {name key} $spare { dict lappend by_key $key $name }
   set rows [ldg_diode_rows]
   set added 0
+  set moved 0
   set index $count
-  set targets [ldg_diode_targets]
   foreach target $targets {
     lassign $target key iterm net
     if {[dict exists $served "$key [$net getName]"]} continue
+    lassign [ldg_pin_centre $iterm] x y
+    set diode ""
+    if {[dict exists $by_key $key]} {
+      foreach name [dict get $by_key $key] {
+        if {[dict exists $spare $name]} { set diode [$block findInst $name]; break }
+      }
+    }
+    if {$diode eq ""} {
+      set best_distance $reach
+      dict for {name _key} $spare {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance <= $best_distance} {
+          set diode $inst
+          set best_distance $distance
+        }
+      }
+    }
+    if {$diode ne ""} {
+      dict unset spare [$diode getName]
+      set pin [$diode findITerm A]
+      if {[$pin getNet] ne "NULL"} { $pin disconnect }
+      $pin connect $net
+      [odb::dbStringProperty_find $diode ldg_diode_for] setValue $key
+      dict set served "$key [$net getName]" 1
+      incr moved
+      continue
+    }
     while {[$block findInst "$::ldg(diode_prefix)$index"] ne "NULL"} { incr index }
     set diode [odb::dbInst_create $block $master "$::ldg(diode_prefix)$index"]
     if {$diode eq "NULL"} { error "LDG: diode $::ldg(diode_prefix)$index not made" }
     odb::dbStringProperty_create $diode ldg_diode_for $key
-    lassign [ldg_pin_centre $iterm] x y
     lassign [ldg_diode_spot $rows $width $x $y] dx dy orient
     $diode setOrient $orient
     $diode setLocation $dx $dy
@@ -149,7 +201,7 @@ proc ldg_macro_diodes {label} {
     incr added
   }
   if {$added > 0} { global_connect }
-  puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode, $added diodes added ([expr {$count + $added}] in all)"
+  puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode; $moved spare diodes joined to them, $added diodes added ([expr {$count + $added}] in all, [dict size $spare] spare)"
   return $added
 }
 
