@@ -7,11 +7,14 @@
 source $::env(FLOW_DIR)/route.tcl
 source $::env(FLOW_DIR)/macro_diodes.tcl
 
-# The diodes beside the memories' and pads' pins (flow/macro_diodes.tcl) go in
-# before the first global route, so that every later route joins them. Only
-# the diodes move in legalization: the tree stage's cells stay locked, so
-# the clock tree keeps its leaves. Where no room is found within the bound,
-# every cell may move.
+# The diodes beside the memories' and pads' pins go in with the placement
+# (flow/place_diodes.tcl). Pins that the tree stage's repairs moved to new
+# nets (memory inputs buffered at the pin, gates behind a buffered memory
+# output) get theirs here, before the first global route, so that every
+# later route joins them: a spare diode near the pin where there is one, a
+# new one otherwise. Only the new diodes move in legalization: the tree
+# stage's cells stay locked, so the clock tree keeps its leaves. Where no
+# room is found within the bound, every cell may move.
 proc ldg_place_new_diodes {} {
   set block [ord::get_db_block]
   set locked {}
