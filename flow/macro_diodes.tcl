@@ -15,11 +15,12 @@
 # Each diode carries the pin it serves (property ldg_diode_for, "inst/pin").
 # A call gives a diode only where a served pin has none on its present net, so
 # it can be called again after each repair that puts a buffer in such a net;
-# it joins a spare diode near the pin where there is one, and adds one
-# otherwise. Spare diodes stay on their nets, where they do no harm.
-# New diodes stand at the nearest row to their pin with status PLACED, their
-# supply pins joined (global_connect); the caller legalizes them.
-# Returns the number of diodes added.
+# where a spare diode (one whose pin left its net) stands near the pin, a new
+# diode on the pin's net takes its legal spot, and otherwise a new diode
+# stands at the row nearest to the pin, to be legalized by the caller. Spare
+# diodes that no pin needs stay on their nets, where they do no harm. Every
+# diode's supply pins are joined (global_connect). Returns the number of
+# diodes on new spots.
 
 set ::ldg(diode_master) sg13g2_antennanp
 set ::ldg(diode_prefix) ldg_mdiode_
@@ -144,9 +145,9 @@ proc ldg_macro_diodes {label} {
     }
   }
 
-  # A pin without a diode takes its own spare diode first (it stands beside
-  # the pin already), then a spare one within ::ldg(diode_reuse) um, and a
-  # new one only where none is near, so that the repairs' buffers do not
+  # A pin without a diode takes the spot of its own spare diode first (it
+  # stands beside the pin already), then that of a spare one within
+  # ::ldg(diode_reuse) um, and a new spot only where none is near, so that the repairs' buffers do not
   # leave a trail of diodes that fill the rows beside the memories.
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$::ldg(diode_reuse) * $dbu}]
@@ -178,31 +179,44 @@ proc ldg_macro_diodes {label} {
         }
       }
     }
+    # A spare diode is replaced by a new one on its legal spot, joined to the
+    # pin's net: moving the spare's pin from one net to another by the
+    # database alone left the timing graph with the old connection (run
+    # sign23: ODB-1200 in round 2's repair).
     if {$diode ne ""} {
-      dict unset spare [$diode getName]
-      set pin [$diode findITerm A]
-      if {[$pin getNet] ne "NULL"} { $pin disconnect }
-      $pin connect $net
-      [odb::dbStringProperty_find $diode ldg_diode_for] setValue $key
-      dict set served "$key [$net getName]" 1
+      set name [$diode getName]
+      dict unset spare $name
+      lassign [$diode getLocation] dx dy
+      set orient [$diode getOrient]
+      ldg_delete_diode $diode
       incr moved
-      continue
+    } else {
+      lassign [ldg_diode_spot $rows $width $x $y] dx dy orient
+      incr added
     }
     while {[$block findInst "$::ldg(diode_prefix)$index"] ne "NULL"} { incr index }
     set diode [odb::dbInst_create $block $master "$::ldg(diode_prefix)$index"]
     if {$diode eq "NULL"} { error "LDG: diode $::ldg(diode_prefix)$index not made" }
     odb::dbStringProperty_create $diode ldg_diode_for $key
-    lassign [ldg_diode_spot $rows $width $x $y] dx dy orient
     $diode setOrient $orient
     $diode setLocation $dx $dy
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     dict set served "$key [$net getName]" 1
-    incr added
   }
-  if {$added > 0} { global_connect }
-  puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode; $moved spare diodes joined to them, $added diodes added ([expr {$count + $added}] in all, [dict size $spare] spare)"
+  if {$added + $moved > 0} { global_connect }
+  puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode; $moved spare diodes replaced on their spots, $added diodes added ([expr {$count + $added}] in all, [dict size $spare] spare)"
   return $added
+}
+
+# Removes a diode through the timing network where one is linked, so that
+# the timing graph loses it too.
+proc ldg_delete_diode {diode} {
+  if {[sta::network_is_linked]} {
+    delete_instance [$diode getName]
+  } else {
+    odb::dbInst_destroy $diode
+  }
 }
 
 # Every served pin has a diode on its net; returns the number without one.
