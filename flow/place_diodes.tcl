@@ -12,5 +12,5 @@ source $::env(FLOW_DIR)/macro_diodes.tcl
 # repairs find them in place; the global-route stage then only joins spare
 # diodes to the pins that repairs moved. Added at the global-route stage,
 # they filled the rows beside the memories, and the repair rounds' new cells
-# found no room within reach (runs/signoff_run.rst, "Runs sign21 to sign23").
+# found no room within reach (runs/signoff_run.rst, "Runs sign21 to sign24").
 ldg_macro_diodes "placement, ahead of legalization"

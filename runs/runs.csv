@@ -126,3 +126,8 @@ sign20,66990 cells,5_1_grt rounds 2 to 4 and the antenna repair (stage 65 minute
 sign20,66990 cells,5_2_route router's result (0 violations; detailed routing 1 h 48 min) on the routed ECO's extraction,66990,1686.72,,-0.148,-1.240,-0.018,,0,,signoff_run.rst
 sign20,66990 cells,5_2_route ECO round 1 (49 cells changed; round 35 minutes) on its extraction; met,66990,1686.72,,0.285,0.000,0.031,,,,signoff_run.rst
 sign20,66990 cells,6_final; sign-off's slack check alone 78 of 78 (setup +0.28475 ns; hold +0.030952 ns); clocks open (capture port skew 0.922 ns),66990,1686.72,,0.285,0.000,0.031,,,,signoff_run.rst
+sign21,66990 cells,5_1_grt round 1 after its incremental reroute (72f9865; diodes added at the stage's start; 14 threads; 467 cells moved over 60 um),66990,1686.72,,-1.383,-4.876,0.101,,,,signoff_run.rst
+sign21,66990 cells,5_1_grt round 4 after its incremental reroute (every cell legalized; 318 cells over 60 um); stopped in round 5,66990,1686.72,,-15.397,-210.618,0.101,,,,signoff_run.rst
+sign22,66990 cells,5_1_grt round 1 after its incremental reroute (aa0e57e; spare diodes joined; 521 cells moved over 60 um); stopped in round 2,66990,1686.72,,-16.410,-728.575,0.082,,,,signoff_run.rst
+sign23,66990 cells,5_1_grt round 1 after its incremental reroute (6a172ff; diodes placed ahead of legalization; 502 cells moved over 60 um); round 2 stopped with ODB-1200,66990,1686.72,,-13.934,-136.762,0.100,,,,signoff_run.rst
+sign24,66990 cells,5_1_grt round 1 after its incremental reroute (2337f0b; spare diodes replaced on their spots; 542 cells moved over 60 um); stopped in round 2 for time,66990,1686.72,,-14.159,-105.302,0.100,,,,signoff_run.rst
