@@ -18,8 +18,8 @@ sign16r1's (ce185e5, the first mend only): `SIGNOFF FAIL` with slack at
 -0.609 ns and clocks open. The open items are listed under "Targets and
 measured results" and in `signoff/pending`. No release has been made.
 
-Run sign20's layout also breaks the kit's antenna rule where sign-off does
-not look: the final GDS of a clean build of a51656a, read whole with a
+The flow and RTL of run sign20 also give a layout that breaks the kit's
+antenna rule where sign-off does not look: the final GDS of a clean build of a51656a, read whole with a
 stricter copy of the kit's antenna deck, has 228 on Metal4 against 200 on
 the net into u_core/u_hist2/u_macro A_ADDR[7], whose memory's own wire and
 gate OpenROAD's antenna check does not see. The flow now puts a diode beside
