@@ -94,7 +94,7 @@ export PLACE_DENSITY      = 0.58
 export GPL_TIMING_DRIVEN  = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_diodes.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_diodes.tcl
 # A leaf gate of drive 1 holds the 150 ps clock-pin slew limit at the typical
 # corner with up to three flops. With six, 1,036 of 8,524 clk pins were over
 # it after the tree (runs/clock_tree.rst).

@@ -624,11 +624,11 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   set before_pass $::ldg_undone
   if {$::env(ECO_SETUP)} { ldg_repair_setup }
   ldg_repair_hold
-  # A buffer put into a net at a hardened block leaves that pin without its
-  # diode (flow/macro_diodes.tcl); new diodes are legalized and routed like
-  # any new cell.
-  ldg_macro_diodes "ECO pass $pass"
   ldg_place_changed
+  # A buffer put into a net at a hardened block leaves that pin without its
+  # diode (flow/macro_diodes.tcl); it gets one on the legal placement, and
+  # its net is routed again like any changed net.
+  ldg_macro_diodes "ECO pass $pass"
   ldg_step "pass $pass placed, [expr {$::ldg_undone - $before_pass}] cells taken back"
   if {$::ldg_undone == $before_pass} break
 }

@@ -115,9 +115,6 @@ proc ldg_grt_round {round} {
     ldg_test_mode_setup 1
     estimate_parasitics -global_routing
   }
-  # A repair that put a buffer into a net at a hardened block leaves that
-  # pin without its diode: the new diodes are legalized with the new cells.
-  ldg_macro_diodes "round $round"
   ldg_grt_summary "round $round, global route after repair"
   puts [format "LDG: round %d, test-mode setup slack %.3f ns" $round [expr {[ldg_test_mode_slack] * 1e9}]]
 
@@ -175,8 +172,12 @@ proc ldg_grt_round {round} {
   puts [format "LDG: round %d, legalization moved %d cells over 60 um, farthest %.1f um" \
           $round $far $farthest]
   check_placement -verbose
+  # A repair that put a buffer into a net at a hardened block leaves that
+  # pin without its diode: it gets one on the legal placement, before the
+  # incremental route.
+  ldg_macro_diodes "round $round"
 
-  # Only the nets that the legalizer changed are routed again.
+  # Only the nets that the legalizer or the diodes changed are routed again.
   global_route -end_incremental -allow_congestion {*}$::env(LDG_GRT_TIMING_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
   estimate_parasitics -placement

@@ -14,52 +14,136 @@
 #
 # Each diode carries the pin it serves (property ldg_diode_for, "inst/pin").
 # A call gives a diode only where a served pin has none on its present net, so
-# it can be called again after each repair that puts a buffer in such a net;
-# where a spare diode (one whose pin left its net) stands near the pin, a new
-# diode on the pin's net takes its legal spot, and otherwise a new diode
-# stands at the row nearest to the pin, to be legalized by the caller. Spare
-# diodes that no pin needs stay on their nets, where they do no harm. Every
+# it can be called again after each repair that puts a buffer in such a net.
+# It is called on a legal placement: where a spare diode (one whose pin left
+# its net) stands near the pin, a new diode on the pin's net takes its spot,
+# and otherwise a new diode takes the free sites nearest to the pin. Diodes
+# are FIRM (fixed), so that no later legalization moves them away from their pins,
+# which lengthens the nets that they stand on (run record "Runs sign21 to
+# sign24" in runs/signoff_run.rst).
+# Spare diodes that no pin needs stay where they are, on their nets. Every
 # diode's supply pins are joined (global_connect). Returns the number of
 # diodes on new spots.
 
 set ::ldg(diode_master) sg13g2_antennanp
 set ::ldg(diode_prefix) ldg_mdiode_
 set ::ldg(diode_reuse)  20.0
+# A new diode's distance from its pin (centre to centre, um) that is counted
+# as far in the report
+set ::ldg(diode_far)    60.0
 
 proc ldg_hard_block {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [$master isPad]}]
 }
 
-# Row boxes as a list of {xMin yMin xMax yMax siteWidth orient}, in dbu
-proc ldg_diode_rows {} {
-  set rows {}
-  foreach row [[ord::get_db_block] getRows] {
+# Free sites of the rows, on a legal placement: ::ldg_rows holds each row as
+# {yMin yMax xMin siteWidth sites orient}, ::ldg_row_levels the rows' yMin
+# values in order with the rows that start there, and ::ldg_occupied(i) a
+# string with one character a site of row i, 1 where a cell, a hard
+# placement blockage or a diode placed by this file stands.
+proc ldg_site_map {} {
+  set block [ord::get_db_block]
+  set ::ldg_rows {}
+  array unset ::ldg_occupied
+  set levels {}
+  set index 0
+  foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                    [[$row getSite] getWidth] [$row getOrient]]
+    set site [[$row getSite] getWidth]
+    set sites [expr {([$box xMax] - [$box xMin]) / $site}]
+    lappend ::ldg_rows [list [$box yMin] [$box yMax] [$box xMin] $site $sites [$row getOrient]]
+    set ::ldg_occupied($index) [string repeat 0 $sites]
+    dict lappend levels [$box yMin] $index
+    incr index
   }
-  if {[llength $rows] == 0} { error "LDG: no rows for the antenna diodes" }
-  return $rows
+  if {$index == 0} { error "LDG: no rows for the antenna diodes" }
+  set ::ldg_row_levels {}
+  foreach y [lsort -integer [dict keys $levels]] {
+    lappend ::ldg_row_levels [list $y [dict get $levels $y]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    ldg_site_mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    ldg_site_mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
-# Lower-left corner and orientation of a diode on the row nearest to (x y)
-proc ldg_diode_spot {rows width x y} {
-  set best ""
-  set best_distance 0
-  foreach row $rows {
-    lassign $row x0 y0 x1 y1 site orient
-    if {$x1 - $x0 < $width} continue
-    set cx [expr {min(max($x, $x0), $x1 - $width)}]
-    set cx [expr {$x0 + (($cx - $x0) / $site) * $site}]
-    set distance [expr {abs($cx - $x) + abs($y0 + ($y1 - $y0) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $cx $y0 $orient]
-      set best_distance $distance
+# Marks the sites that a box covers as taken
+proc ldg_site_mark {x0 y0 x1 y1} {
+  set count [llength $::ldg_row_levels]
+  set first [expr {max(0, [lsearch -integer -sorted -bisect -index 0 $::ldg_row_levels $y0])}]
+  for {set level $first} {$level < $count} {incr level} {
+    lassign [lindex $::ldg_row_levels $level] y indices
+    if {$y >= $y1} break
+    foreach index $indices {
+      lassign [lindex $::ldg_rows $index] ry0 ry1 rx0 site sites
+      if {$ry1 <= $y0} continue
+      set s0 [expr {max(0, ($x0 - $rx0) / $site)}]
+      set s1 [expr {min($sites, ($x1 - $rx0 + $site - 1) / $site)}]
+      if {$s1 <= $s0} continue
+      set ::ldg_occupied($index) [string replace $::ldg_occupied($index) $s0 [expr {$s1 - 1}] \
+                                    [string repeat 1 [expr {$s1 - $s0}]]]
     }
   }
-  if {$best eq ""} { error "LDG: no row holds an antenna diode near ($x $y)" }
-  return $best
+}
+
+# The free spot of a diode nearest to (x y), by the distance between the
+# diode's centre and the point: {x y orient distance}, in dbu. The spot is
+# taken at once.
+proc ldg_free_spot {width height x y} {
+  set best ""
+  set best_distance 0
+  set count [llength $::ldg_row_levels]
+  # The row levels in order of their distance from y
+  set first [lsearch -integer -sorted -bisect -index 0 $::ldg_row_levels $y]
+  set below $first
+  set above [expr {$first + 1}]
+  while {$below >= 0 || $above < $count} {
+    set take_below [expr {$below >= 0}]
+    if {$take_below && $above < $count} {
+      set dbelow [expr {abs([lindex $::ldg_row_levels $below 0] + $height / 2 - $y)}]
+      set dabove [expr {abs([lindex $::ldg_row_levels $above 0] + $height / 2 - $y)}]
+      set take_below [expr {$dbelow <= $dabove}]
+    }
+    if {$take_below} {
+      set level [lindex $::ldg_row_levels $below]
+      incr below -1
+    } else {
+      set level [lindex $::ldg_row_levels $above]
+      incr above
+    }
+    set dy [expr {abs([lindex $level 0] + $height / 2 - $y)}]
+    if {$best ne "" && $dy >= $best_distance} break
+    foreach index [lindex $level 1] {
+      lassign [lindex $::ldg_rows $index] ry0 ry1 rx0 site sites orient
+      set need [expr {($width + $site - 1) / $site}]
+      if {$sites < $need} continue
+      set free [string repeat 0 $need]
+      set target [expr {int(round(($x - $width / 2.0 - $rx0) / double($site)))}]
+      set target [expr {min(max($target, 0), $sites - $need)}]
+      foreach start [list [string first $free $::ldg_occupied($index) $target] \
+                          [string last $free $::ldg_occupied($index) [expr {$target + $need - 1}]]] {
+        if {$start < 0} continue
+        set cx [expr {$rx0 + $start * $site}]
+        set distance [expr {abs($cx + $width / 2 - $x) + $dy}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $cx $ry0 $orient $index $start $need]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} { error "LDG: no free site for an antenna diode near ($x $y)" }
+  lassign $best cx cy orient index start need
+  set ::ldg_occupied($index) [string replace $::ldg_occupied($index) $start [expr {$start + $need - 1}] \
+                                [string repeat 1 $need]]
+  return [list $cx $cy $orient $best_distance]
 }
 
 proc ldg_pin_key {iterm} {
@@ -153,9 +237,12 @@ proc ldg_macro_diodes {label} {
   set reach [expr {$::ldg(diode_reuse) * $dbu}]
   set by_key {}
   dict for {name key} $spare { dict lappend by_key $key $name }
-  set rows [ldg_diode_rows]
+  set height [$master getHeight]
+  set mapped 0
   set added 0
   set moved 0
+  set far 0
+  set farthest 0.0
   set index $count
   foreach target $targets {
     lassign $target key iterm net
@@ -191,7 +278,14 @@ proc ldg_macro_diodes {label} {
       ldg_delete_diode $diode
       incr moved
     } else {
-      lassign [ldg_diode_spot $rows $width $x $y] dx dy orient
+      if {!$mapped} {
+        ldg_site_map
+        set mapped 1
+      }
+      lassign [ldg_free_spot $width $height $x $y] dx dy orient distance
+      set distance [expr {$distance / double($dbu)}]
+      if {$distance > $::ldg(diode_far)} { incr far }
+      set farthest [expr {max($farthest, $distance)}]
       incr added
     }
     while {[$block findInst "$::ldg(diode_prefix)$index"] ne "NULL"} { incr index }
@@ -200,12 +294,16 @@ proc ldg_macro_diodes {label} {
     odb::dbStringProperty_create $diode ldg_diode_for $key
     $diode setOrient $orient
     $diode setLocation $dx $dy
-    $diode setPlacementStatus PLACED
+    $diode setPlacementStatus FIRM
     [$diode findITerm A] connect $net
     dict set served "$key [$net getName]" 1
   }
   if {$added + $moved > 0} { global_connect }
   puts "LDG: $label: [llength $targets] pins at hardened blocks need a diode; $moved spare diodes replaced on their spots, $added diodes added ([expr {$count + $added}] in all, [dict size $spare] spare)"
+  if {$added > 0} {
+    puts [format "LDG: %s: new diodes on free sites, %d over %.0f um from their pin, farthest %.1f um" \
+            $label $far $::ldg(diode_far) $farthest]
+  }
   return $added
 }
 
