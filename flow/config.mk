@@ -170,6 +170,12 @@ export LDG_GRT_LONG_NET ?= 250
 # repair on the guides, so that the legalizer does not move it away from its
 # leaf gate (flow/grt_repair.tcl).
 export LDG_GRT_KEEP_REGISTERS ?= 1
+# LDG_GRT_MAX_MOVE (um): a cell that a round's legalization moves farther is
+# taken back (flow/grt_repair.tcl, ldg_grt_undo_far); a new buffer with
+# LDG_GRT_FAR_SLACK ns of setup slack or more through it stays; 0 leaves
+# this out.
+export LDG_GRT_MAX_MOVE ?= 60
+export LDG_GRT_FAR_SLACK ?= 1.0
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

@@ -64,6 +64,100 @@ proc ldg_buffer_long_nets {limit} {
   puts "LDG: [llength $found] long nets of drive-1 gates buffered (over $limit um)"
 }
 
+# Far moves. Where the bounded legalization fails, the unbounded one can put
+# a new or resized cell hundreds of um from its nets (run sign25: 51 cells a
+# round over 60 um, up to 388 um, and u_tone's _07942_, resized, left a
+# 9.6 ns slew in round 4). A cell moved over LDG_GRT_MAX_MOVE um is taken
+# back: a new buffer or delay cell with less than LDG_GRT_FAR_SLACK ns of
+# setup slack through it is removed (remove_buffers), so that its net is as
+# before the repair, and a resized or unchanged cell goes back to its size
+# and place, locked while the rest is legalized again. The next round
+# repairs those paths again.
+proc ldg_grt_through_slack {inst} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && $value < $slack} { set slack $value }
+  }
+  return $slack
+}
+proc ldg_grt_undo_far {round before moved} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit $::env(LDG_GRT_MAX_MOVE)
+  set remove {}
+  set back {}
+  set left 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $moved $name]} continue
+    lassign [dict get $moved $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $limit} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} $master] &&
+          [ldg_grt_through_slack $inst] < $::env(LDG_GRT_FAR_SLACK) * 1e-9} {
+        lappend remove $name
+      } else {
+        incr left
+      }
+      continue
+    }
+    lappend back [list $inst [dict get $before $name] $x0 $y0]
+  }
+  foreach entry $back {
+    lassign $entry inst master x0 y0
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    $inst setLocation $x0 $y0
+  }
+  if {[llength $remove] > 0} {
+    foreach name $remove {
+      if {[get_cells -quiet $name] eq ""} { error "LDG: no cell $name to take out" }
+    }
+    remove_buffers {*}$remove
+  }
+  puts "LDG: round $round, far moves: [llength $remove] new buffers taken out, [llength $back] cells back at their size and place, $left new cells left where they are"
+  if {[llength $back] + [llength $remove] == 0} return
+
+  # The cells put back stay locked with the unchanged ones; new and resized
+  # cells that overlap them move.
+  set locked {}
+  foreach entry $back {
+    set inst [lindex $entry 0]
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set at {}
+  foreach inst [$block getInsts] { dict set at [$inst getName] [$inst getLocation] }
+  if {[catch {detailed_placement -max_displacement {60 20}} message] &&
+      [catch {detailed_placement -max_displacement {150 40}} message]} {
+    puts "LDG: round $round, bounded legalization after the far moves failed ($message), legalizing without a bound"
+    detailed_placement
+  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $at [$inst getName]]} continue
+    lassign [dict get $at [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $limit} { incr far }
+  }
+  puts "LDG: round $round, after the far moves legalization moved $far cells over $limit um"
+}
+
 proc ldg_grt_round {round} {
   set block [ord::get_db_block]
   set before {}
@@ -171,6 +265,9 @@ proc ldg_grt_round {round} {
   }
   puts [format "LDG: round %d, legalization moved %d cells over 60 um, farthest %.1f um" \
           $round $far $farthest]
+  if {$::env(LDG_GRT_MAX_MOVE) > 0} {
+    ldg_grt_undo_far $round $before $moved
+  }
   check_placement -verbose
   # A repair that put a buffer into a net at a hardened block leaves that
   # pin without its diode: it gets one on the legal placement, before the
