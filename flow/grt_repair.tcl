@@ -71,7 +71,7 @@ proc ldg_buffer_long_nets {limit} {
 # back: a new buffer or delay cell with less than LDG_GRT_FAR_SLACK ns of
 # setup slack through it is removed (remove_buffers), so that its net is as
 # before the repair, and a resized or unchanged cell goes back to its size
-# and place, locked while the rest is legalized again. The next round
+# and place, and the changed cells are legalized again. The next round
 # repairs those paths again.
 proc ldg_grt_through_slack {inst} {
   set slack 1e30
@@ -91,6 +91,7 @@ proc ldg_grt_undo_far {round before moved} {
   set remove {}
   set back {}
   set left 0
+  set left_kinds {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $moved $name]} continue
@@ -104,6 +105,7 @@ proc ldg_grt_undo_far {round before moved} {
         lappend remove $name
       } else {
         incr left
+        dict incr left_kinds [regsub {_[0-9]+$} $master ""]
       }
       continue
     }
@@ -122,19 +124,20 @@ proc ldg_grt_undo_far {round before moved} {
     }
     remove_buffers {*}$remove
   }
-  puts "LDG: round $round, far moves: [llength $remove] new buffers taken out, [llength $back] cells back at their size and place, $left new cells left where they are"
+  puts "LDG: round $round, far moves: [llength $remove] new buffers taken out, [llength $back] cells back at their size and place, $left new cells left where they are ($left_kinds)"
   if {[llength $back] + [llength $remove] == 0} return
 
-  # The cells put back stay locked with the unchanged ones; new and resized
-  # cells that overlap them move.
-  set locked {}
+  # The unchanged cells are locked; the cells put back, which can overlap a
+  # neighbour there (run sign26's first try: a register put back onto an
+  # unchanged buffer), move with the new and resized cells.
+  set restored {}
   foreach entry $back {
-    set inst [lindex $entry 0]
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set restored [[lindex $entry 0] getName] 1
   }
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $restored $name]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
@@ -153,7 +156,12 @@ proc ldg_grt_undo_far {round before moved} {
     if {![dict exists $at [$inst getName]]} continue
     lassign [dict get $at [$inst getName]] x0 y0
     lassign [$inst getLocation] x1 y1
-    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $limit} { incr far }
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$distance > $limit} {
+      incr far
+      puts [format "LDG: round %d, %s (%s) moved %.1f um in the second legalization" \
+              $round [$inst getName] [[$inst getMaster] getName] $distance]
+    }
   }
   puts "LDG: round $round, after the far moves legalization moved $far cells over $limit um"
 }
