@@ -171,7 +171,7 @@ export LDG_GRT_LONG_NET ?= 250
 # leaf gate (flow/grt_repair.tcl).
 export LDG_GRT_KEEP_REGISTERS ?= 1
 # LDG_GRT_MAX_MOVE (um): a cell that a round's legalization moves farther is
-# taken back (flow/grt_repair.tcl, ldg_grt_undo_far); a new buffer with
+# taken back (flow/grt_repair.tcl, ldg_grt_undo_far); a new delay cell with
 # LDG_GRT_FAR_SLACK ns of setup slack or more through it stays; 0 leaves
 # this out.
 export LDG_GRT_MAX_MOVE ?= 60

@@ -68,9 +68,9 @@ proc ldg_buffer_long_nets {limit} {
 # a new or resized cell hundreds of um from its nets (run sign25: 51 cells a
 # round over 60 um, up to 388 um, and u_tone's _07942_, resized, left a
 # 9.6 ns slew in round 4). A cell moved over LDG_GRT_MAX_MOVE um is taken
-# back: a new buffer or delay cell with less than LDG_GRT_FAR_SLACK ns of
-# setup slack through it is removed (remove_buffers), so that its net is as
-# before the repair, and a resized or unchanged cell goes back to its size
+# back: a new buffer, or a new delay cell with less than LDG_GRT_FAR_SLACK ns
+# of setup slack through it, is removed (remove_buffers), so that its net is
+# as before the repair, and a resized or unchanged cell goes back to its size
 # and place, and the changed cells are legalized again. The next round
 # repairs those paths again.
 proc ldg_grt_through_slack {inst} {
@@ -100,8 +100,9 @@ proc ldg_grt_undo_far {round before moved} {
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $limit} continue
     set master [[$inst getMaster] getName]
     if {![dict exists $before $name]} {
-      if {[regexp {^sg13g2_(buf|dlygate)} $master] &&
-          [ldg_grt_through_slack $inst] < $::env(LDG_GRT_FAR_SLACK) * 1e-9} {
+      if {[regexp {^sg13g2_buf} $master] ||
+          ([regexp {^sg13g2_dlygate} $master] &&
+           [ldg_grt_through_slack $inst] < $::env(LDG_GRT_FAR_SLACK) * 1e-9)} {
         lappend remove $name
       } else {
         incr left
