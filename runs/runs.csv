@@ -131,3 +131,8 @@ sign21,66990 cells,5_1_grt round 4 after its incremental reroute (every cell leg
 sign22,66990 cells,5_1_grt round 1 after its incremental reroute (aa0e57e; spare diodes joined; 521 cells moved over 60 um); stopped in round 2,66990,1686.72,,-16.410,-728.575,0.082,,,,signoff_run.rst
 sign23,66990 cells,5_1_grt round 1 after its incremental reroute (6a172ff; diodes placed ahead of legalization; 502 cells moved over 60 um); round 2 stopped with ODB-1200,66990,1686.72,,-13.934,-136.762,0.100,,,,signoff_run.rst
 sign24,66990 cells,5_1_grt round 1 after its incremental reroute (2337f0b; spare diodes replaced on their spots; 542 cells moved over 60 um); stopped in round 2 for time,66990,1686.72,,-14.159,-105.302,0.100,,,,signoff_run.rst
+sign25,66990 cells,5_1_grt round 1 after its incremental reroute (db1477d; diodes on free sites as fixed cells; 14 threads; 501 cells moved over 60 um),66990,1686.72,,-1.143,-6.879,0.040,,,,signoff_run.rst
+sign25,66990 cells,5_1_grt round 4 after its incremental reroute (51 cells over 60 um),66990,1686.72,,-8.390,-38.285,0.101,,,,signoff_run.rst
+sign25,66990 cells,5_1_grt stage result (round 6 kept after the antenna repair),66990,1686.72,,-2.653,-8.130,0.091,,,,signoff_run.rst
+sign25,66990 cells,5_2_route router's result (0 violations; detailed routing 1 h 21 min) on the ECO's extraction,66990,1686.72,,-2.269,-9.668,0.033,,0,,signoff_run.rst
+sign26,66990 cells,5_1_grt stage result (5965446; far moves taken back; rounds -0.843 -1.667 -1.964 -1.630 -1.749; round 6 dropped); stopped in detailed routing,66990,1686.72,,-1.749,,,,,,signoff_run.rst

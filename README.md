@@ -19,23 +19,22 @@ sign16r1's (ce185e5, the first mend only): `SIGNOFF FAIL` with slack at
 measured results" and in `signoff/pending`. No release has been made.
 
 The flow and RTL of run sign20 also give a layout that breaks the kit's
-antenna rule where sign-off does not look: the final GDS of a clean build of a51656a, read whole with a
-stricter copy of the kit's antenna deck, has 228 on Metal4 against 200 on
-the net into u_core/u_hist2/u_macro A_ADDR[7], whose memory's own wire and
-gate OpenROAD's antenna check does not see. The flow now puts a diode beside
-every memory and pad input and every gate that a memory or pad output
-drives, and `make check-antenna-gds` measures the whole GDS (see "Layout").
-No layout with the diodes has reached its GDS yet: runs sign21 and sign22,
-with the diodes added at global route, diverged there, and run sign23
-(6a172ff), with the diodes placed ahead of the placement's legalization,
-read -13.934 ns after round 1's reroute and stopped in round 2 with an
-error of the resizer (ODB-1200) on a diode that had been moved between
-nets. Run sign24 (2337f0b), which replaces such diodes instead, read
--14.159 ns after round 1's reroute too. In both, round 1's legalization
-moved over 500 cells more than 60 um (323 in run sign20, without diodes),
-and the worst paths after the reroute have not yet been read. Run sign20
-(c138b27) therefore stays the latest
-finished layout (runs/signoff_run.rst, "Runs sign21 to sign24").
+antenna rule where sign-off does not look: the final GDS of a clean build of
+a51656a, read whole with a stricter copy of the kit's antenna deck, has 228
+on Metal4 against 200 on the net into u_core/u_hist2/u_macro A_ADDR[7],
+whose memory's own wire and gate OpenROAD's antenna check does not see. The
+flow now puts a diode on the free sites nearest each memory and pad input
+and each gate that a memory or pad output drives, and `make
+check-antenna-gds` measures the whole GDS (see "Layout"). No final GDS with
+the diodes exists yet. The router's result of run sign25 (db1477d), the
+first layout with them, streamed to GDS and read whole by that check, still
+breaks the rule: 239.6 on Metal3 at a gate under u_hist1's address pins,
+213.0 at a second one, and 200.6 at a standard cell's input, while its
+setup stood at -2.269 ns on extraction after a global-route stage that did
+not converge (-1.143 ns after round 1, -8.390 ns after round 4). Runs
+sign26 and sign27 take back cells that the rounds' legalization moves over
+60 um (runs/signoff_run.rst, "Runs sign25 to sign27"). Run sign20
+(c138b27) therefore stays the latest finished layout.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -94,7 +93,7 @@ routed chip.
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no place closer (own script) | c138b27, run sign20 | met |
 | LVS | clean | 28 of 28 items passed | 66fd603, run sign14 | met |
 | DRC | clean | sign-off's drc check passes (3 of 3) with the kit's filler and the gap fill | 66fd603, run sign14 | met |
-| Antenna ratio on the whole GDS | the kit's rule, 200 on metal (technology LEF), the memories' and pads' own metal and gates counted and a diode only from the layer that joins it | not yet measured on a layout with the flow's diodes (no run with them has reached its GDS); the final GDS of a clean build of a51656a (the flow and RTL of run sign20) breaks it on one net, 228 on Metal4 at u_core/u_hist2/u_macro A_ADDR[7]; sign-off's antenna class passes (1 of 1), since it reads the memories through their abstracts (pending row `antenna_gds`, reason "tool:"; own check `make check-antenna-gds`) | a51656a | open |
+| Antenna ratio on the whole GDS | the kit's rule, 200 on metal (technology LEF), the memories' and pads' own metal and gates counted and a diode only from the layer that joins it | run sign25's router result with the flow's diodes, streamed to GDS outside the flow (no final GDS with diodes yet): 239.6 on Metal3 at a gate under u_hist1's address pins, 213.0 at a second one and 200.6 at u_tone fanout3669's input (3 gates, 6 shapes, own check `make check-antenna-gds`'s script); the final GDS of a clean build of a51656a (no diodes) read 228 on Metal4 at u_hist2 A_ADDR[7]; sign-off's antenna class reads the memories through their abstracts (pending row `antenna_gds`, reason "tool:") | db1477d, run sign25 | open |
 | Sign-off | SIGNOFF PASS | no verdict for run sign20: its whole sign-off was stopped for time after 9 classes passed; slack passes and clocks is open (capture port skew) when run alone; drc, lvs, gatesim, power and ir have not run on it; run sign16r1: `SIGNOFF FAIL` (slack, clocks open, 26 classes passed); run sign14: `SIGNOFF OPEN` | c138b27, run sign20 | open |
 
 Open items with their figures stand in `signoff/pending`. On run sign14
@@ -226,6 +225,11 @@ registers are free in the round's legalization, and in run sign13's stage
 the unbounded legalization moved 17 of them up to 443 um from their leaf
 clock gates, which gave all 15 of its clock-pin slew misses
 (runs/signoff_run.rst, "Run sign14").
+Where a round's bounded legalization fails, the unbounded one can move a
+cell far from its nets; a cell moved over 60 um (`LDG_GRT_MAX_MOVE`) is
+then taken back: a new buffer, or a new delay cell with under 1 ns of
+setup slack through it (`LDG_GRT_FAR_SLACK`), is removed, and a resized or unchanged cell gets its size
+and place back before the changed cells are legalized again.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
 
 OpenROAD's antenna check and repair read a memory or a pad only through its
@@ -233,23 +237,25 @@ abstract, without the block's own wire and the gates behind its pins, and
 the kit's antenna deck takes a net as protected when a diode joins it on any
 layer. The flow therefore puts an sg13g2_antennanp beside each signal input
 of a memory or pad and beside each gate that a memory or pad output drives
-(`flow/macro_diodes.tcl`): ahead of the placement's legalization
-(`flow/place_diodes.tcl`), and again at the start of the global-route stage,
-after each of its repair rounds and in each ECO pass for a pin that a
-repair moved to a new net: its own diode, now spare, or a spare one within
-20 um is removed and a new diode on the pin's net takes its spot, and a
-new spot is found only where none is near; both stages stop if a pin is
-left without one. Each diode names the pin it serves (the property
-`ldg_diode_for`). `make check-antenna-gds` (in `make signoff-scripts`) reads
-the whole final GDS, the memories' and pads' own metal and gates included,
-with a copy of the kit's deck that it writes at run time, in which a diode
-counts only from the layer that joins it and every net is held to the ratio
-without a diode (200 on metal); `make check-scripts-fail` shows it failing on
-an inverter input tied to 200 um of Metal2 (ratio 496.7,
-`tests/cases/antenna_long_wire.py`). The diodes go in with the placement
-because, added at the global-route stage, they filled the rows beside the
-memories and the repair rounds diverged (runs/signoff_run.rst, "Runs sign21
-to sign24").
+(`flow/macro_diodes.tcl`), on the free sites nearest to the pin of a legal
+placement, as a fixed (FIRM) cell that no later legalization moves: after
+detailed placement (`flow/place_diodes.tcl`), and again at the start of the
+global-route stage, after each of its rounds' legalization and in each ECO
+pass for a pin that a repair moved to a new net: its own diode, now spare,
+or a spare one within 20 um is removed and a new diode on the pin's net
+takes its spot, and free sites are looked for only where none is near; both
+stages stop if a pin is left without one. Each diode names the pin it serves
+(the property `ldg_diode_for`). `make check-antenna-gds` (in `make
+signoff-scripts`) reads the whole final GDS, the memories' and pads' own
+metal and gates included, with a copy of the kit's deck that it writes at
+run time, in which a diode counts only from the layer that joins it and
+every net is held to the ratio without a diode (200 on metal); `make
+check-scripts-fail` shows it failing on an inverter input tied to 200 um of
+Metal2 (ratio 496.7, `tests/cases/antenna_long_wire.py`). Diodes that were
+legalized with the other cells drifted up to 270 um from their pins by the
+tree stage and up to 381 um in the global-route rounds, on the memories'
+input nets (runs/signoff_run.rst, "Runs sign21 to sign24" and "Runs sign25
+to sign27").
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
 extraction in rounds (`ECO=0` leaves them out). Two optional steps are off
