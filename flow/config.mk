@@ -77,7 +77,7 @@ export MACRO_PLACE_HALO   = 40 40
 # No cells in the 20 um of rows between the halos of a pin-to-pin pair
 # (flow/macros.tcl)
 export LDG_CHANNEL_BLOCK  ?= 1
-export POST_TAPCELL_TCL   = $(FLOW_DIR)/clock_root.tcl
+export POST_TAPCELL_TCL   = $(FLOW_DIR)/tapcell_post.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export PRE_PDN_TCL        = $(FLOW_DIR)/scan_replace.tcl
 export SCAN_CHAINS        = 4

@@ -42,7 +42,7 @@ proc ldg_hard_block {inst} {
 # values in order with the rows that start there, and ::ldg_occupied(i) a
 # string with one character a site of row i, 1 where a cell, a hard
 # placement blockage or a diode placed by this file stands.
-proc ldg_site_map {} {
+proc ldg_site_map {{blockages 1}} {
   set block [ord::get_db_block]
   set ::ldg_rows {}
   array unset ::ldg_occupied
@@ -67,7 +67,7 @@ proc ldg_site_map {} {
     set box [$inst getBBox]
     ldg_site_mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
-  foreach blockage [$block getBlockages] {
+  foreach blockage [expr {$blockages ? [$block getBlockages] : {}}] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     ldg_site_mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -197,12 +197,20 @@ proc ldg_diode_targets {} {
   return $targets
 }
 
-proc ldg_macro_diodes {label} {
+# With floorplan set, only pins whose cell is placed (the blocks' own inputs)
+# are served, and the hard blockages are not read: the flow's blockages of
+# global placement then cover the channels in front of the memories' pins.
+proc ldg_macro_diodes {label {floorplan 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::ldg(diode_master)]
   if {$master eq "NULL"} { error "LDG: no master $::ldg(diode_master)" }
   set width [$master getWidth]
   set targets [ldg_diode_targets]
+  if {$floorplan} {
+    set targets [lmap target $targets {
+      expr {[[[lindex $target 1] getInst] getPlacementStatus] in {NONE UNPLACED} ? [continue] : $target}
+    }]
+  }
   set wanted {}
   foreach target $targets {
     lassign $target key iterm net
@@ -279,7 +287,7 @@ proc ldg_macro_diodes {label} {
       incr moved
     } else {
       if {!$mapped} {
-        ldg_site_map
+        ldg_site_map [expr {!$floorplan}]
         set mapped 1
       }
       lassign [ldg_free_spot $width $height $x $y] dx dy orient distance
