@@ -88,6 +88,9 @@ proc ldg_grt_undo_far {round before moved} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit $::env(LDG_GRT_MAX_MOVE)
+  # The resizer refuses parasitics left stale by the legalization (EST-0104,
+  # run sign27's first try, at remove_buffers).
+  estimate_parasitics -placement
   set remove {}
   set back {}
   set left 0
