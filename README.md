@@ -31,10 +31,13 @@ first layout with them, streamed to GDS and read whole by that check, still
 breaks the rule: 239.6 on Metal3 at a gate under u_hist1's address pins,
 213.0 at a second one, and 200.6 at a standard cell's input, while its
 setup stood at -2.269 ns on extraction after a global-route stage that did
-not converge (-1.143 ns after round 1, -8.390 ns after round 4). Runs
-sign26 and sign27 take back cells that the rounds' legalization moves over
-60 um (runs/signoff_run.rst, "Runs sign25 to sign27"). Run sign20
-(c138b27) therefore stays the latest finished layout.
+not converge (-1.143 ns after round 1, -8.390 ns after round 4). The
+diodes of those address nets stood about 175 um from their pins, past a
+full channel; since 6ff1c25 the blocks' input diodes are placed at the
+floorplan, in front of their pins, which no layout carries yet. Runs sign26
+and sign27 take back cells that the rounds' legalization moves over 60 um
+(runs/signoff_run.rst, "Runs sign25 to sign27"). Run sign20 (c138b27)
+therefore stays the latest finished layout.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
 analyzers, built as one flat IHP SG13G2 chip (`ldg_chip`) with a 68-pad ring and
@@ -237,11 +240,14 @@ abstract, without the block's own wire and the gates behind its pins, and
 the kit's antenna deck takes a net as protected when a diode joins it on any
 layer. The flow therefore puts an sg13g2_antennanp beside each signal input
 of a memory or pad and beside each gate that a memory or pad output drives
-(`flow/macro_diodes.tcl`), on the free sites nearest to the pin of a legal
-placement, as a fixed (FIRM) cell that no later legalization moves: after
-detailed placement (`flow/place_diodes.tcl`), and again at the start of the
-global-route stage, after each of its rounds' legalization and in each ECO
-pass for a pin that a repair moved to a new net: its own diode, now spare,
+(`flow/macro_diodes.tcl`), on the free sites nearest to the pin, as a fixed
+(FIRM) cell that no later legalization moves: the blocks' own inputs at the
+floorplan, before any cell is placed (`flow/floorplan_diodes.tcl`), so that
+the channels in front of the memories' pins take them; the gates that a
+block drives after detailed placement (`flow/place_diodes.tcl`); and again
+at the start of the global-route stage, after each of its rounds'
+legalization and in each ECO pass for a pin that a repair moved to a new
+net: its own diode, now spare,
 or a spare one within 20 um is removed and a new diode on the pin's net
 takes its spot, and free sites are looked for only where none is near; both
 stages stop if a pin is left without one. Each diode names the pin it serves
@@ -254,7 +260,8 @@ check-scripts-fail` shows it failing on an inverter input tied to 200 um of
 Metal2 (ratio 496.7, `tests/cases/antenna_long_wire.py`). Diodes that were
 legalized with the other cells drifted up to 270 um from their pins by the
 tree stage and up to 381 um in the global-route rounds, on the memories'
-input nets (runs/signoff_run.rst, "Runs sign21 to sign24" and "Runs sign25
+input nets, and diodes placed after detailed placement found the channel in
+front of u_hist1's address pins full and stood about 175 um away (runs/signoff_run.rst, "Runs sign21 to sign24" and "Runs sign25
 to sign27").
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
