@@ -32,7 +32,7 @@ breaks the rule: 239.6 on Metal3 at a gate under u_hist1's address pins,
 213.0 at a second one, and 200.6 at a standard cell's input, while its
 setup stood at -2.269 ns on extraction after a global-route stage that did
 not converge (-1.143 ns after round 1, -8.390 ns after round 4). The
-diodes of those address nets stood about 175 um from their pins, past a
+diodes of those address nets stood 170 to 200 um from their pins, past a
 full channel; since 6ff1c25 the blocks' input diodes are placed at the
 floorplan, in front of their pins, which no layout carries yet. Runs sign26
 and sign27 take back cells that the rounds' legalization moves over 60 um
@@ -261,7 +261,7 @@ Metal2 (ratio 496.7, `tests/cases/antenna_long_wire.py`). Diodes that were
 legalized with the other cells drifted up to 270 um from their pins by the
 tree stage and up to 381 um in the global-route rounds, on the memories'
 input nets, and diodes placed after detailed placement found the channel in
-front of u_hist1's address pins full and stood about 175 um away (runs/signoff_run.rst, "Runs sign21 to sign24" and "Runs sign25
+front of u_hist1's address pins full and stood 170 to 200 um away (runs/signoff_run.rst, "Runs sign21 to sign24" and "Runs sign25
 to sign27").
 
 After detailed routing, `flow/eco.tcl` repairs the routed database on its
