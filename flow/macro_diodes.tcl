@@ -197,9 +197,23 @@ proc ldg_diode_targets {} {
   return $targets
 }
 
+# A net that no cell drives, or that a tie cell drives. At the floorplan such
+# a net gets no diode: the placement's tie repair gives each load of a tie
+# net a tie cell of its own, named after the load (four sg13g2_tielo named
+# u_pad_scan_out_N_M on a first try), and the diode comes after it.
+proc ldg_constant_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
+}
+
 # With floorplan set, only pins whose cell is placed (the blocks' own inputs)
-# are served, and the hard blockages are not read: the flow's blockages of
-# global placement then cover the channels in front of the memories' pins.
+# and whose net is not constant are served, and the hard blockages are not
+# read: the flow's blockages of global placement cover the channels in front
+# of the memories' pins.
 proc ldg_macro_diodes {label {floorplan 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::ldg(diode_master)]
@@ -208,7 +222,8 @@ proc ldg_macro_diodes {label {floorplan 0}} {
   set targets [ldg_diode_targets]
   if {$floorplan} {
     set targets [lmap target $targets {
-      expr {[[[lindex $target 1] getInst] getPlacementStatus] in {NONE UNPLACED} ? [continue] : $target}
+      expr {[[[lindex $target 1] getInst] getPlacementStatus] in {NONE UNPLACED} ||
+            [ldg_constant_net [lindex $target 2]] ? [continue] : $target}
     }]
   }
   set wanted {}
