@@ -69,7 +69,7 @@ proc ldg_buffer_long_nets {limit} {
 # round over 60 um, up to 388 um, and u_tone's _07942_, resized, left a
 # 9.6 ns slew in round 4). A cell moved over LDG_GRT_MAX_MOVE um is taken
 # back: a new buffer, or a new delay cell with less than LDG_GRT_FAR_SLACK ns
-# of setup slack through it, is removed (remove_buffers), so that its net is
+# of setup slack through it, is removed, its loads joined to its input net
 # as before the repair, and a resized or unchanged cell goes back to its size
 # and place, and the changed cells are legalized again. The next round
 # repairs those paths again.
@@ -122,12 +122,37 @@ proc ldg_grt_undo_far {round before moved} {
     }
     $inst setLocation $x0 $y0
   }
-  if {[llength $remove] > 0} {
-    foreach name $remove {
-      if {[get_cells -quiet $name] eq ""} { error "LDG: no cell $name to take out" }
+  # A buffer is taken out through the database: its loads rejoin its input
+  # net, and its output net goes. remove_buffers refused this state
+  # (EST-0104, run sign27, after a placement estimate too).
+  set kept 0
+  foreach name $remove {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "LDG: no cell $name to take out" }
+    set in_net ""
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+      if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
     }
-    remove_buffers {*}$remove
+    if {$in_net eq "" || $out_net eq "" || $in_net eq "NULL" || $out_net eq "NULL" ||
+        [llength [$out_net getBTerms]] > 0} {
+      incr kept
+      continue
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
   }
+  if {$kept > 0} { puts "LDG: round $round, $kept far buffers kept (a port on the output, or a pin without a net)" }
+  if {[llength $remove] > 0} { estimate_parasitics -placement }
   puts "LDG: round $round, far moves: [llength $remove] new buffers taken out, [llength $back] cells back at their size and place, $left new cells left where they are ($left_kinds)"
   if {[llength $back] + [llength $remove] == 0} return
 
