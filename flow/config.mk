@@ -173,8 +173,10 @@ export LDG_GRT_KEEP_REGISTERS ?= 1
 # LDG_GRT_MAX_MOVE (um): a cell that a round's legalization moves farther is
 # taken back (flow/grt_repair.tcl, ldg_grt_undo_far); a new delay cell with
 # LDG_GRT_FAR_SLACK ns of setup slack or more through it stays; 0 leaves
-# this out.
-export LDG_GRT_MAX_MOVE ?= 60
+# this out. It is off: with it at 60, round 2's design-rule repair stopped
+# with a segmentation fault in the timing network after round 1 had taken
+# 416 buffers out through the database (run sign27).
+export LDG_GRT_MAX_MOVE ?= 0
 export LDG_GRT_FAR_SLACK ?= 1.0
 export SKIP_REPORT_METRICS = 1
 export USE_FILL           = 1

@@ -136,3 +136,4 @@ sign25,66990 cells,5_1_grt round 4 after its incremental reroute (51 cells over 
 sign25,66990 cells,5_1_grt stage result (round 6 kept after the antenna repair),66990,1686.72,,-2.653,-8.130,0.091,,,,signoff_run.rst
 sign25,66990 cells,5_2_route router's result (0 violations; detailed routing 1 h 21 min) on the ECO's extraction,66990,1686.72,,-2.269,-9.668,0.033,,0,,signoff_run.rst
 sign26,66990 cells,5_1_grt stage result (5965446; far moves taken back; rounds -0.843 -1.667 -1.964 -1.630 -1.749; round 6 dropped); stopped in detailed routing,66990,1686.72,,-1.749,,,,,,signoff_run.rst
+sign27,66990 cells,5_1_grt round 1 after its incremental reroute (91b40ff; 416 far buffers taken out); round 2 stopped with a segmentation fault,66990,1686.72,,-4.640,,,,,,signoff_run.rst

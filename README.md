@@ -35,8 +35,8 @@ not converge (-1.143 ns after round 1, -8.390 ns after round 4). The
 diodes of those address nets stood 170 to 200 um from their pins, past a
 full channel; since 6ff1c25 the blocks' input diodes are placed at the
 floorplan, in front of their pins, which no layout carries yet. Runs sign26
-and sign27 take back cells that the rounds' legalization moves over 60 um
-(runs/signoff_run.rst, "Runs sign25 to sign27"). Run sign20 (c138b27)
+and sign27 took back cells that the rounds' legalization moved over 60 um,
+and converged no better (runs/signoff_run.rst, "Runs sign25 to sign27"). Run sign20 (c138b27)
 therefore stays the latest finished layout.
 
 Bintulu-LDG is a four-channel low-distortion generator back end for audio
@@ -229,8 +229,9 @@ the unbounded legalization moved 17 of them up to 443 um from their leaf
 clock gates, which gave all 15 of its clock-pin slew misses
 (runs/signoff_run.rst, "Run sign14").
 Where a round's bounded legalization fails, the unbounded one can move a
-cell far from its nets; a cell moved over 60 um (`LDG_GRT_MAX_MOVE`) is
-then taken back: a new buffer, or a new delay cell with under 1 ns of
+cell far from its nets. With `LDG_GRT_MAX_MOVE=60` (off by default, since
+run sign27's round 2 stopped with a segmentation fault after it) a cell
+moved over 60 um is then taken back: a new buffer, or a new delay cell with under 1 ns of
 setup slack through it (`LDG_GRT_FAR_SLACK`), is removed, and a resized or unchanged cell gets its size
 and place back before the changed cells are legalized again.
 Timing-driven placement stays off, because it aborts in OpenSTA (run t1).
